@@ -114,6 +114,7 @@ module mapping_engine_tb;
   int           skew_other;
   int           skew_pair_percent;
   int           burst_count;
+  int           burst_kind;
   int           storm_followers;
   bit [23:0]    follow_pseudonyms [$];
 
@@ -310,6 +311,8 @@ module mapping_engine_tb;
   function automatic void make_descriptor(output bit [127:0] data, output bit reident);
     bit [31:0] source;
     bit [31:0] destination;
+    bit [31:0] address;
+    int stream_slice;
     bit [63:0] payload;
     payload = {$urandom, $urandom};
     reident = 1'b0;
@@ -342,15 +345,27 @@ module mapping_engine_tb;
           destination = known_address_in(skew_other);
         end
       end
-      // new addresses fill one slice's window so that it stalls and drains slowly while two others stream,
-      // and results of one side pile up at the response crossbar
+      // one slice builds a backlog, of same-slice pairs or of new addresses on one side that fill its window,
+      // and drains it while others stream, so that results of one side pile up at the response crossbar
       GEN_BURST: begin
-        if (burst_count % 64 < 32) begin
-          source = new_address_in(skew_slice);
+        stream_slice = (skew_slice + 1 + (burst_count / 96) % (SLICES - 1)) % SLICES;
+        if (burst_kind == 0 && burst_count % 64 < 24) begin
+          source = known_address_in(skew_slice);
           destination = known_address_in(skew_slice);
+        end else if (burst_kind == 0) begin
+          source = known_address_in(stream_slice);
+          destination = known_address_in((stream_slice + 1) % SLICES);
+        end else if (burst_count % 96 < 56) begin
+          source = new_address_in(skew_slice);
+          destination = known_address_in(skew_other);
         end else begin
-          source = known_address_in((skew_slice + 1 + burst_count / 64) % SLICES);
-          destination = known_address_in((skew_slice + 2 + burst_count / 64) % SLICES);
+          source = known_address_in(stream_slice);
+          destination = known_address_in(skew_other);
+        end
+        if (burst_kind == 2) begin
+          address = source;
+          source = destination;
+          destination = address;
         end
         burst_count++;
       end
@@ -1281,6 +1296,42 @@ module mapping_engine_tb;
     window_on = 1'b1;
   endtask
 
+  // a held log queue, then requests queued behind it in a chosen order, then the release
+  task automatic held_release(int target, int side);
+    bit [31:0] first;
+    bit [31:0] second;
+    int others [3];
+    int waited;
+    for (int i = 0; i < 3; i++)
+      others[i] = (target + 1 + i) % SLICES;
+    log_ready_percent = 0;
+    for (int i = 0; i < 36; i++)
+      send(new_address(), new_address());
+    generator = GEN_DIRECTED;
+    offer_percent = 100;
+    waited = 0;
+    while ((directed_data.size() > 0 || offer_valid) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_clk(60);
+    for (int i = 0; i < 27; i++) begin
+      first = i < 15 ? known_address_in(others[i % 3]) : known_address_in(target);
+      second = known_address_in(others[(i + 1) % 3]);
+      if (side == 0)
+        send(first, second);
+      else
+        send(second, first);
+    end
+    waited = 0;
+    while ((directed_data.size() > 0 || offer_valid) && waited < 300) begin
+      @(posedge clk);
+      waited++;
+    end
+    log_ready_percent = 100;
+    send_directed("held log released");
+  endtask
+
   // every known address looked up once more keeps its pseudonym, wherever its entry has moved
   task automatic lookup_all_known(string where);
     bit [31:0] addresses [$];
@@ -1708,11 +1759,18 @@ module mapping_engine_tb;
     end
     skew_pair_percent = 50;
 
-    // backlogs of one slice meeting streams of two others at the response crossbar
-    for (int round = 0; round < SLICES; round++) begin
-      skew_slice = round;
+    // the log hold stops every slice; queued first are results of three slices, then younger ones of the
+    // fourth on one side, so that on release they pile up in the fourth slice's landing buffer
+    for (int round = 0; round < 2 * SLICES; round++)
+      held_release(round % SLICES, round / SLICES);
+
+    // backlogs of one slice meeting streams of others at the response crossbar, on either side
+    for (int round = 0; round < 3 * SLICES; round++) begin
+      burst_kind = round / SLICES;
+      skew_slice = round % SLICES;
+      skew_other = (skew_slice + 2) % SLICES;
       burst_count = 0;
-      traffic(GEN_BURST, 1200);
+      traffic(GEN_BURST, 900);
     end
 
     // ready toggling every other cycle
@@ -2156,6 +2214,7 @@ module mapping_engine_tb;
     skew_other = 2;
     skew_pair_percent = 50;
     burst_count = 0;
+    burst_kind = 0;
     storm_followers = 0;
     accepted_total = 0;
     delivered_total = 0;
