@@ -305,3 +305,69 @@ proc pad_register_branch {root target cell estimate} {
   puts [format "register branch: %d pads, registers at %.1f ps against %.1f ps" [llength $pads] $latency $target]
   return $pads
 }
+
+# The register files' clocks, hung from the tree by the placement's estimates, came 60 ps ahead of
+# the top's registers on the routed top (run R09: 346 ps against a mean of 430 at the slow corner),
+# which set the earliest arrival across the hierarchy. On the global routes and again on the
+# extracted wires, each register file whose clock is early by more than half a pad gets pad buffers
+# ahead of its own clock buffer, one at a time, until it is within half a pad of the top's
+# registers' mean. The pads keep their sites and are left alone by later repairs. A register file
+# that comes late is reported and left as it is.
+proc pad_register_files {cell estimate} {
+  set block [ord::get_db_block]
+  lassign [latency_spread [top_register_clock_pins clk] slow] target
+  set all_pads {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+      continue
+    }
+    set name [$inst getName]
+    set buffer [$block findInst clock_[string map {/ _} $name]]
+    if {$buffer eq "NULL"} {
+      error "register file $name has no clock buffer of its own"
+    }
+    set latency [pin_latency $name/rclk slow]
+    set step 20.0
+    set pads 0
+    while {$target - $latency > $step / 2} {
+      lassign [inst_point $buffer] x y
+      set pad [insert_buffer -buffer_cell $cell -load_pins [get_pins [$buffer getName]/A] \
+        -location [list [expr {$x - 1.5 * ($pads + 1)}] $y] \
+        -buffer_name clock_register_file_pad -net_name clock_register_file_pad_net]
+      set pad [$block findInst [get_full_name $pad]]
+      [[$pad findITerm Y] getNet] setSigType CLOCK
+      lappend all_pads $pad
+      if {$estimate ne ""} {
+        estimate_parasitics $estimate
+      }
+      set previous $latency
+      set latency [pin_latency $name/rclk slow]
+      set step [expr {max($latency - $previous, 1.0)}]
+      if {[incr pads] > 8} {
+        error "the clock of $name does not reach [format %.1f $target] ps"
+      }
+    }
+    puts [format "register file %s: %d pads, clock at %.1f ps against %.1f ps" $name $pads $latency $target]
+  }
+  if {[llength $all_pads]} {
+    detailed_placement
+    foreach pad $all_pads {
+      $pad setPlacementStatus LOCKED
+    }
+    set_dont_touch [lmap pad $all_pads {$pad getName}]
+  }
+  return $all_pads
+}
+
+# Flat timing of both levels takes the ports' budgets from the mean clock arrival over the slices'
+# registers as well as the top's, and at the fast corner the slices' registers come later than the
+# top's, so an output's hold requirement there is later than in the top's own timing: on the routed
+# top of run R10, m_log_tdata[24] had +39.2 ps of hold in the top's own fast-corner timing and
+# -6.9 ps in flat timing, a gap of 46 ps. The flow's hold repair therefore gets the outputs'
+# minimum delays 50 ps further down; sign-off and the flow's final reports read the constraints as
+# written.
+proc tighten_output_hold {margin} {
+  set core [at_mean_arrival clk]
+  set_output_delay {*}$core -min [expr {-$margin}] \
+    [get_ports {s_desc_tready m_desc_tdata[*] m_desc_tuser[*] m_desc_tvalid m_log_tdata[*] m_log_tvalid}]
+}

@@ -162,6 +162,7 @@ clock_tree_synthesis -clk_nets [list clock_registers_net ring_clk tck] -max_slew
 # port budgets count from the tree's mean arrival once it is built
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+tighten_output_hold 50
 hang_register_files $register_files $register_net BUFx12f_ASAP7_75t_SL
 estimate_parasitics -placement
 

@@ -13,15 +13,15 @@ foreach {layer ohms} {
 }
 
 # power
-# No activity is known yet. Each register file draws the specification's 2 mW for an active macro.
-# A slice draws its eight macros at 2 mW, the clock pins of its 6,100 registers at 0.83 uW each (the
-# plan's 0.22 W/mm2 over 4,500 registers in 17,000 um2) and an allowance of 4 mW for its data logic
-# and clock tree, 25 mW in all. The shared logic, 6,200 registers and 11,800 other cells at its first
-# synthesis, is taken as 5 mW of clock pins and 2 mW of data logic, spread evenly over the band's
-# rows and carried by its tap cells until cells are placed.
-set slice_mw 25.0
-set regfile_mw 2.0
-set shared_logic_mw 7.0
+# Measured figures, where a routed run has given them: each register file draws 6.8 mW and the
+# shared logic 6.6 mW at the workload (sign-off's power check of the routed top), and each slice
+# 58 mW (the slice's sign-off power, runs/signoff.csv). The shared logic is spread evenly over the
+# band's rows and carried by its tap cells, since no cell is placed yet. The first floorplan runs
+# took the specification's 2 mW a register file and 25 mW a slice, and read 0.99% where the routed
+# top then read 2.29%.
+set slice_mw 58.0
+set regfile_mw 6.8
+set shared_logic_mw 6.6
 set taps [get_cells -filter "ref_name == TAPCELL_ASAP7_75t_R"]
 foreach cell [get_cells -filter "ref_name == mapping_slice"] {
   set_pdnsim_inst_power -inst [get_full_name $cell] -power [expr {$slice_mw * 1e-3}]

@@ -42,9 +42,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name slice -macro -cells mapping_slice -halo {0 0 0 0}
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 
-# register files have M4 pins, which M5 joins
-define_pdn_grid -name regfile -macro -cells fakeregfile_128x64 -halo {2 2 2 2}
+# register files have M4 pins, which M5 joins. Each draws about 6.8 mW at the workload (sign-off
+# power of the top), and with only the band's M5 straps at 5.4 um over its 8.4 um width the drop at
+# its pins was 2.29% of the supply; M5 straps at 1.08 um over the macro, tied to the M6 straps
+# above, give the current eight times the paths. The halo is 1 um above and below, so that the
+# rails of the rows next to the macro still meet a band strap.
+define_pdn_grid -name regfile -macro -cells fakeregfile_128x64 -halo {2 1 2 1}
+add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M5 M6}
 
 pdngen
 

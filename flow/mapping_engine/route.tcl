@@ -11,6 +11,7 @@ source $::env(FLOW_DIR)/mapping_engine/clock.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+tighten_output_hold 50
 
 # register file pins
 # The register files' pins are squares of one track at their west edge, between their M4 supply
@@ -34,11 +35,12 @@ estimate_parasitics -global_routing
 write_stage_reports $::env(REPORTS_DIR) global_route
 write_corner_timing $::env(REPORTS_DIR) global_route $corners
 
-# the register branch padded again on the global routes, setup and hold repaired with 10 ps in
-# hand, and the changed nets routed again
+# the register branch and the register files padded again on the global routes, setup and hold
+# repaired with 10 ps in hand, and the changed nets routed again
 global_route -start_incremental
 pad_register_branch [$block findInst clock_registers] [register_branch_target $::env(SLICE_SLOW_LIB)] \
   BUFx4f_ASAP7_75t_SL -global_routing
+pad_register_files BUFx4f_ASAP7_75t_SL -global_routing
 repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
@@ -88,6 +90,7 @@ set before [cell_connections]
 global_route -start_incremental
 pad_register_branch [$block findInst clock_registers] [register_branch_target $::env(SLICE_SLOW_LIB)] \
   BUFx4f_ASAP7_75t_SL ""
+pad_register_files BUFx4f_ASAP7_75t_SL ""
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 detailed_placement
