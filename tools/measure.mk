@@ -102,7 +102,7 @@ measure-ir:
 	    $(MEASURE_SLICE_SIGNOFF) $(MEASURE_SLICE_DEF) $(MEASURE_SHIFT_POWER))
 
 # bad inputs, each of which must fail its measurement: a slice with the parasitics of one net alone,
-# a clock that arrives 200 ps late, a clock-path slew limit of 20 ps, a slice whose RVT cells are
+# a clock that arrives 200 ps late, one slice's clock 150 ps late, a clock-path slew limit of 20 ps, a slice whose RVT cells are
 # SLVT, the slice's placement judged as its floorplan, and no sign-off report of the top
 MEASURE_BAD := $(MEASURE_BUILD)/bad
 
@@ -116,6 +116,11 @@ measure-fails:
 	@$(call measure_fails,$(MEASURE_BAD)/clock_tree.txt,^FAIL: rise insertion,\
 	  SIGNOFF_MODE=func FLAT_CORNER=slow $(measure_flat_env) FLAT_SDC=$(MEASURE_BAD)/clock_late.sdc \
 	  CLOCK_REPORT=$(MEASURE_BAD)/clock_tree.txt $(PINNED) $(LAYPNR) -exit scripts/clock_tree.tcl)
+	@{ cat $(MEASURE_TOP_SDC); echo 'set_assigned_delay -cell -from [get_pins clock_trunk_u_slice0/A] -to [get_pins clock_trunk_u_slice0/Y] 150'; } \
+	  > $(MEASURE_BAD)/clock_skewed.sdc
+	@$(call measure_fails,$(MEASURE_BAD)/clock_skew.txt,^FAIL: rise skew,\
+	  SIGNOFF_MODE=func FLAT_CORNER=slow $(measure_flat_env) FLAT_SDC=$(MEASURE_BAD)/clock_skewed.sdc \
+	  CLOCK_REPORT=$(MEASURE_BAD)/clock_skew.txt $(PINNED) $(LAYPNR) -exit scripts/clock_tree.tcl)
 	@{ cat $(MEASURE_TOP_SDC); echo 'set_max_transition 20 -clock_path [all_clocks]'; } > $(MEASURE_BAD)/clock_slew_limit.sdc
 	@$(call measure_fails,$(MEASURE_BAD)/clock_slew.txt,^FAIL: worst slew,\
 	  SIGNOFF_MODE=func FLAT_CORNER=slow $(measure_flat_env) FLAT_SDC=$(MEASURE_BAD)/clock_slew_limit.sdc \
