@@ -6,13 +6,14 @@ include flow/mapping_slice.mk
 include flow/mapping_engine.mk
 include model/model.mk
 include tools/checks.mk
+include flow/handoff.mk
 
 SIGNOFF ?= signoff
 CI_OUT := build/ci
 
 .PHONY: all signoff ci ci-slice-function ci-engine-function ci-layout ci-slice-early ci-engine-early clean
 
-all: slice top-place top-picture
+all: slice top-gds top-picture handoff
 
 # function checks at both levels: bench, coverage and mutants
 ci-slice-function:
@@ -36,13 +37,24 @@ ci:
 
 # Every level from its sources to GDS, then the sign-off command at each level, slice first since
 # the top's levels check reads the slice's report, then the project's own checks on the final
-# layouts. A miss stops it; misses listed in signoff/pending leave the command's verdict open.
+# layouts and the hand-off views. A failed build stops it; after that every step runs, and the
+# target fails at the end if any step failed. Misses listed in signoff/pending leave the command's
+# verdict open (exit 0). SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_RECORD ?=
 signoff:
 	$(MAKE) slice-gds slice-views top-final top-gds
-	$(SIGNOFF) run signoff/mapping_slice.toml --out build/signoff/mapping_slice
-	$(SIGNOFF) run signoff/mapping_engine.toml --out build/signoff/mapping_engine
-	$(MAKE) gatesim GATESIM_SLICE_DB=$(SLICE_BUILD)/final.odb GATESIM_TOP_DB=$(TOP_BUILD)/final.odb GATESIM_BUILD=build/gatesim_final
-	$(MAKE) measure
+	@failed=""; \
+	$(SIGNOFF) run signoff/mapping_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/mapping_slice \
+	  || failed="$$failed sign-off:mapping_slice"; \
+	$(SIGNOFF) run signoff/mapping_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/mapping_engine \
+	  || failed="$$failed sign-off:mapping_engine"; \
+	$(MAKE) gatesim GATESIM_SLICE_DB=$(SLICE_BUILD)/final.odb GATESIM_TOP_DB=$(TOP_BUILD)/final.odb \
+	  GATESIM_BUILD=build/gatesim_final || failed="$$failed gatesim"; \
+	$(MAKE) measure || failed="$$failed measure"; \
+	$(MAKE) handoff || failed="$$failed handoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step ran; see each sign-off verdict above"
 
 clean:
 	rm -rf build/*

@@ -1,0 +1,53 @@
+# one hand-off view of a routed level in a session of its own, since a session with several corners
+# loaded gives every timing view the slow corner's clock-to-output:
+#   FLOW_VIEW = sdc: the constraints of the mode named by SIGNOFF_MODE (func, bist or shift), with
+#     the clocks propagated and the port budgets resolved on the extracted wires, as sign-off reads
+#     them at that mode
+#   FLOW_VIEW = lib: the timing model of the corner FLOW_CORNER, in the union of the modes as the
+#     flow times it, from the constraints without their driving cells (which the model would count
+#     into every arc); at the slow corner the abstract LEF too
+# variables: those of flow/common/setup.tcl (FLOW_DB is the final database), FLOW_SPEF (its
+# extracted parasitics), FLOW_VIEW and FLOW_VIEW_OUT (the file written; the LEF goes beside it)
+
+set view $::env(FLOW_VIEW)
+set out $::env(FLOW_VIEW_OUT)
+if {$view ni {sdc lib}} {
+  error "FLOW_VIEW is $view, not sdc or lib"
+}
+if {$view eq "lib"} {
+  if {[info exists ::env(SIGNOFF_MODE)]} {
+    error "a timing model is written in the union of the modes: leave SIGNOFF_MODE unset"
+  }
+  set views_sdc [file rootname $out].sdc.in
+  set source [open $::env(FLOW_SDC)]
+  set copy [open $views_sdc w]
+  foreach line [split [read $source] "\n"] {
+    if {![string match "set_driving_cell *" [string trim $line]]} {
+      puts $copy $line
+    }
+  }
+  close $source
+  close $copy
+  set ::env(FLOW_SDC) $views_sdc
+} elseif {![info exists ::env(SIGNOFF_MODE)]} {
+  error "the constraints of a mode need SIGNOFF_MODE"
+}
+
+set ::clock_tree_built 1
+source flow/common/setup.tcl
+
+# the port budgets count from the mean clock arrival, so the constraints are read again once the
+# wires are known
+read_spef $::env(FLOW_SPEF)
+read_sdc $::env(FLOW_SDC)
+
+set design $::env(FLOW_DESIGN)
+if {$view eq "sdc"} {
+  write_sdc -no_timestamp $out
+} else {
+  write_timing_model -library_name ${design}_$corner -cell_name $design $out
+  file delete [file rootname $out].sdc.in
+  if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers [file dirname $out]/$design.lef
+  }
+}
