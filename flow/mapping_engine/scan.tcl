@@ -88,9 +88,33 @@ foreach chain $chains segment $segments {
       lappend order {*}[lsort -integer -decreasing -index 1 $group]
     }
   }
-  # no chain ends on a synchronizer's first stage, so the southmost other register goes last
-  for {set last [expr {[llength $order] - 1}]} {[string match *first_stage* [[lindex $order $last 4] getName]]} {incr last -1} {}
-  set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+  # A synchronizer's first stage may feed only its second stage and scan inputs, so none stands last
+  # in a chain, before the port, or last before a lockup latch, whose data pin it would drive. The
+  # nearest other register of its clock and edge takes that place.
+  set boundaries {}
+  for {set i 0} {$i < [llength $order]} {incr i} {
+    set here [lindex $order $i]
+    set next [lindex $order [expr {$i + 1}]]
+    if {$next eq "" || ([lindex $here 2] ne [lindex $next 2] && ![lindex $here 3])} {
+      lappend boundaries $i
+    }
+  }
+  foreach i $boundaries {
+    if {![string match *first_stage* [[lindex $order $i 4] getName]]} {
+      continue
+    }
+    for {set j [expr {$i - 1}]} {$j >= 0} {incr j -1} {
+      set other [lindex $order $j]
+      if {[lrange $other 2 3] eq [lrange [lindex $order $i] 2 3] && ![string match *first_stage* [[lindex $other 4] getName]]} {
+        break
+      }
+    }
+    if {$j < 0} {
+      error "chain $k: no register of [lindex $order $i 2] can stand after [[lindex $order $i 4] getName]"
+    }
+    set moved [lindex $order $j]
+    set order [linsert [lreplace $order $j $j] $i $moved]
+  }
 
   # the slice's chain now feeds the segment instead of the port
   set net [odb::dbNet_create $block "scan_chain${k}_entry"]
