@@ -53,8 +53,14 @@ reason = "a static pin, registered through two flip-flops on clk before any logi
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_commit_crossing.request", "u_commit_crossing.acknowledge", "u_status_crossing.request", "u_status_crossing.acknowledge", "u_tap.bist_request", "u_bist.request_seen", "u_bist.done_flag", "u_bist.fail_flags"]
-reason = "four-phase requests and acknowledges of the commit, status and memory-test handshakes; the memory-test fail flags are static once done rises, which crosses one cycle after them"
+from = ["u_commit_crossing.request", "u_commit_crossing.acknowledge", "u_status_crossing.request", "u_status_crossing.acknowledge", "u_tap.bist_request"]
+reason = "four-phase requests and acknowledges of the commit and status handshakes, and the memory-test request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.request_seen", "u_bist.done_flag", "u_bist.fail_flags"]
+gated_by = ["u_tap.u_controller.state"]
+reason = "the memory test's acknowledge and status into the test port's clock; the fail flags are static once done rises, which crosses one cycle after them, and the test port's Test-Logic-Reset state clears the synchronizers synchronously"
 
 [[crossing]]
 scheme = "qualified"
