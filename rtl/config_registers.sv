@@ -110,7 +110,8 @@ module config_registers
   end
 
   // After the commit handshake ends, the status copy may still predate the core's busy flag. The
-  // second copy after that point was sampled after it, so the busy bit is held until then.
+  // second copy after that point was sampled after it, so the busy bit is held until then; in the
+  // cycle right after the handshake the count is not yet loaded, and the delayed busy flag holds it.
   always_ff @(posedge ring_clk) begin
     if (!rst_n) begin
       commit_busy_before <= 1'b0;
@@ -163,7 +164,7 @@ module config_registers
     end
     if (read_address == ADDRESS_STATUS) begin
       read_data = {12'd0, 4'(status_full), 1'b0, status_epoch, cut_flag, status_rejected,
-                   status_active, status_busy | commit_busy | (status_wait != '0)};
+                   status_active, status_busy | commit_busy | commit_busy_before | (status_wait != '0)};
     end
     for (int s = 0; s < SLICES; s++) begin
       if (read_address == ADDRESS_SLICE_COUNT + 7'(s)) begin
