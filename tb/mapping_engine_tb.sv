@@ -6,6 +6,7 @@ module mapping_engine_tb;
   import mapping_pkg::WAYS;
   import mapping_pkg::FILL_CAP;
   import mapping_pkg::STASH_DEPTH;
+  import mapping_pkg::WINDOW_DEPTH;
   import mapping_model_pkg::*;
 
   localparam bit [7:0] NODE = 8'hA7;
@@ -1576,6 +1577,32 @@ module mapping_engine_tb;
     fill_stash(other, first_given);
     expect_counts("after a reset over a full stash", 1'b1);
     expect_status("after a reset over a full stash");
+
+    // entries moving out of a full bucket through window slot 0, looked up while they move
+    for (int round = 0; round < 2; round++) begin
+      ring_write(REG_EPOCH, {21'd0, epoch + 11'd4 + 11'(round)});
+      ring_commit();
+      wait_until_applied("commit before lookups of moving entries");
+
+      // the bucket full, then the window wrapped so that the next allocation takes slot 0
+      other = new_address_in(1);
+      for (int b = 1; b <= WAYS; b++)
+        send(stash_address(b), other);
+      for (int i = WAYS; i < WINDOW_DEPTH; i++)
+        send(new_address_in(0), other);
+      send_directed("full bucket before moves");
+
+      // one more address for the bucket, then its residents in turn with idle cycles for the moves
+      send(stash_address(WAYS + 1), other);
+      for (int i = 0; i < 48; i++)
+        send(stash_address(1 + i % (WAYS + 1)), other);
+      generator = GEN_DIRECTED;
+      offer_percent = 30 + 20 * round;
+      while (directed_data.size() > 0 || offer_valid)
+        @(posedge clk);
+      drain("lookups of moving entries");
+      expect_counts("after lookups of moving entries", 1'b1);
+    end
   endtask
 
   // commits in mid-traffic and mid-storm, rejected commits
@@ -1583,6 +1610,9 @@ module mapping_engine_tb;
     bit [31:0] value;
     bit [23:0] old_pseudonyms [$];
     int applied;
+    int polls;
+    int polls_after;
+    int delay;
     startup();
     bring_up_random(1'b1, 11'd100);
     traffic(GEN_WORKLOAD, 1500);
@@ -1709,6 +1739,35 @@ module mapping_engine_tb;
     wait_until_applied("last commit");
     traffic(GEN_WORKLOAD, 400);
     drain("after the last commit");
+
+    // STATUS polled back to back from the COMMIT write, the first read starting in each ring_clk of the
+    // handshake and the status copies after it, then more often where the handshake ends: bit 0 is set until
+    // the commit has completed and clears soon after
+    for (int attempt = 0; attempt < 30; attempt++) begin
+      delay = attempt < 12 ? attempt : 1 + attempt % 3;
+      ring_write(REG_EPOCH, 32'(120 + attempt));
+      ring_commit(0);
+      repeat (delay) @(posedge ring_clk);
+      polls = 0;
+      polls_after = 0;
+      do begin
+        ring_read(REG_STATUS, value);
+        polls++;
+        // the input opens when the commit completes, so a read answered while it is closed was sampled before
+        if (!s_desc_tready && !value[0])
+          fail($sformatf("STATUS read %0d after a COMMIT write (start delay %0d) reads %h with bit 0 clear before the commit completed",
+                         polls, delay, value));
+        if (s_desc_tready)
+          polls_after++;
+      end while (value[0] && polls_after < 3 && polls < 200);
+      if (value[0])
+        fail($sformatf("STATUS bit 0 still set %0d reads after the COMMIT write (start delay %0d), %0d of them after the commit completed",
+                       polls, delay, polls_after));
+      wait_until_applied("commit polled back to back");
+    end
+    traffic(GEN_WORKLOAD, 300);
+    drain("after commits polled back to back");
+    expect_status("after commits polled back to back");
   endtask
 
   // output and log back-pressure, same-slice pairs with skewed slice loads
