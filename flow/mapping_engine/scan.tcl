@@ -77,6 +77,47 @@ for {set s 0} {$s < 32} {incr s} {
   lset segments $s [lreplace [lindex $segments $s] 0 0 $register]
 }
 
+# A segment whose rising-edge registers of one clock are all synchronizers' first stages would have
+# to put one of them before a lockup latch or the port; it takes another register of that clock from
+# the nearest segment that has two, in exchange for one of its own.
+proc first_stage_register {register} {
+  string match *first_stage* [[lindex $register 4] getName]
+}
+proc plain_rising {segment clock} {
+  lmap register [lsearch -all -inline -exact -index 3 [lsearch -all -inline -exact -index 2 $segment $clock] 0] {
+    expr {[first_stage_register $register] ? [continue] : $register}
+  }
+}
+for {set s 0} {$s < 32} {incr s} {
+  foreach clock $domain_order {
+    set group [lsearch -all -inline -exact -index 3 [lsearch -all -inline -exact -index 2 [lindex $segments $s] $clock] 0]
+    if {![llength $group] || [llength [plain_rising [lindex $segments $s] $clock]]} {
+      continue
+    }
+    set given [lindex $group 0]
+    set best ""
+    for {set t 0} {$t < 32} {incr t} {
+      set others [plain_rising [lindex $segments $t] $clock]
+      if {$t == $s || [llength $others] < 2} {
+        continue
+      }
+      foreach register $others {
+        if {$best eq "" || abs([lindex $register 0] - [lindex $given 0]) < abs([lindex $best 1 0] - [lindex $given 0])} {
+          set best [list $t $register]
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "no segment can give segment $s a $clock register that is no synchronizer's first stage"
+    }
+    lassign $best t register
+    set at [lsearch -exact [lindex $segments $t] $register]
+    lset segments $t [lreplace [lindex $segments $t] $at $at $given]
+    set at [lsearch -exact [lindex $segments $s] $given]
+    lset segments $s [lreplace [lindex $segments $s] $at $at $register]
+  }
+}
+
 set lockups 0
 set lengths {}
 foreach chain $chains segment $segments {
