@@ -350,7 +350,12 @@ Found in the RTL
        applied that has yet to run, or misses its rejection.
      - Fixed. The ring side holds bit 0 from the end of its handshake until
        the second status copy after it, which was sampled after the core had
-       taken the request (see *Mapping engine interface*, ``STATUS``).
-     - Not yet covered by a bench run: run commit reads ``STATUS`` 26
-       ``ring_clk`` cycles after the write, after the window. A read within
-       the window is an open test.
+       taken the request (see *Mapping engine interface*, ``STATUS``). The
+       first version of this hold left bit 0 at 0 for one ``ring_clk`` cycle,
+       the cycle after the handshake ended, before the hold count was loaded;
+       the delayed busy flag now covers that cycle.
+     - Run commit reads ``STATUS`` back to back after ``COMMIT`` writes, with
+       the first read 0 to 11 ``ring_clk`` cycles after the write and 18 more
+       attempts around the handshake's end, and requires bit 0 while the
+       engine holds its input. With the first version six reads, each 6
+       cycles after the frame's last byte, saw bit 0 clear.
