@@ -111,3 +111,43 @@ marks a figure that the stage does not give.
      - \-
      - \-
      - `r09_hierarchy.rst`
+   * - R10
+     - top
+     - dense M5 over the register files, their clocks padded, routed
+     - +0.110
+     - 0
+     - +0.005
+     - within reserve
+     - 0 router
+     - 157,890
+     - `r10_top_closure.rst`
+   * - R11
+     - top
+     - outputs' hold repaired with the flat margin, routed
+     - +0.127
+     - 0
+     - +0.010
+     - within reserve
+     - 0 router
+     - 157,890
+     - `r10_top_closure.rst`
+   * - R12
+     - top
+     - scan order before lockup latches, routed
+     - +0.086
+     - 0
+     - +0.011
+     - within reserve
+     - 0 router
+     - 157,890
+     - `r10_top_closure.rst`
+   * - R13
+     - top
+     - STATUS busy-bit RTL change, routed, GDS
+     - +0.084
+     - 0
+     - +0.013
+     - within reserve (658 tracks over)
+     - 0 router
+     - 157,890 at 69%
+     - `r10_top_closure.rst`
