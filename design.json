@@ -64,7 +64,8 @@
       "+test=hot",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=tap"
+      "+test=tap",
+      "+test=shift"
     ],
     "timescale": "1ns/1ps"
   },

@@ -48,7 +48,8 @@
       "+test=hot",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=tap"
+      "+test=tap",
+      "+test=shift"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"

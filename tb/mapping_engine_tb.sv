@@ -35,6 +35,8 @@ module mapping_engine_tb;
   // an accepted commit holds s_desc_tready low with nothing in flight for its 256-cycle sweep
   localparam int QUIET_COMMIT = 200;
   localparam int RESET_LENGTH = 16;
+  // twice the longest chain at the top, 1,176 registers and latches
+  localparam int SHIFT_CYCLES = 2400;
   localparam int STATUS_SETTLE = 40;
   localparam int ERROR_LIMIT_DEFAULT = 25;
   // one value for every hash key fills a stash on purpose
@@ -2346,6 +2348,27 @@ module mapping_engine_tb;
     tck = 1'b0;
   endtask
 
+  // Scan shift as a tester runs it: the resets applied and released, then test_mode and scan_en high
+  // and a random bit on every scan input each cycle, twice the longest chain's length. The RTL has
+  // no chains, so the run checks nothing; on the final netlist it gives the activity of shifting for
+  // the power and drop analysis. The design's assertions judge functional state, which shifting
+  // replaces with test data, so they are off.
+  task automatic test_shift();
+    $assertoff;
+    repeat (RESET_LENGTH) @(posedge clk);
+    #(period_ns / 3.0);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    repeat (SHIFT_CYCLES) begin
+      @(negedge clk);
+      scan_in = $urandom;
+    end
+    @(negedge clk);
+    $display("shift: %0d cycles of random scan input on all 32 chains", SHIFT_CYCLES);
+  endtask
+
   initial begin
     int seed;
     int model_faults;
@@ -2366,13 +2389,21 @@ module mapping_engine_tb;
     if (model_faults != 0)
       fail($sformatf("reference model self-test: %0d faults", model_faults));
 
+    // in scan shift the tester drives all three clock pins from one clock
     fork
-      forever #(period_ns / 2.0) clk = ~clk;
-      begin
+      forever begin
+        #(period_ns / 2.0);
+        clk = ~clk;
+        if (test_name == "shift") begin
+          ring_clk = clk;
+          tck = clk;
+        end
+      end
+      if (test_name != "shift") begin
         #1.3;
         forever #2.5 ring_clk = ~ring_clk;
       end
-      begin
+      if (test_name != "shift") begin
         #3.7;
         forever #10.0 tck = ~tck;
       end
@@ -2388,6 +2419,7 @@ module mapping_engine_tb;
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();
       "tap": test_tap();
+      "shift": test_shift();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
