@@ -88,3 +88,13 @@ reason = "lockup latches (DLLx1) where a top scan chain changes clock domain, ad
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# the bench run whose activity gives power and drop, and the mode it is timed in; the drop budget
+# also runs the insert storm, and scan shift in mode shift, through -D (make ir-workloads)
+[vars]
+workload = "test=workload"
+power_mode = "func"
+
+[power]
+workload = "$workload"
+mode = "$power_mode"

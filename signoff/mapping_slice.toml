@@ -61,3 +61,13 @@ input_pct = [0.0, 60.0]
 output_pct = [0.0, 60.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# the bench run whose activity gives power and drop, and the mode it is timed in; the drop budget
+# also runs the insert storm, and scan shift in mode shift, through -D (make ir-workloads)
+[vars]
+workload = "test=workload"
+power_mode = "func"
+
+[power]
+workload = "$workload"
+mode = "$power_mode"
