@@ -36,10 +36,11 @@ ci:
 	$(MAKE) -j4 ci-slice-function ci-engine-function ci-layout ci-slice-early ci-engine-early
 
 # Every level from its sources to GDS, then the sign-off command at each level, slice first since
-# the top's levels check reads the slice's report, then the project's own checks on the final
-# layouts and the hand-off views. A failed build stops it; after that every step runs, and the
-# target fails at the end if any step failed. Misses listed in signoff/pending leave the command's
-# verdict open (exit 0). SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv.
+# the top's levels check reads the slice's report, the command's power and drop runs of the storm
+# and of scan shift, then the project's own checks on the final layouts and the hand-off views. A
+# failed build stops it; after that every step runs, and the target fails at the end if any step
+# failed. Misses listed in signoff/pending leave the command's verdict open (exit 0).
+# SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_RECORD ?=
 signoff:
@@ -49,12 +50,29 @@ signoff:
 	  || failed="$$failed sign-off:mapping_slice"; \
 	$(SIGNOFF) run signoff/mapping_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/mapping_engine \
 	  || failed="$$failed sign-off:mapping_engine"; \
+	$(MAKE) ir-workloads || failed="$$failed ir-workloads"; \
 	$(MAKE) gatesim GATESIM_SLICE_DB=$(SLICE_BUILD)/final.odb GATESIM_TOP_DB=$(TOP_BUILD)/final.odb \
 	  GATESIM_BUILD=build/gatesim_final || failed="$$failed gatesim"; \
 	$(MAKE) measure || failed="$$failed measure"; \
 	$(MAKE) handoff || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step ran; see each sign-off verdict above"
+
+# Sign-off's power and drop at each level for the insert storm and for scan shift, the inputs of the
+# drop budget (make measure-ir). A run whose drop exceeds its level's own limit still reports it, and
+# the budget judges the sum, so a failing verdict does not stop the others. Scan shift runs at the
+# tester's 10 ns period of mode shift.
+IR_RUNS := build/signoff/ir
+.PHONY: ir-workloads
+ir-workloads:
+	-$(SIGNOFF) run signoff/mapping_slice.toml --only power,ir -j $(SIGNOFF_JOBS) -D workload=test=storm \
+	  --out $(IR_RUNS)/mapping_slice_storm
+	-$(SIGNOFF) run signoff/mapping_slice.toml --only power,ir -j $(SIGNOFF_JOBS) \
+	  -D "workload=test=shift +period_ns=10" -D power_mode=shift --out $(IR_RUNS)/mapping_slice_shift
+	-$(SIGNOFF) run signoff/mapping_engine.toml --only power,ir -j $(SIGNOFF_JOBS) -D workload=test=storm \
+	  --out $(IR_RUNS)/mapping_engine_storm
+	-$(SIGNOFF) run signoff/mapping_engine.toml --only power,ir -j $(SIGNOFF_JOBS) \
+	  -D "workload=test=shift +period_ns=10" -D power_mode=shift --out $(IR_RUNS)/mapping_engine_shift
 
 clean:
 	rm -rf build/*
