@@ -21,9 +21,8 @@ MEASURE_TOP_SDC ?= constraints/mapping_engine.sdc
 MEASURE_SDCS ?= constraints/mapping_engine.sdc constraints/mapping_slice.sdc
 
 # sign-off's reports of a whole run of each level, and the scan shift power against the storm's
-MEASURE_TOP_SIGNOFF ?= build/signoff/mapping_engine/report.json
-MEASURE_SLICE_SIGNOFF ?= build/signoff/mapping_slice/report.json
-MEASURE_SHIFT_POWER ?= $(MEASURE_BUILD)/shift_power.txt
+MEASURE_IR_RUNS ?= build/signoff/ir
+measure_ir_reports = $(foreach level,mapping_engine mapping_slice,$(foreach run,storm shift,$(1)/$(level)_$(run)/report.json))
 
 measure_flat_env = THREADS=$(THREADS) TOP_NETLIST=$(MEASURE_TOP_NETLIST) TOP_SPEF=$(MEASURE_TOP_SPEF) \
   SLICE_NETLIST=$(MEASURE_SLICE_NETLIST) SLICE_SPEF=$(MEASURE_SLICE_SPEF) FLAT_SDC=$(MEASURE_TOP_SDC)
@@ -96,14 +95,16 @@ measure-outline:
 	    $(PINNED) $(LAYPNR) -exit scripts/outline.tcl) || code=1; \
 	  exit $$code
 
+# drop of both levels at the storm and at scan shift, from the sign-off runs of make ir-workloads
 measure-ir:
 	@$(call measure_run,$(MEASURE_BUILD)/ir.txt,\
-	  tclsh scripts/ir_budget.tcl $(MEASURE_BUILD)/ir.txt $(MEASURE_TOP_SIGNOFF) $(MEASURE_TOP_DEF) \
-	    $(MEASURE_SLICE_SIGNOFF) $(MEASURE_SLICE_DEF) $(MEASURE_SHIFT_POWER))
+	  tclsh scripts/ir_budget.tcl $(MEASURE_BUILD)/ir.txt $(MEASURE_TOP_DEF) $(MEASURE_SLICE_DEF) \
+	    $(call measure_ir_reports,$(MEASURE_IR_RUNS)))
 
 # bad inputs, each of which must fail its measurement: a slice with the parasitics of one net alone,
-# a clock that arrives 200 ps late, one slice's clock 150 ps late, a clock-path slew limit of 20 ps, a slice whose RVT cells are
-# SLVT, the slice's placement judged as its floorplan, and no sign-off report of the top
+# a clock that arrives 200 ps late, one slice's clock 150 ps late, a clock-path slew limit of 20 ps,
+# a slice whose RVT cells are SLVT, the slice's placement judged as its floorplan, and no sign-off
+# reports of the drop runs
 MEASURE_BAD := $(MEASURE_BUILD)/bad
 
 measure-fails:
@@ -132,6 +133,6 @@ measure-fails:
 	@$(call measure_fails,$(MEASURE_BAD)/outline_slice.txt,^FAIL: starting utilization,\
 	  OUTLINE_LEVEL=slice OUTLINE_DB=build/mapping_slice/place.odb OUTLINE_REPORT=$(MEASURE_BAD)/outline_slice.txt \
 	  $(PINNED) $(LAYPNR) -exit scripts/outline.tcl)
-	@$(call measure_fails,$(MEASURE_BAD)/ir.txt,^FAIL: top: no sign-off report,\
-	  tclsh scripts/ir_budget.tcl $(MEASURE_BAD)/ir.txt $(MEASURE_BAD)/missing.json $(MEASURE_TOP_DEF) \
-	    $(MEASURE_SLICE_SIGNOFF) $(MEASURE_SLICE_DEF) $(MEASURE_SHIFT_POWER))
+	@$(call measure_fails,$(MEASURE_BAD)/ir.txt,^FAIL: top storm: no sign-off report,\
+	  tclsh scripts/ir_budget.tcl $(MEASURE_BAD)/ir.txt $(MEASURE_TOP_DEF) $(MEASURE_SLICE_DEF) \
+	    $(call measure_ir_reports,$(MEASURE_BAD)/missing))
