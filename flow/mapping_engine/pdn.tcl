@@ -14,7 +14,9 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # mesh
-# M7 runs over the whole core and crosses every M6 strap of the slices and of the band. M8 and M9
+# M7 runs over the whole core and crosses every M6 strap of the slices and of the band. With the
+# slices' own power (58 mW each) the drop at their M6 pins was 2.55% at 0.544 um every 10.8 um;
+# 1.088 um every 5.4 um gives their straps four times the M7 and twice the joints. M8 and M9
 # carry the bumps' current: a VDD and a VSS strap 5 um apart every 10 um, placed so that every pad
 # covers a pair of both nets, VDD 2.5 um before the bump's centre and VSS 2.5 um after it.
 set mesh_pitch 10.0
@@ -25,7 +27,7 @@ set core_x [ord::dbu_to_microns [$core xMin]]
 set core_y [ord::dbu_to_microns [$core yMin]]
 set m9_offset [expr {fmod($bump_x0 - $mesh_pitch / 4 - $core_x, $mesh_pitch)}]
 set m8_offset [expr {fmod($bump_y0 - $mesh_pitch / 4 - $core_y, $mesh_pitch)}]
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 1.088 -spacing 1.612 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m8_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m9_offset -starts_with POWER
 
