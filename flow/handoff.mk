@@ -19,7 +19,7 @@ handoff: \
   $(foreach file,mapping_engine.gds mapping_engine.lef mapping_engine.v mapping_engine.spef scan_chains.txt \
     $(foreach corner,$(HANDOFF_CORNERS),mapping_engine_$(corner).lib) \
     $(foreach mode,$(HANDOFF_MODES),mapping_engine_$(mode).sdc),$(handoff_top)/$(file))
-	@cd $(HANDOFF) && sha256sum mapping_slice/* mapping_engine/* > SHA256SUMS
+	@cd $(HANDOFF) && find mapping_slice mapping_engine -type f ! -path '*/logs/*' | sort | xargs sha256sum > SHA256SUMS
 	@echo "hand-off views in $(HANDOFF):"; cat $(HANDOFF)/SHA256SUMS
 
 # the slice: its layout, and the abstract and timing views that the top was built with
