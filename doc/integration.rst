@@ -164,8 +164,11 @@ The final-netlist simulation of the block runs this procedure.
 Hand-off views
 --------------
 
-The Makefile builds the following views for ``mapping_slice`` and for
-``mapping_engine``. The top's GDS contains the slices' GDS.
+``make handoff`` writes the following views of ``mapping_slice`` and of
+``mapping_engine`` into ``build/handoff/``, one folder a block, with a list of
+their SHA-256 sums. The top's GDS contains the slices' GDS. Each timing view
+and each mode's constraints come from a session of their own on the final
+database and its extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -178,15 +181,19 @@ The Makefile builds the following views for ``mapping_slice`` and for
    * - LEF
      - Abstract with pins, obstructions and supply pins.
    * - Liberty
-     - Timing view at the slow and the fast corner.
+     - Timing view at the slow, typical and fast corner, in the union of the
+       modes, with the clock propagated through the block's own tree.
    * - Netlist
      - Gate-level Verilog after routing, scan chains included.
    * - SPEF
-     - Extracted parasitics at the slow and the fast corner.
+     - Extracted parasitics; the kit has one extraction corner.
    * - SDC
-     - Constraints for ``func``, ``bist`` and ``shift``.
+     - Constraints for ``func``, ``bist`` and ``shift``, with the clocks
+       propagated and the port budgets resolved on the extracted wires.
    * - Scan chain order
-     - The flops of every chain from ``scan_in`` to ``scan_out``.
+     - The registers and lockup latches of every chain from ``scan_in`` to
+       ``scan_out``, with its length in shift cycles and its inversion, as
+       traced on the final netlist.
 
 The register map of the ring and of the test access port is *Mapping engine
 interface*.
