@@ -151,3 +151,43 @@ marks a figure that the stage does not give.
      - 0 router
      - 157,890 at 69%
      - `r10_top_closure.rst`
+   * - R14
+     - both
+     - make signoff on R07 and R13: slice whole run, top whole run stopped in DRC
+     - slice +0.019
+     - 0
+     - slice +0.011
+     - \-
+     - slice 0 deck errors
+     - \-
+     - `r10_top_closure.rst`
+   * - R15
+     - top
+     - denser M7 over the core, routed, GDS
+     - +0.109
+     - 0
+     - +0.013
+     - within reserve (1,083 tracks over)
+     - 0 router
+     - 157,890
+     - `r10_top_closure.rst`
+   * - R16
+     - both
+     - whole sign-off runs, drop runs, own checks and hand-off views of R07 and R15
+     - slice +0.019, top +0.111
+     - 0
+     - slice +0.011, top +0.012
+     - \-
+     - slice 0; top 210 of M7.W.2
+     - \-
+     - `r16_final_signoff.rst`
+   * - R17
+     - top
+     - M7 straps of 0.544 um every 2.7 um, routed, GDS, drop by group
+     - +0.109
+     - 0
+     - +0.011
+     - within reserve (1,122 tracks over)
+     - 0 router
+     - 157,890
+     - `r16_final_signoff.rst`

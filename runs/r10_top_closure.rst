@@ -1,7 +1,7 @@
-R10 to R13: closing the top's drop, port hold, skew, crossings and status window
+R10 to R15: closing the top's drop, port hold, skew, crossings and status window
 ================================================================================
 
-Four layouts of the top were made from the same routed slice (R07) while the
+Six layouts of the top were made from the same routed slice (R07) while the
 open items of R08 and R09 were closed. Each one went through the whole flow
 from the power grid or from placement, and was judged by the project's flat
 timing and clock measurements (``make measure-flat measure-clock``, one
@@ -178,3 +178,55 @@ and hold +12.4 ps, with the slice edges at +21.7 ps of hold at the fast corner.
 The detailed router left no violation in R10 to R13, and global routing ended
 658 tracks over its reserve on 654 edges, with no edge short of tracks. The
 core is 157,890 um2, 69% filled with cells and fill.
+
+Whole runs of R13 (R14)
+-----------------------
+
+``make signoff`` ran at commit 994e13c on R13 and the routed slice. The
+slice's whole run passed every check (SIGNOFF PASS, 27 checks). The top's
+whole run passed every check that reported, and failed ir: with the slice's
+own run in place, the top's analysis now counts each slice's 57.8 mW, and the
+drop at the slices' M6 pins was 2.55% on VDD (17.9 mV at ``u_slice3``) and
+2.33% on VSS, against the top's 2.0%. The top's run was stopped in its DRC
+check, with 135 of 354 windows read, to make room for the grid's next layout.
+
+The current report shows each slice's current entering its M6 straps at the
+slice's middle and running along them, 1.2 to 1.3 mA a strap segment, to the
+nearest M7 strap, which stood up to 10.8 um away. The project's floorplan
+analysis spreads a macro's power differently and did not show this drop; it
+read 1.56% at the register files for the same powers.
+
+M7 over the whole core (R15)
+----------------------------
+
+Two layouts with denser M7 straps were judged by sign-off's power and ir
+checks alone, with the slice's power as above:
+
+.. list-table:: Top drop with the slices' power (sign-off, workload)
+   :header-rows: 1
+
+   * - M7 straps of each net
+     - VDD
+     - VSS
+     - setup slow (flow)
+     - overflow beyond the reserve
+   * - 0.544 um every 10.8 um (R13)
+     - 2.55%
+     - 2.33%
+     - +0.084 ns
+     - 658 tracks
+   * - 0.544 um every 5.4 um
+     - 1.83%
+     - 1.62%
+     - +0.133 ns
+     - 1,144 tracks
+   * - 1.088 um every 5.4 um (R15, kept)
+     - 1.46%
+     - 1.38%
+     - +0.109 ns
+     - 1,083 tracks
+
+Both routed with no violation and no edge short of tracks. The layout kept,
+R15, was then built again in the working tree, and its final DEF and netlist
+equal those of the probe. Flat timing and the clock measurements of R15 pass
+in every mode and corner; its figures are in the README.
