@@ -71,7 +71,8 @@ Open or known weaknesses:
 - in the top's drop analysis each slice draws its own run's workload power
   (57.8 mW) also for scan shift, where it draws 32.1 mW;
 - the register files' clocks are padded only when early; in R15 they arrive
-  up to 35 ps after the top registers' mean, within the skew limit;
+  up to 37 ps after the top registers' mean at the slow corner, within the
+  skew limit;
 - no constraint limits clock-path transition, so the clock-slew script
   records that it has nothing to judge; sign-off's own clock check holds it to
   60 ps at typical (41.5 ps in the slice).
