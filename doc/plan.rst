@@ -42,8 +42,8 @@ None reaches 25,000, so ``WAYS`` is 6. A slice then has 12 macros and the
 engine 8 x ``WAYS`` + 4 = 52. Every figure below is given for ``WAYS`` = 6.
 
 Figures marked *(estimate)* rest on the SRAMs' abstract views and
-typical-only timing models, or on planned cell counts. Measured figures are
-kept in the run records.
+typical-only timing models, or on planned cell counts. Every measured figure
+names the run that made it, and the run records hold the details.
 
 Normal operation
 ----------------
@@ -280,10 +280,165 @@ Pseudonyms.
 Sizes and margins
 -----------------
 
-Area and utilization
-~~~~~~~~~~~~~~~~~~~~
+Measured figures below come from run R16 at commit adf334f, which took the
+slice of run R07 and the top of run R15 through sign-off, unless another run
+is named. The flow changes after R16, with the top's M7 straps (see Power)
+and a clock-path transition limit (see Clock budget), so every figure of R16
+is to be replaced by that of the final clean run where the two differ.
 
-.. list-table::
+Size
+~~~~
+
+.. list-table:: Size by level (run R16, commit adf334f)
+   :header-rows: 1
+   :widths: 14 18 14 14 26 14
+
+   * - Level
+     - Estimate
+     - Synthesized cells
+     - Placed logic cells
+     - Physical-only cells (taps, fill, decap)
+     - SRAM macros
+   * - Slice, each
+     - 25,000
+     - 24,317
+     - 30,969
+     - 56,708 (2,851, 17,534, 36,323)
+     - 12, against 8 at ``WAYS`` = 4
+   * - Top, own
+     - 15,000
+     - 22,849
+     - 33,737
+     - 170,574 (5,119, 21,387, 144,068)
+     - 4
+   * - Engine
+     - about 115,000 placed
+     - 120,117
+     - 157,613
+     - 397,406 (16,523, 91,523, 289,360)
+     - 52, against 36 at ``WAYS`` = 4
+
+Synthesized cells are the standard cells of the synthesized netlist, with
+the macros and, at the top, the slices left out, as the sign-off command's
+size check records them. Placed logic cells are every standard cell of the
+final layout other than taps, fill and decap, which are counted apart from
+the final DEF. The engine row is four slices and the top.
+
+Synthesis gives the engine 120,117 cells, 4.5% above the estimate. Placement
+adds 6,652 cells to a slice and 10,888 to the top, nearly all of them timing
+repair buffers (6,217 a slice and 9,632 at the top, many of them hold buffers
+on scan shift paths, runs R07 and R08) and clock tree buffers (625 a slice and
+1,022 at the top), so the engine has 157,613 placed logic cells. The estimate is not a limit, and the
+design is neither padded nor cut to reach it.
+
+The number of macros follows from ``WAYS``. The rule is to set ``WAYS``
+once, after the first synthesis, to the accepted value whose slice comes
+nearest the estimate of 25,000 cells. The first synthesis of the complete
+slice RTL (run R01) counted 19,850, 20,852, 21,515 and 22,258 cells at
+``WAYS`` = 3, 4, 5 and 6, each way adding a forward and a reverse macro, a
+row hash, a way compare and its share of the insert engine and memory test.
+None reaches 25,000, so the nearest is the largest accepted value, 6, which
+gives 12 macros a slice and 52 in all instead of the planned 36. The slice
+grew to 24,329 cells when its request and response queues were raised to 24
+entries (runs R06 and R07).
+
+The top's 22,849 cells exceed its estimate because of the landing buffers,
+which the response crossbar and the log arbiter keep for every slice under
+the landing credits (see Credits). The cells were counted per unit in the
+hierarchical synthesized netlist of R16, as every standard-cell instance
+below each instance of ``mapping_engine``, with the slices and the four
+register-file macros left out. The sum is the 22,849 of the size check.
+
+.. list-table:: Cells of the top by unit (run R16, synthesized netlist)
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Unit (instance)
+     - Cells
+     - Of which landing buffers
+     - Registers
+   * - Response crossbar (``u_response_crossbar``), 8 result landing buffers
+       of 8 entries and the slice-edge stages
+     - 8,698
+     - 7,976
+     - 3,204
+   * - Log arbiter (``u_log_arbiter``), 4 record landing buffers of 4
+       entries and the slice-edge stages
+     - 3,536
+     - 2,971
+     - 1,444
+   * - Reorder buffer (``u_reorder_buffer``), output queue 968, macro
+       wrappers 544
+     - 3,366
+     -
+     - 800
+   * - Commit control (``u_commit``)
+     - 1,260
+     -
+     - 566
+   * - Log queue (``u_log_queue``), output queue 478, macro wrapper 378
+     - 971
+     -
+     - 219
+   * - Request crossbar (``u_request_crossbar``)
+     - 706
+     -
+     - 464
+   * - Memory test (``u_bist``)
+     - 591
+     -
+     - 142
+   * - Test access port (``u_tap``)
+     - 500
+     -
+     - 180
+   * - Ring node (``u_ring_node``)
+     - 435
+     -
+     - 80
+   * - Status crossing (``u_status_crossing``)
+     - 345
+     -
+     - 170
+   * - Shadow registers (``u_config``)
+     - 331
+     -
+     - 284
+   * - Input stage (``u_input``)
+     - 214
+     -
+     - 145
+   * - Status (``u_status``), commit crossing (``u_commit_crossing``) and
+       resets (``u_reset``)
+     - 181
+     -
+     - 92
+   * - Cells of ``mapping_engine`` itself, 1,136 of them inverters after
+       registers at the output ports and slice inputs, since the kit's
+       flip-flop has an inverted output only
+     - 1,715
+     -
+     - 0
+   * - Total
+     - 22,849
+     - 10,947
+     - 7,790
+
+The twelve landing buffers hold 3,728 registers and take 10,947 cells, and
+the rest of the top comes to 11,902 cells, under its estimate. They are
+sized by the credits, eight entries a result side because four could not
+carry a busy server's results (see *Design review*, D1), and four a log.
+
+The ``cells`` value of each level's locked sign-off limits, 50,000 a slice
+and 30,000 at the top, is not a planned size. It is a ceiling on synthesized
+cells at twice each level's estimate, since synthesis settings alone can move
+a count by half. In R16 the size check counted 23,927 cells in the slice and
+22,546 at the top, buffers and ties aside.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Outline (run R16)
    :header-rows: 1
    :widths: 28 36 36
 
@@ -292,28 +447,31 @@ Area and utilization
      - Top
    * - Macros
      - 12 x 16.72 x 42.0 um = 8,427 um2
-     - 4 x 8.36 x 33.6 um = 1,124 um2
-   * - Cells
-     - 6,461 registers among 22,258 cells at 16 request credits (run R01);
-       7,451 registers among 24,329 cells with 24 credits (run R07)
-     - 15,000 cells of its own planned *(estimate)*, 4,199 um2 at the top's
-       floorplan (run R05)
+     - 4 x 8.36 x 33.6 um = 1,124 um2 and 4 slices
+   * - Core
+     - 133.272 x 186.570 um (1:1.3999)
+     - 568.296 x 277.830 um
    * - Outline
-     - 135.43 x 188.73 um = 25,560 um2
-     - 581.26 x 290.79 um = 169,024 um2
+     - 135.432 x 188.730 um = 25,560 um2, at most 25,800
+     - 581.256 x 290.790 um = 169,023 um2 (1.9989:1), at most 170,700
    * - Utilization
-     - 53% of the core
-     - 10.5% of the 568.30 x 89.10 um south band with the register files
+     - 53.32% at floorplan, 55.8% routed
+     - 12.4% of the 568.30 x 89.10 um south band, cells and register files
+   * - Channels
+     -
+     - 8.856 um, at most 10
 
-At 53% of cell and macro area the slice's core is 133.27 um wide and
-186.57 um tall (1:1.400), and 1.08 um of space on each side gives the outline.
-The top's width is four slice widths, three channels and a margin of 6.48 um
-at each side. A channel is the smallest width of at least 8.64 um that puts
-every slice's pins on the top's M5 tracks, which is 8.856 um, since the slice
-is 135.432 um wide. The height is half the width, rounded up to whole rows,
-which gives 1.999:1. The slices stand flush with the core's north edge, so
-the south band is 89.10 um high. It is sized by the outline, not by its
+At 53% of cell and macro area the slice's core is 133.272 um wide and
+186.570 um tall (1:1.4), and 1.08 um of space on each side gives the
+outline. The top's width is four slice widths, three channels and a margin of
+6.48 um at each side. A channel is the smallest width of at least 8.64 um,
+in whole sites, that puts every slice's pins on the top's M5 tracks, which is
+8.856 um, since the slice is 135.432 um wide. The height is half the width,
+rounded up to whole rows. The slices stand flush with the core's north edge,
+so the south band is 89.10 um high. It is sized by the outline, not by its
 logic, and leaves ample room for the crossbars' buses and the clock wiring.
+The outline limits are those of the layouts at RTL freeze, kept as goals in
+the sign-off limits.
 
 Hit latency
 ~~~~~~~~~~~
@@ -363,7 +521,10 @@ An outer slice takes 14 cycles, or 15 when both addresses of the descriptor go
 to one slice and the second waits a cycle to issue. An inner slice has no
 second request or response stage and takes 12 or 13. This leaves at least one
 cycle under the limit. A re-identification takes two cycles more in the slice,
-16 or 17 at the outer slices, and is not held to the limit.
+16 or 17 at the outer slices, and is not held to the limit. The testbench's
+workload run measured at most 15 cycles over its uncontended probe (run R16),
+and the slice's own run latency 6 cycles for a mapping request and 8 for a
+re-identification.
 
 Credits
 ~~~~~~~
@@ -423,7 +584,9 @@ correlate their buckets, so the cap is to be confirmed from the move counts
 measured in the workload run, which fills the tables to the cap. It stands if
 the average cost of an insert over the last eighth of the fill is at most
 8 SRAM cycles. Otherwise it is lowered to the highest fill at which that
-holds. The testbench does not report move counts yet, so the cap is not yet
+holds. In run R16 the workload run accepted 1.0 descriptor a cycle until the
+first slice reached the cap, so inserts kept pace with lookups up to it. The
+testbench does not report move counts yet, so the cap itself is not
 confirmed.
 
 Other margins
@@ -651,11 +814,57 @@ since M7 is a vertical layer in this kit and no slice covers the band. The
 top's own registers hang on a branch whose delay matches a slice's internal
 latency. Macros hang on the register tree, not on a tree of their own.
 
+Clock budget
+~~~~~~~~~~~~
+
 Insertion delay must be at most 600 ps and skew at most 100 ps across the
-hierarchy, measured on flat timing. The plan is about 250 ps of trunk and
-200 ps inside a slice *(estimate)*, which leaves 150 ps of the insertion
-limit. ``ring_clk`` and ``tck`` have small trees near their pins on the south
-edge.
+hierarchy, measured on flat timing. The plan was about 250 ps of trunk and
+200 ps inside a slice, which leaves 150 ps of the insertion limit. The layouts
+of R16 give the following at the slow corner (trunk report of the top and the
+project's clock measurement on both levels' extracted wires).
+
+.. list-table:: Core clock budget, slow corner (run R16)
+   :header-rows: 1
+   :widths: 46 22 32
+
+   * - Item
+     - Plan
+     - Measured
+   * - Trunk, ``clk`` pin to a slice's clock pin
+     - about 250 ps
+     - 243.2 to 250.3 ps
+   * - Inside a slice, clock pin to its registers (mean)
+     - about 200 ps
+     - 207.5 ps
+   * - Slice registers
+     -
+     - 407.5 to 483.7 ps
+   * - Top registers
+     - to match the slices
+     - 440.2 to 504.6 ps, mean 452.8 ps
+   * - Insertion, latest late arrival (rise / fall)
+     - at most 600 ps
+     - 504.6 / 524.6 ps
+   * - Skew (rise / fall)
+     - at most 100 ps
+     - 72.9 / 63.1 ps, and 61.6 / 80.3 ps at the fast corner
+
+Skew is the spread of the pins' latencies, each taken midway between its
+early and its late arrival, over every register and macro clock pin of both
+levels. The spread from the earliest early arrival to the latest late one
+applies the 5% derates in opposite directions to the two ends of the common
+trunk. It is reported, 137.1 ps, and not judged (runs R10 to R15).
+
+Clock-path transition is limited to 100 ps in every mode and corner, about a
+third of the data limit of 320 ps and under a tenth of the core period, so
+that the registers' and macros' timing tables are read in their dense range.
+The trees aim at 60 ps. In R16 no constraint set that limit yet, so the
+project's clock-slew check had nothing to judge. The sign-off command's clock
+check read 41.5 ps in the slice and 35.6 ps at the top at the typical corner,
+and the top's largest clock-pin slew over all corners was 55.6 ps.
+
+``ring_clk`` and ``tck`` have small trees near their pins on the south edge,
+with 153 to 194 ps and 161 to 195 ps of insertion at the slow corner.
 
 Floorplan
 ---------
@@ -694,8 +903,54 @@ Power
 
 Bumps stand on one 50 um grid over the top's outline, with VDD and VSS
 alternating as a checkerboard, so each rail has a bump every 70.7 um
-diagonally. Each bump feeds the M9 straps over its 16 um pad, and sign-off
-models it as points spread over the pad.
+diagonally. The outline holds 12 columns and 6 rows, 72 bumps, centred on the
+die, so the first stands at (15.628, 20.395) um and is VDD. Each bump feeds
+the M9 straps of its own net under its 16 um pad, two of them except for the
+three VSS bumps of the west column, which cover one. Sign-off models a bump
+as five points 3.6 um apart along each such strap, 360 points for VDD and
+345 for VSS.
+
+Supply grid
+~~~~~~~~~~~
+
+.. list-table:: Supply straps, width and pitch of each net
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - Layer
+     - Slice
+     - Top
+     - Purpose
+   * - M1, M2
+     - 0.018 um rails every 0.54 um
+     - the same in the south band
+     - cell rows
+   * - M5
+     - 0.12 um every 5.4 um
+     - the same, and every 1.08 um over each register file
+     - joins the rails and the macros' M4 supply pins to M6
+   * - M6
+     - 0.288 um every 5.4 um, the slice's supply pins
+     - the same in the south band
+     - joins M5 to the slice pins or to M7
+   * - M7
+     -
+     - 0.544 um every 2.7 um over the whole core, 20.1% of the layer for
+       each net
+     - joins every slice M6 strap and the band's M6 to M8
+   * - M8, M9
+     -
+     - 1.6 um every 10 um, VDD and VSS 5 um apart, 16% of the layer for each
+       net
+     - carry the bumps' current; M9 straps are the top's supply pins
+
+The M7 straps were 1.088 um every 5.4 um in R15 and R16. That width breaks
+the deck's rule M7.W.2, which allows at most 0.64 um, so they are 0.544 um
+every 2.7 um, 17 times the 32 nm minimum as M7.W.3 asks, with the same metal
+share. That layout (run R17) routed with no violation.
+
+IR drop
+~~~~~~~
 
 Static IR drop is limited to 3% per rail at 1.25 times the worse of an
 all-new-address insert storm and scan shift, with 2 mW for each active macro.
@@ -710,8 +965,52 @@ and M7 joins every slice M6 strap.
 
 The first IR analysis, made on the top's floorplan with 25 mW assumed for
 each slice (run R05), gave a worst drop of 0.99% on VDD and 0.96% on VSS
-*(estimate)*, within the top's share. Sign-off measures the insert storm.
-Scan shift power comes from the chain simulation.
+*(estimate)*. Sign-off's power and drop checks, run at the typical corner
+with the activity of the testbench's storm run and of its scan shift run,
+gave the following. Every figure rests on the SRAMs' estimated power and is
+an estimate.
+
+.. list-table:: Drop by level (run R16, typical corner)
+   :header-rows: 1
+   :widths: 30 16 14 14 26
+
+   * - Level and run
+     - Power
+     - VDD
+     - VSS
+     - Share
+   * - Slice, insert storm
+     - 56.8 mW
+     - 0.27%
+     - 0.37%
+     - 0.4%
+   * - Slice, scan shift
+     - 32.1 mW
+     - 0.14%
+     - 0.14%
+     - 0.4%
+   * - Top with its slices, insert storm
+     - 263.3 mW
+     - 1.46%
+     - 1.38%
+     - 2.0%
+   * - Top with its slices, scan shift
+     - 244.2 mW
+     - 1.43%
+     - 1.38%
+     - 2.0%
+   * - Both levels, worse run, times 1.25
+     -
+     - 2.16%
+     - 2.18%
+     - 3%
+
+The top's analysis draws each slice's power from the slice's own workload
+run (57.8 mW) in either run, so its shift figure is high. The storm is the
+worse run at both levels, and (1.4567% + 0.2743%) x 1.25 = 2.164% on VDD and
+(1.3816% + 0.3657%) x 1.25 = 2.184% on VSS. With the M7 straps of R17 the top
+read 1.49% on VDD and 1.43% on VSS at the workload, by the same checks run on
+their own. These figures are to be replaced by those of the final clean run.
 
 Test
 ----
@@ -721,11 +1020,12 @@ Scan
 
 Every flop is on one of 32 scan chains that the flow orders by placement,
 none longer than 1.05 times the mean. Each slice has 8 chains of its own, with
-ports ``scan_in[7:0]`` and ``scan_out[7:0]``, about 810 flops each. Slice s
-takes the engine's ``scan_in[8s+7:8s]`` and drives ``scan_out[8s+7:8s]``. The
-flow continues each chain from the slice's ``scan_out`` through top flops to
-the engine's pin, which balances the chain lengths. Shift runs at 10 ns with
-``scan_en`` and ``test_mode`` at 1.
+ports ``scan_in[7:0]`` and ``scan_out[7:0]``, 931 or 932 registers each.
+Slice s takes the engine's ``scan_in[8s+7:8s]`` and drives
+``scan_out[8s+7:8s]``. The flow continues each chain from the slice's
+``scan_out`` through top flops to the engine's pin, which balances the chain
+lengths at 1,174 to 1,176 shift cycles, the longest 1.001 times the mean
+(run R16). Shift runs at 10 ns with ``scan_en`` and ``test_mode`` at 1.
 
 A lockup latch (``DLLx1``) sits on the launching side wherever a chain crosses
 a clock domain or a partition edge. No chain ends on a lockup latch, since the
