@@ -4,11 +4,15 @@ Integration notes
 The mapping engine is delivered as one hard block, ``mapping_engine``, which
 contains four instances of the hard block ``mapping_slice``. Descriptors enter
 on the west edge and leave on the east edge, ``clk`` enters at the southwest
-corner, and every other port is on the south edge. The supply is taken from
-bumps over the outline, which land on the block's M9 straps. The bump map and
-the design with its clocks and resets are given in *Mapping engine
-specification*, and the ports, formats and registers in *Mapping engine
-interface*.
+corner, and every other signal port is on the south edge. The supply is taken
+from bumps over the outline, which land on the block's M9 straps. The design,
+its sizes and its budgets are given in *Mapping engine specification*, and the
+ports, formats and registers in *Mapping engine interface*.
+
+Figures in these notes come from run R16 at commit adf334f (the slice of run
+R07 and the top of run R15) unless another run is named. The top's supply
+straps and the clock-path transition limit change after R16, so these figures
+are to be replaced by those of the final clean run where the two differ.
 
 .. list-table::
    :header-rows: 1
@@ -18,60 +22,121 @@ interface*.
      - ``mapping_engine``
      - ``mapping_slice``
    * - Outline
-     - 581.26 x 290.79 um
-     - 135.43 x 188.73 um, four instances in a row along the north edge
+     - 581.256 x 290.790 um
+     - 135.432 x 188.730 um, four instances in a row along the north edge
    * - Macros
      - 52 in all, 4 ``fakeregfile_128x64`` of its own
      - 12 ``fakeram_256x64``, 6 forward and 6 reverse ways
    * - Routing layers
      - Signals M1 to M7, supply mesh on M8 and M9
      - M1 to M6, supply pins on M6
-
-The derivation of these sizes is given in *Mapping engine specification*,
-Sizes and margins, and the placement of the slices in its section Floorplan.
+   * - Placed cells (run R16)
+     - 157,613 logic cells with the slices, 397,406 taps, fill and decap
+     - 30,969 logic cells, 56,708 taps, fill and decap
 
 Clocks
 ------
 
-.. list-table::
+.. list-table:: Clock pins and arrival at the port registers (run R16)
    :header-rows: 1
-   :widths: 14 40 46
+   :widths: 12 22 16 30 20
 
    * - Clock
-     - Source in ``func`` and ``bist``
-     - Notes
+     - Pin (M5, south edge)
+     - Period in ``func`` and ``bist``
+     - Mean arrival at the port registers, slow / typical / fast
+     - Port registers from their mean, slow corner
    * - ``clk``
-     - The chip's clock generator, placed at the block's southwest corner.
-     - Drives the slices and most of the top. The block's own tree balances
-       the four slices and the top from the corner pin.
+     - x = 2.892 um, at the southwest corner
+     - 1.176 ns
+     - 420.3 / 326.2 / 276.3 ps
+     - within 41.2 ps (limit 58.8 ps)
    * - ``ring_clk``
-     - The configuration ring's clock, shared by every node of the ring.
-     - Asynchronous to ``clk``.
+     - x = 235.884 um
+     - 5 ns
+     - 175.6 / 128.1 / 102.5 ps
+     - within 2.6 ps
    * - ``tck``
-     - The chip's test port.
-     - Asynchronous to both others.
+     - x = 184.620 um
+     - 20 ns
+     - 183.8 / 142.3 / 119.3 ps
+     - within 2.7 ps
 
-The periods are given in *Mapping engine specification*, Clocking. In
-``shift`` the tester's scan clock must reach all three clock pins, so the
-chip's clock selection provides a scan clock path to each of them.
+``clk`` comes from the chip's clock generator at the southwest corner. The
+block's own tree carries it from the pin to the four slices and to the top's
+registers. Its insertion delay is at most 504.6 ps on the rising edge and
+524.6 ps on the falling edge at the slow corner, with 72.9 ps of skew across
+both levels against the specification's 600 ps and 100 ps (see *Mapping engine
+specification*, Clock budget). The chip's tree ends at the block's ``clk``
+pin and needs no balancing inside the block.
+
+Every port budget counts from the mean clock arrival at the block's port
+registers, which the constraints resolve on the extracted wires. The chip's
+tree must therefore clock the registers that face the block's ports at the
+time of the ``clk`` pin plus that mean, 420.3 ps later at the slow corner.
+Any difference between the two counts against the outside share of each
+port budget, which the constraints take as ideal. The same holds for
+``ring_clk`` and ``tck`` with their own means.
+
+``ring_clk`` is the configuration ring's clock, shared by every node of the
+ring, and ``tck`` is the chip's test clock. The three clocks are asynchronous
+to each other in ``func`` and ``bist``. In ``shift`` the tester's scan clock
+must reach all three clock pins at a 10 ns period, so the chip's clock
+selection gives each of them a scan clock path, and the three are timed as
+one related clock.
 
 Resets and start-up
 -------------------
 
 ``rst_n`` and ``ring_rst_n`` are active low and may be asserted and released
-at any time, independently of each other. Each must be held low for at least
-the minimum length, counted in cycles of its own clock, and that clock must
-run while it is held, since the reset acts synchronously after its
+at any time, in any order and independently of each other. Each is held low
+for at least its minimum length, counted in cycles of its own clock, and that
+clock must run while it is held, since the reset acts synchronously after its
 synchronizer. The test access port has no reset pin and is reset through
-``tms``. The minimum lengths and what each reset clears are given in *Mapping
-engine specification*, Resets.
+``tms``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 16 40
+
+   * - Reset
+     - Synchronizer
+     - Minimum length
+     - Clears
+   * - ``rst_n``
+     - Two flip-flops on ``clk``, then one register a slice in the top and
+       the slice's own input register
+     - 16 ``clk`` cycles
+     - Every queue, stage and buffer of the top and the slices, the log
+       queue with its unsent records, the key lock and the memory test
+       results. Starts the table sweep, after which the engine waits for a
+       commit.
+   * - ``ring_rst_n``
+     - Two flip-flops on ``ring_clk``
+     - 16 ``ring_clk`` cycles
+     - The ring node, the ring side of the commit and status handshakes and
+       the status copy. Shadow registers and the core's active keys stay.
+   * - Test access port
+     - None, ``tms`` is sampled on ``tck``
+     - 5 ``tck`` cycles with ``tms`` at 1
+     - Controller state, instruction (to ``IDCODE``), a pending memory test
+       request and the port's copy of the memory test status.
+
+``test_mode`` is static. It passes a two-flop synchronizer on ``clk``, which
+the core reset clears. The full effect of each reset, and why 16 cycles cover
+every pipeline and handshake that it must clear, are given in *Mapping engine
+specification*, Resets. No port accepts a transfer while the logic behind it
+is in reset. ``s_desc_tready``, ``m_desc_tvalid`` and ``m_log_tvalid`` fall
+at the third rising edge of ``clk`` after ``rst_n`` falls.
 
 After power-up the engine is brought into service as follows:
 
 1. Hold ``rst_n`` and ``ring_rst_n`` low with both clocks running, keep
    ``test_mode`` and ``scan_en`` at 0, and reset the test access port.
-2. Release both resets. The engine sweeps its tables and then waits for a
-   commit, with ``s_desc_tready`` at 0.
+2. Release both resets, in either order. The engine sweeps its tables and
+   then waits for a commit, with ``s_desc_tready`` at 0. The ring node takes
+   bytes from the fourth rising edge of ``ring_clk`` after ``ring_rst_n``
+   rises.
 3. Write ``MODE``, ``EPOCH``, ``FEISTEL_KEY_LO``, ``FEISTEL_KEY_HI`` and every
    ``HASH_KEY_i`` over the ring, since the shadow registers have no reset.
 4. Write 1 to ``COMMIT``. After the window given in *Mapping engine
@@ -80,58 +145,277 @@ After power-up the engine is brought into service as follows:
    applied.
 5. Offer descriptors.
 
-Configuration ring
-------------------
+Port timing
+-----------
 
-The engine is one node of a byte-wide daisy chain. ``ring_in_*`` comes from
-the previous node's outputs and ``ring_out_*`` goes to the next node's
-inputs. Each byte passes through the node in one ``ring_clk`` cycle. The
-engine answers to the node id given in *Mapping engine interface*, Ring
-frames, which no other node on the ring may use. A read frame addressed to the
-engine carries the register's value onward, so the host finds the answer in
-the frame when it comes back around the ring. A ring reset of this node cuts a
-frame that it is passing, and the nodes after it receive that frame short and
-apply nothing from it.
+The constraints of each mode are in ``constraints/mapping_engine.sdc``, and
+the hand-off holds them resolved for each mode. Every input is driven by a
+``BUFx2_ASAP7_75t_R`` and every output drives 4 fF. Minimum input and output
+delays are 0, so the outside may change a signal at the launching edge. The
+slack columns give the worst path of each group in run R16, setup at the slow
+corner and hold at the fast corner; ``func`` and ``bist`` are constrained
+alike and give the same figures.
 
-Test access port
-----------------
+.. list-table:: Port budgets by mode
+   :header-rows: 1
+   :widths: 26 14 14 14 16 16
 
-The port daisy-chains with the chip's other test ports. ``tdi`` comes from the
-previous device or the chip's test data input, and ``tdo`` goes to the next.
-``tdo_en`` is 1 while the port shifts and serves as the enable of the chip's
-test data output or of its chain selection. The instruction register is 4 bits
-long, and the port has no boundary-scan register. The ``IDCODE`` value and the
-data registers are given in *Mapping engine interface*, Test access port.
+   * - Ports
+     - Clock, edge
+     - ``func``, ``bist``
+     - ``shift``
+     - Setup slack
+     - Hold slack
+   * - ``s_desc_tdata``, ``_tuser``, ``_tvalid``
+     - ``clk`` rise
+     - in 470 ps
+     - not timed
+     - +182 ps
+     - +22 ps
+   * - ``s_desc_tready``
+     - ``clk`` rise
+     - out 530 ps
+     - not timed
+     - +257 ps
+     - +150 ps
+   * - ``m_desc_tdata``, ``_tuser``, ``_tvalid``
+     - ``clk`` rise
+     - out 530 ps
+     - not timed
+     - +335 ps
+     - +92 ps
+   * - ``m_desc_tready``
+     - ``clk`` rise
+     - in 470 ps
+     - not timed
+     - +125 ps
+     - +52 ps
+   * - ``m_log_tdata``, ``_tvalid``
+     - ``clk`` rise
+     - out 590 ps
+     - not timed
+     - +270 ps
+     - +82 ps
+   * - ``m_log_tready``
+     - ``clk`` rise
+     - in 590 ps
+     - not timed
+     - +111 ps
+     - +35 ps
+   * - ``ring_in_*``
+     - ``ring_clk`` rise
+     - in 2.5 ns
+     - not timed
+     - +1.510 ns
+     - +16 ps
+   * - ``ring_out_*``
+     - ``ring_clk`` rise
+     - out 2.5 ns
+     - not timed
+     - +2.224 ns
+     - +68 ps
+   * - ``tms``, ``tdi``
+     - ``tck`` rise
+     - in 9 ns
+     - not timed
+     - +10.523 ns
+     - +24 ps
+   * - ``tdo``, ``tdo_en``
+     - ``tck`` fall
+     - out 10 ns
+     - not timed
+     - +9.596 ns
+     - +117 ps
+   * - ``scan_in[31:0]``
+     - ``clk`` rise
+     - not timed
+     - in 5 ns
+     - +4.599 ns
+     - +20 ps
+   * - ``scan_out[31:0]``
+     - ``clk`` rise
+     - not timed
+     - out 5 ns
+     - +4.613 ns
+     - +66 ps
+   * - ``scan_en``
+     - static
+     - held at 0
+     - held at 1
+     -
+     -
+   * - ``test_mode``
+     - static
+     - into its synchronizer within 1.176 ns
+     - held at 1
+     -
+     -
+   * - ``rst_n``, ``ring_rst_n``
+     - asynchronous
+     - into the synchronizer within one period of its clock
+     - the same
+     -
+     -
 
-``tdo`` and ``tdo_en`` change on the falling edge of ``tck``. Their 10 ns
-output budget is taken against that falling edge, so sign-off shows that they
-settle at the pin within 10 ns of the falling edge that launches them, and
-they hold their value until the next falling edge. At the 20 ns period of
-``tck``, ``tdo`` is therefore valid from the rising edge that follows the
-launching edge until the next falling edge, a window of 10 ns. A tester
-strobes within that window. A device that samples ``tdo`` on the rising edge,
-as the next port in a chain does, relies on the engine's actual output delay
-being shorter than the budget. Sign-off reports that difference as the slack
-on ``tdo``, and the board delay and setup time of the receiving device must
-fit within it. Each nanosecond by which the ``tck`` period exceeds 20 ns adds
-half a nanosecond to this margin.
+Where a port is not timed in a mode, its paths carry nothing that is sampled
+there. Sign-off holds ``scan_en`` constant in every mode, so its switch
+between shift and capture is not timed by sign-off. Paths between the clocks
+outside ``shift`` are four-phase handshakes with two-flop synchronizers,
+bounded by one core period with no hold check.
 
-Scan
+``tdo`` and ``tdo_en`` change on the falling edge of ``tck``, as IEEE 1149.1
+requires. Their 10 ns output budget is taken against that falling edge, so
+sign-off shows that they settle at the pin within 10 ns of the falling edge
+that launches them, and they hold their value until the next falling edge. At
+the slow corner ``tdo`` settles 0.58 ns after the falling edge at the ``tck``
+pin. At the 20 ns period of ``tck``, a tester strobes within the 10 ns from
+the following rising edge to the next falling edge. A device that samples
+``tdo`` on the rising edge, as the next port in a chain does, has the rest of
+the half period, about 9.4 ns, for the board delay and its own setup time.
+Each nanosecond by which the ``tck`` period exceeds 20 ns adds half a
+nanosecond to this margin.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, with no power domains.
+Its supply pins are its M9 straps, 1.6 um wide, 58 of ``VDD`` and 57 of
+``VSS``, running north to south every 10 um for each net with the two nets
+5 um apart. The slice's supply pins are its M6 straps, which the top's M7
+joins.
+
+The bumps stand on one 50 um grid over the outline, 12 columns by 6 rows,
+each with a 16 um pad. Bump (c, r), for column c = 0 to 11 from the west and
+row r = 0 to 5 from the south, stands at (15.628 + 50c, 20.395 + 50r) um and
+is ``VDD`` when c + r is even and ``VSS`` when it is odd, 36 of each. The
+straps are placed so that every pad covers two straps of its own net, except
+the three ``VSS`` pads of column 0, which cover one. The feed points that
+sign-off uses are written from the routed grid by
+``flow/mapping_engine/bumps.tcl`` into ``signoff/mapping_engine.bumps.toml``,
+five points along each strap under a pad, 360 for ``VDD`` and 345 for
+``VSS``.
+
+.. list-table:: Power by mode (run R16, typical corner, 0.70 V)
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Mode and run
+     - Engine
+     - Notes
+   * - ``func``, workload
+     - 264.9 mW
+     - 57.8 mW in each slice, 33.8 mW in the top's own cells and macros
+   * - ``func``, insert storm
+     - 263.3 mW
+     - the drop run; a slice draws 56.8 mW
+   * - ``shift``, 10 ns
+     - 244.2 mW as analysed
+     - counts each slice at its workload power; a slice draws 32.1 mW in
+       shift, so the engine draws about 141 mW
+   * - ``bist``
+     - not measured
+     -
+
+The SRAMs have typical views only, and their power is what their Liberty
+gives, so every power and drop figure is an estimate. Static drop is limited
+to 3% per rail at 1.25 times the worse of the storm and shift, shared as 0.4%
+inside a slice and 2.0% at the top.
+
+.. list-table:: Static drop of each level, worse run (run R16)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Level
+     - ``VDD``
+     - ``VSS``
+     - Share
+   * - Slice, from its M6 pins
+     - 0.27%
+     - 0.37%
+     - 0.4%
+   * - Top, from the bumps to the slice pins and its cells
+     - 1.46%
+     - 1.38%
+     - 2.0%
+   * - Both levels, times 1.25
+     - 2.16%
+     - 2.18%
+     - 3%
+
+With the narrower M7 straps of run R17 the top read 1.49% on ``VDD`` and
+1.43% on ``VSS`` at the workload. The chip's own drop from its supply to the
+bumps is not part of these figures.
+
+Test
 ----
 
-The block has 32 scan chains on ``scan_in[31:0]`` and ``scan_out[31:0]``,
-shifted with ``scan_en`` and ``test_mode`` at 1 and the scan clock on all
-three clock pins. Their external budgets are given in *Mapping engine
-interface*, Top ports. Chains 8s to 8s + 7 start in slice s, whose own
-``scan_in[7:0]`` and ``scan_out[7:0]`` carry them, and continue through flops
-of the top to the block's ``scan_out`` pins. Lockup latches are inside the
-block wherever a chain crosses a clock domain or a slice edge. Every chain
-ends on a rising-edge ``clk`` flop of the top near its ``scan_out`` pin, so
-each output changes just after a rising edge of the scan clock. The order of
-every chain is delivered as a file with the hand-off views.
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 28 36
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 1.176 ns, ``ring_clk`` 5 ns, ``tck`` 20 ns, asynchronous
+     - Traffic.
+   * - ``bist``
+     - 1
+     - 0
+     - As in ``func``
+     - Memory test through the test access port. ``s_desc_tready`` is held
+       at 0.
+   * - ``shift``
+     - 1
+     - 1
+     - One 10 ns tester clock on all three pins
+     - Scan load and unload.
+
+``test_mode`` is raised only after ``m_desc`` and ``m_log`` have drained, and
+``scan_en`` only while ``test_mode`` is 1. Capture is not a sign-off mode, so
+the capture cycle has not been timed at any speed. After any test, a core
+reset and a commit are required before traffic.
+
+Scan chains
+~~~~~~~~~~~
+
+The block has 32 scan chains from ``scan_in[k]`` to ``scan_out[k]``. Chains
+8s to 8s + 7 start in slice s, run through its 931 or 932 registers and its
+own ``scan_out``, and continue through registers of the top to the block's
+pin. Every chain is 1,174 to 1,176 shift cycles long, the longest 1.001 times
+the mean, and inverts or not as listed in the chain order file (run R16).
+
+Lockup latches (``DLLx1``, open while their clock is low) stand wherever a
+chain crosses a clock domain or a partition edge, 45 in all. Each slice
+segment ends on one (32), and 13 more sit in the top where a chain passes
+between ``clk``, ``ring_clk`` and ``tck``, on chains 1 to 7, 13 and 28 to
+30. Chain 5 also holds the two falling-edge registers of ``tdo`` and
+``tdo_en``. Every chain ends on a rising-edge register of ``clk`` near its
+``scan_out`` pin, so each output changes just after a rising edge of the scan
+clock. The scan shift simulation shifts every chain of the final netlists at
+its traced length and inversion.
+
+Test access port
+~~~~~~~~~~~~~~~~
+
+The port daisy-chains with the chip's other test ports. ``tdi`` comes from
+the previous device or the chip's test data input, and ``tdo`` goes to the
+next. ``tdo_en`` is 1 while the port shifts and serves as the enable of the
+chip's test data output or of its chain selection. The block adds one device
+to the chain wherever the chip places it: 4 bits to the instruction chain,
+which capture ``4'b0001``, and 1 bit in bypass. Its identification register
+reads ``32'h1A5E_1001``. The port has no boundary-scan register. Its register
+map is given in *Mapping engine interface*, Test access port.
 
 Memory test
------------
+~~~~~~~~~~~
 
 All 52 macros are tested in parallel by March C- and read back through the
 test access port. ``clk`` runs at its functional period throughout.
@@ -144,56 +428,107 @@ test access port. ``clk`` runs at its functional period throughout.
    lowers by itself, a few ``tck`` cycles later. Nothing needs to be shifted
    to end the request, and no further request is made until the run is read
    out.
-4. Wait for the run to finish. Its length is derived in *Mapping engine
-   specification*, Memory test, and 200 ``tck`` cycles in Run-Test/Idle at
+4. Wait for the run to finish. A slice takes 2,562 ``clk`` cycles (3.0 us)
+   and the top's macros half that, so 200 ``tck`` cycles in Run-Test/Idle at
    the 20 ns period cover it.
-5. Load instruction ``BIST_STATUS`` and shift out its data register. Bit 0,
-   done, comes out first. If done is 0, capture and shift again.
+5. Load instruction ``BIST_STATUS`` and shift out its 53 bits. Bit 0, done,
+   comes out first. If done is 0, capture and shift again.
 6. The test passes when done is 1 and every fail flag is 0. A set flag names
    its macro by the bit map in *Mapping engine interface*, Test access port.
 7. Set ``test_mode`` to 0, apply a core reset and commit again before traffic,
    since the tables hold test patterns and the run's start has cleared the
    engine's active flag.
 
+.. list-table:: ``BIST_STATUS`` words
+   :header-rows: 1
+   :widths: 44 56
+
+   * - State
+     - Word (bit 52 to bit 0)
+   * - After a core reset, before any run
+     - ``53'h0``
+   * - Run in progress
+     - bit 0 at 0, fail flags not yet valid
+   * - Run finished, every macro passed
+     - ``53'h1``, shifted out as a 1 followed by 52 zeros
+   * - Run finished, slice 2 reverse way 1 failed
+     - ``53'h1_0000_0001`` (bit 32 and done)
+   * - Run finished, the log queue macro failed
+     - ``53'h10_0000_0000_0001`` (bit 52 and done)
+
 A TAP reset during the run does not stop it, and withdraws a request that the
 core has not yet acknowledged. A request made with ``test_mode`` at 0 is
-acknowledged and dropped.
+acknowledged and dropped. The final-netlist simulation of the block runs this
+procedure and read ``53'h1`` after its first status read (run R16).
 
-The final-netlist simulation of the block runs this procedure.
+Not signed off, and estimates
+-----------------------------
+
+- The top is not signed off. Its whole sign-off run in R16 failed DRC on rule
+  M7.W.2 alone, with 210 markers on the 1.088 um M7 supply straps. The
+  0.544 um straps of run R17 route with no violation but have had no whole
+  run.
+- The SRAM macros (``fakeram_256x64`` and ``fakeregfile_128x64``) have
+  typical-only timing views, taken at every corner with a 10% derate. Every
+  slack through them, and every power and drop figure, is an estimate
+  (runs R07 and R16).
+- The macros have no layout. The GDS holds them as empty cells, and DRC and
+  LVS take them as their LEF pins (run R16). The chip's memories replace
+  them.
+- The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
+  cells' pins and extracted no device. Its DRC deck ran on 54 of the slice's
+  266 windows and on 354 of the top's 1,770 (run R16).
+- Capture is not timed, nor the switching of ``scan_en``, and power in
+  ``bist`` is not measured (run R16).
+- No constraint limited clock-path transition in R16 (see *Mapping engine
+  specification*, Clock budget).
 
 Hand-off views
 --------------
 
-``make handoff`` writes the following views of ``mapping_slice`` and of
-``mapping_engine`` into ``build/handoff/``, one folder a block, with a list of
-their SHA-256 sums. The top's GDS contains the slices' GDS. Each timing view
-and each mode's constraints come from a session of their own on the final
-database and its extracted parasitics.
+``make handoff`` writes the views of ``mapping_slice`` and of
+``mapping_engine`` into ``build/handoff/``, one folder a level. Each timing
+view and each mode's constraints come from a session of their own on the
+final database and its extracted parasitics.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
-   * - View
+   * - View (LEVEL is the level's name)
      - Content
-   * - GDS
-     - Layout of the block.
-   * - LEF
+   * - ``LEVEL.gds``
+     - Layout. The top's contains the slices' layout, merged in.
+   * - ``LEVEL.lef``
      - Abstract with pins, obstructions and supply pins.
-   * - Liberty
-     - Timing view at the slow, typical and fast corner, in the union of the
-       modes, with the clock propagated through the block's own tree.
-   * - Netlist
-     - Gate-level Verilog after routing, scan chains included.
-   * - SPEF
-     - Extracted parasitics; the kit has one extraction corner.
-   * - SDC
-     - Constraints for ``func``, ``bist`` and ``shift``, with the clocks
-       propagated and the port budgets resolved on the extracted wires.
-   * - Scan chain order
-     - The registers and lockup latches of every chain from ``scan_in`` to
-       ``scan_out``, with its length in shift cycles and its inversion, as
-       traced on the final netlist.
+   * - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - Timing view at each corner, in the union of the modes, with the
+       clock propagated through the level's own tree.
+   * - ``LEVEL.v``
+     - Gate-level Verilog after routing, scan chains included, without
+       physical-only cells (taps, fill and decap).
+   * - ``LEVEL_physical.v``
+     - The same netlist with the physical-only cells.
+   * - ``LEVEL.spef``
+     - Extracted parasitics, one file for each RC corner of the kit's
+       extraction rules, which have one.
+   * - ``LEVEL_func.sdc``, ``_bist.sdc``, ``_shift.sdc``
+     - Constraints of each mode, self-contained, with the clocks propagated
+       and the port budgets resolved on the extracted wires.
+   * - ``LEVEL_scan_chains.txt``
+     - Every chain's scan ports, length in shift cycles and inversion, then
+       its registers and lockup latches from ``scan_in`` to ``scan_out``,
+       as traced on the hand-off netlist and shifted in simulation.
+   * - ``MANIFEST.txt``, ``SHA256SUMS``
+     - Every view with its size and SHA-256 sum, the commit and run it was
+       built from, the final database of each level, the RC corner, the
+       physical-only cells left out of ``LEVEL.v`` and the result of the
+       scan shift.
 
-The register map of the ring and of the test access port is *Mapping engine
-interface*.
+The hand-off of run R16 was written before the netlist without physical-only
+cells and the manifest. It holds one netlist a level (the slice's with its
+56,708 taps, fill and decap, the top's with its 5,119 taps but none of its
+fill and decap), ``SHA256SUMS`` without sizes, commit or run, and
+``scan_chains.txt`` for the chain order. Its ``func`` and ``bist``
+constraints of the top are identical, since the top's constraints treat the
+two modes alike.
