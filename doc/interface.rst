@@ -618,71 +618,185 @@ Test access port
 
 The test access port follows IEEE 1149.1 with the 16-state controller and no
 ``trst``. Five ``tck`` cycles with ``tms`` at 1 reset it from any state, an
-unknown one included, and select ``IDCODE``. The port has no boundary-scan
-register, since the engine is a block inside a chip. The instruction register
-is 4 bits and captures ``4'b0001`` in Capture-IR. A new instruction, and the
-update of a data register, take effect at the rising edge of ``tck`` that
-leaves Update-IR or Update-DR. Registers shift least significant bit first,
-from ``tdi`` towards ``tdo``. ``tdo`` is 0 outside Shift-IR and Shift-DR.
+unknown one included, since the controller also enters Test-Logic-Reset
+whenever ``tms`` has been 1 at five rising edges in a row. The port has no
+boundary-scan register, since the engine is a block inside a chip. ``tms``
+and ``tdi`` are sampled on the rising edge of ``tck``, and ``tdo`` and
+``tdo_en`` change on the falling edge. A new instruction, and the update of a
+data register, take effect at the rising edge of ``tck`` that leaves
+Update-IR or Update-DR. Registers shift least significant bit first, from
+``tdi`` towards ``tdo``. At each falling edge ``tdo`` and ``tdo_en`` take the
+controller's state then: in Shift-IR and Shift-DR ``tdo_en`` is 1 and ``tdo``
+is bit 0 of the shifting register, and in every other state both are 0.
 
-.. list-table::
+.. list-table:: Instruction register
    :header-rows: 1
-   :widths: 14 18 14 54
+   :widths: 30 70
 
-   * - Code
+   * - Property
+     - Value
+   * - Length
+     - 4 bits
+   * - Captured in Capture-IR
+     - ``4'b0001``, so ``tdo`` shows 1, 0, 0, 0 while it shifts out
+   * - Value after Test-Logic-Reset
+     - ``4'b0001``, ``IDCODE``
+
+.. list-table:: Instructions
+   :header-rows: 1
+   :widths: 18 18 22 42
+
+   * - Opcode
      - Instruction
-     - Length
      - Data register
+     - Purpose
    * - ``4'b0001``
      - ``IDCODE``
-     - 32
-     - Captures ``32'h1A5E_1001``: version 1, part number ``16'hA5E1``,
-       manufacturer field 0, bit 0 = 1.
+     - Identification, 32 bits
+     - Identifies the engine in the chip's chain.
    * - ``4'b1000``
      - ``BIST_CTRL``
-     - 1
-     - Captures 0. Update-DR with 1 requests a memory test run.
+     - Memory test control, 1 bit
+     - Requests a memory test run.
    * - ``4'b1001``
      - ``BIST_STATUS``
-     - 8 x ``WAYS`` + 5 = 53
-     - Captures the result of the last run, see below.
-   * - ``4'b1111`` and every other code
+     - Memory test status, 8 x ``WAYS`` + 5 = 53 bits
+     - Reads the result of the last run.
+   * - ``4'b1111`` and every other code, ``4'b0000`` included
      - ``BYPASS``
-     - 1
-     - Captures 0.
+     - Bypass, 1 bit
+     - One bit of delay from ``tdi`` to ``tdo``.
 
-A memory test request is a four-phase handshake with the core. Update-DR of
-``BIST_CTRL`` with 1 raises the request, the core acknowledges it when its
-synchronized copy arrives, and the port lowers the request when it sees the
-acknowledge, a few ``tck`` cycles later. The core acts on the rising edge of
-the request only. A request starts a run of every memory test controller when
+Every data register captures in Capture-DR and shifts in Shift-DR. Bypass
+and the memory test control capture 0.
+
+.. list-table:: Identification register, ``32'h1A5E_1001``
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Bits
+     - Value
+     - Field
+   * - 31:28
+     - ``4'h1``
+     - Version
+   * - 27:12
+     - ``16'hA5E1``
+     - Part number
+   * - 11:1
+     - ``11'h000``
+     - Manufacturer identity, none assigned
+   * - 0
+     - 1
+     - Fixed 1, as IEEE 1149.1 requires
+
+.. list-table:: Memory test control register (``BIST_CTRL``)
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Bit
+     - Captured
+     - Meaning at Update-DR
+   * - 0
+     - 0
+     - 1 raises a run request, 0 does nothing.
+
+A run request is a four-phase handshake with the core. Update-DR of
+``BIST_CTRL`` with bit 0 at 1 raises the request. The core acknowledges it
+when its synchronized copy arrives, and the port lowers the request when the
+acknowledge has passed its own two-flop synchronizer, a few ``tck`` cycles
+later. An Update-DR with 1 while the port still sees the acknowledge of the
+previous request is ignored. The core acts on the rising edge of the request
+only. A request starts a run of every memory test controller when
 ``test_mode`` is 1, and is acknowledged and dropped when it is 0. A TAP reset
 withdraws a pending request and starts nothing. A request that is still
 raised when a core reset ends is taken after the reset. The host makes no
 request during a run. One made then restarts the controllers that have
 already finished, the top's first, and is ignored by the others.
 
-.. list-table:: ``BIST_STATUS``
+A run writes and reads every word of every macro by March C- (up w0; up r0,
+w1; up r1, w0; down r0, w1; down r1, w0; up r0), with all-zero and all-one
+words, and sets a macro's fail flag when any word read differs from the
+expected one. A slice's run takes 2,562 ``clk`` cycles and the top's about
+half that.
+
+.. list-table:: Memory test status register (``BIST_STATUS``), 53 bits
    :header-rows: 1
-   :widths: 28 72
+   :widths: 20 80
 
    * - Bit
-     - Meaning
+     - Meaning when 1
    * - 0
      - Done. Every controller has finished the run.
-   * - 1 + 2 x ``WAYS`` x s + m, that is 1 + 12s + m
-     - Fail flag of macro m of slice s, m = 0 to 11. Macro m below ``WAYS``
-       is forward way m, and from ``WAYS`` up it is reverse way m - ``WAYS``.
-   * - 1 + 8 x ``WAYS`` + j, that is 49 + j
-     - Fail flag of top macro j: 0 buffered descriptor bits, 1 source
-       results, 2 destination results, 3 log queue.
+   * - 1 + 12s + w
+     - Forward way w of slice s failed, w = 0 to 5
+       (``u_slice<s>/u_forward_table/g_way[w].u_ram/u_macro``).
+   * - 7 + 12s + w
+     - Reverse way w of slice s failed, w = 0 to 5
+       (``u_slice<s>/u_reverse_table/g_way[w].u_ram/u_macro``).
+   * - 49
+     - Reorder buffer, descriptor bits macro failed
+       (``u_reorder_buffer/u_descriptor/u_macro``).
+   * - 50
+     - Reorder buffer, source results macro failed
+       (``u_reorder_buffer/u_source/u_macro``).
+   * - 51
+     - Reorder buffer, destination results macro failed
+       (``u_reorder_buffer/u_destination/u_macro``).
+   * - 52
+     - Log queue macro failed (``u_log_queue/u_queue/u_macro``).
+
+In general a slice's macro m, counted from 0 over its ``WAYS`` forward ways
+and then its ``WAYS`` reverse ways, is bit 1 + 2 x ``WAYS`` x s + m, and the
+top's macro j is bit 1 + 8 x ``WAYS`` + j.
+
+.. list-table:: Status bit of each slice macro
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Slice
+     - Way 0
+     - Way 1
+     - Way 2
+     - Way 3
+     - Way 4
+     - Way 5
+   * - 0, forward / reverse
+     - 1 / 7
+     - 2 / 8
+     - 3 / 9
+     - 4 / 10
+     - 5 / 11
+     - 6 / 12
+   * - 1, forward / reverse
+     - 13 / 19
+     - 14 / 20
+     - 15 / 21
+     - 16 / 22
+     - 17 / 23
+     - 18 / 24
+   * - 2, forward / reverse
+     - 25 / 31
+     - 26 / 32
+     - 27 / 33
+     - 28 / 34
+     - 29 / 35
+     - 30 / 36
+   * - 3, forward / reverse
+     - 37 / 43
+     - 38 / 44
+     - 39 / 45
+     - 40 / 46
+     - 41 / 47
+     - 42 / 48
 
 Done and the fail flags are cleared when a run starts and by a core reset.
 Done is ignored for 8 ``clk`` cycles after a start, until every controller
 has dropped the done of its last run, and is raised one ``clk`` cycle after
 the fail flags that it qualifies. Each bit crosses to ``tck`` through its own
-two-flop synchronizer, which a TAP reset clears, so the fail flags are valid
-once done reads 1.
+two-flop synchronizer, which a TAP reset clears and which refills before any
+Capture-DR can follow. The fail flags are therefore valid once done reads 1.
+A run that passed every macro reads ``53'h1``.
 
 Slice ports
 -----------
