@@ -7,10 +7,17 @@ cases through it, recomputed its budgets and reported only faults that they
 could show with a failing case. A second reading of the plan added six cases,
 writing *Mapping engine specification* and *Mapping engine interface* found
 five more, and building and recording the RTL two more. Every fix below is
-part of the specification. The tests and runs named are the ones that cover
-each finding, and their results are kept in the run records as they are made.
-Runs of the engine's testbench are named by the test that they select (for
-example run workload), and runs of the slice's testbench as slice runs.
+part of the specification.
+
+The last column names the test, model, script or run that checks each fix,
+and the run that last passed it. An engine run is one ``+test=`` run of
+``tb/mapping_engine_tb.sv`` (for example engine run ``workload``), and a
+slice run one of ``tb/slice_tb.sv``; the sign-off command's bench check runs
+both sets. The models are ``model/slice_pipeline.m`` and
+``model/messages.m``, run by ``make model``. The gate-level checks are the
+testbenches in ``tests/``, run by ``make gatesim``. Run R16 ran every bench
+run, gate-level check and measurement at commit adf334f, and every one named
+here passed. The models' results are given in *Protocol models*, Results.
 
 Review of the plan
 ------------------
@@ -36,8 +43,9 @@ Review of the plan
        credits. The crossbar grants the oldest result of each side every
        cycle. Request credits return when the response is taken. Log ports
        hold their record until granted.
-     - Run backpressure (forced same-slice pairs, skewed slice loads),
-       every result checked. Messages model.
+     - Engine run ``backpressure`` (forced same-slice pairs, skewed slice
+       loads, held log release), every result checked, run R16. Model
+       ``messages.m``.
    * - R2
      - high
      - One descriptor in four sends both addresses to one slice. A slice that
@@ -45,7 +53,8 @@ Review of the plan
        descriptors a cycle, under the goal of 1.0.
      - The request queue takes two writes a cycle and issues one lookup a
        cycle. Credits count requests.
-     - Run workload, accepted descriptors a cycle at least 1.0.
+     - Engine run ``workload``, ``FIGURE desc_per_cycle`` at least 1.0:
+       1.0 in run R16.
    * - R3
      - high
      - In an all-new storm, 16 admitted inserts fill the 16-entry window. The
@@ -58,8 +67,8 @@ Review of the plan
        stash. The two window slots first kept for moving entries are not
        needed, since a victim takes over the slot of the entry that displaced
        it.
-     - Slice pipeline model (deadlock, one pseudonym per address). Run storm
-       and slice run storm.
+     - Model ``slice_pipeline.m`` (deadlock, one pseudonym per address).
+       Engine run ``storm`` and slice run ``storm``, run R16.
    * - R4
      - high
      - A commit of key K2 finds the prefetch queue holding four pseudonyms of
@@ -70,8 +79,8 @@ Review of the plan
        reorder buffer and log, then swaps keys, flushes the Feistel pipeline
        and prefetch queue, sweeps, loads the counter and writes a commit
        record.
-     - Run commit, with a commit in mid-traffic and in mid-storm, checking
-       uniqueness and re-identification across it.
+     - Engine run ``commit``, with a commit in mid-traffic and in mid-storm,
+       checking uniqueness and re-identification across it. Run R16.
    * - R5
      - high
      - A core reset alone after 500 mappings restarts the counter, so the next
@@ -81,9 +90,9 @@ Review of the plan
        After a core reset no descriptor is accepted until a commit. Log
        records carry the epoch, and the loss of unsent records on reset is
        specified.
-     - Run reset_core, with a core reset alone in mid-traffic, then a commit
-       with a new epoch. No pseudonym repeats, and log and re-identification
-       agree.
+     - Engine run ``reset_core``, with a core reset alone in mid-traffic,
+       then a commit with a new epoch. No pseudonym repeats, and log and
+       re-identification agree. Run R16.
    * - R6
      - high
      - With ``tck`` idle in the field the test access port keeps its power-up
@@ -96,9 +105,11 @@ Review of the plan
        drains the engine before raising ``test_mode``, since a run destroys
        whatever is in flight, and follows every run with a core reset and a
        commit.
-     - Four-state simulation of the TAP reset from an unknown state. Run tap,
-       requesting a test with ``test_mode`` at 0 during traffic. Memory test
-       run on the final netlist, not yet made.
+     - Four-state reset check ``tests/xprop_tb.sv`` (test access port reset
+       from an unknown state). Engine run ``tap``, requesting a test with
+       ``test_mode`` at 0 during traffic. Memory test through the port on
+       the final netlist, ``tests/bist_tap_tb.sv``: 52 of 52 macros pass in
+       run R16.
    * - R7
      - medium
      - With the planned 4 ways, re-identification of pseudonym 1024 folds
@@ -108,9 +119,9 @@ Review of the plan
        only for the active epoch, an index below the allocation index, a
        valid row and a matching stored value. Otherwise the answer is not
        assigned.
-     - Runs tables and storm, and slice run reident, with a pseudonym equal to
-       the allocation index, ``WAYS`` x 256 (1,536) and one of an earlier
-       epoch.
+     - Engine runs ``tables`` and ``storm``, and slice run ``reident``, with a
+       pseudonym equal to the allocation index, ``WAYS`` x 256 (1,536) and one
+       of an earlier epoch. Run R16.
    * - R8
      - high
      - ``tdo`` launched on the falling edge at 10 ns against a 10 ns output
@@ -120,8 +131,10 @@ Review of the plan
      - ``tdo`` and ``tdo_en`` are constrained against the falling edge, with
        the reason beside the constraint. No chain ends on a lockup latch, and
        every chain ends on a rising-edge flop near its ``scan_out``.
-     - Sign-off timing of ``tdo`` in ``func`` and ``bist``. Chain check and
-       shift timing.
+     - Sign-off's slack check: ``tdo`` +9.596 ns in ``func`` and ``bist``,
+       ``scan_out`` +4.613 ns in ``shift``. Chain trace
+       ``scripts/scan_chains.tcl`` and scan shift ``tests/scan_shift_tb.sv``
+       on the final netlists. Run R16.
    * - R9
      - high
      - The plan's bump map gave each rail its own 50 um grid, twice the bumps
@@ -132,8 +145,12 @@ Review of the plan
        wide M8 and M9 straps over the slices and M7 joined to every slice M6
        strap. Shares of 2.0% at the top and 0.4% in a slice. First IR run on
        the floorplan.
-     - IR run on the floorplan and at sign-off, with the bump sources listed
-       in the top's configuration.
+     - Floorplan analysis ``flow/mapping_engine/ir_floorplan.tcl`` (runs R03
+       and R05). Sign-off's ir check with the bump feed points of
+       ``signoff/mapping_engine.bumps.toml``, written by
+       ``flow/mapping_engine/bumps.tcl``, and the drop budget
+       ``scripts/ir_budget.tcl`` (``make measure-ir``): 2.16% and 2.18% in
+       run R16.
    * - R10
      - medium
      - Past about 90% fill, inserts average more than 3 moves, and each then
@@ -142,15 +159,17 @@ Review of the plan
      - A fill cap, planned at 7/8 of the table and confirmed from measured
        move counts, beyond which new addresses are refused as table full. The
        bucket re-read is skipped when the window shows no write to it.
-     - Run workload to the fill cap, with accepted descriptors a cycle and
-       move counts, which it does not report yet. Slice run fill.
+     - Engine run ``workload`` to the fill cap, 1.0 descriptor a cycle in run
+       R16, and slice run ``fill``. The move counts that would confirm the cap
+       are not reported yet, so that part is open.
    * - R11
      - medium
      - A ring reset in mid-frame restarts the node's parser and cuts short the
        frame that it was passing on.
      - Frames carry a start flag. A cut frame is applied by no node, is
        counted, and the node resynchronizes on the next start.
-     - Run reset_ring, with a ring reset alone in each cycle of a frame.
+     - Engine run ``reset_ring``, with a ring reset alone in each cycle of a
+       frame. Run R16.
 
 The same review corrected the planned hit latency of the outer slices to
 15 cycles, one under the limit of 16. The RTL takes 14, or 15 when both
@@ -181,10 +200,11 @@ Second reading of the plan
        carry one result a cycle (D1), and 24 request credits a slice cover the
        two requests a cycle of a busy pair over the 11-cycle credit loop (see
        *Mapping engine specification*, Credits).
-     - Slice run hot, which measures the slice alone. Engine run hot
+     - Slice run ``hot``, which measures the slice alone. Engine run ``hot``
        (``hot_desc_per_cycle`` and ``hot_pair_desc_per_cycle``, goal 1.0):
-       1.0 for both in Verilator. With 16 request credits five seeds had given
-       0.934 to 0.976 for the busy server and 0.727 or 0.800 for the busy pair.
+       1.0 for both in run R16. With 16 request credits five seeds had given
+       0.934 to 0.976 for the busy server and 0.727 or 0.800 for the busy
+       pair.
    * - C2
      - high
      - Address A has run out of moves and sits in the stash with pseudonym p.
@@ -193,8 +213,9 @@ Second reading of the plan
        re-identifying p then fails or returns another address.
      - Fixed. Commit and core reset both clear the stash, its reservations,
        the recent-mapping store and the live-entry count.
-     - Run tables, with a commit and then a core reset over a stash filled
-       on purpose with equal hash keys. Slice runs stash, commit and reset.
+     - Engine run ``tables``, with a commit and then a core reset over a
+       stash filled on purpose with equal hash keys. Slice runs ``stash``,
+       ``commit`` and ``reset``. Run R16.
    * - C3
      - high
      - Commit 1 uses key K1 and epoch 1, commit 2 key K2 and epoch 2. The
@@ -208,8 +229,9 @@ Second reading of the plan
        commit that changes either is rejected. A key change across a core
        reset can still repeat pseudonyms, so the host treats it as a new
        namespace.
-     - Run commit, with commits that change the key, the mode and the epoch,
-       checking rejection and uniqueness across accepted commits.
+     - Engine run ``commit``, with commits that change the key, the mode and
+       the epoch, checking rejection and uniqueness across accepted commits.
+       Run R16.
    * - C4
      - medium
      - New address A gets p, and its insert waits behind 13 others for over
@@ -219,9 +241,9 @@ Second reading of the plan
      - Fixed. The lookup pipeline writes the reverse row in cycle 5, where
        re-identifications also read, instead of the insert engine. Every
        re-identification sees every earlier allocation of its slice.
-     - Run tables, re-identifying a pseudonym in the cycle after its
-       allocation and the pseudonyms of a storm a few cycles later. Slice run
-       reident.
+     - Engine run ``tables``, re-identifying a pseudonym in the cycle after
+       its allocation and the pseudonyms of a storm a few cycles later. Slice
+       run ``reident``. Run R16.
    * - C5
      - high
      - A commit request reaches the core while it drains. A 16-cycle ring
@@ -233,9 +255,9 @@ Second reading of the plan
        synchronized request arrives, before it drains. The ring side accepts
        no shadow write until the acknowledge has fallen again and raises no
        new request before.
-     - Run reset_ring, with a ring reset alone in each ``ring_clk`` cycle of
-       the commit handshake. Run commit, with shadow writes right after a
-       commit request.
+     - Engine run ``reset_ring``, with a ring reset alone in each
+       ``ring_clk`` cycle of the commit handshake. Engine run ``commit``, with
+       shadow writes right after a commit request. Run R16.
    * - C6
      - high
      - A forward lookup takes four stages after the queue and a
@@ -248,9 +270,10 @@ Second reading of the plan
        and the recent-mapping store's second lane), and the reorder buffer
        restores descriptor order, and the hit latency stays under the limit
        (see *Mapping engine specification*, Hit latency).
-     - Run tables, with mapping requests and re-identifications interleaved
-       in one slice. Run workload, hit latency at most 16. Slice run latency,
-       6 and 8 cycles.
+     - Engine run ``tables``, with mapping requests and re-identifications
+       interleaved in one slice. Engine run ``workload``,
+       ``FIGURE hit_latency_cycles`` at most 16: 15 in run R16. Slice run
+       ``latency``, 6 and 8 cycles.
 
 Found while writing the specification
 -------------------------------------
@@ -273,8 +296,9 @@ Found while writing the specification
        core reset recovers.
      - With a full stash, requests issue without a stash reservation and
        every miss takes the table-full outcome.
-     - Run tables, with a full stash made with equal hash keys, then known
-       and new addresses to that slice and a commit. Slice run stash.
+     - Engine run ``tables``, with a full stash made with equal hash keys,
+       then known and new addresses to that slice and a commit. Slice run
+       ``stash``.
    * - S2
      - medium
      - The memory test status register gave each slice 8 fail flags. At
@@ -282,9 +306,13 @@ Found while writing the specification
        no flag.
      - The register is laid out from ``WAYS``, 8 x ``WAYS`` + 5 bits, 53 at
        ``WAYS`` = 6, with slice s's macro m at bit 1 + 12s + m.
-     - Run tap and slice run bist, which check the register's length and a
-       passing run. A fault forced in one macro of each kind, to check the
-       position of each flag, is not yet in a testbench.
+     - Engine run ``tap`` and slice run ``bist``, which check the register's
+       length and a passing run. ``make gatesim-fails`` runs
+       ``tests/bist_tap_tb.sv`` with a stuck bit in slice 2's reverse way 1
+       (``tests/cases/fakeram_stuck_bit.vh``) and requires that one flag and
+       no other. No fault is forced in the other 51 macros, so their flags'
+       positions are checked only through the RTL's layout of the
+       register.
    * - S3
      - medium
      - The memory test request crossed as a toggled level. After an odd
@@ -295,9 +323,9 @@ Found while writing the specification
      - The request is a four-phase handshake that the core acknowledges and
        acts on at its rising edge only, so no reset of either side creates a
        request. A TAP reset withdraws a pending request.
-     - Run tap, with a TAP reset in each of the first three ``tck`` cycles
-       after a request and core resets after four and after five requests
-       with ``test_mode`` at 1, checking that no run starts.
+     - Engine run ``tap``, with a TAP reset in each of the first three
+       ``tck`` cycles after a request and core resets after four and after
+       five requests with ``test_mode`` at 1, checking that no run starts.
    * - S4
      - low
      - In the row hash of way 0, rotations 9 and 17 are equal modulo 8, so
@@ -315,8 +343,9 @@ Found while writing the specification
      - The clock trunk was planned on M7 alone, but M7 runs only north-south
        in this kit, so the trunk's east-west runs have no layer.
      - The east-west runs use M6 in the south band, where no slice covers it.
-     - Clock tree report of the top, not yet made, and the layer check of the
-       placed design.
+     - The trunk report of the top's route stage (run R08 and later) and
+       the layer check ``scripts/check_floorplan.tcl`` of the placed
+       design.
 
 Found in the RTL
 ----------------
@@ -339,7 +368,7 @@ Found in the RTL
        at an outer one, and the engine followed.
      - Fixed. Each slice holds 8 landing credits a side, which cover the
        7-cycle loop at one result a cycle.
-     - Run hot and slice run hot, busy server.
+     - Engine run ``hot`` and slice run ``hot``, busy server.
    * - D2
      - medium
      - The host writes ``COMMIT`` and polls ``STATUS`` with frames back to
@@ -354,8 +383,8 @@ Found in the RTL
        first version of this hold left bit 0 at 0 for one ``ring_clk`` cycle,
        the cycle after the handshake ended, before the hold count was loaded;
        the delayed busy flag now covers that cycle.
-     - Run commit reads ``STATUS`` back to back after ``COMMIT`` writes, with
-       the first read 0 to 11 ``ring_clk`` cycles after the write and 18 more
-       attempts around the handshake's end, and requires bit 0 while the
-       engine holds its input. With the first version six reads, each 6
+     - Engine run ``commit`` reads ``STATUS`` back to back after ``COMMIT``
+       writes, with the first read 0 to 11 ``ring_clk`` cycles after the
+       write and 18 more attempts around the handshake's end, and requires
+       bit 0 while the engine holds its input. With the first version six reads, each 6
        cycles after the frame's last byte, saw bit 0 clear.
