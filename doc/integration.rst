@@ -488,7 +488,7 @@ Hand-off views
 
 ``make handoff`` writes the views of ``mapping_slice`` and of
 ``mapping_engine`` into ``build/handoff/``, one folder a level. Each timing
-view and each mode's constraints come from a session of their own on the
+view and each mode's constraints are written by a timing run of their own on the
 final database and its extracted parasitics.
 
 .. list-table::
