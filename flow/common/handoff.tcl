@@ -6,48 +6,91 @@
 #   FLOW_VIEW = lib: the timing model of the corner FLOW_CORNER, in the union of the modes as the
 #     flow times it, from the constraints without their driving cells (which the model would count
 #     into every arc); at the slow corner the abstract LEF too
+#   FLOW_VIEW = netlist: the Verilog netlist without the physical-only cells, and beside it
+#     (NAME_physical.v) the netlist with them, with a list of those cells in FLOW_VIEW_CELLS
 # variables: those of flow/common/setup.tcl (FLOW_DB is the final database), FLOW_SPEF (its
 # extracted parasitics), FLOW_VIEW and FLOW_VIEW_OUT (the file written; the LEF goes beside it)
 
 set view $::env(FLOW_VIEW)
 set out $::env(FLOW_VIEW_OUT)
-if {$view ni {sdc lib}} {
-  error "FLOW_VIEW is $view, not sdc or lib"
+if {$view ni {sdc lib netlist}} {
+  error "FLOW_VIEW is $view, not sdc, lib or netlist"
 }
-if {$view eq "lib"} {
-  if {[info exists ::env(SIGNOFF_MODE)]} {
-    error "a timing model is written in the union of the modes: leave SIGNOFF_MODE unset"
-  }
-  set views_sdc [file rootname $out].sdc.in
-  set source [open $::env(FLOW_SDC)]
-  set copy [open $views_sdc w]
-  foreach line [split [read $source] "\n"] {
-    if {![string match "set_driving_cell *" [string trim $line]]} {
-      puts $copy $line
+
+# netlists
+# A physical-only cell is one without a logic function: every pin of its master is a supply pin.
+# In ASAP7 these are the tap, filler and decap cells; tie cells drive a constant and stay in. A
+# master of that kind under any other name stops the session, so that the definition written in the
+# manifest holds.
+if {$view eq "netlist"} {
+  read_db $::env(FLOW_DB)
+  set counts [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set logic 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        set logic 1
+        break
+      }
+    }
+    if {!$logic} {
+      dict incr counts [$master getName]
     }
   }
-  close $source
-  close $copy
-  set ::env(FLOW_SDC) $views_sdc
-} elseif {![info exists ::env(SIGNOFF_MODE)]} {
-  error "the constraints of a mode need SIGNOFF_MODE"
-}
+  set physical_only [lsort [dict keys $counts]]
+  foreach name $physical_only {
+    if {![regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+      error "$name has no logic function but is no tap, filler or decap cell"
+    }
+  }
+  if {[llength $physical_only] == 0} {
+    error "no physical-only cells in $::env(FLOW_DB): taps and fill are missing"
+  }
 
-set ::clock_tree_built 1
-source flow/common/setup.tcl
-
-# the port budgets count from the mean clock arrival, so the constraints are read again once the
-# wires are known
-read_spef $::env(FLOW_SPEF)
-read_sdc $::env(FLOW_SDC)
-
-set design $::env(FLOW_DESIGN)
-if {$view eq "sdc"} {
-  write_sdc -no_timestamp $out
+  write_verilog -remove_cells $physical_only $out
+  write_verilog [file rootname $out]_physical.v
+  set list [open $::env(FLOW_VIEW_CELLS) w]
+  foreach name $physical_only {
+    puts $list "$name [dict get $counts $name]"
+  }
+  close $list
 } else {
-  write_timing_model -library_name ${design}_$corner -cell_name $design $out
-  file delete [file rootname $out].sdc.in
-  if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers [file dirname $out]/$design.lef
+  if {$view eq "lib"} {
+    if {[info exists ::env(SIGNOFF_MODE)]} {
+      error "a timing model is written in the union of the modes: leave SIGNOFF_MODE unset"
+    }
+    set views_sdc [file rootname $out].sdc.in
+    set source [open $::env(FLOW_SDC)]
+    set copy [open $views_sdc w]
+    foreach line [split [read $source] "\n"] {
+      if {![string match "set_driving_cell *" [string trim $line]]} {
+        puts $copy $line
+      }
+    }
+    close $source
+    close $copy
+    set ::env(FLOW_SDC) $views_sdc
+  } elseif {![info exists ::env(SIGNOFF_MODE)]} {
+    error "the constraints of a mode need SIGNOFF_MODE"
+  }
+
+  set ::clock_tree_built 1
+  source flow/common/setup.tcl
+
+  # the port budgets count from the mean clock arrival, so the constraints are read again once the
+  # wires are known
+  read_spef $::env(FLOW_SPEF)
+  read_sdc $::env(FLOW_SDC)
+
+  set design $::env(FLOW_DESIGN)
+  if {$view eq "sdc"} {
+    write_sdc -no_timestamp $out
+  } else {
+    write_timing_model -library_name ${design}_$corner -cell_name $design $out
+    file delete [file rootname $out].sdc.in
+    if {$corner eq "slow"} {
+      write_abstract_lef -bloat_occupied_layers [file dirname $out]/$design.lef
+    }
   }
 }
