@@ -1,0 +1,335 @@
+# The hand-off folder's manifest, and the check that every view it lists is there as listed and that
+# no mode's constraints need a file from outside the folder.
+#
+# usage: tclsh scripts/handoff_manifest.tcl write FOLDER RUN RULES CHAINS LEVEL=DATABASE... -- VIEW...
+#        tclsh scripts/handoff_manifest.tcl check FOLDER VIEW...
+#
+# VIEW is a path inside FOLDER (LEVEL/FILE), RULES the extraction rules and CHAINS the folder of the
+# chain trace and its scan shift result. Write also needs LEVEL/logs/physical_only.txt of each level.
+# Check prints one FAIL line a fault and exits 1 if there is any.
+
+proc fail {text} {
+  puts stderr "handoff_manifest: $text"
+  exit 1
+}
+
+proc sha256 {paths} {
+  set sums {}
+  foreach line [split [string trim [exec sha256sum {*}$paths]] "\n"] {
+    lassign $line sum path
+    dict set sums $path $sum
+  }
+  return $sums
+}
+
+# the first 64 kB of a file
+proc head {path} {
+  set channel [open $path rb]
+  set text [read $channel 65536]
+  close $channel
+  return $text
+}
+
+# what a view is, from its name within its level's folder
+proc describe {view} {
+  set parts [file split $view]
+  if {[llength $parts] != 2} {
+    fail "$view is not LEVEL/FILE"
+  }
+  lassign $parts level file
+  set q [string map {. \\.} $level]
+  switch -regexp -matchvar match -- $file [list \
+    "^$q\\.gds\$" {return [list $level gds "" "GDS, layout"]} \
+    "^$q\\.lef\$" {return [list $level lef "" "LEF abstract"]} \
+    "^${q}_(slow|typical|fast)\\.lib\$" {return [list $level lib [lindex $match 1] "Liberty"]} \
+    "^$q\\.v\$" {return [list $level netlist "" "Verilog netlist without physical-only cells"]} \
+    "^${q}_physical\\.v\$" {return [list $level netlist "" "Verilog netlist with physical-only cells"]} \
+    "^$q\\.spef\$" {return [list $level spef "" "SPEF, the one RC corner"]} \
+    "^${q}_(func|bist|shift)\\.sdc\$" {return [list $level sdc [lindex $match 1] "SDC, mode [lindex $match 1]"]} \
+    "^${q}_scan_chains\\.txt\$" {return [list $level chains "" "scan chain order"]} \
+  ]
+  fail "$view: no view of that name"
+}
+
+# the text that the head of each kind of view must hold
+proc signature {level kind variant} {
+  switch $kind {
+    gds {return "\x00\x06\x00\x02"}
+    lef {return "\nMACRO $level\n"}
+    lib {return "library (${level}_$variant)"}
+    netlist {return "\nmodule $level ("}
+    spef {return "\n*DESIGN \"$level\""}
+    sdc {return "\ncurrent_design $level\n"}
+    chains {return "\ndesign $level chains "}
+  }
+}
+
+# file references in one line of constraints: sourcing or reading a file, opening one, a path into
+# the build folder or outside this one, or the environment
+proc sdc_references {line} {
+  set found {}
+  set text [string trim $line]
+  if {[string index $text 0] eq "#" || $text eq ""} {
+    return {}
+  }
+  set commands {source|read_\w+|include|open|load|exec|glob|file|cd|pwd|package}
+  if {[regexp -- "(?:^|\[\[;\{\])\\s*($commands)(?:\\s|\\\]|\$)" $text -> command]} {
+    lappend found "runs $command, which takes a file"
+  }
+  if {[regexp {(?:^|[\s\"\{\[])(/|~|\.\.?/|build/)} $text -> start]} {
+    lappend found "names a path outside the folder ($start)"
+  }
+  if {[regexp {\$(?:::)?env\(|\[\s*info\s+script} $text]} {
+    lappend found "takes a name from the environment or its own location"
+  }
+  return $found
+}
+
+set command [lindex $argv 0]
+set folder [lindex $argv 1]
+if {$command ni {write check} || $folder eq ""} {
+  fail "usage: handoff_manifest.tcl write FOLDER RUN RULES CHAINS LEVEL=DATABASE... -- VIEW... | check FOLDER VIEW..."
+}
+
+if {$command eq "write"} {
+  lassign [lrange $argv 2 4] run rules chains
+  set rest [lrange $argv 5 end]
+  set split [lsearch -exact $rest --]
+  if {$split < 0} {
+    fail "no -- before the views"
+  }
+  set databases {}
+  foreach pair [lrange $rest 0 [expr {$split - 1}]] {
+    if {![regexp {^([^=]+)=(.+)$} $pair -> level database]} {
+      fail "$pair is not LEVEL=DATABASE"
+    }
+    dict set databases $level $database
+  }
+  set views [lrange $rest [expr {$split + 1}] end]
+  if {[llength $views] == 0} {
+    fail "no views"
+  }
+  if {$run eq ""} {
+    set run unnamed
+  }
+
+  # commit of the checkout, dirty if a tracked file differs from it
+  if {[catch {exec git rev-parse HEAD} commit]} {
+    set commit "unknown (not a git checkout)"
+  } elseif {[string trim [exec git status --porcelain --untracked-files=no]] ne ""} {
+    append commit -dirty
+  }
+
+  # RC corners of the extraction rules
+  set channel [open $rules]
+  set models [regexp -all -line {^DensityModel\s+\d+} [read $channel]]
+  close $channel
+  if {$models != 1} {
+    fail "$rules holds $models RC models; the flow extracts one, so the hand-off would miss corners"
+  }
+
+  # every view present and named
+  set levels {}
+  foreach view $views {
+    set level [lindex [describe $view] 0]
+    if {$level ni $levels} {
+      lappend levels $level
+    }
+    if {![file isfile $folder/$view] || [file size $folder/$view] == 0} {
+      fail "$folder/$view is missing or empty"
+    }
+  }
+  foreach level $levels {
+    if {![dict exists $databases $level]} {
+      fail "no final database given for $level"
+    }
+  }
+  set sums [sha256 [concat [lmap view $views {string cat $folder/$view}] [dict values $databases]]]
+
+  # scan shift result of the traced chains
+  if {![file exists $chains/scan_shift.pass]} {
+    fail "no scan shift result in $chains"
+  }
+  set channel [open $chains/scan_shift.pass]
+  set shift_lines [split [string trim [read $channel]] "\n"]
+  close $channel
+  foreach level $levels {
+    if {[lsearch -glob $shift_lines "$level: SCAN SHIFT PASS*"] < 0} {
+      fail "$chains/scan_shift.pass shows no pass of $level"
+    }
+  }
+
+  set out [open $folder/MANIFEST.txt.new w]
+  puts $out "Hand-off views of [join $levels { and }]"
+  puts $out ""
+  puts $out "run: $run"
+  puts $out "commit: $commit"
+  foreach level $levels {
+    set database [dict get $databases $level]
+    puts $out "final database of $level: [file tail $database] sha256 [dict get $sums $database]"
+  }
+  puts $out ""
+  puts $out "views: bytes, sha256, file, content"
+  foreach view $views {
+    lassign [describe $view] level kind variant text
+    if {$kind eq "lib"} {
+      set channel [open $folder/$view]
+      set lib [read $channel 8192]
+      close $channel
+      if {![regexp {nom_voltage : ([0-9.]+);} $lib -> volts] || ![regexp {nom_temperature : ([-0-9.]+);} $lib -> degrees]} {
+        fail "$view: no nominal voltage and temperature"
+      }
+      set text "Liberty, $variant corner ([dict get {slow SS typical TT fast FF} $variant], $volts V, [format %g $degrees] C)"
+    }
+    puts $out [format "%12d %s %s %s" [file size $folder/$view] [dict get $sums $folder/$view] $view $text]
+  }
+  puts $out ""
+  puts $out "notes"
+  puts $out ""
+  puts $out "Each Liberty view and each mode's SDC was written in a session of its own from the final"
+  puts $out "database and its SPEF. The SDC of a mode has its clocks propagated and its port budgets"
+  puts $out "resolved against a register's clock pin at the slow corner, and sources or reads no file."
+  puts $out "The top's GDS was streamed with the slices' GDS merged in, which the stream requires of every"
+  puts $out "block; the SRAM macros are empty cells, as the kit has no layout for them."
+  foreach level $levels {
+    foreach first $views {
+      foreach second $views {
+        if {[string match $level/*.sdc $first] && [string match $level/*.sdc $second] && $first < $second
+            && [dict get $sums $folder/$first] eq [dict get $sums $folder/$second]} {
+          puts $out "[file tail $first] and [file tail $second] are the same: the level's constraints time"
+          puts $out "those modes alike."
+        }
+      }
+    }
+  }
+  puts $out ""
+  puts $out "The kit's extraction rules ([file tail $rules]) hold one RC corner, and sign-off extracts"
+  puts $out "ASAP7 with one set as well, so each level has one SPEF, read at the slow, typical and fast"
+  puts $out "corners alike."
+  puts $out ""
+  puts $out "Physical-only cells are cells without a logic function, here tap, filler and decap cells,"
+  puts $out "every pin of which is a supply pin. NAME.v leaves them out and NAME_physical.v keeps them."
+  puts $out "Tie cells drive a constant and are in both. Neither netlist has supply connections."
+  foreach level $levels {
+    set list $folder/$level/logs/physical_only.txt
+    if {![file exists $list]} {
+      fail "no list of physical-only cells for $level"
+    }
+    set channel [open $list]
+    set cells [split [string trim [read $channel]] "\n"]
+    close $channel
+    set classes [dict create tap 0 filler 0 decap 0]
+    foreach line $cells {
+      lassign $line cell count
+      regexp {^(TAPCELL|FILLER|DECAP)} $cell -> prefix
+      dict incr classes [dict get {TAPCELL tap FILLER filler DECAP decap} $prefix] $count
+    }
+    puts $out "  $level: [join [lmap {class count} $classes {string cat "$count $class"}] {, }] instances"
+  }
+  puts $out ""
+  puts $out "The scan chain order was traced from scan_in to scan_out on NAME_physical.v, and the scan"
+  puts $out "shift simulation of those netlists shifted every chain at its traced length and inversion:"
+  foreach line $shift_lines {
+    puts $out "  $line"
+  }
+  close $out
+
+  set out [open $folder/SHA256SUMS.new w]
+  foreach view $views {
+    puts $out "[dict get $sums $folder/$view]  $view"
+  }
+  close $out
+  foreach file {MANIFEST.txt SHA256SUMS} {
+    file rename -force $folder/$file.new $folder/$file
+  }
+  puts "handoff_manifest: [llength $views] views of [join $levels {, }] listed in $folder/MANIFEST.txt (run $run, commit $commit)"
+  exit 0
+}
+
+# check
+set views [lrange $argv 2 end]
+set failures {}
+if {![file exists $folder/MANIFEST.txt]} {
+  fail "no $folder/MANIFEST.txt"
+}
+set channel [open $folder/MANIFEST.txt]
+set lines [split [read $channel] "\n"]
+close $channel
+set start [lsearch -exact $lines "views: bytes, sha256, file, content"]
+if {$start < 0} {
+  fail "$folder/MANIFEST.txt has no list of views"
+}
+set listed {}
+foreach line [lrange $lines [expr {$start + 1}] end] {
+  if {$line eq ""} {
+    break
+  }
+  if {![regexp {^ *(\d+) ([0-9a-f]{64}) (\S+) \S} $line -> bytes sum view]} {
+    fail "$folder/MANIFEST.txt: line not understood: $line"
+  }
+  dict set listed $view [list $bytes $sum]
+}
+if {[dict size $listed] == 0} {
+  fail "$folder/MANIFEST.txt lists no view"
+}
+foreach view $views {
+  if {![dict exists $listed $view]} {
+    lappend failures "$view is not in the manifest"
+  }
+}
+
+set present {}
+dict for {view entry} $listed {
+  lassign $entry bytes sum
+  set path $folder/$view
+  if {![file exists $path]} {
+    lappend failures "$view is missing"
+  } elseif {[file size $path] == 0} {
+    lappend failures "$view is empty"
+  } else {
+    lappend present $view
+  }
+}
+if {[llength $present] > 0} {
+  set sums [sha256 [lmap view $present {string cat $folder/$view}]]
+}
+foreach view $present {
+  lassign [dict get $listed $view] bytes sum
+  set path $folder/$view
+  if {[file size $path] != $bytes || [dict get $sums $path] ne $sum} {
+    lappend failures "$view differs from its entry in the manifest"
+  }
+  lassign [describe $view] level kind variant
+  set expected [signature $level $kind $variant]
+  set text [head $path]
+  if {$kind eq "gds"} {
+    set found [expr {[string range $text 0 3] eq $expected}]
+  } else {
+    set found [expr {[string first $expected "\n$text"] >= 0}]
+  }
+  if {!$found} {
+    set name [dict get {gds "GDS file" lef "LEF abstract" lib "Liberty view" netlist netlist spef SPEF
+      sdc "constraints" chains "chain order"} $kind]
+    lappend failures "$view does not open as the $name of $level"
+  }
+  if {$kind eq "sdc"} {
+    set channel [open $path]
+    set number 0
+    while {[gets $channel line] >= 0} {
+      incr number
+      foreach reason [sdc_references $line] {
+        lappend failures "$view:$number: $reason: [string range [string trim $line] 0 100]"
+      }
+    }
+    close $channel
+  }
+}
+
+foreach failure $failures {
+  puts "FAIL: $failure"
+}
+if {[llength $failures] > 0} {
+  puts "hand-off check: [llength $failures] failures in $folder"
+  exit 1
+}
+puts "hand-off check: [dict size $listed] views in $folder present, as listed, and free of outside files"
