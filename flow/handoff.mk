@@ -1,66 +1,137 @@
-# hand-off views of both routed levels: GDS, abstract LEF, Liberty per corner, netlist, SPEF, the
-# constraints of each mode and the scan chains' order
-# included by the top-level Makefile after the levels' stage rules; each timing view and each mode's
-# constraints come from a session of their own
+# hand-off views of both routed levels: GDS, abstract LEF, Liberty per corner, netlists with and
+# without the physical-only cells, SPEF, the constraints of each mode and the scan chains' order,
+# listed with their sizes and checksums in MANIFEST.txt
+# included by the top-level Makefile after the levels' stage rules and tools/checks.mk; each timing
+# view and each mode's constraints come from a session of their own, and each session is redone when
+# the content of its inputs changes
 
 HANDOFF ?= build/handoff
+HANDOFF_RUN ?=
+HANDOFF_CHAINS ?= $(HANDOFF)_chains
 HANDOFF_MODES := func bist shift
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_CHAINS := build/gatesim_final
+HANDOFF_RC_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
 handoff_slice := $(HANDOFF)/mapping_slice
 handoff_top := $(HANDOFF)/mapping_engine
 
-.PHONY: handoff
-handoff: \
-  $(foreach file,mapping_slice.gds mapping_slice.lef mapping_slice.v mapping_slice.spef scan_chains.txt \
-    $(foreach corner,$(HANDOFF_CORNERS),mapping_slice_$(corner).lib) \
-    $(foreach mode,$(HANDOFF_MODES),mapping_slice_$(mode).sdc),$(handoff_slice)/$(file)) \
-  $(foreach file,mapping_engine.gds mapping_engine.lef mapping_engine.v mapping_engine.spef scan_chains.txt \
-    $(foreach corner,$(HANDOFF_CORNERS),mapping_engine_$(corner).lib) \
-    $(foreach mode,$(HANDOFF_MODES),mapping_engine_$(mode).sdc),$(handoff_top)/$(file))
-	@cd $(HANDOFF) && find mapping_slice mapping_engine -type f ! -path '*/logs/*' | sort | xargs sha256sum > SHA256SUMS
-	@echo "hand-off views in $(HANDOFF):"; cat $(HANDOFF)/SHA256SUMS
+# $(call handoff_files,LEVEL): the views of one level, relative to the hand-off folder
+handoff_files = $(addprefix $(1)/$(1),.gds .lef .v _physical.v .spef _scan_chains.txt \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+handoff_views := $(call handoff_files,mapping_slice) $(call handoff_files,mapping_engine)
 
-# the slice: its layout, and the abstract and timing views that the top was built with
+.PHONY: handoff handoff-fails
+handoff: $(addprefix $(HANDOFF)/,$(handoff_views))
+	$(PINNED) tclsh scripts/handoff_manifest.tcl write $(HANDOFF) '$(HANDOFF_RUN)' $(HANDOFF_RC_RULES) $(HANDOFF_CHAINS) \
+	  mapping_slice=$(SLICE_BUILD)/final.odb mapping_engine=$(TOP_BUILD)/final.odb -- $(handoff_views)
+	$(PINNED) tclsh scripts/handoff_manifest.tcl check $(HANDOFF) $(handoff_views)
+
+# the slice: its layout, parasitics, and the abstract and timing views that the top was built with
 $(handoff_slice)/mapping_slice.gds: $(SLICE_BUILD)/final.gds
 	@mkdir -p $(@D); cp $< $@
 $(handoff_slice)/mapping_slice.lef: $(SLICE_BUILD)/mapping_slice.lef
 	@mkdir -p $(@D); cp $< $@
 $(handoff_slice)/mapping_slice_%.lib: $(SLICE_BUILD)/mapping_slice_%.lib
 	@mkdir -p $(@D); cp $< $@
-$(handoff_slice)/mapping_slice.v: $(SLICE_BUILD)/final.v
-	@mkdir -p $(@D); cp $< $@
 $(handoff_slice)/mapping_slice.spef: $(SLICE_BUILD)/final.spef
 	@mkdir -p $(@D); cp $< $@
-$(handoff_slice)/mapping_slice_%.sdc: $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.spef $(SLICE_SDC) flow/common/handoff.tcl
-	$(call layout,flow/common/handoff.tcl,$(handoff_slice)/logs/sdc_$*.log,\
-	  $(slice_layout_env) FLOW_DB=$(SLICE_BUILD)/final.odb FLOW_SPEF=$(SLICE_BUILD)/final.spef \
-	  FLOW_VIEW=sdc SIGNOFF_MODE=$* FLOW_VIEW_OUT=$@)
 
-# the top: its layout with the slices' merged, and timing views written here
+# the slice's netlists and constraints, from its final database
+$(handoff_slice)/logs/views.stamp: $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.spef FORCE
+	$(call content_stamp,$(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.spef $(SLICE_SDC) flow/common/setup.tcl \
+	  flow/common/handoff.tcl,$(HANDOFF_MODES))
+
+handoff_slice_env = $(slice_layout_env) FLOW_DB=$(SLICE_BUILD)/final.odb FLOW_SPEF=$(SLICE_BUILD)/final.spef
+
+$(handoff_slice)/mapping_slice.v $(handoff_slice)/mapping_slice_physical.v &: $(handoff_slice)/logs/views.stamp
+	$(call layout,flow/common/handoff.tcl,$(handoff_slice)/logs/netlist.log,\
+	  $(handoff_slice_env) FLOW_VIEW=netlist FLOW_VIEW_OUT=$(handoff_slice)/mapping_slice.v \
+	  FLOW_VIEW_CELLS=$(handoff_slice)/logs/physical_only.txt)
+
+$(handoff_slice)/mapping_slice_%.sdc: $(handoff_slice)/logs/views.stamp
+	$(call layout,flow/common/handoff.tcl,$(handoff_slice)/logs/sdc_$*.log,\
+	  $(handoff_slice_env) FLOW_VIEW=sdc SIGNOFF_MODE=$* FLOW_VIEW_OUT=$@)
+
+# the top: its layout with the slices' merged, its parasitics, and its own views from its final
+# database, read with the slice's timing view of the same corner
 $(handoff_top)/mapping_engine.gds: $(TOP_BUILD)/final.gds
-	@mkdir -p $(@D); cp $< $@
-$(handoff_top)/mapping_engine.v: $(TOP_BUILD)/final.v
 	@mkdir -p $(@D); cp $< $@
 $(handoff_top)/mapping_engine.spef: $(TOP_BUILD)/final.spef
 	@mkdir -p $(@D); cp $< $@
+
+$(handoff_top)/logs/views.stamp: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(SLICE_SLOW_LIB) $(SLICE_TYPICAL_LIB) \
+  $(SLICE_FAST_LIB) FORCE
+	$(call content_stamp,$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(SLICE_SLOW_LIB) $(SLICE_TYPICAL_LIB) \
+	  $(SLICE_FAST_LIB) $(TOP_SDC) flow/common/setup.tcl flow/common/handoff.tcl,$(HANDOFF_CORNERS) $(HANDOFF_MODES))
+
 handoff_top_env = $(top_corners_env) FLOW_DB=$(TOP_BUILD)/final.odb FLOW_SPEF=$(TOP_BUILD)/final.spef
-$(handoff_top)/mapping_engine.lef: $(handoff_top)/mapping_engine_slow.lib
-$(handoff_top)/mapping_engine_%.lib: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_SDC) flow/common/handoff.tcl
+
+$(handoff_top)/mapping_engine.v $(handoff_top)/mapping_engine_physical.v &: $(handoff_top)/logs/views.stamp
+	$(call layout,flow/common/handoff.tcl,$(handoff_top)/logs/netlist.log,\
+	  $(handoff_top_env) FLOW_VIEW=netlist FLOW_VIEW_OUT=$(handoff_top)/mapping_engine.v \
+	  FLOW_VIEW_CELLS=$(handoff_top)/logs/physical_only.txt)
+
+$(handoff_top)/mapping_engine_slow.lib $(handoff_top)/mapping_engine.lef &: $(handoff_top)/logs/views.stamp
+	$(call layout,flow/common/handoff.tcl,$(handoff_top)/logs/lib_slow.log,\
+	  $(handoff_top_env) FLOW_CORNER=slow FLOW_VIEW=lib FLOW_VIEW_OUT=$(handoff_top)/mapping_engine_slow.lib)
+
+$(handoff_top)/mapping_engine_%.lib: $(handoff_top)/logs/views.stamp
 	$(call layout,flow/common/handoff.tcl,$(handoff_top)/logs/lib_$*.log,\
 	  $(handoff_top_env) FLOW_CORNER=$* FLOW_VIEW=lib FLOW_VIEW_OUT=$@)
-$(handoff_top)/mapping_engine_%.sdc: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_SDC) flow/common/handoff.tcl
+
+$(handoff_top)/mapping_engine_%.sdc: $(handoff_top)/logs/views.stamp
 	$(call layout,flow/common/handoff.tcl,$(handoff_top)/logs/sdc_$*.log,\
 	  $(handoff_top_env) FLOW_VIEW=sdc SIGNOFF_MODE=$* FLOW_VIEW_OUT=$@)
 
-# the chains' order as the shift simulation traced it on the final netlists: one line a chain with its
-# length and inversion, then its registers and lockup latches from scan input to scan output
-$(HANDOFF_CHAINS)/slice_chains.txt $(HANDOFF_CHAINS)/engine_chains.txt &: $(SLICE_BUILD)/final.odb $(TOP_BUILD)/final.odb \
-  scripts/scan_chains.tcl
-	$(MAKE) --no-print-directory GATESIM_BUILD=$(HANDOFF_CHAINS) GATESIM_SLICE_DB=$(SLICE_BUILD)/final.odb \
-	  GATESIM_TOP_DB=$(TOP_BUILD)/final.odb $(HANDOFF_CHAINS)/slice_chains.table $(HANDOFF_CHAINS)/engine_chains.table
-$(handoff_slice)/scan_chains.txt: $(HANDOFF_CHAINS)/slice_chains.txt
-	@mkdir -p $(@D); cp $< $@
-$(handoff_top)/scan_chains.txt: $(HANDOFF_CHAINS)/engine_chains.txt
-	@mkdir -p $(@D); cp $< $@
+# scan chains
+# The chains are traced on the hand-off's own netlists with physical-only cells, and the scan shift
+# simulation then shifts every chain at its traced length and inversion. The simulation's rules are
+# run alone, so that they take these netlists as plain files and do not walk the layout stages again.
+$(HANDOFF_CHAINS)/handoff.stamp: $(handoff_slice)/mapping_slice_physical.v $(handoff_top)/mapping_engine_physical.v FORCE
+	$(call content_stamp,$(handoff_slice)/mapping_slice_physical.v $(handoff_top)/mapping_engine_physical.v \
+	  scripts/scan_chains.tcl tests/scan_shift_tb.sv tests/scan_harness_slice.sv tests/scan_harness_engine.sv \
+	  tools/gatesim.mk flow/handoff.mk,$(GATESIM_SLICE_CHAINS) $(GATESIM_TOP_CHAINS))
+
+$(HANDOFF_CHAINS)/scan_shift.pass: $(HANDOFF_CHAINS)/handoff.stamp
+	rm -f $@ $(HANDOFF_CHAINS)/slice_chains.table $(HANDOFF_CHAINS)/engine_chains.table
+	$(MAKE) --no-print-directory -f tools/tools.mk -f tools/gatesim.mk GATESIM_BUILD=$(HANDOFF_CHAINS) \
+	  GATESIM_SLICE_NETLIST=$(handoff_slice)/mapping_slice_physical.v \
+	  GATESIM_TOP_NETLIST=$(handoff_top)/mapping_engine_physical.v scan-shift
+	grep -h '^chain lengths\|^SCAN SHIFT PASS' $(HANDOFF_CHAINS)/scan_shift_slice.log | sed 's/^/mapping_slice: /' > $@.new
+	grep -h '^chain lengths\|^SCAN SHIFT PASS' $(HANDOFF_CHAINS)/scan_shift_engine.log | sed 's/^/mapping_engine: /' >> $@.new
+	test "$$(grep -c ': SCAN SHIFT PASS' $@.new)" = 2
+	mv $@.new $@
+
+$(handoff_slice)/mapping_slice_scan_chains.txt: $(HANDOFF_CHAINS)/scan_shift.pass scripts/chain_order.tcl
+	$(PINNED) tclsh scripts/chain_order.tcl $(HANDOFF_CHAINS)/slice_chains.txt mapping_slice $(GATESIM_SLICE_CHAINS) $@
+
+$(handoff_top)/mapping_engine_scan_chains.txt: $(HANDOFF_CHAINS)/scan_shift.pass scripts/chain_order.tcl
+	$(PINNED) tclsh scripts/chain_order.tcl $(HANDOFF_CHAINS)/engine_chains.txt mapping_engine $(GATESIM_TOP_CHAINS) $@
+
+# The check must fail on a bad copy of the hand-off, in which the slice's SPEF is missing, the top's
+# typical Liberty is empty, the slice's func constraints are the committed ones (which source the
+# sign-off helper and read the environment) and the top's shift constraints read a file of the build
+# folder. The good views are linked, not copied.
+handoff_bad := $(HANDOFF)_bad
+handoff-fails: handoff
+	rm -rf $(handoff_bad)
+	mkdir -p $(handoff_bad)/mapping_slice $(handoff_bad)/mapping_engine
+	cp $(HANDOFF)/MANIFEST.txt $(handoff_bad)/
+	for view in $(handoff_views); do ln -s $(abspath $(HANDOFF))/$$view $(handoff_bad)/$$view; done
+	rm $(handoff_bad)/mapping_slice/mapping_slice.spef
+	rm $(handoff_bad)/mapping_engine/mapping_engine_typical.lib
+	touch $(handoff_bad)/mapping_engine/mapping_engine_typical.lib
+	rm $(handoff_bad)/mapping_slice/mapping_slice_func.sdc
+	cp $(SLICE_SDC) $(handoff_bad)/mapping_slice/mapping_slice_func.sdc
+	rm $(handoff_bad)/mapping_engine/mapping_engine_shift.sdc
+	{ cat $(handoff_top)/mapping_engine_shift.sdc; echo 'read_sdc build/mapping_engine/extra.sdc'; } \
+	  > $(handoff_bad)/mapping_engine/mapping_engine_shift.sdc
+	if $(PINNED) tclsh scripts/handoff_manifest.tcl check $(handoff_bad) $(handoff_views) > $(handoff_bad)/check.log 2>&1; \
+	  then cat $(handoff_bad)/check.log; echo "FAIL: the hand-off check passed a bad copy"; exit 1; fi
+	grep -q '^FAIL: mapping_slice/mapping_slice.spef is missing$$' $(handoff_bad)/check.log
+	grep -q '^FAIL: mapping_engine/mapping_engine_typical.lib is empty$$' $(handoff_bad)/check.log
+	grep -q '^FAIL: mapping_slice/mapping_slice_func.sdc:[0-9]*: runs source, which takes a file' $(handoff_bad)/check.log
+	grep -q '^FAIL: mapping_slice/mapping_slice_func.sdc:[0-9]*: takes a name from the environment' $(handoff_bad)/check.log
+	grep -q '^FAIL: mapping_engine/mapping_engine_shift.sdc:[0-9]*: runs read_sdc, which takes a file' $(handoff_bad)/check.log
+	grep -q '^FAIL: mapping_engine/mapping_engine_shift.sdc:[0-9]*: names a path outside the folder (build/)' $(handoff_bad)/check.log
+	@grep '^FAIL' $(handoff_bad)/check.log
