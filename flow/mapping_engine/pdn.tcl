@@ -15,8 +15,14 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 
 # mesh
 # M7 runs over the whole core and crosses every M6 strap of the slices and of the band. With the
-# slices' own power (58 mW each) the drop at their M6 pins was 2.55% at 0.544 um every 10.8 um;
-# 1.088 um every 5.4 um gives their straps four times the M7 and twice the joints. M8 and M9
+# slices' own power (58 mW each) the drop at their M6 pins was 2.55% at 0.544 um every 10.8 um.
+# 0.544 um every 2.7 um gives their straps four times that metal and four times the joints; one
+# strap of 1.088 um every 5.4 um carries the same metal but breaks the deck's maximum M7 width
+# (M7.W.2, 0.64 um). 0.544 um is 17 times the minimum width, an odd multiple as M7.W.3 asks.
+# Supply widths against the deck (width, then spacing to the other net):
+#   M1, M2 rails 0.018 (min 0.018); M5 0.12 at 0.072 (0.024 to 0.48, odd multiple of 0.024);
+#   M6 0.288 at 0.096 (0.032 to 0.64, odd multiple of 0.032); M7 0.544 at 0.806 (0.032 to 0.64);
+#   M8, M9 1.6 at 3.4 (at most 2.0; 1.0 apart once an edge is 1 um long). M8 and M9
 # carry the bumps' current: a VDD and a VSS strap 5 um apart every 10 um, placed so that every pad
 # covers a pair of both nets, VDD 2.5 um before the bump's centre and VSS 2.5 um after it.
 set mesh_pitch 10.0
@@ -27,7 +33,7 @@ set core_x [ord::dbu_to_microns [$core xMin]]
 set core_y [ord::dbu_to_microns [$core yMin]]
 set m9_offset [expr {fmod($bump_x0 - $mesh_pitch / 4 - $core_x, $mesh_pitch)}]
 set m8_offset [expr {fmod($bump_y0 - $mesh_pitch / 4 - $core_y, $mesh_pitch)}]
-add_pdn_stripe -grid core -layer M7 -width 1.088 -spacing 1.612 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m8_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m9_offset -starts_with POWER
 
