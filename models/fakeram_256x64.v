@@ -1,3 +1,29 @@
+// pins of every instance at its last clock edge, recorded while a testbench sets watch, so that the
+// bench can account for table accesses without a hierarchical name
+package fakeram_256x64_pins;
+
+  typedef struct {
+    string     name;
+    bit        fresh;
+    bit        ce;
+    bit        we;
+    bit [7:0]  addr;
+    bit [63:0] data;
+  } access_t;
+
+  bit      watch;
+  access_t access [$];
+
+  function automatic int add(string name);
+    access_t entry;
+    entry.name = name;
+    entry.fresh = 1'b0;
+    access.push_back(entry);
+    return access.size() - 1;
+  endfunction
+
+endpackage
+
 module fakeram_256x64 (
   input  wire        clk,
   input  wire        ce_in,
@@ -8,6 +34,7 @@ module fakeram_256x64 (
 );
 
   reg [63:0] storage [0:255];
+  int        pins_entry;
 
   // registered read; the output holds while the macro is idle or writing
   always @(posedge clk) begin
@@ -16,5 +43,12 @@ module fakeram_256x64 (
     if (ce_in && !we_in)
       rd_out <= storage[addr_in];
   end
+
+  initial pins_entry = fakeram_256x64_pins::add($sformatf("%m"));
+
+  always @(posedge clk)
+    if (fakeram_256x64_pins::watch)
+      fakeram_256x64_pins::access[pins_entry] = '{fakeram_256x64_pins::access[pins_entry].name, 1'b1, ce_in, we_in,
+                                                 addr_in, wd_in};
 
 endmodule

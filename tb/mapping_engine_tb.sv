@@ -41,6 +41,10 @@ module mapping_engine_tb;
   localparam int ERROR_LIMIT_DEFAULT = 25;
   // one value for every hash key fills a stash on purpose
   localparam bit [31:0] STASH_KEY = 32'h6b2d_91e4;
+  // insert engine: moves before an entry is parked, and the plan's bound on the average insert cost
+  localparam int MAX_MOVES = 8;
+  localparam real INSERT_CYCLES_LIMIT = 8.0;
+  localparam int LAST_EIGHTH = FILL_CAP - FILL_CAP / 8;
 
   // ports
   logic         clk;
@@ -151,6 +155,33 @@ module mapping_engine_tb;
   longint       window_accepted;
   int           max_outstanding;
 
+  // insert cost, from the forward-way accesses at the macros' pins
+  typedef struct {
+    bit [31:0]       address;
+    int              index;
+    bit [8*WAYS-1:0] rows;
+    int              reads;
+  } pending_insert_t;
+
+  typedef struct {
+    int index;
+    bit reread;
+    int moves;
+    bit parked;
+  } insert_cost_t;
+
+  bit              cost_on;
+  int              forward_entry [SLICES][WAYS];
+  pending_insert_t cost_pending [SLICES][$];
+  bit              cost_pending_address [bit [31:0]];
+  insert_cost_t    cost_done [SLICES][$];
+  bit              table_valid [SLICES][WAYS][256];
+  bit [31:0]       table_key [SLICES][WAYS][256];
+  bit              chain_open [SLICES];
+  bit [31:0]       chain_key [SLICES];
+  bit [8*WAYS-1:0] chain_rows [SLICES];
+  int              chain_reads [SLICES];
+
   // resets as the bench drives them
   int           core_grace;
   bit           outputs_undefined;
@@ -220,6 +251,35 @@ module mapping_engine_tb;
   tap_state_t   tap_state;
   bit           tap_known;
 
+  // instance names: the markers hold no separator, and / reads as ., so the flattened names of a
+  // netlist read as the RTL's
+  function automatic string plain_name(string path);
+    string plain;
+    plain = "";
+    for (int i = 0; i < path.len(); i++)
+      if (path[i] == "/")
+        plain = {plain, "."};
+      else if (path[i] != "\\" && path[i] != " ")
+        plain = {plain, path.substr(i, i)};
+    return plain;
+  endfunction
+
+  function automatic bit has(string path, string marker);
+    for (int i = 0; i + marker.len() <= path.len(); i++)
+      if (path.substr(i, i + marker.len() - 1) == marker)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // the digit after a marker, or -1
+  function automatic int number_after(string path, string marker);
+    for (int i = 0; i + marker.len() < path.len(); i++)
+      if (path.substr(i, i + marker.len() - 1) == marker && path[i + marker.len()] >= "0"
+          && path[i + marker.len()] <= "9")
+        return int'(path[i + marker.len()]) - int'("0");
+    return -1;
+  endfunction
+
   // messages and end of run
   function automatic void fail(string text);
     errors++;
@@ -271,12 +331,18 @@ module mapping_engine_tb;
     return address;
   endfunction
 
+  // While inserts are costed, an address whose insert has not written yet is not sent again, since
+  // the account takes a second read of its bucket for the insert engine's re-read.
   function automatic bit [31:0] known_address();
     int count;
+    bit [31:0] address;
     count = model.known_addresses.size();
-    if (count == 0)
+    if (count <= cost_pending_address.size())
       return new_address();
-    return model.known_addresses[$urandom_range(count - 1)];
+    do
+      address = model.known_addresses[$urandom_range(count - 1)];
+    while (cost_pending_address.exists(address));
+    return address;
   endfunction
 
   function automatic bit [31:0] known_address_in(int slice);
@@ -405,6 +471,141 @@ module mapping_engine_tb;
       void'(recent_by_slice[slice].pop_back());
   endtask
 
+  // insert cost account: every forward-way access, read at the macros' pins
+  function automatic bit [8*WAYS-1:0] bucket_rows(bit [31:0] address);
+    bit [8*WAYS-1:0] rows;
+    for (int w = 0; w < WAYS; w++)
+      rows[8*w +: 8] = 8'(hash_row(address, model.hash_key[w + 1], w));
+    return rows;
+  endfunction
+
+  function automatic void note_insert(bit [31:0] address, int slice, int index);
+    pending_insert_t item;
+    item.address = address;
+    item.index = index;
+    item.rows = bucket_rows(address);
+    item.reads = 0;
+    cost_pending[slice].push_back(item);
+    cost_pending_address[address] = 1'b1;
+  endfunction
+
+  // a moving entry that is not written next has been parked in the stash
+  function automatic void close_chain(int slice);
+    int last;
+    last = cost_done[slice].size() - 1;
+    chain_open[slice] = 1'b0;
+    cost_done[slice][last].parked = 1'b1;
+    if (cost_done[slice][last].moves != MAX_MOVES)
+      fail($sformatf("insert cost: slice %0d left entry %h after %0d moves, not %0d", slice, chain_key[slice],
+                     cost_done[slice][last].moves, MAX_MOVES));
+  endfunction
+
+  function automatic void bucket_read(int slice, bit [8*WAYS-1:0] rows);
+    for (int i = 0; i < cost_pending[slice].size(); i++)
+      if (cost_pending[slice][i].rows == rows)
+        cost_pending[slice][i].reads++;
+    if (chain_open[slice] && chain_rows[slice] == rows)
+      chain_reads[slice]++;
+  endfunction
+
+  // an insert writes first its new entry, then each entry that it evicts, until one lands in an empty way
+  function automatic void table_write(int slice, int way, bit [7:0] row, bit [63:0] data);
+    bit evicted;
+    bit [31:0] evicted_key;
+    bit [31:0] key;
+    bit [8*WAYS-1:0] rows;
+    insert_cost_t cost;
+    int last;
+    key = data[31:0];
+    evicted = table_valid[slice][way][row];
+    evicted_key = table_key[slice][way][row];
+    table_valid[slice][way][row] = data[54];
+    table_key[slice][way][row] = key;
+    if (!data[54]) begin
+      fail($sformatf("insert cost: slice %0d wrote an invalid entry %h to way %0d", slice, data, way));
+      return;
+    end
+    if (chain_open[slice] && key == chain_key[slice]) begin
+      rows = chain_rows[slice];
+      if (chain_reads[slice] == 0)
+        fail($sformatf("insert cost: slice %0d moved entry %h without reading its bucket", slice, key));
+    end else begin
+      if (chain_open[slice])
+        close_chain(slice);
+      if (cost_pending[slice].size() == 0 || cost_pending[slice][0].address != key) begin
+        fail($sformatf("insert cost: slice %0d wrote entry %h, expected %s", slice, key,
+                       cost_pending[slice].size() == 0 ? "no insert" :
+                       $sformatf("the insert of %h", cost_pending[slice][0].address)));
+        return;
+      end
+      // the allocating lookup read the bucket once; a second read is the insert engine's
+      rows = cost_pending[slice][0].rows;
+      cost.index = cost_pending[slice][0].index;
+      cost.reread = cost_pending[slice][0].reads >= 2;
+      cost.moves = 0;
+      cost.parked = 1'b0;
+      if (cost_pending[slice][0].reads == 0)
+        fail($sformatf("insert cost: slice %0d wrote entry %h that no lookup had read", slice, key));
+      if (!cost.reread && evicted)
+        fail($sformatf("insert cost: slice %0d evicted %h with a direct write of %h", slice, evicted_key, key));
+      cost_pending_address.delete(key);
+      void'(cost_pending[slice].pop_front());
+      cost_done[slice].push_back(cost);
+    end
+    if (row != rows[8*way +: 8])
+      fail($sformatf("insert cost: slice %0d wrote %h to row %h of way %0d, not its bucket row %h", slice, key, row,
+                     way, rows[8*way +: 8]));
+    last = cost_done[slice].size() - 1;
+    chain_open[slice] = evicted;
+    if (evicted) begin
+      cost_done[slice][last].moves++;
+      chain_key[slice] = evicted_key;
+      chain_rows[slice] = bucket_rows(evicted_key);
+      chain_reads[slice] = 0;
+    end
+  endfunction
+
+  function automatic void account_forward(int slice);
+    fakeram_256x64_pins::access_t access [WAYS];
+    int reads;
+    int writes;
+    int way;
+    bit [8*WAYS-1:0] rows;
+    reads = 0;
+    writes = 0;
+    way = 0;
+    for (int w = 0; w < WAYS; w++) begin
+      access[w] = fakeram_256x64_pins::access[forward_entry[slice][w]];
+      fakeram_256x64_pins::access[forward_entry[slice][w]].fresh = 1'b0;
+      if (!access[w].fresh) begin
+        fail($sformatf("insert cost: forward way %0d of slice %0d saw no clock edge", w, slice));
+        return;
+      end
+      if (access[w].ce && access[w].we) begin
+        writes++;
+        way = w;
+      end
+      if (access[w].ce && !access[w].we)
+        reads++;
+      rows[8*w +: 8] = access[w].addr;
+    end
+    if (writes == WAYS) begin
+      for (int w = 0; w < WAYS; w++)
+        table_valid[slice][w][access[w].addr] = access[w].data[54];
+    end else if (reads == WAYS) begin
+      bucket_read(slice, rows);
+    end else if (writes == 1 && reads == 0) begin
+      table_write(slice, way, access[way].addr, access[way].data);
+    end else if (reads != 0 || writes != 0) begin
+      fail($sformatf("insert cost: slice %0d read %0d and wrote %0d forward ways in one cycle", slice, reads, writes));
+    end
+  endfunction
+
+  always @(negedge clk)
+    if (cost_on && !finished)
+      for (int s = 0; s < SLICES; s++)
+        account_forward(s);
+
   // expected result of an accepted descriptor
   task automatic take_descriptor(bit [127:0] data, bit reident);
     expect_t item;
@@ -416,6 +617,10 @@ module mapping_engine_tb;
       for (int side = 0; side < 2; side++)
         note_recent(data[32*side +: 32]);
     model.process(data, reident, item.data, item.user);
+    if (cost_on && !reident)
+      for (int side = 0; side < 2; side++)
+        if (model.last_note[side].created)
+          note_insert(data[32*side +: 32], model.last_note[side].slice, int'(model.last_note[side].index));
     item.accept_cycle = cycle;
     item.number = accepted_total;
     item.all_known = all_known;
@@ -1361,10 +1566,114 @@ module mapping_engine_tb;
     send_directed(where);
   endtask
 
+  // every forward way by its instance name
+  task automatic find_forward_macros();
+    int found;
+    int slice;
+    int way;
+    string name;
+    found = 0;
+    foreach (forward_entry[s, w])
+      forward_entry[s][w] = -1;
+    foreach (fakeram_256x64_pins::access[i]) begin
+      name = plain_name(fakeram_256x64_pins::access[i].name);
+      slice = number_after(name, "u_slice");
+      way = number_after(name, "g_way[");
+      if (has(name, "u_forward_table") && slice >= 0 && slice < SLICES && way >= 0 && way < WAYS
+          && forward_entry[slice][way] < 0) begin
+        forward_entry[slice][way] = i;
+        found++;
+      end
+    end
+    if (found != SLICES * WAYS) begin
+      fail($sformatf("insert cost: %0d forward-way macros found by name, expected %0d", found, SLICES * WAYS));
+      finish_run();
+    end
+  endtask
+
+  // The cost of an insert in SRAM cycles: the insert engine's re-read of the new entry's bucket, if
+  // it made one, its write, and a read and a write for every entry that it moved. The plan bounds the
+  // average over the last eighth of the fill to the cap.
+  task automatic report_insert_cost();
+    int inserts [SLICES];
+    int rereads [SLICES];
+    int moves [SLICES];
+    int parks [SLICES];
+    int cycles [SLICES];
+    int total_inserts;
+    int total_moves;
+    int total_cycles;
+    int all_inserts;
+    int all_cycles;
+    int insert_cycles;
+    real moves_per_insert;
+    real cycles_per_insert;
+    bit [31:0] value;
+    total_inserts = 0;
+    total_moves = 0;
+    total_cycles = 0;
+    all_inserts = 0;
+    all_cycles = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (chain_open[s])
+        close_chain(s);
+      if (cost_pending[s].size() != 0)
+        fail($sformatf("insert cost: slice %0d has %0d inserts that never wrote", s, cost_pending[s].size()));
+      inserts[s] = 0;
+      rereads[s] = 0;
+      moves[s] = 0;
+      parks[s] = 0;
+      cycles[s] = 0;
+      foreach (cost_done[s][i]) begin
+        insert_cycles = int'(cost_done[s][i].reread) + 2 * cost_done[s][i].moves + int'(!cost_done[s][i].parked);
+        all_inserts++;
+        all_cycles += insert_cycles;
+        parks[s] += int'(cost_done[s][i].parked);
+        if (cost_done[s][i].index >= LAST_EIGHTH && cost_done[s][i].index < FILL_CAP) begin
+          inserts[s]++;
+          rereads[s] += int'(cost_done[s][i].reread);
+          moves[s] += cost_done[s][i].moves;
+          cycles[s] += insert_cycles;
+        end
+      end
+      $display("insert cost, slice %0d, entries %0d to %0d: %0d inserts, %0d re-read, %0d moves, %0d SRAM cycles; %0d parked in the fill",
+               s, LAST_EIGHTH, FILL_CAP - 1, inserts[s], rereads[s], moves[s], cycles[s], parks[s]);
+      if (inserts[s] != FILL_CAP - LAST_EIGHTH)
+        fail($sformatf("insert cost: slice %0d made %0d of the %0d inserts of the last eighth of its fill", s, inserts[s],
+                       FILL_CAP - LAST_EIGHTH));
+      total_inserts += inserts[s];
+      total_moves += moves[s];
+      total_cycles += cycles[s];
+    end
+    moves_per_insert = total_inserts == 0 ? 0.0 : real'(total_moves) / real'(total_inserts);
+    cycles_per_insert = total_inserts == 0 ? 0.0 : real'(total_cycles) / real'(total_inserts);
+    $display("insert cost over the whole fill: %0d inserts, %0.3f SRAM cycles an insert", all_inserts,
+             all_inserts == 0 ? 0.0 : real'(all_cycles) / real'(all_inserts));
+    $display("FIGURE fill_moves_per_insert %0.3f", moves_per_insert);
+    $display("FIGURE fill_sram_cycles_per_insert %0.3f", cycles_per_insert);
+    if (total_inserts == 0 || cycles_per_insert > INSERT_CYCLES_LIMIT)
+      fail($sformatf("inserts over the last eighth of the fill cost %0.3f SRAM cycles on average, more than %0.1f",
+                     cycles_per_insert, INSERT_CYCLES_LIMIT));
+
+    // the parked entries counted at the pins are the slices' stash counts
+    repeat (STATUS_SETTLE) @(posedge ring_clk);
+    for (int s = 0; s < SLICES; s++) begin
+      ring_read(REG_COUNT + 7'(s), value);
+      if (int'(value[20:16]) != parks[s])
+        fail($sformatf("insert cost: slice %0d parked %0d entries at the pins, its stash count reads %0d", s, parks[s],
+                       value[20:16]));
+    end
+  endtask
+
   // the workload: one descriptor a cycle, one address in eight new, up to the fill cap
   task automatic test_workload();
     bit reached;
+    int waited;
     startup();
+    find_forward_macros();
+    fakeram_256x64_pins::watch = 1'b1;
+    @(posedge clk);
+    cost_on = 1'b1;
     bring_up_random(1'b1, 11'd1);
 
     // first entries, then an uncontended latency probe
@@ -1404,9 +1713,22 @@ module mapping_engine_tb;
              model.allocation_index[3]);
     $display("FIGURE desc_per_cycle %0.4f", rate(window_accepted, window_cycles));
 
-    // past the cap: table-full outcomes mixed with hits
-    wait_clk(1500);
+    // on until every slice has reached the cap, then table-full outcomes mixed with hits
+    waited = 0;
+    reached = 1'b0;
+    while (!reached && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+      reached = 1'b1;
+      for (int s = 0; s < SLICES; s++)
+        if (model.allocation_index[s] < FILL_CAP)
+          reached = 1'b0;
+    end
+    wait_clk(500);
     drain("workload");
+    report_insert_cost();
+    cost_on = 1'b0;
+    fakeram_256x64_pins::watch = 1'b0;
     lookup_all_known("workload lookup of every address");
     expect_status("after the workload");
     expect_counts("after the workload");
@@ -2290,6 +2612,16 @@ module mapping_engine_tb;
     window_cycles = 0;
     window_accepted = 0;
     max_outstanding = 0;
+    cost_on = 1'b0;
+    cost_pending_address.delete();
+    for (int s = 0; s < SLICES; s++) begin
+      cost_pending[s].delete();
+      cost_done[s].delete();
+      chain_open[s] = 1'b0;
+      for (int w = 0; w < WAYS; w++)
+        for (int r = 0; r < 256; r++)
+          table_valid[s][w][r] = 1'b0;
+    end
     core_grace = 0;
     outputs_undefined = 1'b0;
     core_release_cycle = 0;
