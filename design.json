@@ -64,7 +64,9 @@
       "+test=hot",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=tap",
+      "+test=tap +fault_macro=u_slice0.u_reverse_table.g_way[4].u_ram.u_macro",
+      "+test=bist_fault +fault_macro=u_slice3.u_forward_table.g_way[2].u_ram.u_macro",
+      "+test=bist_fault +fault_macro=u_reorder_buffer.u_source.u_macro",
       "+test=shift"
     ],
     "timescale": "1ns/1ps"

@@ -33,13 +33,15 @@ module fakeram_256x64 (
   output reg  [63:0] rd_out
 );
 
+`include "tests/cases/fakeram_stuck_bit.vh"
+
   reg [63:0] storage [0:255];
   int        pins_entry;
 
   // registered read; the output holds while the macro is idle or writing
   always @(posedge clk) begin
     if (ce_in && we_in)
-      storage[addr_in] <= wd_in;
+      storage[addr_in] <= written(wd_in, addr_in);
     if (ce_in && !we_in)
       rd_out <= storage[addr_in];
   end

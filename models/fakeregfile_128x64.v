@@ -10,12 +10,14 @@ module fakeregfile_128x64 (
   output reg [63:0] rdata_out
 );
 
+`include "tests/cases/fakeregfile_stuck_bit.vh"
+
   reg [63:0] memory [0:127];
 
   // masked write, 1 writes the bit
   always @(posedge wclk) begin
     if (wen_in) begin
-      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      memory[waddr_in] <= written((memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in), waddr_in);
     end
   end
 

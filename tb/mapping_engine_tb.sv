@@ -242,6 +242,10 @@ module mapping_engine_tb;
   bit           trace_descriptors;
   int           error_limit;
 
+  // memory test: the macro with a stuck bit (+fault_macro) and the fail flags expected of every run
+  string        fault_macro;
+  bit [MACROS-1:0] expected_fail;
+
   // test access port
   typedef enum int {
     TAP_RESET, TAP_IDLE, TAP_SELECT_DR, TAP_CAPTURE_DR, TAP_SHIFT_DR, TAP_EXIT1_DR, TAP_PAUSE_DR, TAP_EXIT2_DR,
@@ -1325,11 +1329,36 @@ module mapping_engine_tb;
     end
     if (!done)
       fail($sformatf("BIST %s did not finish", where));
+    else if (failed != expected_fail)
+      fail($sformatf("BIST %s reports failing macros %h, expected %h", where, failed, expected_fail));
     else if (failed != 0)
-      fail($sformatf("BIST %s reports failing macros %h", where, failed));
+      $display("BIST %s failed exactly fail flag %0d (%s) after %0d status reads", where, $clog2(failed), fault_macro,
+               polls);
     else
       $display("BIST %s passed on all %0d macros after %0d status reads", where, MACROS, polls);
   endtask
+
+  // fail flag of a macro named by its instance, as the test port's status register numbers them
+  function automatic int macro_flag(string name);
+    int slice;
+    int way;
+    string top_macros [4];
+    name = plain_name(name);
+    top_macros = '{"u_reorder_buffer.u_descriptor.", "u_reorder_buffer.u_source.", "u_reorder_buffer.u_destination.",
+                   "u_log_queue.u_queue."};
+    slice = number_after(name, "u_slice");
+    way = number_after(name, "g_way[");
+    if (slice >= 0 && slice < SLICES && way >= 0 && way < WAYS) begin
+      if (has(name, "u_forward_table"))
+        return 2 * WAYS * slice + way;
+      if (has(name, "u_reverse_table"))
+        return 2 * WAYS * slice + WAYS + way;
+    end
+    foreach (top_macros[j])
+      if (has(name, top_macros[j]))
+        return 8 * WAYS + j;
+    return -1;
+  endfunction
 
   task automatic request_bist();
     bit [63:0] captured;
@@ -2576,6 +2605,43 @@ module mapping_engine_tb;
     expect_status("after BIST");
   endtask
 
+  // the memory test procedure of the integration notes with one faulty macro: every run must name
+  // that macro and no other
+  task automatic test_bist_fault();
+    bit done;
+    bit [MACROS-1:0] failed;
+    startup();
+    if (expected_fail == 0)
+      fail("run bist_fault needs +fault_macro naming one macro");
+    test_mode = 1'b1;
+    wait_clk(CORE_GRACE + 2);
+    outputs_undefined = 1'b1;
+    tap_reset();
+    request_bist();
+    await_bist("with a stuck bit");
+
+    // a second run after a core reset gives the same flags
+    core_reset_pulse(RESET_LENGTH);
+    wait_clk(40);
+    read_bist_status(done, failed);
+    if (done || failed != 0)
+      fail($sformatf("BIST status %b/%h after a core reset", done, failed));
+    request_bist();
+    await_bist("again after a core reset");
+
+    // test_mode lowered while a core reset is held, then a commit
+    fork
+      core_reset_pulse(RESET_LENGTH);
+      begin
+        wait_clk(CORE_GRACE + 2);
+        test_mode = 1'b0;
+      end
+    join
+    wait_clk(300);
+    bring_up_random(1'b1, 11'd700);
+    expect_status("after BIST with a stuck bit");
+  endtask
+
   // set-up, clocks and the run
   task automatic reset_bench();
     model = new();
@@ -2715,6 +2781,14 @@ module mapping_engine_tb;
       error_limit = ERROR_LIMIT_DEFAULT;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
+    expected_fail = '0;
+    fault_macro = "";
+    if ($value$plusargs("fault_macro=%s", fault_macro)) begin
+      if (macro_flag(fault_macro) < 0)
+        fail($sformatf("+fault_macro=%s names no macro", fault_macro));
+      else
+        expected_fail[macro_flag(fault_macro)] = 1'b1;
+    end
     $display("run %s, clk period %0.3f ns, WAYS %0d, fill cap %0d", test_name, period_ns, WAYS, FILL_CAP);
 
     model_faults = mapping_model::self_test();
@@ -2751,6 +2825,7 @@ module mapping_engine_tb;
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();
       "tap": test_tap();
+      "bist_fault": test_bist_fault();
       "shift": test_shift();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
