@@ -1,7 +1,7 @@
 # Slew at every pin of the clock trees (buffers, inverters, gates, muxes and the clock pins of
 # registers and macros) of both levels, on flat timing in one mode and at one corner, against the
 # limit that the constraints set with set_max_transition -clock_path. Where no constraint file sets
-# such a limit there is nothing to hold the trees to: the report says so and the run ends there.
+# such a limit there is nothing to hold the trees to, and the check fails.
 # The least limit found in any of the files binds every clock tree.
 # variables: those of scripts/flat_design.tcl, CLOCK_SLEW_SDCS (every constraint file of the design)
 # and CLOCK_SLEW_REPORT
@@ -25,11 +25,10 @@ foreach sdc $::env(CLOCK_SLEW_SDCS) {
 set report [open $::env(CLOCK_SLEW_REPORT) w]
 puts $report "clock-tree slew, mode $::env(SIGNOFF_MODE), corner $::env(FLAT_CORNER), times in ps"
 if {![llength $limits]} {
-  puts $report "skipped: no set_max_transition -clock_path in $::env(CLOCK_SLEW_SDCS), so no clock-tree slew limit is"
-  puts $report "set by the constraints and none is measured here; clock-pin slew is judged by sign-off's clocks check"
-  puts $report "clock slew $::env(SIGNOFF_MODE) $::env(FLAT_CORNER): SKIPPED (no limit set)"
+  puts $report "no set_max_transition -clock_path in $::env(CLOCK_SLEW_SDCS): nothing to hold the trees to"
+  puts $report "clock slew $::env(SIGNOFF_MODE) $::env(FLAT_CORNER): FAIL (no limit set)"
   close $report
-  exit 0
+  exit 1
 }
 close $report
 set limit [tcl::mathfunc::min {*}$limits]

@@ -68,13 +68,58 @@ foreach delay {max min} {
       incr violators
     }
   }
-  dict set edge $delay [dict create ends $ends worst $worst total $total violators $violators]
+  dict set edge $delay [dict create count [llength $ends] worst $worst total $total violators $violators \
+    lines [lmap path_end [lrange $ends 0 9] {path_line $path_end}]]
 }
 set name [expr {$mode eq "shift" ? "slice edges in shift (the known test exposure)" : "slice edges"}]
 foreach {delay kind} {max setup min hold} {
   check [expr {[dict get $edge $delay worst] >= 0}] [format "%s on %s: WNS %.1f ps, TNS %.1f ps, %d of %d endpoints failing" \
     $kind $name [dict get $edge $delay worst] [dict get $edge $delay total] [dict get $edge $delay violators] \
-    [llength [dict get $edge $delay ends]]]
+    [dict get $edge $delay count]]
+}
+
+# scan_en in shift
+# Every sign-off mode holds scan_en constant, so its switching between the last shift and the capture
+# edge is timed nowhere else. In mode shift the constant is lifted here, and the port's rise and fall
+# are timed to every scan enable pin of both levels (registers' SE and clock gates' SE) at the shift
+# clock, against the port's input delays of the constraints. Every pin must be reached.
+set scan_en_lines {}
+if {$mode eq "shift"} {
+  set se_pins [lmap pin [get_pins -hierarchical -filter {direction == input} */SE] {get_full_name $pin}]
+  set gates [llength [lmap pin $se_pins {expr {[string match ICG* [get_property [get_cells -of_objects [get_pins $pin]] ref_name]] ? $pin : [continue]}}]]
+  if {![llength $se_pins]} {
+    error "no scan enable pin found"
+  }
+  unset_case_analysis [get_ports scan_en]
+  foreach {delay kind} {max setup min hold} {
+    foreach transition {rise fall} {
+      set ends [find_timing_paths -path_delay $delay -${transition}_from [get_ports scan_en] -to [get_pins $se_pins] \
+        -sort_by_slack -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+      set reached [dict create]
+      set failing {}
+      foreach path_end $ends {
+        dict set reached [get_full_name [get_property $path_end endpoint]] 1
+        if {[get_property $path_end slack] < 0} {
+          lappend failing [format "%.1f %s" [get_property $path_end slack] [get_full_name [get_property $path_end endpoint]]]
+        }
+      }
+      set missing [lmap pin $se_pins {expr {[dict exists $reached $pin] ? [continue] : $pin}}]
+      if {![llength $ends]} {
+        check 0 "scan_en $transition $kind: no path to a scan enable pin"
+        continue
+      }
+      set worst [lindex $ends 0]
+      check [expr {[get_property $worst slack] >= 0 && ![llength $missing]}] [format \
+        "scan_en %s %s at the shift clock: WNS %.1f ps at %s, %d failing, %d of %d scan enable pins reached%s" \
+        $transition $kind [get_property $worst slack] [get_full_name [get_property $worst endpoint]] [llength $failing] [dict size $reached] \
+        [llength $se_pins] [expr {[llength $missing] ? ", not [lrange $missing 0 4]" : ""}]]
+      foreach line [lrange $failing 0 19] {
+        lappend scan_en_lines "  scan_en $transition $kind failing: $line"
+      }
+    }
+  }
+  lappend scan_en_lines "scan enable pins timed from scan_en: [llength $se_pins], of them [expr {[llength $se_pins] - $gates}] on registers and $gates on clock gates"
+  set_case_analysis 1 [get_ports scan_en]
 }
 
 # report
@@ -85,14 +130,17 @@ puts $report "parasitics $::env(TOP_SPEF), and $::env(SLICE_SPEF) under each sli
 puts $report "constraints $::env(FLAT_SDC) with SIGNOFF_MODE=$mode, the slice's SRAM derates added"
 puts $report ""
 puts $report [join $lines "\n"]
+foreach line $scan_en_lines {
+  puts $report $line
+}
 foreach {delay kind count} {max setup 10 min hold 10} {
   puts $report "\nworst $kind paths"
   foreach path_end [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count $count -endpoint_path_count 1] {
     puts $report [path_line $path_end]
   }
   puts $report "\nworst $kind paths across a slice edge"
-  foreach path_end [lrange [dict get $edge $delay ends] 0 $count-1] {
-    puts $report [path_line $path_end]
+  foreach line [lrange [dict get $edge $delay lines] 0 $count-1] {
+    puts $report $line
   }
 }
 puts $report ""
