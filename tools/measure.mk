@@ -103,6 +103,7 @@ measure-ir:
 
 # bad inputs, each of which must fail its measurement: a slice with the parasitics of one net alone,
 # a clock that arrives 200 ps late, one slice's clock 150 ps late, a clock-path slew limit of 20 ps,
+# constraints with no clock-path slew limit, scan_en arriving 10 ps before the shift clock's edge,
 # a slice whose RVT cells are SLVT, the slice's placement judged as its floorplan, and no sign-off
 # reports of the drop runs
 MEASURE_BAD := $(MEASURE_BUILD)/bad
@@ -127,6 +128,16 @@ measure-fails:
 	  SIGNOFF_MODE=func FLAT_CORNER=slow $(measure_flat_env) FLAT_SDC=$(MEASURE_BAD)/clock_slew_limit.sdc \
 	  CLOCK_SLEW_SDCS=$(MEASURE_BAD)/clock_slew_limit.sdc CLOCK_SLEW_REPORT=$(MEASURE_BAD)/clock_slew.txt \
 	  $(PINNED) $(LAYPNR) -exit scripts/clock_slew.tcl)
+	@grep -v 'set_max_transition.*-clock_path' $(MEASURE_TOP_SDC) > $(MEASURE_BAD)/clock_slew_none.sdc
+	@$(call measure_fails,$(MEASURE_BAD)/clock_slew_none.txt,FAIL (no limit set),\
+	  SIGNOFF_MODE=func FLAT_CORNER=slow $(measure_flat_env) FLAT_SDC=$(MEASURE_BAD)/clock_slew_none.sdc \
+	  CLOCK_SLEW_SDCS=$(MEASURE_BAD)/clock_slew_none.sdc CLOCK_SLEW_REPORT=$(MEASURE_BAD)/clock_slew_none.txt \
+	  $(PINNED) $(LAYPNR) -exit scripts/clock_slew.tcl)
+	@{ cat $(MEASURE_TOP_SDC); echo 'set_input_delay -clock [get_clocks clk] -max 9990 [get_ports scan_en]'; } \
+	  > $(MEASURE_BAD)/scan_en_late.sdc
+	@$(call measure_fails,$(MEASURE_BAD)/scan_en.txt,^FAIL: scan_en rise setup,\
+	  SIGNOFF_MODE=shift FLAT_CORNER=slow $(measure_flat_env) FLAT_SDC=$(MEASURE_BAD)/scan_en_late.sdc \
+	  FLAT_REPORT=$(MEASURE_BAD)/scan_en.txt $(PINNED) $(LAYPNR) -exit scripts/flat_timing.tcl)
 	@sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(MEASURE_SLICE_NETLIST) > $(MEASURE_BAD)/slice_slvt.v
 	@$(call measure_fails,$(MEASURE_BAD)/slvt.txt,^FAIL: SLVT,\
 	  tclsh scripts/slvt_share.tcl $(MEASURE_BAD)/slvt.txt $(MEASURE_TOP_NETLIST) $(MEASURE_BAD)/slice_slvt.v)
