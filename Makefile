@@ -40,39 +40,62 @@ ci:
 # and of scan shift, then the project's own checks on the final layouts and the hand-off views. A
 # failed build stops it; after that every step runs, and the target fails at the end if any step
 # failed. Misses listed in signoff/pending leave the command's verdict open (exit 0).
-# SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv.
-SIGNOFF_JOBS ?= 8
+# Runs share the cores: the slice's whole run beside its drop runs and the gate-level checks, then
+# the top's whole run beside its drop runs (which read the slice's report), the measurements and the
+# hand-off views. Each step's wall time goes to build/signoff/steps.txt.
+# SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv; SIGNOFF_RUN names the run in
+# the hand-off manifest.
+SIGNOFF_JOBS ?= 10
 SIGNOFF_RECORD ?=
+SIGNOFF_STEPS := build/signoff/steps.txt
+SIGNOFF_RUN ?= unnamed
+SIDE_LANE := THREADS=4 CORES=11-14
 signoff:
-	$(MAKE) slice-gds slice-views top-final top-gds
-	@failed=""; \
-	$(SIGNOFF) run signoff/mapping_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/mapping_slice \
-	  || failed="$$failed sign-off:mapping_slice"; \
-	$(SIGNOFF) run signoff/mapping_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/mapping_engine \
-	  || failed="$$failed sign-off:mapping_engine"; \
-	$(MAKE) ir-workloads || failed="$$failed ir-workloads"; \
-	$(MAKE) gatesim GATESIM_SLICE_DB=$(SLICE_BUILD)/final.odb GATESIM_TOP_DB=$(TOP_BUILD)/final.odb \
-	  GATESIM_BUILD=build/gatesim_final || failed="$$failed gatesim"; \
-	$(MAKE) measure || failed="$$failed measure"; \
-	$(MAKE) handoff || failed="$$failed handoff"; \
+	@mkdir -p build/signoff; : > $(SIGNOFF_STEPS)
+	@start=$$(date +%s); $(MAKE) slice-gds slice-views top-final top-gds; code=$$?; \
+	  echo "build both levels to GDS: $$(( $$(date +%s) - start )) s, exit $$code" >> $(SIGNOFF_STEPS); exit $$code
+	@step() { local name=$$1 start=$$(date +%s) code; shift; "$$@"; code=$$?; \
+	  echo "$$name: $$(( $$(date +%s) - start )) s, exit $$code" >> $(SIGNOFF_STEPS); return $$code; }; \
+	failed=""; \
+	step "sign-off mapping_slice" $(SIGNOFF) run signoff/mapping_slice.toml -j 7 $(SIGNOFF_RECORD) \
+	  --out build/signoff/mapping_slice > build/signoff/mapping_slice.log 2>&1 & slice=$$!; \
+	step "drop runs mapping_slice" $(MAKE) -j2 ir-mapping_slice-storm ir-mapping_slice-shift IR_JOBS=2 \
+	  > build/signoff/ir_mapping_slice.log 2>&1 & slice_drop=$$!; \
+	step "gate-level checks" $(MAKE) gatesim GATESIM_SLICE_DB=$(SLICE_BUILD)/final.odb GATESIM_TOP_DB=$(TOP_BUILD)/final.odb \
+	  GATESIM_BUILD=build/gatesim_final $(SIDE_LANE) > build/signoff/gatesim.log 2>&1 & gatesim=$$!; \
+	wait $$slice || failed="$$failed sign-off:mapping_slice"; \
+	wait $$slice_drop || failed="$$failed drop-runs:mapping_slice"; \
+	wait $$gatesim || failed="$$failed gatesim"; \
+	step "sign-off mapping_engine" $(SIGNOFF) run signoff/mapping_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
+	  --out build/signoff/mapping_engine > build/signoff/mapping_engine.log 2>&1 & top=$$!; \
+	step "drop runs mapping_engine" $(MAKE) -j2 ir-mapping_engine-storm ir-mapping_engine-shift IR_JOBS=2 \
+	  > build/signoff/ir_mapping_engine.log 2>&1; \
+	step "measurements" $(MAKE) measure $(SIDE_LANE) > build/signoff/measure.log 2>&1 || failed="$$failed measure"; \
+	step "hand-off views" $(MAKE) handoff HANDOFF_RUN=$(SIGNOFF_RUN) $(SIDE_LANE) > build/signoff/handoff.log 2>&1 \
+	  || failed="$$failed handoff"; \
+	wait $$top || failed="$$failed sign-off:mapping_engine"; \
+	for log in mapping_slice mapping_engine; do echo "$$log: $$(grep -m1 -o 'SIGNOFF [A-Z]*' build/signoff/$$log.log)"; done; \
+	cat $(SIGNOFF_STEPS); \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step ran; see each sign-off verdict above"
 
 # Sign-off's power and drop at each level for the insert storm and for scan shift, the inputs of the
 # drop budget (make measure-ir). A run whose drop exceeds its level's own limit still reports it, and
 # the budget judges the sum, so a failing verdict does not stop the others. Scan shift runs at the
-# tester's 10 ns period of mode shift.
+# tester's 10 ns period of mode shift. The four runs go side by side, IR_JOBS threads each.
 IR_RUNS := build/signoff/ir
-.PHONY: ir-workloads
+IR_JOBS ?= 3
+ir_storm = -D workload=test=storm
+ir_shift = -D "workload=test=shift +period_ns=10" -D power_mode=shift
+.PHONY: ir-workloads ir-mapping_slice-storm ir-mapping_slice-shift ir-mapping_engine-storm ir-mapping_engine-shift
 ir-workloads:
-	-$(SIGNOFF) run signoff/mapping_slice.toml --only power,ir -j $(SIGNOFF_JOBS) -D workload=test=storm \
-	  --out $(IR_RUNS)/mapping_slice_storm
-	-$(SIGNOFF) run signoff/mapping_slice.toml --only power,ir -j $(SIGNOFF_JOBS) \
-	  -D "workload=test=shift +period_ns=10" -D power_mode=shift --out $(IR_RUNS)/mapping_slice_shift
-	-$(SIGNOFF) run signoff/mapping_engine.toml --only power,ir -j $(SIGNOFF_JOBS) -D workload=test=storm \
-	  --out $(IR_RUNS)/mapping_engine_storm
-	-$(SIGNOFF) run signoff/mapping_engine.toml --only power,ir -j $(SIGNOFF_JOBS) \
-	  -D "workload=test=shift +period_ns=10" -D power_mode=shift --out $(IR_RUNS)/mapping_engine_shift
+	$(MAKE) -j4 ir-mapping_slice-storm ir-mapping_slice-shift ir-mapping_engine-storm ir-mapping_engine-shift
+define ir_run
+ir-$(1)-$(2):
+	-mkdir -p $$(IR_RUNS); $$(SIGNOFF) run signoff/$(1).toml --only power,ir -j $$(IR_JOBS) $$(ir_$(2)) \
+	  --out $$(IR_RUNS)/$(1)_$(2) > $$(IR_RUNS)/$(1)_$(2).log 2>&1; tail -3 $$(IR_RUNS)/$(1)_$(2).log
+endef
+$(foreach level,mapping_slice mapping_engine,$(foreach run,storm shift,$(eval $(call ir_run,$(level),$(run)))))
 
 clean:
 	rm -rf build/*
