@@ -54,6 +54,11 @@ set functional_outputs [get_ports {rsp_*_valid rsp_*_index rsp_*_addr rsp_*_fail
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 set_max_fanout 32 [current_design]
+# Clock-path transition at most 100 ps in every mode and corner: within the kits' characterization
+# (5 to 320 ps), about a third of the data limit of 320 ps and under a tenth of the core period, so
+# that the registers' and macros' setup and hold tables are read in their dense range. The trees
+# aim at 60 ps; only long runs to macros come near the limit (plan, Clock budget).
+set_max_transition 100 -clock_path [all_clocks]
 
 # port budgets
 # Every functional port is registered on both sides of the slice edge. The top's side of each path

@@ -147,8 +147,8 @@ proc join_region {buffer reach} {
 # levels above the registers' leaf nets. A macro thus sees two stages behind that net, as a register
 # does, and no net of the tree carries more than one long branch. Every buffer stands under the
 # nearest supply strap of the given layer, since each drives a macro's clock pin in every cycle.
-# Repair leaves these buffers as they are.
-proc hang_macro_clocks {detached cell fanout strap_layer} {
+# Repair leaves these buffers as they are. max_feed is in um.
+proc hang_macro_clocks {detached cell fanout strap_layer max_feed} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr {2 * $dbu}]
@@ -172,6 +172,17 @@ proc hang_macro_clocks {detached cell fanout strap_layer} {
     set y [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 2}]] / [llength $group]}]
     set source [nearest_net $sources $taken $x $y]
     lappend taken $source
+    # a group further than max_feed from its source net's driver gets its buffer halfway along: the
+    # whole run as one wire took the source net's slew to 140 ps at the slow corner, over the
+    # clock-path limit, and two runs of half the length each take about a quarter of that wire slew
+    foreach driver [$source getITerms] {
+      if {![$driver isOutputSignal]} continue
+      lassign [iterm_center $driver] source_x source_y
+      if {abs($source_x - $x) + abs($source_y - $y) > $max_feed * $dbu} {
+        set x [expr {($source_x + $x) / 2}]
+        set y [expr {($source_y + $y) / 2}]
+      }
+    }
     set load_pins {}
     foreach pin $group {
       set iterm [lindex $pin 0]

@@ -175,6 +175,24 @@ proc nearest_net {nets x y} {
   return $best
 }
 
+# A tree net that takes register files gets a driver as strong as their buffers. The builder sized
+# its buffer for the registers' branch alone, and a BUFx2 left driving three register files' buffers
+# over 107 um gave their inputs 144 ps of slew at the slow corner, over the clock-path limit, and the
+# registers' branch a late clock. Returns the instance and its old cell, or nothing.
+proc strengthen_driver {net cell} {
+  regexp {^BUFx([0-9]+)} $cell -> strength
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^BUFx([0-9]+)} $master -> drive] && $drive < $strength} {
+      replace_cell [$inst getName] $cell
+      return [list [$inst getName] $master]
+    }
+  }
+  return ""
+}
+
 # Each register file gets a buffer of its own beside its two clock pins, since a leaf net could not
 # take their 50 fF besides 32 registers. The buffer hangs from the nearest net one level above the
 # registers' leaves or two levels above, whichever brings the macro's clock nearer the registers'
@@ -204,8 +222,12 @@ proc hang_register_files {macros root cell} {
       foreach source $sources {
         $input disconnect
         $input connect $source
+        set undo [strengthen_driver $source $cell]
         estimate_parasitics -placement
         set gap [expr {[pin_latency [$macro getName]/rclk slow] - $target}]
+        if {$undo ne ""} {
+          replace_cell {*}$undo
+        }
         if {$best eq "" || abs($gap) < abs($best_gap)} {
           set best $source
           set best_gap $gap
@@ -214,6 +236,9 @@ proc hang_register_files {macros root cell} {
       $input disconnect
       $input connect $best
     }
+  }
+  dict for {macro choice} $inputs {
+    strengthen_driver [[lindex $choice 0] getNet] $cell
   }
   estimate_parasitics -placement
   foreach macro $macros {
@@ -365,9 +390,10 @@ proc pad_register_files {cell estimate} {
 # top of run R10, m_log_tdata[24] had +39.2 ps of hold in the top's own fast-corner timing and
 # -6.9 ps in flat timing, a gap of 46 ps. The flow's hold repair therefore gets the outputs'
 # minimum delays 50 ps further down; sign-off and the flow's final reports read the constraints as
-# written.
+# written. The scan outputs join them: in run R18 scan_out[30] had -1.5 ps of hold in flat timing
+# of mode shift at the fast corner.
 proc tighten_output_hold {margin} {
   set core [at_mean_arrival clk]
   set_output_delay {*}$core -min [expr {-$margin}] \
-    [get_ports {s_desc_tready m_desc_tdata[*] m_desc_tuser[*] m_desc_tvalid m_log_tdata[*] m_log_tvalid}]
+    [get_ports {s_desc_tready m_desc_tdata[*] m_desc_tuser[*] m_desc_tvalid m_log_tdata[*] m_log_tvalid scan_out[*]}]
 }

@@ -98,11 +98,18 @@ foreach side {west east} x $pair_x pins [list [lrange $slice_pins 0 1] [lrange $
   foreach pin $pins {
     lassign $pin x y slice
     set name clock_trunk_[$slice getName]
+    # each leg is buffered at its corner below the pin: the pair net running on to both pin drivers
+    # gave their inputs 100.6 ps of slew at the slow corner (run R18), over the clock-path limit
+    set leg [trunk_buffer ${name}_leg $driver_cell $x $trunk_y]
+    set leg_net [clock_net ${name}_leg]
+    join_buffer $leg $pair_net $leg_net
+    lappend trunk_insts $leg
+    lappend trunk_nets $leg_net
     set driver [trunk_buffer $name $driver_cell $x $driver_y]
     set pin_net [clock_net $name]
     set slice_clock [$slice findITerm clk]
     $slice_clock disconnect
-    join_buffer $driver $pair_net $pin_net
+    join_buffer $driver $leg_net $pin_net
     $slice_clock connect $pin_net
     lappend trunk_insts $driver
     lappend trunk_nets $pin_net

@@ -24,8 +24,9 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUF
 set macro_clocks [detach_macro_clocks clk]
 clock_tree_synthesis -max_skew 40 -max_slew 60 -buf_list $clock_buffers
 
-# macros on the register tree, three to a buffer at their centre, each buffer under an M5 strap
-hang_macro_clocks $macro_clocks BUFx12f_ASAP7_75t_SL 3 M5
+# macros on the register tree, three to a buffer at their centre, each buffer under an M5 strap;
+# the forward tables along the north edge stand 110 to 160 um from the tree's upper nets
+hang_macro_clocks $macro_clocks BUFx12f_ASAP7_75t_SL 3 M5 90
 
 # port budgets count from the tree's mean arrival once it is built
 set ::clock_tree_built 1
