@@ -191,3 +191,33 @@ marks a figure that the stage does not give.
      - 0 router
      - 157,890
      - `r16_final_signoff.rst`
+   * - R18
+     - slice
+     - clock-path limit of 100 ps, far SRAM groups buffered halfway; routed, GDS, views
+     - +0.073
+     - 0
+     - +0.013
+     - 5 tracks left, router clean
+     - 0 router
+     - 24,865 at 55%
+     - `r18_clock_transition.rst`
+   * - R18
+     - top
+     - on the slice of R18: register files' tree nets strengthened; routed, GDS; clock slew 100.6 ps, flat hold -1.5 ps
+     - +0.139
+     - 0
+     - +0.011
+     - within reserve (1,157 tracks over)
+     - 0 router
+     - 157,890
+     - `r18_clock_transition.rst`
+   * - R18b
+     - top
+     - trunk legs buffered, scan outputs in the tightened hold; clock slew 88.2 ps; scan_en to the test port's falling-edge registers fails
+     - +0.104
+     - 0
+     - +0.011
+     - within reserve (1,357 tracks over)
+     - 0 router
+     - 157,890
+     - `r18_clock_transition.rst`
