@@ -160,8 +160,9 @@ Review of the plan
        move counts, beyond which new addresses are refused as table full. The
        bucket re-read is skipped when the window shows no write to it.
      - Engine run ``workload`` to the fill cap, 1.0 descriptor a cycle in run
-       R16, and slice run ``fill``. The move counts that would confirm the cap
-       are not reported yet, so that part is open.
+       R16, and slice run ``fill``. The same run measures the insert cost over
+       the last eighth of the fill, 2.635 SRAM cycles against 8 (run R19), and
+       fails above 8; the cap stands.
    * - R11
      - medium
      - A ring reset in mid-frame restarts the node's parser and cuts short the

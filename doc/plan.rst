@@ -585,9 +585,14 @@ measured in the workload run, which fills the tables to the cap. It stands if
 the average cost of an insert over the last eighth of the fill is at most
 8 SRAM cycles. Otherwise it is lowered to the highest fill at which that
 holds. In run R16 the workload run accepted 1.0 descriptor a cycle until the
-first slice reached the cap, so inserts kept pace with lookups up to it. The
-testbench does not report move counts yet, so the cap itself is not
-confirmed.
+first slice reached the cap, so inserts kept pace with lookups up to it.
+
+The workload run measures the cost (run R19): over entries 1,176 to 1,343 of
+every slice, 672 inserts with all four slices at the cap, an insert made 0.427
+moves and cost 2.635 SRAM cycles on average (2.36 to 2.95 by slice; 2.570 to
+2.885 over eleven more seeds), a third of the limit of 8. The cap of 1,344
+stands. The bench fails the run above 8 cycles. The random-walk estimate above
+was pessimistic: most inserts (525 of 672) re-read their bucket, but few move.
 
 Other margins
 ~~~~~~~~~~~~~
@@ -1058,7 +1063,8 @@ every pseudonym and outcome against the model. Its runs are these:
 - workload, with one descriptor offered a cycle, random addresses and one in
   eight new, taken up to the fill cap, which reports the accepted descriptors
   a cycle (goal at least 1.0) and the longest uncontended hit latency (goal at
-  most 16 cycles), and is to report the move counts of inserts,
+  most 16 cycles), and the moves and SRAM cycles an insert costs over the
+  last eighth of the fill (goal at most 8 cycles),
 - storm, the all-new-address insert storm, which also gives the activity for
   power, followed by the re-identification of every pseudonym,
 - tables, with re-identification at the edges of the allocated range and just

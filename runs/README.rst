@@ -221,3 +221,13 @@ marks a figure that the stage does not give.
      - 0 router
      - 157,890
      - `r18_clock_transition.rst`
+   * - R19
+     - both
+     - bench: insert cost at the fill cap 2.635 SRAM cycles (limit 8); faulty-macro memory tests; engine mutants 27 of 30, 18 of 20
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r19_verification.rst`

@@ -1,4 +1,4 @@
-R18: insert cost at the fill cap, faulty macros through the test port, mutant survivors
+R19: insert cost at the fill cap, faulty macros through the test port, mutant survivors
 ======================================================================================
 
 This run confirms the plan's fill cap from measured insert costs, adds memory
@@ -139,7 +139,7 @@ Mutant survivors
    * - R16
      - 26 of 30, 86.7%
      - 18 of 20, 90%
-   * - R18
+   * - R19
      - 27 of 30, 90%
      - 18 of 20, 90%
 
@@ -199,7 +199,7 @@ Check times
 
    * - check
      - R16
-     - R18
+     - R19
    * - bench (build and twelve runs)
      - 646 s
      - 270 s
