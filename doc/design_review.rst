@@ -203,9 +203,9 @@ Second reading of the plan
        *Mapping engine specification*, Credits).
      - Slice run ``hot``, which measures the slice alone. Engine run ``hot``
        (``hot_desc_per_cycle`` and ``hot_pair_desc_per_cycle``, goal 1.0):
-       1.0 for both in run R16. With 16 request credits five seeds had given
-       0.934 to 0.976 for the busy server and 0.727 or 0.800 for the busy
-       pair.
+       1.0 for both in run R16. With 16 request credits and 4 landing credits
+       run R06 had given 0.80, then 0.922 to 0.976, for the busy server and
+       0.727 to 0.800 for the busy pair.
    * - C2
      - high
      - Address A has run out of moves and sits in the stash with pseudonym p.
