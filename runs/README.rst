@@ -231,3 +231,13 @@ marks a figure that the stage does not give.
      - \-
      - \-
      - `r19_verification.rst`
+   * - R20
+     - both
+     - make signoff from a clean checkout of 8fbaff5: both whole runs SIGNOFF PASS, drop runs, own checks (scan_en to two test-port registers fails), hand-off views
+     - slice +0.079, top +0.126
+     - 0
+     - slice +0.009, top +0.010
+     - \-
+     - 0 beyond stock rules at both levels
+     - slice 24,865, top 157,890
+     - `r20_clean_signoff.rst`

@@ -17,89 +17,97 @@ reference [doc/interface.rst](doc/interface.rst), and the integration notes
 
 ## Status
 
-The slice is **signed off**: the sign-off command's whole run on its final
-layout ended in SIGNOFF PASS (run R16). The top is **not signed off**: its
-whole run on its final layout passed 28 checks and failed DRC on one rule,
-M7.W.2, the deck's maximum M7 width of 0.64 um, which the top's 1.088 um M7
-supply straps break (210 markers in the windows read). Straps of 0.544 um
-every 2.7 um carry the same metal within the rule; that layout (R17) routes
-with no violation and sign-off's drop check by group reads 1.49% on VDD, but
-it has had no whole run, so the committed flow still builds the judged
-layout. Both levels are
-routed to GDS at full size (WAYS = 6, 52 SRAM macros, 30,969 placed cells a
-slice and 33,737 at the top). The project's own checks pass on the final
-layouts and netlists: scan shift through all 8 and 32 chains, four-state
-reset, March C- through the test port on all 52 macros, flat timing of both
-levels in every mode at both corners, clock insertion and skew across the
-hierarchy, SLVT share, outlines and channels, and the drop budget at 1.25
-times the worse of the insert storm and scan shift.
+Figures and verdicts below come from run R20: one `make signoff` from a clean
+checkout of commit 8fbaff5 with an empty build folder, unattended from start
+to end (1 h 57 min). Its record is
+[runs/r20_clean_signoff.rst](runs/r20_clean_signoff.rst); the run table is
+[runs/README.rst](runs/README.rst), and short excerpts of the sign-off reports
+are in `runs/excerpts/`.
+
+- The slice is **signed off**: the sign-off command's whole run ended in
+  SIGNOFF PASS (27 checks).
+- The top is **signed off**: the sign-off command's whole run ended in
+  SIGNOFF PASS (28 checks), DRC included, since the M7 supply straps are now
+  0.544 um every 2.7 um, within the deck's maximum M7 width.
+- The project's own checks on the final layouts pass, except one: flat
+  timing of mode shift, which now times `scan_en` to every scan enable pin,
+  fails on the test port's two falling-edge output registers (`tdo`,
+  `tdo_en`), -693.6 ps at the slow corner. Their shift edge lies half a
+  shift period after the edge that the scan ports' 5 ns delay counts from,
+  so no layout meets it; it is a test hazard of the design with the
+  specification's scan timing (run record R18). `make signoff` therefore ends
+  in "failed: measure". The other 37,592 register and 644 clock-gate scan
+  enable pins meet setup and hold.
+- Version 1.0 is **not released**: the sign-off command's release runs
+  compare figures with a record written by a run of their own, so they need a
+  second whole run of each level after R20, which has not been made.
 
 **RTL freeze.** The RTL is frozen at commit aded4cb, whose change held the
 `STATUS` busy bit in the cycle after the commit handshake, a fault found by
-the bench's back-to-back `STATUS` reads. Later RTL changes need a reason from
-a report, a review or a failing test.
-
-The figures below come from the layouts built at commit adf334f: the slice
-of run R07 and the top of run R15, each built again from a clean checkout with
-the same result, and from the runs named in the table. The run table is in
-[runs/README.rst](runs/README.rst), and short excerpts of the sign-off
-reports are in `runs/excerpts/`.
+the bench's back-to-back `STATUS` reads. No RTL has changed since.
 
 Open or known weaknesses:
 
-- the top's DRC rule M7.W.2, as above (a row of `signoff/pending`);
-- the locked planned sizes (slice 50,000 cells, top 30,000) are twice the
-  specification's estimates (25,000 a slice, 15,000 at the top), so the size
-  bar is looser than the specification states; listed in `signoff/pending`
-  and kept as locked;
-- six mutants of the top survive (26 of 30 and 18 of 20 caught, over the bars
-  of 85% and 70%): one needs a faulty macro, which no port can cause and the
-  bench may not reach inside the design for, and five were read as equivalent
-  in function, not proved (reasons in run R16);
-- `make signoff` ran end to end at commit 994e13c up to the top's whole run,
-  which was stopped in its DRC check after it had failed the drop once the
-  slices' own power was counted (R14); the final runs (R16) are the recipe's
-  steps run one by one at commit adf334f;
+- `scan_en` to the test port's falling-edge registers, as above. Fixes that
+  need a decision: leave the two registers out of the chains, retime
+  `scan_en` for them, or have the tester hold `scan_en` still across the
+  falling edge, with a proved exception;
+- five top mutants survive, over the bars (27 of 30 caught over all
+  modules, 18 of 20 in control logic): 11, 99 and 109 read as equivalent in
+  every reachable state and 22 under a host rule of the interface, none
+  proved by a tool; 28 changes only the cycle in which a commit's drain ends,
+  which the specification leaves open. Readings in run record R19;
 - the skew across the hierarchy is judged on each pin's latency midway
   between its early and late arrival, as sign-off takes a register's latency
-  for its port-skew check; the earliest early to latest late arrival, which
-  puts the derates on both ends of the common trunk, is 137.1 ps and is
-  reported, not judged (run records R10 to R15);
-- the flow repairs the top's output hold with the outputs' minimum delays
-  50 ps below the constraints, for the later port reference of flat timing;
-  sign-off reads the constraints as written;
+  for its port-skew check; the earliest early to latest late spread, which
+  puts the derates on both ends of the common trunk, is reported, not judged;
+- the flow repairs the top's output hold (scan outputs included) with the
+  outputs' minimum delays 50 ps below the constraints, for the later port
+  reference of flat timing; sign-off reads the constraints as written;
 - in the top's drop analysis each slice draws its own run's workload power
   (57.8 mW) also for scan shift, where it draws 32.1 mW;
-- the register files' clocks are padded only when early; in R15 they arrive
-  up to 37 ps after the top registers' mean at the slow corner, within the
-  skew limit;
-- no constraint limits clock-path transition, so the clock-slew script
-  records that it has nothing to judge; sign-off's own clock check holds it to
-  60 ps at typical (41.5 ps in the slice).
+- the SRAMs have typical-only timing views and no layout (empty cells in the
+  GDS, their pins taken from the LEFs); every figure that involves them is an
+  estimate;
+- sign-off's DRC deck reads a sample of windows (54 of 266 windows in the slice, 354 of 1,770 at the top); the kit has no
+  LVS deck, so LVS traces metal and vias to the cells' pins without device
+  extraction;
+- the test port has no boundary-scan register; its identification register's
+  manufacturer field is 0, and opcode `0000` selects `BYPASS`;
+- in the top's GDS the cells shared with the slices hold their shapes twice
+  (the stream merges cells of one name), which costs file size only;
+- the hand-off check reads each SDC line by line, so a file name built by
+  string operations would pass it.
 
 ## Targets and measured results
 
-| target | limit | measured | run |
+All figures from run R20 (commit 8fbaff5, clean checkout).
+
+| target | limit | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV | 1.176 ns | slice setup +0.019 ns, top +0.111 ns, every mode (sign-off) | R16 |
-| hold, also at FF | 0 ns | slice +0.011 ns, top +0.012 ns (sign-off) | R16 |
-| uncertainty | 35 ps setup, 8 ps hold | as constrained; sign-off sdc check passes | R16 |
-| flat timing across the hierarchy, every mode, SS and FF | 0 ps | setup +95.2 ps, hold +12.4 ps (func, bist), hold +7.7 ps (shift) | R15 |
-| core insertion delay | at most 600 ps | 504.6 / 524.6 ps (slow, rise / fall) | R15 |
-| core skew across the hierarchy | at most 100 ps | 72.9 / 63.1 ps slow, 61.6 / 80.3 ps fast | R15 |
-| SLVT share | at most 28% | 4.11% | R15 |
-| slice outline | 1:1.4, 53% | 1:1.3999, 53.32% | R15 |
-| top outline and channels | about 2:1, at most 10 um | 1.9989:1, 8.856 um | R15 |
-| static drop, slice share | 0.4% | 0.27% VDD, 0.37% VSS (workload) | R16 |
-| static drop, top share | 2.0% | 1.46% VDD, 1.38% VSS (workload, slices included) | R16 |
-| static drop, both levels at 1.25x the worse of storm and shift | 3% | 2.16% VDD, 2.18% VSS | R16 |
-| throughput | at least 1.0 descriptor a cycle | 1.0 (workload), 1.0 (busy server), 1.0 (busy pair) | R16 |
-| hit latency | at most 16 cycles | 15 | R16 |
-| coverage | 90% of lines and branches | slice 99.3% / 99.1%, top 99.0% / 96.0% | R16 |
-| mutants | 85% of all, 70% of control | slice 100% / 100%, top 86.7% / 90% | R16 |
-| scan chains | 32, at most 1.05 of the mean | 32 of 1,174 to 1,176 cycles, longest 1.001 of the mean | R16 |
-| memory test through the test port, final netlist | every macro passes | 52 of 52 | R16 |
-| DRC and LVS | no error beyond a stock block's | slice clean; top LVS clean, DRC 210 markers of M7.W.2, **miss** | R16 |
+| core clock at SS, 0.63 V, 100 C, OCV | 1.176 ns | slice setup +0.079 ns, top +0.126 ns, every mode | sign-off |
+| hold, also at FF | 0 ns | slice +0.009 ns, top +0.010 ns | sign-off |
+| uncertainty | 35 ps setup, 8 ps hold | as constrained; the sdc check passes | sign-off |
+| flat timing across the hierarchy, every mode, SS and FF | 0 ps | setup +81.9 ps, hold +10.9 ps | own |
+| `scan_en` to every scan enable pin in shift, both edges | 0 ps | hold +92.6 ps; setup met on 38,236 of 38,238 pins, -693.6 ps at `tdo_en` and `tdo`, **miss** | own |
+| clock-path transition, every mode and corner | 100 ps | 88.2 ps (slow), 70.7 ps (fast) | own |
+| core insertion delay | at most 600 ps | 464.4 / 488.4 ps (slow, rise / fall) | own |
+| core skew across the hierarchy | at most 100 ps | 67.5 / 73.6 ps slow, 56.3 / 63.8 ps fast | own |
+| SLVT share | at most 28% | 3.55% | own |
+| slice outline | 1:1.4, 53% | 1:1.3999, 53.32% | own |
+| die area at RTL freeze | slice 25,800 um2, top 170,700 um2 | 25,560 and 169,023 um2 | sign-off goals |
+| top outline and channels | about 2:1, at most 10 um | 1.9989:1, 8.856 um | own |
+| static drop, slice share | 0.4% | 0.26% VDD, 0.39% VSS (workload) | sign-off |
+| static drop, top share | 2.0% | 1.49% VDD, 1.43% VSS (workload, slices included) | sign-off |
+| static drop, both levels at 1.25x the worse of storm and shift | 3% | 2.19% VDD, 2.27% VSS | own, from sign-off's drop runs |
+| throughput | at least 1.0 descriptor a cycle | 1.0 (workload), 1.0 (busy server), 1.0 (busy pair) | sign-off bench |
+| hit latency | at most 16 cycles | 15 | sign-off bench |
+| fill cap: insert cost over the last eighth of the fill | at most 8 SRAM cycles | 2.635 (0.427 moves an insert) | sign-off bench |
+| coverage | 90% of lines and branches | slice 99.3% / 99.1%, top 99.2% / 96.2% | sign-off |
+| mutants | 85% of all, 70% of control | slice 100% / 100%, top 90% / 90% (27 of 30, 18 of 20) | sign-off |
+| scan chains | 32, at most 1.05 of the mean | 32 of 1,174 to 1,176 cycles, longest 1.001 of the mean | own |
+| memory test through the test port, final netlist | every macro passes | 52 of 52 | own and sign-off gatesim |
+| DRC and LVS | no error beyond a stock block's | slice and top: no marker beyond the rules that stock blocks break; LVS clean at both levels | sign-off |
 
 ## Building and testing
 
@@ -117,10 +125,10 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make all` | both levels from the RTL to GDS, the pictures and the hand-off views |
-| `make signoff` | every level to GDS, the sign-off command's whole run at each level (slice first), its power and drop runs of the insert storm and of scan shift, the own gate-level checks, the own measurements and the hand-off views; it fails at the end if any step failed |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and the scan chains' order of both levels, in `build/handoff/` |
+| `make signoff` | every level to GDS, the sign-off command's whole run at each level (slice first), its power and drop runs of the insert storm and of scan shift, the own gate-level checks, the own measurements and the hand-off views, side by side where their inputs allow, each step's wall time in `build/signoff/steps.txt`; it fails at the end if any step failed (`SIGNOFF_RECORD=--record` renews `runs/signoff.csv`, `SIGNOFF_RUN` names the run in the hand-off manifest) |
+| `make handoff` | for both levels: GDS (the top's with the slices merged), LEF, Liberty at three corners, the netlist with and without physical-only cells, SPEF, self-contained SDC per mode and the scan chains' order, with a manifest of sizes, checksums, commit and run, in `build/handoff/`; the views are checked against the manifest (`make handoff-fails` shows the check failing) |
 | `make gatesim` | own gate-level checks: scan shift through every chain, four-state reset, March C- through the test port |
-| `make measure` | own measurements: flat timing of both levels in every mode at both corners, clock insertion and skew across the hierarchy, clock-pin slew, SLVT share, outlines and channels, and the drop budget |
+| `make measure` | own measurements: flat timing of both levels in every mode at both corners (with `scan_en` timed to every scan enable pin in shift), clock insertion and skew across the hierarchy, clock-tree slew against the constraints' clock-path limit, SLVT share, outlines and channels, and the drop budget |
 | `make measure-fails`, `make gatesim-fails` | each own check on a bad input, which it must fail |
 | `make model` | the protocol models (outside CI) |
 
