@@ -280,16 +280,14 @@ Pseudonyms.
 Sizes and margins
 -----------------
 
-Measured figures below come from run R16 at commit adf334f, which took the
-slice of run R07 and the top of run R15 through sign-off, unless another run
-is named. The flow changes after R16, with the top's M7 straps (see Power)
-and a clock-path transition limit (see Clock budget), so every figure of R16
-is to be replaced by that of the final clean run where the two differ.
+Measured figures below come from run R20 at commit 8fbaff5, which built
+both levels from a clean checkout and passed sign-off at each, unless another
+run is named.
 
 Size
 ~~~~
 
-.. list-table:: Size by level (run R16, commit adf334f)
+.. list-table:: Size by level (run R20, commit 8fbaff5)
    :header-rows: 1
    :widths: 14 18 14 14 26 14
 
@@ -302,20 +300,20 @@ Size
    * - Slice, each
      - 25,000
      - 24,317
-     - 30,969
-     - 56,708 (2,851, 17,534, 36,323)
+     - 29,665
+     - 57,544 (2,851, 17,634, 37,059)
      - 12, against 8 at ``WAYS`` = 4
    * - Top, own
      - 15,000
-     - 22,849
-     - 33,737
-     - 170,574 (5,119, 21,387, 144,068)
+     - 22,956
+     - 30,387
+     - 169,328 (5,119, 19,763, 144,446)
      - 4
    * - Engine
      - about 115,000 placed
-     - 120,117
-     - 157,613
-     - 397,406 (16,523, 91,523, 289,360)
+     - 120,224
+     - 149,047
+     - 399,504 (16,523, 90,299, 292,682)
      - 52, against 36 at ``WAYS`` = 4
 
 Synthesized cells are the standard cells of the synthesized netlist, with
@@ -324,12 +322,13 @@ size check records them. Placed logic cells are every standard cell of the
 final layout other than taps, fill and decap, which are counted apart from
 the final DEF. The engine row is four slices and the top.
 
-Synthesis gives the engine 120,117 cells, 4.5% above the estimate. Placement
-adds 6,652 cells to a slice and 10,888 to the top, nearly all of them timing
-repair buffers (6,217 a slice and 9,632 at the top, many of them hold buffers
-on scan shift paths, runs R07 and R08) and clock tree buffers (625 a slice and
-1,022 at the top), so the engine has 157,613 placed logic cells. The estimate is not a limit, and the
-design is neither padded nor cut to reach it.
+Synthesis gives the engine 120,224 cells, 4.5% above the estimate. Placement
+adds 5,348 cells to a slice and 7,431 to the top, so the engine has 149,047
+placed logic cells. Most of them are timing repair buffers, among them 2,601
+hold buffers in a slice and 2,334 at the top, many on scan shift paths (runs
+R07 and R08), and clock tree buffers, 603 in a slice and 995 at the top,
+counted by instance name in the final DEF. The estimate is not a limit, and
+the design is neither padded nor cut to reach it.
 
 The number of macros follows from ``WAYS``. The rule is to set ``WAYS``
 once, after the first synthesis, to the accepted value whose slice comes
@@ -342,14 +341,14 @@ gives 12 macros a slice and 52 in all instead of the planned 36. The slice
 grew to 24,329 cells when its request and response queues were raised to 24
 entries (runs R06 and R07).
 
-The top's 22,849 cells exceed its estimate because of the landing buffers,
+The top's 22,956 cells exceed its estimate because of the landing buffers,
 which the response crossbar and the log arbiter keep for every slice under
 the landing credits (see Credits). The cells were counted per unit in the
-hierarchical synthesized netlist of R16, as every standard-cell instance
+hierarchical synthesized netlist of R20, as every standard-cell instance
 below each instance of ``mapping_engine``, with the slices and the four
-register-file macros left out. The sum is the 22,849 of the size check.
+register-file macros left out. The sum is the 22,956 of the size check.
 
-.. list-table:: Cells of the top by unit (run R16, synthesized netlist)
+.. list-table:: Cells of the top by unit (run R20, synthesized netlist)
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -359,41 +358,41 @@ register-file macros left out. The sum is the 22,849 of the size check.
      - Registers
    * - Response crossbar (``u_response_crossbar``), 8 result landing buffers
        of 8 entries and the slice-edge stages
-     - 8,698
-     - 7,976
+     - 8,776
+     - 8,053
      - 3,204
    * - Log arbiter (``u_log_arbiter``), 4 record landing buffers of 4
        entries and the slice-edge stages
-     - 3,536
-     - 2,971
+     - 3,551
+     - 2,985
      - 1,444
-   * - Reorder buffer (``u_reorder_buffer``), output queue 968, macro
-       wrappers 544
-     - 3,366
+   * - Reorder buffer (``u_reorder_buffer``), output queue 969, macro
+       wrappers 517
+     - 3,395
      -
      - 800
    * - Commit control (``u_commit``)
-     - 1,260
+     - 1,261
      -
      - 566
-   * - Log queue (``u_log_queue``), output queue 478, macro wrapper 378
-     - 971
+   * - Log queue (``u_log_queue``), output queue 480, macro wrapper 375
+     - 966
      -
      - 219
    * - Request crossbar (``u_request_crossbar``)
-     - 706
+     - 710
      -
      - 464
    * - Memory test (``u_bist``)
-     - 591
+     - 594
      -
      - 142
    * - Test access port (``u_tap``)
-     - 500
+     - 511
      -
      - 180
    * - Ring node (``u_ring_node``)
-     - 435
+     - 442
      -
      - 80
    * - Status crossing (``u_status_crossing``)
@@ -405,7 +404,7 @@ register-file macros left out. The sum is the 22,849 of the size check.
      -
      - 284
    * - Input stage (``u_input``)
-     - 214
+     - 211
      -
      - 145
    * - Status (``u_status``), commit crossing (``u_commit_crossing``) and
@@ -413,32 +412,41 @@ register-file macros left out. The sum is the 22,849 of the size check.
      - 181
      -
      - 92
-   * - Cells of ``mapping_engine`` itself, 1,136 of them inverters after
+   * - Cells of ``mapping_engine`` itself, 1,130 of them inverters after
        registers at the output ports and slice inputs, since the kit's
        flip-flop has an inverted output only
-     - 1,715
+     - 1,682
      -
      - 0
    * - Total
-     - 22,849
-     - 10,947
+     - 22,956
+     - 11,038
      - 7,790
 
-The twelve landing buffers hold 3,728 registers and take 10,947 cells, and
-the rest of the top comes to 11,902 cells, under its estimate. They are
+The twelve landing buffers hold 3,728 registers and take 11,038 cells, and
+the rest of the top comes to 11,918 cells, under its estimate. They are
 sized by the credits, eight entries a result side because four could not
 carry a busy server's results (see *Design review*, D1), and four a log.
+
+The top's count was 22,849 in R16, whose top netlist came from run R15. The
+RTL is the same, and R20 synthesized it again with the clock-path transition
+limit in the constraints that synthesis reads. Every unit keeps its register
+count, and the 107 cells more are small changes of mapping: 78 in the
+response crossbar (77 of them in its landing buffers), 29 in the reorder
+buffer, 15 in the log arbiter, 11 in the test access port and a few in five
+other units, against 33 fewer cells of ``mapping_engine`` itself and a few
+fewer in the log queue and the input stage. The slice's count is unchanged.
 
 The ``cells`` value of each level's locked sign-off limits, 50,000 a slice
 and 30,000 at the top, is not a planned size. It is a ceiling on synthesized
 cells at twice each level's estimate, since synthesis settings alone can move
-a count by half. In R16 the size check counted 23,927 cells in the slice and
-22,546 at the top, buffers and ties aside.
+a count by half. In R20 the size check counted 23,927 cells in the slice and
+22,661 at the top, buffers and ties aside.
 
 Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Outline (run R16)
+.. list-table:: Outline (run R20)
    :header-rows: 1
    :widths: 28 36 36
 
@@ -455,8 +463,9 @@ Outline and utilization
      - 135.432 x 188.730 um = 25,560 um2, at most 25,800
      - 581.256 x 290.790 um = 169,023 um2 (1.9989:1), at most 170,700
    * - Utilization
-     - 53.32% at floorplan, 55.8% routed
-     - 12.4% of the 568.30 x 89.10 um south band, cells and register files
+     - 53.32% at floorplan, 55.4% routed
+     - 11.9% of the 568.30 x 89.10 um south band, cells (4,904 um2) and
+       register files (1,124 um2)
    * - Channels
      -
      - 8.856 um, at most 10
@@ -522,7 +531,7 @@ to one slice and the second waits a cycle to issue. An inner slice has no
 second request or response stage and takes 12 or 13. This leaves at least one
 cycle under the limit. A re-identification takes two cycles more in the slice,
 16 or 17 at the outer slices, and is not held to the limit. The testbench's
-workload run measured at most 15 cycles over its uncontended probe (run R16),
+workload run measured at most 15 cycles over its uncontended probe (run R20),
 and the slice's own run latency 6 cycles for a mapping request and 8 for a
 re-identification.
 
@@ -584,7 +593,7 @@ correlate their buckets, so the cap is to be confirmed from the move counts
 measured in the workload run, which fills the tables to the cap. It stands if
 the average cost of an insert over the last eighth of the fill is at most
 8 SRAM cycles. Otherwise it is lowered to the highest fill at which that
-holds. In run R16 the workload run accepted 1.0 descriptor a cycle until the
+holds. In run R20 the workload run accepted 1.0 descriptor a cycle until the
 first slice reached the cap, so inserts kept pace with lookups up to it.
 
 The workload run measures the cost (run R19): over entries 1,176 to 1,343 of
@@ -825,10 +834,10 @@ Clock budget
 Insertion delay must be at most 600 ps and skew at most 100 ps across the
 hierarchy, measured on flat timing. The plan was about 250 ps of trunk and
 200 ps inside a slice, which leaves 150 ps of the insertion limit. The layouts
-of R16 give the following at the slow corner (trunk report of the top and the
+of R20 give the following at the slow corner (trunk report of the top and the
 project's clock measurement on both levels' extracted wires).
 
-.. list-table:: Core clock budget, slow corner (run R16)
+.. list-table:: Core clock budget, slow corner (run R20)
    :header-rows: 1
    :widths: 46 22 32
 
@@ -837,39 +846,43 @@ project's clock measurement on both levels' extracted wires).
      - Measured
    * - Trunk, ``clk`` pin to a slice's clock pin
      - about 250 ps
-     - 243.2 to 250.3 ps
-   * - Inside a slice, clock pin to its registers (mean)
+     - 245.2 to 247.0 ps
+   * - Inside a slice, clock pin to its registers
      - about 200 ps
-     - 207.5 ps
+     - 163.4 to 207.1 ps
    * - Slice registers
      -
-     - 407.5 to 483.7 ps
+     - 408.6 to 454.1 ps by the slice's view, 464.4 ps latest on flat timing
    * - Top registers
      - to match the slices
-     - 440.2 to 504.6 ps, mean 452.8 ps
+     - 391.2 to 443.3 ps, mean 425.8 ps
    * - Insertion, latest late arrival (rise / fall)
      - at most 600 ps
-     - 504.6 / 524.6 ps
+     - 464.4 / 488.4 ps, and 319.6 / 343.5 ps at the fast corner
    * - Skew (rise / fall)
      - at most 100 ps
-     - 72.9 / 63.1 ps, and 61.6 / 80.3 ps at the fast corner
+     - 67.5 / 73.6 ps, and 56.3 / 63.8 ps at the fast corner
 
 Skew is the spread of the pins' latencies, each taken midway between its
 early and its late arrival, over every register and macro clock pin of both
 levels. The spread from the earliest early arrival to the latest late one
 applies the 5% derates in opposite directions to the two ends of the common
-trunk. It is reported, 137.1 ps, and not judged (runs R10 to R15).
+trunk. It is reported, 129.2 / 136.9 ps (rise / fall, run R20), and not
+judged.
 
 Clock-path transition is limited to 100 ps in every mode and corner, about a
 third of the data limit of 320 ps and under a tenth of the core period, so
 that the registers' and macros' timing tables are read in their dense range.
-The trees aim at 60 ps. In R16 no constraint set that limit yet, so the
-project's clock-slew check had nothing to judge. The sign-off command's clock
-check read 41.5 ps in the slice and 35.6 ps at the top at the typical corner,
-and the top's largest clock-pin slew over all corners was 55.6 ps.
+The trees aim at 60 ps. The project's clock-slew check, which reads every
+one of the 45,980 pins of both levels' clock trees, found at most 88.2 ps at the slow
+corner and 70.7 ps at the fast one in every mode (run R20). The sign-off
+command's clock check read 37.0 ps in the slice and 36.4 ps at the top at the
+typical corner, and the top's largest clock-pin slew over all corners was
+56.4 ps.
 
-``ring_clk`` and ``tck`` have small trees near their pins on the south edge,
-with 153 to 194 ps and 161 to 195 ps of insertion at the slow corner.
+``ring_clk`` and ``tck`` have small trees near their pins on the south edge.
+At the slow corner their registers see 209.1 to 225.3 ps and 203.4 to
+214.4 ps of insertion (run R20).
 
 Floorplan
 ---------
@@ -949,10 +962,10 @@ Supply grid
        net
      - carry the bumps' current; M9 straps are the top's supply pins
 
-The M7 straps were 1.088 um every 5.4 um in R15 and R16. That width breaks
-the deck's rule M7.W.2, which allows at most 0.64 um, so they are 0.544 um
-every 2.7 um, 17 times the 32 nm minimum as M7.W.3 asks, with the same metal
-share. That layout (run R17) routed with no violation.
+The M7 straps are 0.544 um wide every 2.7 um, 17 times the 32 nm minimum as
+the deck's rule M7.W.3 asks, and within the 0.64 um that M7.W.2 allows. The
+earlier straps of 1.088 um every 5.4 um had the same metal share but broke
+M7.W.2. The top of run R20 routed with no violation and passed DRC.
 
 IR drop
 ~~~~~~~
@@ -975,7 +988,7 @@ with the activity of the testbench's storm run and of its scan shift run,
 gave the following. Every figure rests on the SRAMs' estimated power and is
 an estimate.
 
-.. list-table:: Drop by level (run R16, typical corner)
+.. list-table:: Drop by level (run R20, typical corner)
    :header-rows: 1
    :widths: 30 16 14 14 26
 
@@ -985,9 +998,9 @@ an estimate.
      - VSS
      - Share
    * - Slice, insert storm
-     - 56.8 mW
-     - 0.27%
-     - 0.37%
+     - 56.9 mW
+     - 0.26%
+     - 0.39%
      - 0.4%
    * - Slice, scan shift
      - 32.1 mW
@@ -995,27 +1008,27 @@ an estimate.
      - 0.14%
      - 0.4%
    * - Top with its slices, insert storm
-     - 263.3 mW
-     - 1.46%
-     - 1.38%
+     - 263.2 mW
+     - 1.49%
+     - 1.43%
      - 2.0%
    * - Top with its slices, scan shift
-     - 244.2 mW
+     - 244.1 mW
+     - 1.47%
      - 1.43%
-     - 1.38%
      - 2.0%
    * - Both levels, worse run, times 1.25
      -
-     - 2.16%
-     - 2.18%
+     - 2.19%
+     - 2.27%
      - 3%
 
 The top's analysis draws each slice's power from the slice's own workload
 run (57.8 mW) in either run, so its shift figure is high. The storm is the
-worse run at both levels, and (1.4567% + 0.2743%) x 1.25 = 2.164% on VDD and
-(1.3816% + 0.3657%) x 1.25 = 2.184% on VSS. With the M7 straps of R17 the top
-read 1.49% on VDD and 1.43% on VSS at the workload, by the same checks run on
-their own. These figures are to be replaced by those of the final clean run.
+worse run at both levels, and (1.494% + 0.260%) x 1.25 = 2.192% on VDD and
+(1.427% + 0.388%) x 1.25 = 2.269% on VSS. The whole sign-off runs, with the
+workload's activity, read 57.8 mW, 0.26% on VDD and 0.39% on VSS in the slice,
+and 264.7 mW, 1.49% and 1.43% at the top.
 
 Test
 ----
@@ -1030,7 +1043,7 @@ Slice s takes the engine's ``scan_in[8s+7:8s]`` and drives
 ``scan_out[8s+7:8s]``. The flow continues each chain from the slice's
 ``scan_out`` through top flops to the engine's pin, which balances the chain
 lengths at 1,174 to 1,176 shift cycles, the longest 1.001 times the mean
-(run R16). Shift runs at 10 ns with ``scan_en`` and ``test_mode`` at 1.
+(run R20). Shift runs at 10 ns with ``scan_en`` and ``test_mode`` at 1.
 
 A lockup latch (``DLLx1``) sits on the launching side wherever a chain crosses
 a clock domain or a partition edge. No chain ends on a lockup latch, since the
