@@ -9,10 +9,9 @@ from bumps over the outline, which land on the block's M9 straps. The design,
 its sizes and its budgets are given in *Mapping engine specification*, and the
 ports, formats and registers in *Mapping engine interface*.
 
-Figures in these notes come from run R16 at commit adf334f (the slice of run
-R07 and the top of run R15) unless another run is named. The top's supply
-straps and the clock-path transition limit change after R16, so these figures
-are to be replaced by those of the final clean run where the two differ.
+Figures in these notes come from run R20 at commit 8fbaff5, which built both
+levels from a clean checkout and passed sign-off at each, unless another run
+is named.
 
 .. list-table::
    :header-rows: 1
@@ -30,14 +29,14 @@ are to be replaced by those of the final clean run where the two differ.
    * - Routing layers
      - Signals M1 to M7, supply mesh on M8 and M9
      - M1 to M6, supply pins on M6
-   * - Placed cells (run R16)
-     - 157,613 logic cells with the slices, 397,406 taps, fill and decap
-     - 30,969 logic cells, 56,708 taps, fill and decap
+   * - Placed cells (run R20)
+     - 149,047 logic cells with the slices, 399,504 taps, fill and decap
+     - 29,665 logic cells, 57,544 taps, fill and decap
 
 Clocks
 ------
 
-.. list-table:: Clock pins and arrival at the port registers (run R16)
+.. list-table:: Clock pins and arrival at the port registers (run R20)
    :header-rows: 1
    :widths: 12 22 16 30 20
 
@@ -49,31 +48,31 @@ Clocks
    * - ``clk``
      - x = 2.892 um, at the southwest corner
      - 1.176 ns
-     - 420.3 / 326.2 / 276.3 ps
-     - within 41.2 ps (limit 58.8 ps)
+     - 396.7 / 305.4 / 257.2 ps
+     - within 30.4 ps (limit 58.8 ps)
    * - ``ring_clk``
      - x = 235.884 um
      - 5 ns
-     - 175.6 / 128.1 / 102.5 ps
-     - within 2.6 ps
+     - 202.1 / 147.9 / 117.7 ps
+     - within 4.6 ps
    * - ``tck``
      - x = 184.620 um
      - 20 ns
-     - 183.8 / 142.3 / 119.3 ps
-     - within 2.7 ps
+     - 202.3 / 153.6 / 127.7 ps
+     - within 2.3 ps
 
 ``clk`` comes from the chip's clock generator at the southwest corner. The
 block's own tree carries it from the pin to the four slices and to the top's
-registers. Its insertion delay is at most 504.6 ps on the rising edge and
-524.6 ps on the falling edge at the slow corner, with 72.9 ps of skew across
-both levels against the specification's 600 ps and 100 ps (see *Mapping engine
+registers. Its insertion delay is at most 464.4 ps on the rising edge and
+488.4 ps on the falling edge at the slow corner, with 67.5 ps and 73.6 ps of
+skew across both levels against the specification's 600 ps and 100 ps (see *Mapping engine
 specification*, Clock budget). The chip's tree ends at the block's ``clk``
 pin and needs no balancing inside the block.
 
 Every port budget counts from the mean clock arrival at the block's port
 registers, which the constraints resolve on the extracted wires. The chip's
 tree must therefore clock the registers that face the block's ports at the
-time of the ``clk`` pin plus that mean, 420.3 ps later at the slow corner.
+time of the ``clk`` pin plus that mean, 396.7 ps later at the slow corner.
 Any difference between the two counts against the outside share of each
 port budget, which the constraints take as ideal. The same holds for
 ``ring_clk`` and ``tck`` with their own means.
@@ -152,7 +151,7 @@ The constraints of each mode are in ``constraints/mapping_engine.sdc``, and
 the hand-off holds them resolved for each mode. Every input is driven by a
 ``BUFx2_ASAP7_75t_R`` and every output drives 4 fF. Minimum input and output
 delays are 0, so the outside may change a signal at the launching edge. The
-slack columns give the worst path of each group in run R16, setup at the slow
+slack columns give the worst path of each group in run R20, setup at the slow
 corner and hold at the fast corner; ``func`` and ``bist`` are constrained
 alike and give the same figures.
 
@@ -170,74 +169,74 @@ alike and give the same figures.
      - ``clk`` rise
      - in 470 ps
      - not timed
-     - +182 ps
-     - +22 ps
+     - +199 ps
+     - +13 ps
    * - ``s_desc_tready``
      - ``clk`` rise
      - out 530 ps
      - not timed
-     - +257 ps
-     - +150 ps
+     - +269 ps
+     - +145 ps
    * - ``m_desc_tdata``, ``_tuser``, ``_tvalid``
      - ``clk`` rise
      - out 530 ps
      - not timed
-     - +335 ps
-     - +92 ps
+     - +329 ps
+     - +100 ps
    * - ``m_desc_tready``
      - ``clk`` rise
      - in 470 ps
      - not timed
-     - +125 ps
-     - +52 ps
+     - +224 ps
+     - +24 ps
    * - ``m_log_tdata``, ``_tvalid``
      - ``clk`` rise
      - out 590 ps
      - not timed
-     - +270 ps
-     - +82 ps
+     - +283 ps
+     - +75 ps
    * - ``m_log_tready``
      - ``clk`` rise
      - in 590 ps
      - not timed
-     - +111 ps
-     - +35 ps
+     - +138 ps
+     - +17 ps
    * - ``ring_in_*``
      - ``ring_clk`` rise
      - in 2.5 ns
      - not timed
-     - +1.510 ns
+     - +1.622 ns
      - +16 ps
    * - ``ring_out_*``
      - ``ring_clk`` rise
      - out 2.5 ns
      - not timed
-     - +2.224 ns
-     - +68 ps
+     - +2.255 ns
+     - +74 ps
    * - ``tms``, ``tdi``
      - ``tck`` rise
      - in 9 ns
      - not timed
-     - +10.523 ns
-     - +24 ps
+     - +10.456 ns
+     - +18 ps
    * - ``tdo``, ``tdo_en``
      - ``tck`` fall
      - out 10 ns
      - not timed
-     - +9.596 ns
-     - +117 ps
+     - +9.622 ns
+     - +106 ps
    * - ``scan_in[31:0]``
      - ``clk`` rise
      - not timed
      - in 5 ns
-     - +4.599 ns
-     - +20 ps
+     - +4.618 ns
+     - +16 ps
    * - ``scan_out[31:0]``
      - ``clk`` rise
      - not timed
      - out 5 ns
-     - +4.613 ns
-     - +66 ps
+     - +4.632 ns
+     - +90 ps
    * - ``scan_en``
      - static
      - held at 0
@@ -259,7 +258,10 @@ alike and give the same figures.
 
 Where a port is not timed in a mode, its paths carry nothing that is sampled
 there. Sign-off holds ``scan_en`` constant in every mode, so its switch
-between shift and capture is not timed by sign-off. Paths between the clocks
+between shift and capture is not timed by sign-off. The project's flat timing
+times it in ``shift``, from the port with its 5 ns input budget to all 38,238
+scan enable pins of both levels. Hold is met (+92.6 ps at the fast corner,
+run R20), and setup fails at two pins, as listed under Not signed off. Paths between the clocks
 outside ``shift`` are four-phase handshakes with two-flop synchronizers,
 bounded by one core period with no hold check.
 
@@ -267,8 +269,8 @@ bounded by one core period with no hold check.
 requires. Their 10 ns output budget is taken against that falling edge, so
 sign-off shows that they settle at the pin within 10 ns of the falling edge
 that launches them, and they hold their value until the next falling edge. At
-the slow corner ``tdo`` settles 0.58 ns after the falling edge at the ``tck``
-pin. At the 20 ns period of ``tck``, a tester strobes within the 10 ns from
+the slow corner ``tdo_en`` settles 0.57 ns after the falling edge at the
+``tck`` pin, and ``tdo`` earlier. At the 20 ns period of ``tck``, a tester strobes within the 10 ns from
 the following rising edge to the next falling edge. A device that samples
 ``tdo`` on the rising edge, as the next port in a chain does, has the rest of
 the half period, about 9.4 ns, for the board delay and its own setup time.
@@ -295,7 +297,7 @@ sign-off uses are written from the routed grid by
 five points along each strap under a pad, 360 for ``VDD`` and 345 for
 ``VSS``.
 
-.. list-table:: Power by mode (run R16, typical corner, 0.70 V)
+.. list-table:: Power by mode (run R20, typical corner, 0.70 V)
    :header-rows: 1
    :widths: 28 22 50
 
@@ -303,13 +305,13 @@ five points along each strap under a pad, 360 for ``VDD`` and 345 for
      - Engine
      - Notes
    * - ``func``, workload
-     - 264.9 mW
-     - 57.8 mW in each slice, 33.8 mW in the top's own cells and macros
+     - 264.7 mW
+     - 57.8 mW in each slice, 33.6 mW in the top's own cells and macros
    * - ``func``, insert storm
-     - 263.3 mW
-     - the drop run; a slice draws 56.8 mW
+     - 263.2 mW
+     - the drop run; a slice draws 56.9 mW
    * - ``shift``, 10 ns
-     - 244.2 mW as analysed
+     - 244.1 mW as analysed
      - counts each slice at its workload power; a slice draws 32.1 mW in
        shift, so the engine draws about 141 mW
    * - ``bist``
@@ -321,7 +323,7 @@ gives, so every power and drop figure is an estimate. Static drop is limited
 to 3% per rail at 1.25 times the worse of the storm and shift, shared as 0.4%
 inside a slice and 2.0% at the top.
 
-.. list-table:: Static drop of each level, worse run (run R16)
+.. list-table:: Static drop of each level, worse run (run R20)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -330,20 +332,22 @@ inside a slice and 2.0% at the top.
      - ``VSS``
      - Share
    * - Slice, from its M6 pins
-     - 0.27%
-     - 0.37%
+     - 0.26%
+     - 0.39%
      - 0.4%
    * - Top, from the bumps to the slice pins and its cells
-     - 1.46%
-     - 1.38%
+     - 1.49%
+     - 1.43%
      - 2.0%
    * - Both levels, times 1.25
-     - 2.16%
-     - 2.18%
+     - 2.19%
+     - 2.27%
      - 3%
 
-With the narrower M7 straps of run R17 the top read 1.49% on ``VDD`` and
-1.43% on ``VSS`` at the workload. The chip's own drop from its supply to the
+The worse run is the insert storm at both levels. In scan shift the slice
+reads 0.14% on each rail and the top 1.47% on ``VDD`` and 1.43% on ``VSS``,
+and at the workload the slice reads 0.26% and 0.39% and the top 1.49% and
+1.43%. The chip's own drop from its supply to the
 bumps is not part of these figures.
 
 Test
@@ -390,13 +394,14 @@ The block has 32 scan chains from ``scan_in[k]`` to ``scan_out[k]``. Chains
 8s to 8s + 7 start in slice s, run through its 931 or 932 registers and its
 own ``scan_out``, and continue through registers of the top to the block's
 pin. Every chain is 1,174 to 1,176 shift cycles long, the longest 1.001 times
-the mean, and inverts or not as listed in the chain order file (run R16).
+the mean, and inverts or not as listed in the chain order file (run R20).
 
 Lockup latches (``DLLx1``, open while their clock is low) stand wherever a
-chain crosses a clock domain or a partition edge, 45 in all. Each slice
-segment ends on one (32), and 13 more sit in the top where a chain passes
-between ``clk``, ``ring_clk`` and ``tck``, on chains 1 to 7, 13 and 28 to
-30. Chain 5 also holds the two falling-edge registers of ``tdo`` and
+chain crosses a clock domain or a partition edge, 46 in all (run R20). Each
+slice segment ends on one (32), and 14 more sit in the top where a chain
+passes between ``clk``, ``ring_clk`` and ``tck``, two on each of chains 5
+and 6 and one on each of chains 1 to 4, 7, 23 and 27 to 30. Chain 6 also
+holds the two falling-edge registers of ``tdo`` and
 ``tdo_en``. Every chain ends on a rising-edge register of ``clk`` near its
 ``scan_out`` pin, so each output changes just after a rising edge of the scan
 clock. The scan shift simulation shifts every chain of the final netlists at
@@ -459,29 +464,39 @@ test access port. ``clk`` runs at its functional period throughout.
 A TAP reset during the run does not stop it, and withdraws a request that the
 core has not yet acknowledged. A request made with ``test_mode`` at 0 is
 acknowledged and dropped. The final-netlist simulation of the block runs this
-procedure and read ``53'h1`` after its first status read (run R16).
+procedure and read ``53'h1`` after its first status read (run R20).
 
 Not signed off, and estimates
 -----------------------------
 
-- The top is not signed off. Its whole sign-off run in R16 failed DRC on rule
-  M7.W.2 alone, with 210 markers on the 1.088 um M7 supply straps. The
-  0.544 um straps of run R17 route with no violation but have had no whole
-  run.
+Both levels passed the sign-off command's whole run in R20. The items below
+are open or lie outside that run. The first makes the project's own
+measurements, and so ``make signoff``, fail.
+
+- ``scan_en`` misses setup in ``shift`` at the test port's falling-edge
+  registers ``tdo`` and ``tdo_en``, by 693.6 ps at the slow corner and
+  440.5 ps at the fast one (run R20). These registers shift on the falling
+  edge, half a period after the rising edge from which the 5 ns input budget
+  counts, and that budget is the half period, so no wire or buffer can meet
+  it. With a minimum input delay of 0, ``scan_en`` can also change before that
+  falling edge, so the last shift of these two registers before a capture is
+  undecided. The project's flat timing of ``shift`` fails on it, and it is
+  open. The fix is a decision outside the layout: leave the two registers out
+  of the chains, retime ``scan_en`` for them, or use a tester protocol that
+  holds ``scan_en`` still across the falling edge, with an exception proved
+  for it. Every other scan enable pin meets setup and hold.
 - The SRAM macros (``fakeram_256x64`` and ``fakeregfile_128x64``) have
   typical-only timing views, taken at every corner with a 10% derate. Every
   slack through them, and every power and drop figure, is an estimate
-  (runs R07 and R16).
+  (run R20).
 - The macros have no layout. The GDS holds them as empty cells, and DRC and
-  LVS take them as their LEF pins (run R16). The chip's memories replace
+  LVS take them as their LEF pins (run R20). The chip's memories replace
   them.
 - The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no device. Its DRC deck ran on 54 of the slice's
-  266 windows and on 354 of the top's 1,770 (run R16).
-- Capture is not timed, nor the switching of ``scan_en``, and power in
-  ``bist`` is not measured (run R16).
-- No constraint limited clock-path transition in R16 (see *Mapping engine
-  specification*, Clock budget).
+  266 windows and on 354 of the top's 1,770 (run R20).
+- Capture is not timed, nor the switching of ``scan_en`` outside ``shift``,
+  and power in ``bist`` is not measured (run R20).
 
 Hand-off views
 --------------
@@ -525,10 +540,10 @@ final database and its extracted parasitics.
        physical-only cells left out of ``LEVEL.v`` and the result of the
        scan shift.
 
-The hand-off of run R16 was written before the netlist without physical-only
-cells and the manifest. It holds one netlist a level (the slice's with its
-56,708 taps, fill and decap, the top's with its 5,119 taps but none of its
-fill and decap), ``SHA256SUMS`` without sizes, commit or run, and
-``scan_chains.txt`` for the chain order. Its ``func`` and ``bist``
-constraints of the top are identical, since the top's constraints treat the
-two modes alike.
+The hand-off of run R20 holds these 24 views, 12 a level, and its manifest
+names commit 8fbaff5, marked dirty because the run had rewritten the run
+table in its checkout. The physical-only cells left out of ``LEVEL.v`` are
+2,851 taps, 17,634 fill and 37,059 decap cells in the slice and 5,119 taps,
+19,763 fill and 144,446 decap cells in the top. ``mapping_engine_func.sdc``
+and ``mapping_engine_bist.sdc`` are identical, since the top's constraints
+treat the two modes alike.
