@@ -15,9 +15,10 @@ and the run that last passed it. An engine run is one ``+test=`` run of
 slice run one of ``tb/slice_tb.sv``; the sign-off command's bench check runs
 both sets. The models are ``model/slice_pipeline.m`` and
 ``model/messages.m``, run by ``make model``. The gate-level checks are the
-testbenches in ``tests/``, run by ``make gatesim``. Run R16 ran every bench
-run, gate-level check and measurement at commit adf334f, and every one named
-here passed. The models' results are given in *Protocol models*, Results.
+testbenches in ``tests/``, run by ``make gatesim``. Run R20 ran every bench
+run, gate-level check and measurement at commit 8fbaff5, the engine runs in
+the sign-off command's bench check and the slice runs in its coverage and
+mutant checks, and every one named here passed. The models' results are given in *Protocol models*, Results.
 
 Review of the plan
 ------------------
@@ -44,7 +45,7 @@ Review of the plan
        cycle. Request credits return when the response is taken. Log ports
        hold their record until granted.
      - Engine run ``backpressure`` (forced same-slice pairs, skewed slice
-       loads, held log release), every result checked, run R16. Model
+       loads, held log release), every result checked, run R20. Model
        ``messages.m``.
    * - R2
      - high
@@ -54,7 +55,7 @@ Review of the plan
      - The request queue takes two writes a cycle and issues one lookup a
        cycle. Credits count requests.
      - Engine run ``workload``, ``FIGURE desc_per_cycle`` at least 1.0:
-       1.0 in run R16.
+       1.0 in run R20.
    * - R3
      - high
      - In an all-new storm, 16 admitted inserts fill the 16-entry window. The
@@ -68,7 +69,7 @@ Review of the plan
        needed, since a victim takes over the slot of the entry that displaced
        it.
      - Model ``slice_pipeline.m`` (deadlock, one pseudonym per address).
-       Engine run ``storm`` and slice run ``storm``, run R16.
+       Engine run ``storm`` and slice run ``storm``, run R20.
    * - R4
      - high
      - A commit of key K2 finds the prefetch queue holding four pseudonyms of
@@ -80,7 +81,7 @@ Review of the plan
        and prefetch queue, sweeps, loads the counter and writes a commit
        record.
      - Engine run ``commit``, with a commit in mid-traffic and in mid-storm,
-       checking uniqueness and re-identification across it. Run R16.
+       checking uniqueness and re-identification across it. Run R20.
    * - R5
      - high
      - A core reset alone after 500 mappings restarts the counter, so the next
@@ -92,7 +93,7 @@ Review of the plan
        specified.
      - Engine run ``reset_core``, with a core reset alone in mid-traffic,
        then a commit with a new epoch. No pseudonym repeats, and log and
-       re-identification agree. Run R16.
+       re-identification agree. Run R20.
    * - R6
      - high
      - With ``tck`` idle in the field the test access port keeps its power-up
@@ -109,7 +110,7 @@ Review of the plan
        from an unknown state). Engine run ``tap``, requesting a test with
        ``test_mode`` at 0 during traffic. Memory test through the port on
        the final netlist, ``tests/bist_tap_tb.sv``: 52 of 52 macros pass in
-       run R16.
+       run R20.
    * - R7
      - medium
      - With the planned 4 ways, re-identification of pseudonym 1024 folds
@@ -121,7 +122,7 @@ Review of the plan
        assigned.
      - Engine runs ``tables`` and ``storm``, and slice run ``reident``, with a
        pseudonym equal to the allocation index, ``WAYS`` x 256 (1,536) and one
-       of an earlier epoch. Run R16.
+       of an earlier epoch. Run R20.
    * - R8
      - high
      - ``tdo`` launched on the falling edge at 10 ns against a 10 ns output
@@ -131,10 +132,12 @@ Review of the plan
      - ``tdo`` and ``tdo_en`` are constrained against the falling edge, with
        the reason beside the constraint. No chain ends on a lockup latch, and
        every chain ends on a rising-edge flop near its ``scan_out``.
-     - Sign-off's slack check: ``tdo`` +9.596 ns in ``func`` and ``bist``,
-       ``scan_out`` +4.613 ns in ``shift``. Chain trace
+     - Sign-off's slack check: ``tdo_en`` +9.622 ns in ``func`` and
+       ``bist``, ``scan_out`` +4.632 ns in ``shift``. Chain trace
        ``scripts/scan_chains.tcl`` and scan shift ``tests/scan_shift_tb.sv``
-       on the final netlists. Run R16.
+       on the final netlists. Run R20. The setup of ``scan_en`` to these two
+       registers in ``shift`` is a separate miss, open (see *Integration
+       notes*, Not signed off, and estimates).
    * - R9
      - high
      - The plan's bump map gave each rail its own 50 um grid, twice the bumps
@@ -149,8 +152,8 @@ Review of the plan
        and R05). Sign-off's ir check with the bump feed points of
        ``signoff/mapping_engine.bumps.toml``, written by
        ``flow/mapping_engine/bumps.tcl``, and the drop budget
-       ``scripts/ir_budget.tcl`` (``make measure-ir``): 2.16% and 2.18% in
-       run R16.
+       ``scripts/ir_budget.tcl`` (``make measure-ir``): 2.192% on VDD and
+       2.269% on VSS in run R20.
    * - R10
      - medium
      - Past about 90% fill, inserts average more than 3 moves, and each then
@@ -160,7 +163,7 @@ Review of the plan
        move counts, beyond which new addresses are refused as table full. The
        bucket re-read is skipped when the window shows no write to it.
      - Engine run ``workload`` to the fill cap, 1.0 descriptor a cycle in run
-       R16, and slice run ``fill``. The same run measures the insert cost over
+       R20, and slice run ``fill``. The same run measures the insert cost over
        the last eighth of the fill, 2.635 SRAM cycles against 8 (run R19), and
        fails above 8; the cap stands.
    * - R11
@@ -170,7 +173,7 @@ Review of the plan
      - Frames carry a start flag. A cut frame is applied by no node, is
        counted, and the node resynchronizes on the next start.
      - Engine run ``reset_ring``, with a ring reset alone in each cycle of a
-       frame. Run R16.
+       frame. Run R20.
 
 The same review corrected the planned hit latency of the outer slices to
 15 cycles, one under the limit of 16. The RTL takes 14, or 15 when both
@@ -203,7 +206,7 @@ Second reading of the plan
        *Mapping engine specification*, Credits).
      - Slice run ``hot``, which measures the slice alone. Engine run ``hot``
        (``hot_desc_per_cycle`` and ``hot_pair_desc_per_cycle``, goal 1.0):
-       1.0 for both in run R16. With 16 request credits and 4 landing credits
+       1.0 for both in run R20. With 16 request credits and 4 landing credits
        run R06 had given 0.80, then 0.922 to 0.976, for the busy server and
        0.727 to 0.800 for the busy pair.
    * - C2
@@ -216,7 +219,7 @@ Second reading of the plan
        the recent-mapping store and the live-entry count.
      - Engine run ``tables``, with a commit and then a core reset over a
        stash filled on purpose with equal hash keys. Slice runs ``stash``,
-       ``commit`` and ``reset``. Run R16.
+       ``commit`` and ``reset``. Run R20.
    * - C3
      - high
      - Commit 1 uses key K1 and epoch 1, commit 2 key K2 and epoch 2. The
@@ -232,7 +235,7 @@ Second reading of the plan
        namespace.
      - Engine run ``commit``, with commits that change the key, the mode and
        the epoch, checking rejection and uniqueness across accepted commits.
-       Run R16.
+       Run R20.
    * - C4
      - medium
      - New address A gets p, and its insert waits behind 13 others for over
@@ -244,7 +247,7 @@ Second reading of the plan
        re-identification sees every earlier allocation of its slice.
      - Engine run ``tables``, re-identifying a pseudonym in the cycle after
        its allocation and the pseudonyms of a storm a few cycles later. Slice
-       run ``reident``. Run R16.
+       run ``reident``. Run R20.
    * - C5
      - high
      - A commit request reaches the core while it drains. A 16-cycle ring
@@ -258,7 +261,7 @@ Second reading of the plan
        new request before.
      - Engine run ``reset_ring``, with a ring reset alone in each
        ``ring_clk`` cycle of the commit handshake. Engine run ``commit``, with
-       shadow writes right after a commit request. Run R16.
+       shadow writes right after a commit request. Run R20.
    * - C6
      - high
      - A forward lookup takes four stages after the queue and a
@@ -273,7 +276,7 @@ Second reading of the plan
        (see *Mapping engine specification*, Hit latency).
      - Engine run ``tables``, with mapping requests and re-identifications
        interleaved in one slice. Engine run ``workload``,
-       ``FIGURE hit_latency_cycles`` at most 16: 15 in run R16. Slice run
+       ``FIGURE hit_latency_cycles`` at most 16: 15 in run R20. Slice run
        ``latency``, 6 and 8 cycles.
 
 Found while writing the specification
