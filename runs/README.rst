@@ -241,3 +241,13 @@ marks a figure that the stage does not give.
      - 0 beyond stock rules at both levels
      - slice 24,865, top 157,890
      - `r20_clean_signoff.rst`
+   * - R21
+     - both
+     - release runs (--release) on the build of R20: SIGNOFF PASS at both levels
+     - slice +0.079, top +0.126
+     - 0
+     - slice +0.009, top +0.010
+     - \-
+     - 0 beyond stock rules at both levels
+     - as R20
+     - `r20_clean_signoff.rst`

@@ -120,3 +120,17 @@ Own checks
   commit 8fbaff5, marked dirty because the run's ``--record`` had rewritten
   ``runs/signoff.csv`` in that checkout, the only change), and the hand-off
   check passed.
+
+Release runs
+------------
+
+After R20, ``signoff run signoff/NAME.toml --release -j 14`` ran at each
+level, one after the other, in the same checkout and on the same build, with
+the figures that R20 had recorded: the slice from 18:35 (1,336 s) and the top
+after it (2,868 s). Both ended in **SIGNOFF PASS**: the slice with 28 checks,
+the top with 29, the record check included, and lock, frozen, antenna,
+rebuilt, levels (slice) and faults not applicable. At a release only the
+engine's bench counts for the slice, and it caught 96.7% of all mutants and
+100% of control ones. An earlier start of ``make signoff`` with ``--record``
+and ``--release`` together is described above; the command takes the record
+and the release in runs of their own.

@@ -15,6 +15,59 @@ The specification is [doc/plan.rst](doc/plan.rst), the port and register
 reference [doc/interface.rst](doc/interface.rst), and the integration notes
 [doc/integration.rst](doc/integration.rst).
 
+## Release 1.0
+
+**Release 1.0** is the design of commit 8fbaff5 as run R20 built and judged
+it; later commits change documents and run records only. Both levels are
+signed off: the sign-off command's whole runs of R20 ended in SIGNOFF PASS
+(slice 27 checks, top 28), and its release runs on the same build
+(`signoff run ... --release`, which apply the release bars and compare the
+figures with the record of R20) ended in SIGNOFF PASS at both levels
+(run R21: slice 28 checks, top 29; excerpts in `runs/excerpts/*_release.txt`). The hand-off views are those of R20, listed
+with their checksums in its manifest (`runs/excerpts/handoff_manifest_r20.txt`).
+
+Release notes, what remains open:
+
+- `scan_en` to the test port's two falling-edge output registers (`tdo`,
+  `tdo_en`) misses setup by 693.6 ps at the slow corner in mode shift: they
+  shift half a period after the edge that the specification's 5 ns scan
+  delay counts from, so no layout meets it. The own flat timing check of
+  mode shift fails on it, and `make signoff` ends in "failed: measure". It
+  needs a decision on the test port's scan (leave the two registers out of
+  the chains, retime `scan_en` for them, or a tester protocol that holds
+  `scan_en` across their edge, with a proved exception). Run records R18, R20;
+- the weaknesses listed under Status below.
+
+## Targets and measured results
+
+All figures from run R20 (commit 8fbaff5, clean checkout).
+
+| target | limit | measured | source |
+|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C, OCV | 1.176 ns | slice setup +0.079 ns, top +0.126 ns, every mode | sign-off |
+| hold, also at FF | 0 ns | slice +0.009 ns, top +0.010 ns | sign-off |
+| uncertainty | 35 ps setup, 8 ps hold | as constrained; the sdc check passes | sign-off |
+| flat timing across the hierarchy, every mode, SS and FF | 0 ps | setup +81.9 ps, hold +10.9 ps | own |
+| `scan_en` to every scan enable pin in shift, both edges | 0 ps | hold +92.6 ps; setup met on 38,236 of 38,238 pins, -693.6 ps at `tdo_en` and `tdo`, **miss** | own |
+| clock-path transition, every mode and corner | 100 ps | 88.2 ps (slow), 70.7 ps (fast) | own |
+| core insertion delay | at most 600 ps | 464.4 / 488.4 ps (slow, rise / fall) | own |
+| core skew across the hierarchy | at most 100 ps | 67.5 / 73.6 ps slow, 56.3 / 63.8 ps fast | own |
+| SLVT share | at most 28% | 3.55% | own |
+| slice outline | 1:1.4, 53% | 1:1.3999, 53.32% | own |
+| die area at RTL freeze | slice 25,800 um2, top 170,700 um2 | 25,560 and 169,023 um2 | sign-off goals |
+| top outline and channels | about 2:1, at most 10 um | 1.9989:1, 8.856 um | own |
+| static drop, slice share | 0.4% | 0.26% VDD, 0.39% VSS (workload) | sign-off |
+| static drop, top share | 2.0% | 1.49% VDD, 1.43% VSS (workload, slices included) | sign-off |
+| static drop, both levels at 1.25x the worse of storm and shift | 3% | 2.19% VDD, 2.27% VSS | own, from sign-off's drop runs |
+| throughput | at least 1.0 descriptor a cycle | 1.0 (workload), 1.0 (busy server), 1.0 (busy pair) | sign-off bench |
+| hit latency | at most 16 cycles | 15 | sign-off bench |
+| fill cap: insert cost over the last eighth of the fill | at most 8 SRAM cycles | 2.635 (0.427 moves an insert) | sign-off bench |
+| coverage | 90% of lines and branches | slice 99.3% / 99.1%, top 99.2% / 96.2% | sign-off |
+| mutants | 85% of all, 70% of control | slice 100% / 100%, top 90% / 90% (27 of 30, 18 of 20) | sign-off |
+| scan chains | 32, at most 1.05 of the mean | 32 of 1,174 to 1,176 cycles, longest 1.001 of the mean | own |
+| memory test through the test port, final netlist | every macro passes | 52 of 52 | own and sign-off gatesim |
+| DRC and LVS | no error beyond a stock block's | slice and top: no marker beyond the rules that stock blocks break; LVS clean at both levels | sign-off |
+
 ## Status
 
 Figures and verdicts below come from run R20: one `make signoff` from a clean
@@ -38,9 +91,9 @@ are in `runs/excerpts/`.
   specification's scan timing (run record R18). `make signoff` therefore ends
   in "failed: measure". The other 37,592 register and 644 clock-gate scan
   enable pins meet setup and hold.
-- Version 1.0 is **not released**: the sign-off command's release runs
-  compare figures with a record written by a run of their own, so they need a
-  second whole run of each level after R20, which has not been made.
+- Version 1.0 is released on these figures (Release 1.0 above). The release
+  runs came after R20, since the command's release runs compare figures with
+  a record that a run of its own has written.
 
 **RTL freeze.** The RTL is frozen at commit aded4cb, whose change held the
 `STATUS` busy bit in the cycle after the commit handshake, a fault found by
@@ -79,36 +132,6 @@ Open or known weaknesses:
 - the hand-off check reads each SDC line by line, so a file name built by
   string operations would pass it.
 
-## Targets and measured results
-
-All figures from run R20 (commit 8fbaff5, clean checkout).
-
-| target | limit | measured | source |
-|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV | 1.176 ns | slice setup +0.079 ns, top +0.126 ns, every mode | sign-off |
-| hold, also at FF | 0 ns | slice +0.009 ns, top +0.010 ns | sign-off |
-| uncertainty | 35 ps setup, 8 ps hold | as constrained; the sdc check passes | sign-off |
-| flat timing across the hierarchy, every mode, SS and FF | 0 ps | setup +81.9 ps, hold +10.9 ps | own |
-| `scan_en` to every scan enable pin in shift, both edges | 0 ps | hold +92.6 ps; setup met on 38,236 of 38,238 pins, -693.6 ps at `tdo_en` and `tdo`, **miss** | own |
-| clock-path transition, every mode and corner | 100 ps | 88.2 ps (slow), 70.7 ps (fast) | own |
-| core insertion delay | at most 600 ps | 464.4 / 488.4 ps (slow, rise / fall) | own |
-| core skew across the hierarchy | at most 100 ps | 67.5 / 73.6 ps slow, 56.3 / 63.8 ps fast | own |
-| SLVT share | at most 28% | 3.55% | own |
-| slice outline | 1:1.4, 53% | 1:1.3999, 53.32% | own |
-| die area at RTL freeze | slice 25,800 um2, top 170,700 um2 | 25,560 and 169,023 um2 | sign-off goals |
-| top outline and channels | about 2:1, at most 10 um | 1.9989:1, 8.856 um | own |
-| static drop, slice share | 0.4% | 0.26% VDD, 0.39% VSS (workload) | sign-off |
-| static drop, top share | 2.0% | 1.49% VDD, 1.43% VSS (workload, slices included) | sign-off |
-| static drop, both levels at 1.25x the worse of storm and shift | 3% | 2.19% VDD, 2.27% VSS | own, from sign-off's drop runs |
-| throughput | at least 1.0 descriptor a cycle | 1.0 (workload), 1.0 (busy server), 1.0 (busy pair) | sign-off bench |
-| hit latency | at most 16 cycles | 15 | sign-off bench |
-| fill cap: insert cost over the last eighth of the fill | at most 8 SRAM cycles | 2.635 (0.427 moves an insert) | sign-off bench |
-| coverage | 90% of lines and branches | slice 99.3% / 99.1%, top 99.2% / 96.2% | sign-off |
-| mutants | 85% of all, 70% of control | slice 100% / 100%, top 90% / 90% (27 of 30, 18 of 20) | sign-off |
-| scan chains | 32, at most 1.05 of the mean | 32 of 1,174 to 1,176 cycles, longest 1.001 of the mean | own |
-| memory test through the test port, final netlist | every macro passes | 52 of 52 | own and sign-off gatesim |
-| DRC and LVS | no error beyond a stock block's | slice and top: no marker beyond the rules that stock blocks break; LVS clean at both levels | sign-off |
-
 ## Building and testing
 
 The test command, which CI runs, is
@@ -132,8 +155,8 @@ Other targets:
 | `make measure-fails`, `make gatesim-fails` | each own check on a bad input, which it must fail |
 | `make model` | the protocol models (outside CI) |
 
-The project needs the installed design tools listed in
-[tools/README.rst](tools/README.rst), OpenROAD, KLayout, the ASAP7 kit of
+The project needs the installed design tools listed, with the step that each
+runs and its version, in [tools/README.rst](tools/README.rst), OpenROAD, KLayout, the ASAP7 kit of
 OpenROAD-flow-scripts in `$FLOW_HOME`, rumur for `make model`, and the
 `signoff` command, which is the project's sign-off: only its SIGNOFF PASS
 counts as signed off. `build/` holds every generated file and may be a link to
