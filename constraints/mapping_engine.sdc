@@ -2,15 +2,19 @@
 
 # mode
 # sign-off names func, bist or shift; the layout flow and synthesis leave it unset and time the
-# union of the three (no case analysis), so that shift hold and the scan_en tree are repaired too
+# union of the three (no case analysis), so that shift hold and the scan_en tree are repaired too.
+# Mode capture is the scan capture cycle of the test protocol (specification, Scan), which pulses
+# one clock domain a cycle on the tester's 10 ns clock with scan_en low; flat timing and the
+# hand-off use it, sign-off does not.
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
 
 # clocks
-# in shift the tester drives clk, ring_clk and tck from one 10 ns clock, so they are related there
-if {$mode eq "shift"} {
+# in shift and capture the tester drives clk, ring_clk and tck from one 10 ns clock, so they are
+# related there
+if {$mode eq "shift" || $mode eq "capture"} {
   set clk_period 10000
   set ring_period 10000
   set tck_period 10000
@@ -35,6 +39,10 @@ if {$mode eq "func" || $mode eq "bist"} {
 } elseif {$mode eq "shift"} {
   # scan_en and test_mode are held high while the chains shift
   set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+} elseif {$mode eq "capture"} {
+  # scan_en is low in the capture cycle and test_mode stays high
+  set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
 }
 
@@ -115,14 +123,23 @@ set_input_delay {*}$core -min 0 [get_ports scan_en]
 # ports outside their modes
 # The specification budgets the functional ports in func and bist and the scan ports in shift; in
 # the other modes their paths carry nothing that anyone samples.
-if {$mode eq "func" || $mode eq "bist"} {
-  # scan_en is low, so no register takes its scan input, and scan_out has no receiver
+if {$mode eq "func" || $mode eq "bist" || $mode eq "capture"} {
+  # scan_en is low, so no register takes its scan input, and scan_out has no receiver (in capture
+  # the tester reads it in the unload's shift cycles, which shift timing covers)
   set_false_path -from [get_ports {scan_in[*]}]
   set_false_path -to [get_ports {scan_out[*]}]
 } elseif {$mode eq "shift"} {
   # scan_en holds every register on its scan input, and the functional outputs have no receiver
   set_false_path -from [get_ports {s_desc_tdata[*] s_desc_tuser[*] s_desc_tvalid m_desc_tready m_log_tready ring_in_* tms tdi}]
   set_false_path -to [get_ports {s_desc_tready m_desc_tdata[*] m_desc_tuser[*] m_desc_tvalid m_log_tdata[*] m_log_tvalid ring_out_* tdo tdo_en}]
+}
+
+if {$mode eq "capture"} {
+  # The test port's output budget counts from the falling edge of its own 20 ns clock and does not
+  # fit the 10 ns tester clock. A capture pattern does not read tdo or tdo_en at the pins: the unload
+  # shifts out what their two registers captured, and the gate-level scan test compares both
+  # against the test port's prediction. The other functional ports keep their budgets.
+  set_false_path -to [get_ports {tdo tdo_en}]
 }
 
 # asynchronous inputs
@@ -132,18 +149,18 @@ set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
-if {$mode ne "shift"} {
+if {$mode eq "func" || $mode eq "bist" || $mode eq "flow"} {
   # test_mode is static while it is sampled; only its synchronizing register on clk is bounded
   set_max_delay 1176 -ignore_clock_latency -from [get_ports test_mode]
   set_false_path -hold -from [get_ports test_mode]
 }
 
 # clock crossings
-# Outside shift the three clocks are asynchronous. Every crossing is a four-phase request with
-# two-flop synchronizers, and the data beside it is held from request to acknowledge, so each path
-# is bounded by one core period, which keeps data ahead of the synchronized request, and has no
-# hold check.
-if {$mode ne "shift"} {
+# In func, bist and the flow the three clocks are asynchronous. Every crossing is a four-phase
+# request with two-flop synchronizers, and the data beside it is held from request to acknowledge,
+# so each path is bounded by one core period, which keeps data ahead of the synchronized request,
+# and has no hold check.
+if {$mode eq "func" || $mode eq "bist" || $mode eq "flow"} {
   # ring commit and status handshake
   set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
   set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
@@ -168,4 +185,14 @@ if {$mode eq "shift"} {
       set_false_path -hold -from [get_clocks $launch] -to $functional_d
     }
   }
+}
+
+# In capture the protocol pulses one clock domain a capture cycle (specification, Scan), so a path
+# from one domain to another is never launched and captured in the same cycle: its launch is the
+# load's last shift, two tester cycles or more before any capture. The three clocks are therefore
+# logically exclusive. Flat timing lifts this group to report, for the record, what pulsing them
+# together would break.
+if {$mode eq "capture"} {
+  set_clock_groups -name capture_one_domain -logically_exclusive \
+    -group [get_clocks clk] -group [get_clocks ring_clk] -group [get_clocks tck]
 }

@@ -2,14 +2,17 @@
 
 # mode
 # sign-off names func, bist or shift; the layout flow and synthesis leave it unset and time the
-# union of the three (no case analysis), so that shift hold and the scan_en tree are repaired too
+# union of the three (no case analysis), so that shift hold and the scan_en tree are repaired too.
+# Mode capture is the scan capture cycle of the test protocol (specification, Scan): the tester's
+# 10 ns clock, scan_en low, the registers taking their functional inputs; flat timing and the
+# hand-off use it, sign-off does not.
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
 
 # clocks
-if {$mode eq "shift"} {
+if {$mode eq "shift" || $mode eq "capture"} {
   set period 10000
 } else {
   set period 1176
@@ -35,6 +38,10 @@ if {$mode eq "func"} {
 } elseif {$mode eq "shift"} {
   # scan_en is held high while the chains shift
   set_case_analysis 1 [get_ports scan_en]
+} elseif {$mode eq "capture"} {
+  # scan_en is low in the capture cycle; bist_mode comes from a scan register of the top and takes
+  # the loaded value, so it is left free
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # derates
