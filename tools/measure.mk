@@ -7,6 +7,8 @@
 
 MEASURE_BUILD ?= build/measure
 MEASURE_MODES := func bist shift
+# flat timing also times the scan capture cycle (constraints, mode capture)
+MEASURE_FLAT_MODES := $(MEASURE_MODES) capture
 MEASURE_CORNERS := slow fast
 
 MEASURE_TOP_NETLIST ?= build/mapping_engine/final.v
@@ -56,9 +58,9 @@ measure:
 	    $(MEASURE_BUILD)/slvt.txt $(MEASURE_BUILD)/outline_*.txt $(MEASURE_BUILD)/ir.txt 2>/dev/null > $(MEASURE_BUILD)/summary.txt; \
 	  cat $(MEASURE_BUILD)/summary.txt; exit $$code
 
-# flat timing, every mode at both corners, one session each
+# flat timing, every mode and the scan capture cycle at both corners, one session each
 measure-flat:
-	@code=0; for mode in $(MEASURE_MODES); do for corner in $(MEASURE_CORNERS); do \
+	@code=0; for mode in $(MEASURE_FLAT_MODES); do for corner in $(MEASURE_CORNERS); do \
 	  $(call measure_run,$(MEASURE_BUILD)/flat/$${mode}_$${corner}.txt,\
 	    SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner $(measure_flat_env) FLAT_REPORT=$(MEASURE_BUILD)/flat/$${mode}_$${corner}.txt \
 	    $(PINNED) $(LAYPNR) -exit scripts/flat_timing.tcl) || code=1; \
@@ -104,6 +106,8 @@ measure-ir:
 # bad inputs, each of which must fail its measurement: a slice with the parasitics of one net alone,
 # a clock that arrives 200 ps late, one slice's clock 150 ps late, a clock-path slew limit of 20 ps,
 # constraints with no clock-path slew limit, scan_en arriving 10 ps before the shift clock's edge,
+# a scan_en exception that leaves out one of the two falling-edge scan registers, the capture cycle
+# timed with the test port's 20 ns output budget on the 10 ns tester clock,
 # a slice whose RVT cells are SLVT, the slice's placement judged as its floorplan, and no sign-off
 # reports of the drop runs
 MEASURE_BAD := $(MEASURE_BUILD)/bad
@@ -138,6 +142,14 @@ measure-fails:
 	@$(call measure_fails,$(MEASURE_BAD)/scan_en.txt,^FAIL: scan_en rise setup,\
 	  SIGNOFF_MODE=shift FLAT_CORNER=slow $(measure_flat_env) FLAT_SDC=$(MEASURE_BAD)/scan_en_late.sdc \
 	  FLAT_REPORT=$(MEASURE_BAD)/scan_en.txt $(PINNED) $(LAYPNR) -exit scripts/flat_timing.tcl)
+	@$(call measure_fails,$(MEASURE_BAD)/scan_en_falling.txt,^FAIL: falling-edge scan registers,\
+	  SIGNOFF_MODE=shift FLAT_CORNER=slow $(measure_flat_env) FLAT_FALLING_SE='u_tap/tdo$$_DFF_N_/SE' \
+	  FLAT_REPORT=$(MEASURE_BAD)/scan_en_falling.txt $(PINNED) $(LAYPNR) -exit scripts/flat_timing.tcl)
+	@grep -v "set_false_path -to \[get_ports {tdo tdo_en}\]" $(MEASURE_TOP_SDC) > $(MEASURE_BAD)/capture_tdo_budget.sdc
+	@! cmp -s $(MEASURE_TOP_SDC) $(MEASURE_BAD)/capture_tdo_budget.sdc
+	@$(call measure_fails,$(MEASURE_BAD)/capture_tdo_budget.txt,^FAIL: capture. tck pulsed alone. setup,\
+	  SIGNOFF_MODE=capture FLAT_CORNER=slow $(measure_flat_env) FLAT_SDC=$(MEASURE_BAD)/capture_tdo_budget.sdc \
+	  FLAT_REPORT=$(MEASURE_BAD)/capture_tdo_budget.txt $(PINNED) $(LAYPNR) -exit scripts/flat_timing.tcl)
 	@sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(MEASURE_SLICE_NETLIST) > $(MEASURE_BAD)/slice_slvt.v
 	@$(call measure_fails,$(MEASURE_BAD)/slvt.txt,^FAIL: SLVT,\
 	  tclsh scripts/slvt_share.tcl $(MEASURE_BAD)/slvt.txt $(MEASURE_TOP_NETLIST) $(MEASURE_BAD)/slice_slvt.v)
