@@ -2,6 +2,10 @@
 # inverters, scan registers, lockup latches and, at the top, through the chains of hardened blocks
 # whose netlists are given too. Writes one line a chain with its length in shift cycles and its
 # inversion, then the chain's elements in order, for the scan shift simulation to check against.
+# A second file (OUTPUT's name with .elements) gives every element on a line of its own: chain,
+# position from scan_in, kind, the clock port that clocks it (traced back through buffers, inverters
+# and clock gates, and out of the hardened blocks), the inversion from scan_in to its data input, and
+# its name. The simulation loads chosen values into named registers and predicts the unload from it.
 #
 # The length counts the shift clock's rising edges from a bit driven a quarter period after one
 # rising edge to the sample taken three quarters into a later period, with every clock pin on the
@@ -180,6 +184,74 @@ foreach module $modules {
   }
 }
 
+# the driver of each net, per module, among the cells' outputs, and the input ports by net
+array set drivers {}
+array set input_ports {}
+foreach module $modules {
+  dict for {inst cell} [dict get $cells $module] {
+    if {$cell in $modules} {
+      continue
+    }
+    dict for {pin bits} [dict get $pins $module $inst] {
+      if {$pin in $output_pins && [llength $bits] == 1} {
+        set drivers($module,[find $module [lindex $bits 0]]) [list $inst $pin]
+      }
+    }
+  }
+  if {[dict exists $directions $module]} {
+    dict for {port direction} [dict get $directions $module] {
+      if {$direction eq "input" && ![dict exists $widths $module $port]} {
+        set input_ports($module,[find $module $port]) $port
+      }
+    }
+  }
+}
+
+# the clock port of the top that drives a clock net, through buffers, inverters and clock gates and out
+# of the hardened blocks; context is the list of {module instance} from the top down to module
+proc clock_port {context module net element} {
+  set inverted 0
+  set start $net
+  for {set step 0} {$step < 1000} {incr step} {
+    set net [find $module $net]
+    if {[info exists ::input_ports($module,$net)]} {
+      set port $::input_ports($module,$net)
+      if {[llength $context] == 0} {
+        if {$inverted} {
+          fail "the clock of $element comes inverted from port $port"
+        }
+        return $port
+      }
+      lassign [lindex $context end] parent inst
+      set context [lrange $context 0 end-1]
+      set net [pin_net $parent $inst $port]
+      set module $parent
+      continue
+    }
+    if {![info exists ::drivers($module,$net)]} {
+      fail "the clock of $element: net $net of $module has no driver that the trace follows"
+    }
+    lassign $::drivers($module,$net) inst pin
+    set cell [dict get $::cells $module $inst]
+    switch -regexp -- $cell {
+      {^(BUF|HB)} {
+        set net [pin_net $module $inst A]
+      }
+      {^(INV|CKINV)} {
+        set net [pin_net $module $inst A]
+        set inverted [expr {!$inverted}]
+      }
+      {^ICG} {
+        set net [pin_net $module $inst CLK]
+      }
+      default {
+        fail "the clock of $element: net $net of $module is driven by $cell $inst"
+      }
+    }
+  }
+  fail "the clock of $element from $start does not reach a port"
+}
+
 proc pin_net {module inst pin {index 0}} {
   set bits [dict get $::pins $module $inst $pin]
   find $module [lindex $bits end-$index]
@@ -244,8 +316,10 @@ proc next_links {module net end_net} {
   return $found
 }
 
-# the elements of chain k of a module, each {kind instance clock}, and its inversion
-proc trace_chain {module k prefix} {
+# the elements of chain k of a module, each {kind instance clock}, and its inversion; the details of
+# each element ({clock port, inversion from the top's scan_in to its data input}) are appended to the
+# global list details, with base the inversion from the top's scan_in to this chain's scan_in
+proc trace_chain {module k prefix {base 0} {context {}}} {
   set start [find $module "scan_in\[$k\]"]
   set end_net [find $module "scan_out\[$k\]"]
   set net $start
@@ -264,7 +338,8 @@ proc trace_chain {module k prefix} {
       }
       block {
         set block [dict get $::cells $module $inst]
-        lassign [trace_chain $block $extra "$prefix$inst/"] inner inner_inversion
+        lassign [trace_chain $block $extra "$prefix$inst/" [expr {$base ^ $inversion}] \
+          [concat $context [list [list $module $inst]]]] inner inner_inversion
         lappend elements {*}$inner
         set inversion [expr {$inversion ^ $inner_inversion}]
         set net [pin_net $module $inst scan_out $extra]
@@ -273,6 +348,8 @@ proc trace_chain {module k prefix} {
         set cell [dict get $::cells $module $inst]
         set edge [expr {[string match SDFL* $cell] ? "falling" : "rising"}]
         lappend elements [list $edge $prefix$inst [pin_net $module $inst CLK]]
+        lappend ::details [list [clock_port $context $module [pin_net $module $inst CLK] $prefix$inst] \
+          [expr {$base ^ $inversion}]]
         set inversion [expr {!$inversion}]
         set net [pin_net $module $inst QN]
       }
@@ -280,6 +357,8 @@ proc trace_chain {module k prefix} {
         set cell [dict get $::cells $module $inst]
         set kind [expr {[string match DLL* $cell] ? "latch_low" : "latch_high"}]
         lappend elements [list $kind $prefix$inst [pin_net $module $inst CLK]]
+        lappend ::details [list [clock_port $context $module [pin_net $module $inst CLK] $prefix$inst] \
+          [expr {$base ^ $inversion}]]
         set net [pin_net $module $inst Q]
       }
     }
@@ -289,8 +368,10 @@ proc trace_chain {module k prefix} {
   }
 }
 
-# shift cycles of a chain, in half periods: rising edges at even times, falling edges at odd ones
+# shift cycles of a chain, in half periods: rising edges at even times, falling edges at odd ones;
+# the time at which each element takes a bit is appended to the global list element_times
 proc chain_cycles {elements} {
+  set ::element_times {}
   set time 0.5
   foreach element $elements {
     set kind [lindex $element 0]
@@ -319,18 +400,45 @@ proc chain_cycles {elements} {
         }
       }
     }
+    lappend ::element_times $time
   }
   expr {int(ceil(($time - 1.5) / 2.0))}
 }
 
 set out [open $output.new w]
+set element_file [open [file rootname $output].elements.new w]
 set summary {}
 set table_lines {}
 for {set k 0} {$k < $chain_count} {incr k} {
+  set details {}
   lassign [trace_chain $top $k ""] elements inversion
+  if {[llength $details] != [llength $elements]} {
+    fail "chain $k: [llength $elements] elements, [llength $details] with a clock and an inversion"
+  }
+  set cycles [chain_cycles $elements]
+  # shift position of each element: after shift cycle n, an element at position P holds the bit that
+  # scan_in presented in shift cycle n - P (a bit presented a quarter period after a rising edge); the
+  # last element stands at the chain's length, and the positions rise by 0 or 1 from one element to
+  # the next. Where several elements stand at one position, only the last of them passes what it
+  # holds towards scan_out; the bits of the others are overwritten before they are passed on.
+  set index 0
+  set previous 0
+  foreach element $elements detail $details time $element_times {
+    lassign $element kind name
+    lassign $detail port element_inversion
+    set position [expr {int(floor($time / 2.0))}]
+    if {$position < $previous || $position > $previous + 1} {
+      fail "chain $k: element $index ($name) at shift position $position after $previous"
+    }
+    set previous $position
+    puts $element_file "$k $index $position $kind $port $element_inversion $name"
+    incr index
+  }
+  if {$previous != $cycles} {
+    fail "chain $k: the last element at shift position $previous, the chain has $cycles cycles"
+  }
   set registers [llength [lsearch -all -regexp -index 0 $elements {^(rising|falling)$}]]
   set latches [llength [lsearch -all -regexp -index 0 $elements {^latch}]]
-  set cycles [chain_cycles $elements]
   puts $out "chain $k cycles $cycles inversion $inversion registers $registers latches $latches"
   lappend summary $cycles
   lappend table_lines "$k $cycles $inversion"
@@ -339,7 +447,9 @@ for {set k 0} {$k < $chain_count} {incr k} {
   }
 }
 close $out
+close $element_file
 file rename -force $output.new $output
+file rename -force [file rootname $output].elements.new [file rootname $output].elements
 
 # the chain table that the simulation reads: chain, cycles, inversion
 set table [open [file rootname $output].table w]

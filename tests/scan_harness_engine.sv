@@ -2,6 +2,13 @@ module scan_harness #(
   parameter int CHAINS = 32
 ) (
   input  logic              shift_clock,
+  input  logic [2:0]        clock_enable,
+  output logic [2:0]        clock_pins,
+  input  logic              scan_en,
+  input  logic              tms,
+  input  logic              tdi,
+  output logic              tdo,
+  output logic              tdo_en,
   input  logic [CHAINS-1:0] scan_in,
   output logic [CHAINS-1:0] scan_out
 );
@@ -12,20 +19,31 @@ module scan_harness #(
     end
   end
 
-  // shift mode: the scan clock on all three clock pins, scan enable and test mode at 1, the
-  // resets released, every other input at 0
+  // each clock pin is the tester's clock through an enable of its own (bit 0 clk, 1 ring_clk,
+  // 2 tck), which the bench changes only while the clock is low
+  logic clk;
+  logic ring_clk;
+  logic tck;
+
+  assign clk = shift_clock & clock_enable[0];
+  assign ring_clk = shift_clock & clock_enable[1];
+  assign tck = shift_clock & clock_enable[2];
+  assign clock_pins = {tck, ring_clk, clk};
+
+  // test mode at 1, scan enable from the bench, the resets released, tms and tdi held by the bench,
+  // every other input at 0
   mapping_engine dut (
-    .clk           (shift_clock),
+    .clk           (clk),
     .rst_n         (1'b1),
-    .ring_clk      (shift_clock),
+    .ring_clk      (ring_clk),
     .ring_rst_n    (1'b1),
-    .tck           (shift_clock),
-    .tms           (1'b0),
-    .tdi           (1'b0),
-    .tdo           (),
-    .tdo_en        (),
+    .tck           (tck),
+    .tms           (tms),
+    .tdi           (tdi),
+    .tdo           (tdo),
+    .tdo_en        (tdo_en),
     .test_mode     (1'b1),
-    .scan_en       (1'b1),
+    .scan_en       (scan_en),
     .scan_in       (scan_in),
     .scan_out      (scan_out),
     .s_desc_tdata  ('0),

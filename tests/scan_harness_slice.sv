@@ -2,6 +2,13 @@ module scan_harness #(
   parameter int CHAINS = 8
 ) (
   input  logic              shift_clock,
+  input  logic [2:0]        clock_enable,
+  output logic [2:0]        clock_pins,
+  input  logic              scan_en,
+  input  logic              tms,
+  input  logic              tdi,
+  output logic              tdo,
+  output logic              tdo_en,
   input  logic [CHAINS-1:0] scan_in,
   output logic [CHAINS-1:0] scan_out
 );
@@ -12,9 +19,18 @@ module scan_harness #(
     end
   end
 
-  // shift mode: scan enable and the registered test mode at 1, every other input at 0
+  // the slice has clk alone: the tester's clock through enable bit 0, which the bench changes only
+  // while the clock is low; the other enables, tms and tdi have no pin here, and tdo and tdo_en read 0
+  logic clk;
+
+  assign clk = shift_clock & clock_enable[0];
+  assign clock_pins = {2'b00, clk};
+  assign tdo = 1'b0;
+  assign tdo_en = 1'b0;
+
+  // scan enable from the bench, the registered test mode (bist_mode) at 1, every other input at 0
   mapping_slice dut (
-    .clk            (shift_clock),
+    .clk            (clk),
     .rst_n          (1'b1),
     .req_valid      ('0),
     .req_addr0      ('0),
@@ -52,7 +68,7 @@ module scan_harness #(
     .bist_start     (1'b0),
     .bist_done      (),
     .bist_fail      (),
-    .scan_en        (1'b1),
+    .scan_en        (scan_en),
     .scan_in        (scan_in),
     .scan_out       (scan_out)
   );
