@@ -1,6 +1,8 @@
 # hand-off views of both routed levels: GDS, abstract LEF, Liberty per corner, netlists with and
 # without the physical-only cells, SPEF, the constraints of each mode and the scan chains' order,
-# listed with their sizes and checksums in MANIFEST.txt
+# listed with their sizes and checksums in MANIFEST.txt, with the commit they were built from and
+# every file in which the checkout differs from it; the GDS files are the levels' final.gds as
+# streamed, without dates, copied as they are
 # included by the top-level Makefile after the levels' stage rules and tools/checks.mk; each timing
 # view and each mode's constraints come from a session of their own, and each session is redone when
 # the content of its inputs changes
@@ -8,7 +10,7 @@
 HANDOFF ?= build/handoff
 HANDOFF_RUN ?=
 HANDOFF_CHAINS ?= $(HANDOFF)_chains
-HANDOFF_MODES := func bist shift
+HANDOFF_MODES := func bist shift capture
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_RC_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
@@ -110,14 +112,31 @@ $(handoff_top)/mapping_engine_scan_chains.txt: $(HANDOFF_CHAINS)/scan_shift.pass
 
 # The check must fail on a bad copy of the hand-off, in which the slice's SPEF is missing, the top's
 # typical Liberty is empty, the slice's func constraints are the committed ones (which source the
-# sign-off helper and read the environment) and the top's shift constraints read a file of the build
-# folder. The good views are linked, not copied.
+# sign-off helper and read the environment), the top's shift constraints read a file of the build
+# folder and the slice's GDS carries a date in its library header. Its manifest is written from a
+# clone of the commit in which the run record and one other file are modified: the run record is
+# explained and passes, the other file fails. The good views are linked, not copied. A manifest
+# written outside a git checkout must fail too, and so must the stream's check of a GDS without dates
+# (scripts/gds_no_dates.py) on the dated slice GDS, given the top's as its reference.
 handoff_bad := $(HANDOFF)_bad
+handoff_bad_checkout := $(HANDOFF)_bad_checkout
+handoff_write_bad = $(PINNED) tclsh $(abspath scripts/handoff_manifest.tcl) write $(abspath $(handoff_bad)) '$(HANDOFF_RUN)' \
+  $(abspath $(HANDOFF_RC_RULES)) $(abspath $(HANDOFF_CHAINS)) mapping_slice=$(abspath $(SLICE_BUILD)/final.odb) \
+  mapping_engine=$(abspath $(TOP_BUILD)/final.odb) -- $(handoff_views)
 handoff-fails: handoff
-	rm -rf $(handoff_bad)
-	mkdir -p $(handoff_bad)/mapping_slice $(handoff_bad)/mapping_engine
-	cp $(HANDOFF)/MANIFEST.txt $(handoff_bad)/
+	rm -rf $(handoff_bad) $(handoff_bad_checkout)
+	mkdir -p $(handoff_bad)/mapping_slice $(handoff_bad)/mapping_engine $(handoff_bad)/outside_git
 	for view in $(handoff_views); do ln -s $(abspath $(HANDOFF))/$$view $(handoff_bad)/$$view; done
+	for level in mapping_slice mapping_engine; do ln -s $(abspath $(HANDOFF))/$$level/logs $(handoff_bad)/$$level/logs; done
+	if cd $(handoff_bad)/outside_git && GIT_CEILING_DIRECTORIES=$(abspath $(handoff_bad)) $(handoff_write_bad) \
+	  > $(abspath $(handoff_bad))/outside_git.log 2>&1; then echo "FAIL: a manifest was written outside a git checkout"; exit 1; fi
+	grep -q '^handoff_manifest: .* is not a git checkout' $(handoff_bad)/outside_git.log
+	git clone -q --shared . $(handoff_bad_checkout)
+	echo 'mapping_slice,record_of_a_bad_copy,1' >> $(handoff_bad_checkout)/runs/signoff.csv
+	echo '# a change that no commit holds' >> $(handoff_bad_checkout)/flow/handoff.mk
+	cd $(handoff_bad_checkout) && $(handoff_write_bad)
+	grep -q '^  modified .* runs/signoff.csv (explained: ' $(handoff_bad)/MANIFEST.txt
+	grep -q '^  modified .* flow/handoff.mk (not explained)$$' $(handoff_bad)/MANIFEST.txt
 	rm $(handoff_bad)/mapping_slice/mapping_slice.spef
 	rm $(handoff_bad)/mapping_engine/mapping_engine_typical.lib
 	touch $(handoff_bad)/mapping_engine/mapping_engine_typical.lib
@@ -126,6 +145,10 @@ handoff-fails: handoff
 	rm $(handoff_bad)/mapping_engine/mapping_engine_shift.sdc
 	{ cat $(handoff_top)/mapping_engine_shift.sdc; echo 'read_sdc build/mapping_engine/extra.sdc'; } \
 	  > $(handoff_bad)/mapping_engine/mapping_engine_shift.sdc
+	rm $(handoff_bad)/mapping_slice/mapping_slice.gds
+	cp $(handoff_slice)/mapping_slice.gds $(handoff_bad)/mapping_slice/mapping_slice.gds
+	printf '\007\352\000\014\000\031\000\014\000\000\000\000\007\352\000\014\000\031\000\014\000\000\000\000' \
+	  | dd of=$(handoff_bad)/mapping_slice/mapping_slice.gds bs=1 seek=10 conv=notrunc status=none
 	if $(PINNED) tclsh scripts/handoff_manifest.tcl check $(handoff_bad) $(handoff_views) > $(handoff_bad)/check.log 2>&1; \
 	  then cat $(handoff_bad)/check.log; echo "FAIL: the hand-off check passed a bad copy"; exit 1; fi
 	grep -q '^FAIL: mapping_slice/mapping_slice.spef is missing$$' $(handoff_bad)/check.log
@@ -134,4 +157,17 @@ handoff-fails: handoff
 	grep -q '^FAIL: mapping_slice/mapping_slice_func.sdc:[0-9]*: takes a name from the environment' $(handoff_bad)/check.log
 	grep -q '^FAIL: mapping_engine/mapping_engine_shift.sdc:[0-9]*: runs read_sdc, which takes a file' $(handoff_bad)/check.log
 	grep -q '^FAIL: mapping_engine/mapping_engine_shift.sdc:[0-9]*: names a path outside the folder (build/)' $(handoff_bad)/check.log
+	grep -q '^FAIL: mapping_slice/mapping_slice.gds carries the date 2026-12-25 12:00:00 in its library header$$' $(handoff_bad)/check.log
+	grep -q '^FAIL: the checkout differs from commit [0-9a-f]*: flow/handoff.mk (modified), which nothing explains$$' \
+	  $(handoff_bad)/check.log
+	if grep -q 'runs/signoff.csv' $(handoff_bad)/check.log; then echo "FAIL: the explained run record failed"; exit 1; fi
+	if $(PINNED) $(KLAYOUT) -zz -rd reference=$(handoff_top)/mapping_engine.gds \
+	  -rd check_gds=$(handoff_bad)/mapping_slice/mapping_slice.gds -r scripts/gds_no_dates.py > $(handoff_bad)/gds_check.log 2>&1; \
+	  then cat $(handoff_bad)/gds_check.log; echo "FAIL: the stream's date check passed a bad file"; exit 1; fi
+	grep -q '^gds_no_dates: FAIL: .*/mapping_slice.gds holds another layout than its reference$$' $(handoff_bad)/gds_check.log
+	grep -q '^gds_no_dates: FAIL: .*/mapping_slice.gds: 1 of its [0-9]* library and structure headers carry a date$$' \
+	  $(handoff_bad)/gds_check.log
+	rm -rf $(handoff_bad_checkout)
 	@grep '^FAIL' $(handoff_bad)/check.log
+	@grep '^handoff_manifest' $(handoff_bad)/outside_git.log
+	@grep '^gds_no_dates' $(handoff_bad)/gds_check.log

@@ -1,12 +1,18 @@
-# The hand-off folder's manifest, and the check that every view it lists is there as listed and that
-# no mode's constraints need a file from outside the folder.
+# The hand-off folder's manifest, and the check that every view it lists is there as listed, that
+# no mode's constraints need a file from outside the folder, that the GDS files carry no date, and
+# that the checkout the views were built from is its commit, but for the files that the manifest
+# explains.
 #
 # usage: tclsh scripts/handoff_manifest.tcl write FOLDER RUN RULES CHAINS LEVEL=DATABASE... -- VIEW...
 #        tclsh scripts/handoff_manifest.tcl check FOLDER VIEW...
 #
 # VIEW is a path inside FOLDER (LEVEL/FILE), RULES the extraction rules and CHAINS the folder of the
-# chain trace and its scan shift result. Write also needs LEVEL/logs/physical_only.txt of each level.
-# Check prints one FAIL line a fault and exits 1 if there is any.
+# chain trace and its scan shift result. Write also needs LEVEL/logs/physical_only.txt of each level,
+# and runs in the top folder of the git checkout that the views were built from: it names the commit
+# and lists every file in which the checkout differs from it (modified, added, deleted, or untracked
+# and not ignored, as the build folder is), with its status and its checksum in the checkout. Write
+# fails where git can't tell the commit or the differences. Check prints one FAIL line a fault and
+# exits 1 if there is any; a difference from the commit that is not explained is a fault.
 
 proc fail {text} {
   puts stderr "handoff_manifest: $text"
@@ -85,6 +91,80 @@ proc sdc_references {line} {
   return $found
 }
 
+# The only difference from the commit that a hand-off explains: the run record, which the sign-off
+# command's --record rewrites in the checkout during a recorded make signoff, while or before the
+# hand-off views are written. Any other file that differs, and this file added, deleted or
+# untracked, fails the check.
+set explained [dict create runs/signoff.csv {modified {the run record, which the sign-off command's --record rewrites in the checkout during a recorded make signoff}}]
+
+proc explanation {status file} {
+  if {[dict exists $::explained $file] && [lindex [dict get $::explained $file] 0] eq $status} {
+    return [lindex [dict get $::explained $file] 1]
+  }
+  return ""
+}
+
+# a git command in the current folder, its output split at NUL bytes
+proc git_list {args} {
+  if {[catch {exec -ignorestderr git {*}$args} output]} {
+    fail "git $args failed in [pwd]: [lindex [split $output \n] 0]"
+  }
+  return [lsearch -all -inline -not -exact [split $output "\0"] ""]
+}
+
+# the commit of the checkout in the current folder, and the files in which the checkout differs from
+# it, as a list of STATUS FILE SHA256 (- for a deleted file)
+proc checkout_state {} {
+  if {[catch {exec git rev-parse --show-toplevel} top]} {
+    fail "[pwd] is not a git checkout, or git can't be run there: [lindex [split $top \n] 0]"
+  }
+  if {[file normalize $top] ne [file normalize [pwd]]} {
+    fail "[pwd] is not the top folder of its git checkout ($top)"
+  }
+  if {[catch {exec git rev-parse --verify HEAD^{commit}} commit] || ![regexp {^[0-9a-f]{40}$} $commit]} {
+    fail "the checkout in [pwd] has no commit: [lindex [split $commit \n] 0]"
+  }
+  set statuses [dict create M modified A added D deleted T typechange]
+  set files [dict create]
+  # tracked files against the commit, work tree and index together, a rename as a deletion and an
+  # addition
+  foreach {letter file} [git_list diff --no-renames --name-status -z HEAD --] {
+    if {![dict exists $statuses $letter]} {
+      fail "git diff gives $file the status $letter, which the manifest does not know"
+    }
+    dict set files $file [dict get $statuses $letter]
+  }
+  foreach file [git_list ls-files -z --others --exclude-standard] {
+    dict set files $file untracked
+  }
+  set state {}
+  foreach file [lsort [dict keys $files]] {
+    set status [dict get $files $file]
+    if {$status eq "deleted"} {
+      set sum -
+    } elseif {[catch {exec sha256sum -- $file} line] || ![regexp {^\\?([0-9a-f]{64}) } $line -> sum]} {
+      fail "no checksum of $file: $line"
+    }
+    lappend state $status $file $sum
+  }
+  return [list $commit $state]
+}
+
+# the date of the library header of a GDS file, from its head: "" if it has none, or "header" if the
+# head is not HEADER and BGNLIB
+proc gds_date {text} {
+  if {[binary scan $text Su1cu1x3Su1cu1 length type library_length library_type] != 4
+      || $length != 6 || $type != 0 || $library_length != 28 || $library_type != 1
+      || [binary scan $text @10S12 date] != 1} {
+    return header
+  }
+  if {[lsearch -exact -not $date 0] < 0} {
+    return ""
+  }
+  lassign $date year month day hour minute second
+  return [format "%04d-%02d-%02d %02d:%02d:%02d" $year $month $day $hour $minute $second]
+}
+
 set command [lindex $argv 0]
 set folder [lindex $argv 1]
 if {$command ni {write check} || $folder eq ""} {
@@ -113,12 +193,8 @@ if {$command eq "write"} {
     set run unnamed
   }
 
-  # commit of the checkout, dirty if a tracked file differs from it
-  if {[catch {exec git rev-parse HEAD} commit]} {
-    set commit "unknown (not a git checkout)"
-  } elseif {[string trim [exec git status --porcelain --untracked-files=no]] ne ""} {
-    append commit -dirty
-  }
+  # commit of the checkout and the files in which the checkout differs from it
+  lassign [checkout_state] commit differences
 
   # RC corners of the extraction rules
   set channel [open $rules]
@@ -164,6 +240,23 @@ if {$command eq "write"} {
   puts $out ""
   puts $out "run: $run"
   puts $out "commit: $commit"
+  set differing [expr {[llength $differences] / 3}]
+  set unexplained 0
+  if {$differing == 0} {
+    puts $out "checkout: the same as the commit (no file modified, added, deleted, or untracked and not ignored)"
+  } else {
+    puts $out "checkout: differs from the commit in $differing [expr {$differing == 1 ? {file} : {files}}]; status, sha256 in the checkout, file, explanation:"
+    foreach {status file sum} $differences {
+      set reason [explanation $status $file]
+      if {$reason eq ""} {
+        set reason "not explained"
+        incr unexplained
+      } else {
+        set reason "explained: $reason"
+      }
+      puts $out [format "  %-10s %-64s %s (%s)" $status $sum $file $reason]
+    }
+  }
   foreach level $levels {
     set database [dict get $databases $level]
     puts $out "final database of $level: [file tail $database] sha256 [dict get $sums $database]"
@@ -190,7 +283,9 @@ if {$command eq "write"} {
   puts $out "database and its SPEF. The SDC of a mode has its clocks propagated and its port budgets"
   puts $out "resolved against a register's clock pin at the slow corner, and sources or reads no file."
   puts $out "The top's GDS was streamed with the slices' GDS merged in, which the stream requires of every"
-  puts $out "block; the SRAM macros are empty cells, as the kit has no layout for them."
+  puts $out "block; the SRAM macros are empty cells, as the kit has no layout for them. Each GDS file was"
+  puts $out "written without dates in its library and structure headers, so that a rebuild of the same"
+  puts $out "commit gives the same bytes."
   foreach level $levels {
     foreach first $views {
       foreach second $views {
@@ -242,7 +337,7 @@ if {$command eq "write"} {
   foreach file {MANIFEST.txt SHA256SUMS} {
     file rename -force $folder/$file.new $folder/$file
   }
-  puts "handoff_manifest: [llength $views] views of [join $levels {, }] listed in $folder/MANIFEST.txt (run $run, commit $commit)"
+  puts "handoff_manifest: [llength $views] views of [join $levels {, }] listed in $folder/MANIFEST.txt (run $run, commit $commit; checkout differs in $differing [expr {$differing == 1 ? {file} : {files}}], $unexplained of them not explained)"
   exit 0
 }
 
@@ -255,6 +350,44 @@ if {![file exists $folder/MANIFEST.txt]} {
 set channel [open $folder/MANIFEST.txt]
 set lines [split [read $channel] "\n"]
 close $channel
+# the commit and the checkout's differences from it
+set commit_lines [lsearch -all -inline -glob $lines "commit: *"]
+if {[llength $commit_lines] != 1 || ![regexp {^commit: ([0-9a-f]{40})$} [lindex $commit_lines 0] -> commit]} {
+  lappend failures "the manifest names no commit as 40 hexadecimal digits: [join $commit_lines {; }]"
+  set commit unknown
+}
+set at [lsearch -glob $lines "checkout: *"]
+if {[llength [lsearch -all -glob $lines "checkout: *"]] > 1} {
+  lappend failures "the manifest says more than once how the checkout differs from the commit"
+} elseif {$at < 0} {
+  lappend failures "the manifest does not say how the checkout differs from the commit"
+} elseif {[lindex $lines $at] eq "checkout: the same as the commit (no file modified, added, deleted, or untracked and not ignored)"} {
+  if {[string match "  *" [lindex $lines $at+1]]} {
+    lappend failures "the manifest says the checkout is the commit, but lists files under it"
+  }
+} elseif {[regexp {^checkout: differs from the commit in (\d+) files?; } [lindex $lines $at] -> count]} {
+  set found 0
+  foreach line [lrange $lines $at+1 end] {
+    if {![string match "  *" $line]} {
+      break
+    }
+    incr found
+    if {![regexp {^  (modified|added|deleted|typechange|untracked) +([0-9a-f]{64}|-) +(.+) \((explained: .+|not explained)\)$} \
+        $line -> status sum file reason]} {
+      lappend failures "checkout difference not understood: $line"
+    } elseif {($status eq "deleted") != ($sum eq "-")} {
+      lappend failures "checkout difference $file: a checksum for a deleted file, or none for a present one"
+    } elseif {[explanation $status $file] eq ""} {
+      lappend failures "the checkout differs from commit [string range $commit 0 11]: $file ($status), which nothing explains"
+    }
+  }
+  if {$found != $count} {
+    lappend failures "the manifest's checkout line counts $count differing files, its list holds $found"
+  }
+} else {
+  lappend failures "checkout line not understood: [lindex $lines $at]"
+}
+
 set start [lsearch -exact $lines "views: bytes, sha256, file, content"]
 if {$start < 0} {
   fail "$folder/MANIFEST.txt has no list of views"
@@ -304,6 +437,12 @@ foreach view $present {
   set text [head $path]
   if {$kind eq "gds"} {
     set found [expr {[string range $text 0 3] eq $expected}]
+    set date [gds_date $text]
+    if {$found && $date eq "header"} {
+      lappend failures "$view opens with no library header"
+    } elseif {$found && $date ne ""} {
+      lappend failures "$view carries the date $date in its library header"
+    }
   } else {
     set found [expr {[string first $expected "\n$text"] >= 0}]
   }
@@ -332,4 +471,4 @@ if {[llength $failures] > 0} {
   puts "hand-off check: [llength $failures] failures in $folder"
   exit 1
 }
-puts "hand-off check: [dict size $listed] views in $folder present, as listed, and free of outside files"
+puts "hand-off check: [dict size $listed] views in $folder present, as listed, and free of outside files and dates; commit [string range $commit 0 11], the checkout's differences from it explained"

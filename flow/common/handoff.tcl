@@ -1,8 +1,8 @@
 # one hand-off view of a routed level in a session of its own, since a session with several corners
 # loaded gives every timing view the slow corner's clock-to-output:
-#   FLOW_VIEW = sdc: the constraints of the mode named by SIGNOFF_MODE (func, bist or shift), with
-#     the clocks propagated and the port budgets resolved on the extracted wires, as sign-off reads
-#     them at that mode
+#   FLOW_VIEW = sdc: the constraints of the mode named by SIGNOFF_MODE (func, bist, shift or capture), with
+#     the clocks propagated and the port budgets resolved on the extracted wires, as sign-off (or,
+#     for capture, flat timing) reads them at that mode
 #   FLOW_VIEW = lib: the timing model of the corner FLOW_CORNER, in the union of the modes as the
 #     flow times it, from the constraints without their driving cells (which the model would count
 #     into every arc); at the slow corner the abstract LEF too
