@@ -79,7 +79,8 @@ $(TOP_BUILD)/mapping_engine_placed.png: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/pic
 # clock tree, routing and GDS of the top
 # The stages from the clock tree on load the slow and the fast corner together, each with the
 # slice's view of that corner, so that setup is repaired at the one and hold at the other; the
-# final reports add the typical corner, at which clock pin slew is judged.
+# final reports add the typical corner, at which clock pin slew is judged. The slice's typical and
+# fast views are prerequisites of these stages, so that a stage never reads a stale view.
 SLICE_TYPICAL_LIB ?= $(SLICE_BUILD)/mapping_slice_typical.lib
 SLICE_FAST_LIB ?= $(SLICE_BUILD)/mapping_slice_fast.lib
 SLICE_GDS ?= $(wildcard $(SLICE_BUILD)/final.gds)
@@ -100,7 +101,7 @@ top-gds: $(TOP_BUILD)/final.gds
 top-routed-picture: $(TOP_BUILD)/mapping_engine_routed.png
 
 # clock trunk and trees, repair at both corners
-$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/3_place.odb FORCE
+$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/3_place.odb $(SLICE_TYPICAL_LIB) $(SLICE_FAST_LIB) FORCE
 	$(call content_stamp,$(TOP_BUILD)/3_place.def $(TOP_SDC) $(TOP_CORNERS_SETUP) $(TOP_FLOW)/cts.tcl \
 	  flow/common/clock.tcl flow/common/floorplan.tcl flow/common/macros.tcl,$(TOP_REPAIR_CORNERS))
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.stamp
@@ -108,14 +109,14 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.stamp
 	  $(top_corners_env) FLOW_CORNERS='$(TOP_REPAIR_CORNERS)' FLOW_DB=$(TOP_BUILD)/3_place.odb)
 
 # global route, repair on its wires, fillers and detailed route
-$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/4_cts.odb FORCE
+$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/4_cts.odb $(SLICE_TYPICAL_LIB) $(SLICE_FAST_LIB) FORCE
 	$(call content_stamp,$(TOP_BUILD)/4_cts.def $(TOP_SDC) $(TOP_CORNERS_SETUP) $(TOP_FLOW)/route.tcl,$(TOP_REPAIR_CORNERS))
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.stamp
 	$(call layout,$(TOP_FLOW)/route.tcl,$(TOP_BUILD)/logs/5_route.log,\
 	  $(top_corners_env) FLOW_CORNERS='$(TOP_REPAIR_CORNERS)' FLOW_DB=$(TOP_BUILD)/4_cts.odb)
 
 # final database, DEF, netlist and parasitics, and the final reports
-$(TOP_BUILD)/finish.stamp: $(TOP_BUILD)/5_route.odb FORCE
+$(TOP_BUILD)/finish.stamp: $(TOP_BUILD)/5_route.odb $(SLICE_TYPICAL_LIB) $(SLICE_FAST_LIB) FORCE
 	$(call content_stamp,$(TOP_BUILD)/5_route.def $(TOP_SDC) $(TOP_CORNERS_SETUP) $(TOP_FLOW)/finish.tcl,$(TOP_FINAL_CORNERS))
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef &: $(TOP_BUILD)/finish.stamp
 	$(call layout,$(TOP_FLOW)/finish.tcl,$(TOP_BUILD)/logs/6_finish.log,\
