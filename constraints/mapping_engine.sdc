@@ -3,7 +3,7 @@
 # mode
 # sign-off names func, bist or shift; the layout flow and synthesis leave it unset and time the
 # union of the three (no case analysis), so that shift hold and the scan_en tree are repaired too.
-# Mode capture is the scan capture cycle of the test protocol (specification, Scan), which pulses
+# Mode capture is the scan capture cycle of the test protocol (Mapping engine specification, Scan protocol), which pulses
 # one clock domain a cycle on the tester's 10 ns clock with scan_en low; flat timing and the
 # hand-off use it, sign-off does not.
 set mode flow
@@ -187,7 +187,7 @@ if {$mode eq "shift"} {
   }
 }
 
-# In capture the protocol pulses one clock domain a capture cycle (specification, Scan), so a path
+# In capture the protocol pulses one clock domain a capture cycle (Mapping engine specification, Scan protocol), so a path
 # from one domain to another is never launched and captured in the same cycle: its launch is the
 # load's last shift, two tester cycles or more before any capture. The three clocks are therefore
 # logically exclusive. Flat timing lifts this group to report, for the record, what pulsing them

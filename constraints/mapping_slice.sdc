@@ -3,7 +3,7 @@
 # mode
 # sign-off names func, bist or shift; the layout flow and synthesis leave it unset and time the
 # union of the three (no case analysis), so that shift hold and the scan_en tree are repaired too.
-# Mode capture is the scan capture cycle of the test protocol (specification, Scan): the tester's
+# Mode capture is the scan capture cycle of the test protocol (Mapping engine specification, Scan protocol): the tester's
 # 10 ns clock, scan_en low, the registers taking their functional inputs; flat timing and the
 # hand-off use it, sign-off does not.
 set mode flow

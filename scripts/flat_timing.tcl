@@ -84,7 +84,7 @@ foreach {delay kind} {max setup min hold} {
 # are timed to every scan enable pin of both levels (registers' SE and clock gates' SE) at the shift
 # clock, against the port's input delays of the constraints. Every pin must be reached.
 #
-# Exception: the two falling-edge registers of the test port. The scan protocol (specification, Scan)
+# Exception: the two falling-edge registers of the test port. The scan protocol (Mapping engine specification, Scan protocol)
 # changes scan_en only in a dead cycle, in which no clock pulses, within 5 ns of its start. A
 # rising-edge register next samples its scan enable at the start of the following cycle, one period
 # after the launch, which is the check that the timer makes by default. A falling-edge register
@@ -166,7 +166,7 @@ if {$mode eq "shift"} {
 }
 
 # capture
-# The scan protocol pulses one clock domain a capture cycle (specification, Scan), which the
+# The scan protocol pulses one clock domain a capture cycle (Mapping engine specification, Scan protocol), which the
 # constraints of mode capture state as logically exclusive clocks. Setup and hold are judged for each
 # domain pulsed alone: every path that ends at a register or port of that clock. Then, for the record
 # only and without a verdict, the group is lifted and the hold paths between domains are counted, as
