@@ -54,9 +54,9 @@ define gatesim_fails
 endef
 
 .PHONY: gatesim gatesim-fails scan-shift xprop-reset bist-rtl bist-netlist scan-shift-fails xprop-reset-fails \
-  bist-netlist-fails
+  bist-netlist-fails scan-protocol-fails scan-capture-fails
 gatesim: scan-shift xprop-reset bist-rtl bist-netlist
-gatesim-fails: scan-shift-fails xprop-reset-fails bist-netlist-fails
+gatesim-fails: scan-shift-fails scan-protocol-fails scan-capture-fails xprop-reset-fails bist-netlist-fails
 
 # netlists of the placed databases
 $(GATESIM_BUILD)/netlist/mapping_slice.v: $(GATESIM_SLICE_DB) flow/common/netlist.tcl
@@ -69,7 +69,8 @@ $(GATESIM_FLAVOURS): scripts/cell_flavours.tcl $(GATESIM_CELL_MODELS)
 	@mkdir -p $(@D)
 	$(PINNED) tclsh scripts/cell_flavours.tcl $@ $(GATESIM_CELL_MODELS)
 
-# chain tables traced from the netlists: order, length in shift cycles and inversion of every chain
+# chain tables traced from the netlists: order, length in shift cycles and inversion of every chain,
+# and (*.elements, written with the table) each element's shift position, clock pin and inversion
 $(GATESIM_BUILD)/slice_chains.table: $(GATESIM_SLICE_NETLIST) scripts/scan_chains.tcl
 	@mkdir -p $(@D)
 	$(PINNED) tclsh scripts/scan_chains.tcl $(GATESIM_BUILD)/slice_chains.txt mapping_slice $(GATESIM_SLICE_CHAINS) $(GATESIM_SLICE_NETLIST)
@@ -79,14 +80,18 @@ $(GATESIM_BUILD)/engine_chains.table: $(GATESIM_TOP_NETLIST) $(GATESIM_SLICE_NET
 	$(PINNED) tclsh scripts/scan_chains.tcl $(GATESIM_BUILD)/engine_chains.txt mapping_engine $(GATESIM_TOP_CHAINS) \
 	  $(GATESIM_TOP_NETLIST) $(GATESIM_SLICE_NETLIST)
 
-# scan shift through every chain of the slice, then of the top with the slices' netlists
+# scan shift through every chain of the slice, then of the top with the slices' netlists; at the top,
+# load, capture (tck alone) and unload of the test port's patterns; scan_en under the scan protocol
+GATESIM_SLICE_SCAN := tests/scan_shift_tb.sv tests/scan_harness_slice.sv $(GATESIM_SLICE_NETLIST) $(GATESIM_CELLS) \
+  $(GATESIM_MACROS) --top scan_shift_tb -G CHAINS=$(GATESIM_SLICE_CHAINS) -G CAPTURE=0 \
+  +chains=$(GATESIM_BUILD)/slice_chains.table +elements=$(GATESIM_BUILD)/slice_chains.elements
+GATESIM_ENGINE_SCAN := tests/scan_shift_tb.sv tests/scan_harness_engine.sv $(GATESIM_TOP_NETLIST) $(GATESIM_SLICE_NETLIST) \
+  $(GATESIM_CELLS) $(GATESIM_MACROS) --top scan_shift_tb -G CHAINS=$(GATESIM_TOP_CHAINS) -G CAPTURE=1 \
+  +chains=$(GATESIM_BUILD)/engine_chains.table +elements=$(GATESIM_BUILD)/engine_chains.elements
+
 scan-shift: $(GATESIM_BUILD)/slice_chains.table $(GATESIM_BUILD)/engine_chains.table $(GATESIM_FLAVOURS)
-	$(call gatesim,$(GATESIM_BUILD)/scan_shift_slice.log,SCAN SHIFT PASS,\
-	  tests/scan_shift_tb.sv tests/scan_harness_slice.sv $(GATESIM_SLICE_NETLIST) $(GATESIM_CELLS) $(GATESIM_MACROS) \
-	  --top scan_shift_tb -G CHAINS=$(GATESIM_SLICE_CHAINS) +chains=$(GATESIM_BUILD)/slice_chains.table)
-	$(call gatesim,$(GATESIM_BUILD)/scan_shift_engine.log,SCAN SHIFT PASS,\
-	  tests/scan_shift_tb.sv tests/scan_harness_engine.sv $(GATESIM_TOP_NETLIST) $(GATESIM_SLICE_NETLIST) $(GATESIM_CELLS) \
-	  $(GATESIM_MACROS) --top scan_shift_tb -G CHAINS=$(GATESIM_TOP_CHAINS) +chains=$(GATESIM_BUILD)/engine_chains.table)
+	$(call gatesim,$(GATESIM_BUILD)/scan_shift_slice.log,SCAN SHIFT PASS,$(GATESIM_SLICE_SCAN))
+	$(call gatesim,$(GATESIM_BUILD)/scan_shift_engine.log,SCAN SHIFT PASS,$(GATESIM_ENGINE_SCAN))
 
 # control outputs after reset from an all-unknown start, on the RTL and on the netlist of each level
 xprop-reset: $(GATESIM_SLICE_NETLIST) $(GATESIM_TOP_NETLIST) $(GATESIM_FLAVOURS)
@@ -120,8 +125,7 @@ scan-shift-fails: $(GATESIM_BUILD)/slice_chains.table $(GATESIM_FLAVOURS)
 	  awk -v name="$$name" '($$2 == name || $$2 == "\\" name) {hit = 1} hit && /\.SE\(/ {sub(/\.SE\([^)]*\)/, ".SE(1\047b0)"); hit = 0; done = 1} \
 	  {print} END {exit !done}' $(GATESIM_SLICE_NETLIST) > $(GATESIM_BAD)/slice_scan_enable.v
 	$(call gatesim_fails,$(GATESIM_BAD)/scan_shift_slice.log,chain 3: .* bits wrong at scan_out,\
-	  tests/scan_shift_tb.sv tests/scan_harness_slice.sv $(GATESIM_BAD)/slice_scan_enable.v $(GATESIM_CELLS) $(GATESIM_MACROS) \
-	  --top scan_shift_tb -G CHAINS=$(GATESIM_SLICE_CHAINS) +chains=$(GATESIM_BUILD)/slice_chains.table)
+	  $(subst $(GATESIM_SLICE_NETLIST),$(GATESIM_BAD)/slice_scan_enable.v,$(GATESIM_SLICE_SCAN)))
 	name=$$(awk '/^chain 5 / {found = 1; next} found && ++count == 200 {print $$2; exit}' $(GATESIM_BUILD)/slice_chains.txt); \
 	  awk -v name="$$name" '($$2 == name || $$2 == "\\" name) {hit = 1} hit && /\.SI\(/ {sub(/\.SI\([^)]*\)/, ".SI()"); hit = 0; done = 1} \
 	  {print} END {exit !done}' $(GATESIM_SLICE_NETLIST) > $(GATESIM_BAD)/slice_open_chain.v
@@ -129,6 +133,29 @@ scan-shift-fails: $(GATESIM_BUILD)/slice_chains.table $(GATESIM_FLAVOURS)
 	  $(GATESIM_BAD)/slice_open_chain.v > $(GATESIM_BAD)/slice_open_chain.log 2>&1; then \
 	  echo "FAIL: the chain trace passed an open chain"; exit 1; fi
 	grep 'chain 5: 0 continuations after 199 elements' $(GATESIM_BAD)/slice_open_chain.log
+
+# a tester that breaks the scan protocol, on the engine's good netlist: scan_en rising 6 ns into its dead
+# cycle, falling 1 ns into the last shift cycle of a load, rising in the capture cycle while tck is high
+scan-protocol-fails: $(GATESIM_BUILD)/slice_chains.table $(GATESIM_BUILD)/engine_chains.table $(GATESIM_FLAVOURS)
+	@mkdir -p $(GATESIM_BAD)
+	$(call gatesim_fails,$(GATESIM_BAD)/scan_protocol_late.log,scan protocol: scan_en changed 6.000 ns into dead cycle,\
+	  $(GATESIM_ENGINE_SCAN) +protocol_fault=late)
+	$(call gatesim_fails,$(GATESIM_BAD)/scan_protocol_shift.log,scan protocol: scan_en changed 1.000 ns into cycle [0-9]*. in which clk ring_clk tck pulsed,\
+	  $(GATESIM_ENGINE_SCAN) +protocol_fault=shift)
+	$(call gatesim_fails,$(GATESIM_BAD)/scan_protocol_capture.log,scan protocol: scan_en changed 2.500 ns into cycle [0-9]*. in which tck pulsed,\
+	  $(GATESIM_ENGINE_SCAN) +protocol_fault=capture)
+	@for log in late shift capture; do \
+	  if grep -q '^SCAN SHIFT PASS' $(GATESIM_BAD)/scan_protocol_$$log.log; then echo "FAIL: pass line after a protocol fault"; exit 1; fi; \
+	  test "$$(grep -c 'scan protocol: scan_en changed' $(GATESIM_BAD)/scan_protocol_$$log.log)" = 1 || \
+	    { echo "FAIL: $(GATESIM_BAD)/scan_protocol_$$log.log: not exactly one refused change"; exit 1; }; done
+
+# an engine netlist whose tdo register has its data input tied to 0: the first pattern predicts 1
+scan-capture-fails: $(GATESIM_BUILD)/slice_chains.table $(GATESIM_BUILD)/engine_chains.table $(GATESIM_FLAVOURS)
+	@mkdir -p $(GATESIM_BAD)
+	awk -v name='u_tap/tdo$$_DFF_N_' '($$2 == name || $$2 == "\\" name) {hit = 1} hit && /\.D\(/ {sub(/\.D\([^)]*\)/, ".D(1\047b0)"); hit = 0; done = 1} \
+	  {print} END {exit !done}' $(GATESIM_TOP_NETLIST) > $(GATESIM_BAD)/engine_tdo_tied.v
+	$(call gatesim_fails,$(GATESIM_BAD)/scan_capture_engine.log,pattern 0: u_tap/tdo.* holds 0 after the capture. expected 1,\
+	  $(subst $(GATESIM_TOP_NETLIST),$(GATESIM_BAD)/engine_tdo_tied.v,$(GATESIM_ENGINE_SCAN)))
 
 xprop-reset-fails: $(GATESIM_SLICE_NETLIST) $(GATESIM_TOP_NETLIST) $(GATESIM_FLAVOURS)
 	@mkdir -p $(GATESIM_BAD)
@@ -146,7 +173,7 @@ bist-netlist-fails: $(GATESIM_SLICE_NETLIST) $(GATESIM_TOP_NETLIST) $(GATESIM_FL
 	  -e 's/storage\[addr_in\] <= wd_in;/storage[addr_in] <= written(wd_in, addr_in);/' \
 	  models/fakeram_256x64.v > $(GATESIM_BAD)/fakeram_256x64.v
 	grep -q 'written(wd_in, addr_in)' $(GATESIM_BAD)/fakeram_256x64.v
-	grep -q 'fault_select' $(GATESIM_BAD)/fakeram_256x64.v
+	grep -q 'fault_macro_select.vh' $(GATESIM_BAD)/fakeram_256x64.v
 	$(call gatesim_fails,$(GATESIM_BAD)/bist_netlist.log,slice 2 reverse way 1. is 1,\
 	  rtl/mapping_pkg.sv tests/bist_tap_tb.sv $(GATESIM_TOP_NETLIST) $(GATESIM_SLICE_NETLIST) $(GATESIM_CELLS) \
 	  $(GATESIM_BAD)/fakeram_256x64.v models/fakeregfile_128x64.v --top bist_tap_tb -G WAYS=$(gatesim_ways) \

@@ -92,14 +92,22 @@ endef
 # The routed DEF streamed by KLayout with the platform's layer map (pins on datatype 251), the kit's
 # cells merged in as instances. The technology file names its LEFs from the DEF's folder, or the vias
 # are lost. The SRAMs have no layout in the kit and stay empty cells (GDS_ALLOW_EMPTY).
+# The platform's stream script writes the date into the library and structure headers, so its file
+# (NAME.dated.gds) is written again without dates by scripts/gds_no_dates.py in the same KLayout,
+# which also checks that the layout is the same and no header has a date, and only then writes GDS:
+# a rebuild of the same DEF and cells gives the same bytes.
 define stream
 	@mkdir -p $(dir $(2))
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(LAYER_TECH) --output $(2).lyt \
 	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) --reference-dir $(dir $(1))
+	rm -f $(2) $(basename $(2)).dated.gds
 	GDS_ALLOW_EMPTY='fake.*' $(PINNED) $(KLAYOUT) -zz -rd design_name=$(3) -rd in_def=$(1) -rd in_files='$(CELL_GDS)' \
-	  -rd seal_file= -rd out_file=$(2) -rd tech_file=$(2).lyt -rd layer_map= \
+	  -rd seal_file= -rd out_file=$(basename $(2)).dated.gds -rd tech_file=$(2).lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(4) 2>&1 || { tail -30 $(4); exit 1; }
 	@if grep -q 'ERROR' $(4); then grep 'ERROR' $(4); exit 1; fi
+	$(PINNED) $(KLAYOUT) -zz -rd in_gds=$(basename $(2)).dated.gds -rd out_gds=$(2) -r scripts/gds_no_dates.py \
+	  >> $(4) 2>&1 || { tail -5 $(4); exit 1; }
+	@tail -1 $(4); rm $(basename $(2)).dated.gds
 endef
 
 .PHONY: FORCE
