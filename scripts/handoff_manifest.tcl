@@ -51,7 +51,7 @@ proc describe {view} {
     "^$q\\.v\$" {return [list $level netlist "" "Verilog netlist without physical-only cells"]} \
     "^${q}_physical\\.v\$" {return [list $level netlist "" "Verilog netlist with physical-only cells"]} \
     "^$q\\.spef\$" {return [list $level spef "" "SPEF, the one RC corner"]} \
-    "^${q}_(func|bist|shift)\\.sdc\$" {return [list $level sdc [lindex $match 1] "SDC, mode [lindex $match 1]"]} \
+    "^${q}_(func|bist|shift|capture)\\.sdc\$" {return [list $level sdc [lindex $match 1] "SDC, mode [lindex $match 1]"]} \
     "^${q}_scan_chains\\.txt\$" {return [list $level chains "" "scan chain order"]} \
   ]
   fail "$view: no view of that name"
