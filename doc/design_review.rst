@@ -6,8 +6,9 @@ part in it and had only the requirements and the plan. They worked concrete
 cases through it, recomputed its budgets and reported only faults that they
 could show with a failing case. A second reading of the plan added six cases,
 writing *Mapping engine specification* and *Mapping engine interface* found
-five more, and building and recording the RTL two more. Every fix below is
-part of the specification.
+five more, and building and recording the RTL two more. Flat timing of the
+layout found one more, and the change that closed it two cases in its test.
+Every fix below is part of the specification.
 
 The last column names the test, model, script or run that checks each fix,
 and the run that last passed it. An engine run is one ``+test=`` run of
@@ -15,8 +16,8 @@ and the run that last passed it. An engine run is one ``+test=`` run of
 slice run one of ``tb/slice_tb.sv``; the sign-off command's bench check runs
 both sets. The models are ``model/slice_pipeline.m`` and
 ``model/messages.m``, run by ``make model``. The gate-level checks are the
-testbenches in ``tests/``, run by ``make gatesim``. Run R20 ran every bench
-run, gate-level check and measurement at commit 8fbaff5, the engine runs in
+testbenches in ``tests/``, run by ``make gatesim``. Run R22 ran every bench
+run, gate-level check and measurement at commit 522e53e, the engine runs in
 the sign-off command's bench check and the slice runs in its coverage and
 mutant checks, and every one named here passed. The models' results are given in *Protocol models*, Results.
 
@@ -45,7 +46,7 @@ Review of the plan
        cycle. Request credits return when the response is taken. Log ports
        hold their record until granted.
      - Engine run ``backpressure`` (forced same-slice pairs, skewed slice
-       loads, held log release), every result checked, run R20. Model
+       loads, held log release), every result checked, run R22. Model
        ``messages.m``.
    * - R2
      - high
@@ -55,7 +56,7 @@ Review of the plan
      - The request queue takes two writes a cycle and issues one lookup a
        cycle. Credits count requests.
      - Engine run ``workload``, ``FIGURE desc_per_cycle`` at least 1.0:
-       1.0 in run R20.
+       1.0 in run R22.
    * - R3
      - high
      - In an all-new storm, 16 admitted inserts fill the 16-entry window. The
@@ -69,7 +70,7 @@ Review of the plan
        needed, since a victim takes over the slot of the entry that displaced
        it.
      - Model ``slice_pipeline.m`` (deadlock, one pseudonym per address).
-       Engine run ``storm`` and slice run ``storm``, run R20.
+       Engine run ``storm`` and slice run ``storm``, run R22.
    * - R4
      - high
      - A commit of key K2 finds the prefetch queue holding four pseudonyms of
@@ -81,7 +82,7 @@ Review of the plan
        and prefetch queue, sweeps, loads the counter and writes a commit
        record.
      - Engine run ``commit``, with a commit in mid-traffic and in mid-storm,
-       checking uniqueness and re-identification across it. Run R20.
+       checking uniqueness and re-identification across it. Run R22.
    * - R5
      - high
      - A core reset alone after 500 mappings restarts the counter, so the next
@@ -93,7 +94,7 @@ Review of the plan
        specified.
      - Engine run ``reset_core``, with a core reset alone in mid-traffic,
        then a commit with a new epoch. No pseudonym repeats, and log and
-       re-identification agree. Run R20.
+       re-identification agree. Run R22.
    * - R6
      - high
      - With ``tck`` idle in the field the test access port keeps its power-up
@@ -110,7 +111,7 @@ Review of the plan
        from an unknown state). Engine run ``tap``, requesting a test with
        ``test_mode`` at 0 during traffic. Memory test through the port on
        the final netlist, ``tests/bist_tap_tb.sv``: 52 of 52 macros pass in
-       run R20.
+       run R22.
    * - R7
      - medium
      - With the planned 4 ways, re-identification of pseudonym 1024 folds
@@ -122,7 +123,7 @@ Review of the plan
        assigned.
      - Engine runs ``tables`` and ``storm``, and slice run ``reident``, with a
        pseudonym equal to the allocation index, ``WAYS`` x 256 (1,536) and one
-       of an earlier epoch. Run R20.
+       of an earlier epoch. Run R22.
    * - R8
      - high
      - ``tdo`` launched on the falling edge at 10 ns against a 10 ns output
@@ -135,9 +136,9 @@ Review of the plan
      - Sign-off's slack check: ``tdo_en`` +9.622 ns in ``func`` and
        ``bist``, ``scan_out`` +4.632 ns in ``shift``. Chain trace
        ``scripts/scan_chains.tcl`` and scan shift ``tests/scan_shift_tb.sv``
-       on the final netlists. Run R20. The setup of ``scan_en`` to these two
-       registers in ``shift`` is a separate miss, open (see *Integration
-       notes*, Not signed off, and estimates).
+       on the final netlists. Run R22. The setup of ``scan_en`` to these two
+       registers in ``shift`` was a separate miss, closed by the scan
+       protocol (T1).
    * - R9
      - high
      - The plan's bump map gave each rail its own 50 um grid, twice the bumps
@@ -153,7 +154,7 @@ Review of the plan
        ``signoff/mapping_engine.bumps.toml``, written by
        ``flow/mapping_engine/bumps.tcl``, and the drop budget
        ``scripts/ir_budget.tcl`` (``make measure-ir``): 2.192% on VDD and
-       2.269% on VSS in run R20.
+       2.269% on VSS in run R22.
    * - R10
      - medium
      - Past about 90% fill, inserts average more than 3 moves, and each then
@@ -163,7 +164,7 @@ Review of the plan
        move counts, beyond which new addresses are refused as table full. The
        bucket re-read is skipped when the window shows no write to it.
      - Engine run ``workload`` to the fill cap, 1.0 descriptor a cycle in run
-       R20, and slice run ``fill``. The same run measures the insert cost over
+       R22, and slice run ``fill``. The same run measures the insert cost over
        the last eighth of the fill, 2.635 SRAM cycles against 8 (run R19), and
        fails above 8; the cap stands.
    * - R11
@@ -173,7 +174,7 @@ Review of the plan
      - Frames carry a start flag. A cut frame is applied by no node, is
        counted, and the node resynchronizes on the next start.
      - Engine run ``reset_ring``, with a ring reset alone in each cycle of a
-       frame. Run R20.
+       frame. Run R22.
 
 The same review corrected the planned hit latency of the outer slices to
 15 cycles, one under the limit of 16. The RTL takes 14, or 15 when both
@@ -206,7 +207,7 @@ Second reading of the plan
        *Mapping engine specification*, Credits).
      - Slice run ``hot``, which measures the slice alone. Engine run ``hot``
        (``hot_desc_per_cycle`` and ``hot_pair_desc_per_cycle``, goal 1.0):
-       1.0 for both in run R20. With 16 request credits and 4 landing credits
+       1.0 for both in run R22. With 16 request credits and 4 landing credits
        run R06 had given 0.80, then 0.922 to 0.976, for the busy server and
        0.727 to 0.800 for the busy pair.
    * - C2
@@ -219,7 +220,7 @@ Second reading of the plan
        the recent-mapping store and the live-entry count.
      - Engine run ``tables``, with a commit and then a core reset over a
        stash filled on purpose with equal hash keys. Slice runs ``stash``,
-       ``commit`` and ``reset``. Run R20.
+       ``commit`` and ``reset``. Run R22.
    * - C3
      - high
      - Commit 1 uses key K1 and epoch 1, commit 2 key K2 and epoch 2. The
@@ -235,7 +236,7 @@ Second reading of the plan
        namespace.
      - Engine run ``commit``, with commits that change the key, the mode and
        the epoch, checking rejection and uniqueness across accepted commits.
-       Run R20.
+       Run R22.
    * - C4
      - medium
      - New address A gets p, and its insert waits behind 13 others for over
@@ -247,7 +248,7 @@ Second reading of the plan
        re-identification sees every earlier allocation of its slice.
      - Engine run ``tables``, re-identifying a pseudonym in the cycle after
        its allocation and the pseudonyms of a storm a few cycles later. Slice
-       run ``reident``. Run R20.
+       run ``reident``. Run R22.
    * - C5
      - high
      - A commit request reaches the core while it drains. A 16-cycle ring
@@ -261,7 +262,7 @@ Second reading of the plan
        new request before.
      - Engine run ``reset_ring``, with a ring reset alone in each
        ``ring_clk`` cycle of the commit handshake. Engine run ``commit``, with
-       shadow writes right after a commit request. Run R20.
+       shadow writes right after a commit request. Run R22.
    * - C6
      - high
      - A forward lookup takes four stages after the queue and a
@@ -276,7 +277,7 @@ Second reading of the plan
        (see *Mapping engine specification*, Hit latency).
      - Engine run ``tables``, with mapping requests and re-identifications
        interleaved in one slice. Engine run ``workload``,
-       ``FIGURE hit_latency_cycles`` at most 16: 15 in run R20. Slice run
+       ``FIGURE hit_latency_cycles`` at most 16: 15 in run R22. Slice run
        ``latency``, 6 and 8 cycles.
 
 Found while writing the specification
@@ -392,3 +393,66 @@ Found in the RTL
        write and 18 more attempts around the handshake's end, and requires
        bit 0 while the engine holds its input. With the first version six reads, each 6
        cycles after the frame's last byte, saw bit 0 clear.
+
+Found in layout and test
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - T1
+     - high
+     - Flat timing of ``shift`` (run R18) times ``scan_en`` to every scan
+       enable pin. The test port's ``tdo`` and ``tdo_en`` registers shift on
+       the falling edge of ``tck``, half a period after the rising edge from
+       which the 5 ns input budget of ``scan_en`` counts, and ``scan_en`` may
+       change anywhere from 0 to 5 ns. Their setup failed by 693.6 ps at the
+       slow corner and 440.5 ps at the fast one (run R20), and their last
+       shift before a capture was undecided. No layout can meet it.
+     - The scan protocol (*Mapping engine specification*, Scan protocol):
+       ``scan_en`` changes only in a dead cycle, within 5 ns of its start,
+       so a falling-edge register first samples it one and a half periods
+       after the change. Flat timing takes their setup at that edge by a
+       multicycle of 2 named pin by pin, hold at its default edge, and fails
+       if another falling-edge scan register appears. Both stay in full scan
+       and the RTL is unchanged.
+     - Flat timing of ``shift`` at both corners, bad input ``measure-fails``
+       (an exception that names one register); gate-level scan test with the
+       protocol monitor, bad inputs ``scan-protocol-fails``. Run R22, and
+       the bad inputs on its build.
+   * - T2
+     - medium
+     - The gate-level scan test predicts what ``tdo`` and ``tdo_en`` capture
+       in a ``tck`` capture cycle. A prediction from the loaded state alone
+       is wrong: the two registers sample at the falling edge, after the
+       capture cycle's rising edge has stepped the controller and the
+       shift registers. With ``tms`` at 1 in Shift-DR, the controller
+       leaves Shift-DR at the rising edge and both capture 0, not the
+       loaded Shift-DR's values.
+     - The prediction applies the capture cycle's rising edge to the whole
+       ``tck`` domain first (controller state with its ``tms`` history,
+       instruction and data shift registers, with the held ``tms`` and
+       ``tdi``) and then evaluates the two falling-edge registers. Patterns
+       cover both outcomes, 1 and 0.
+     - Gate-level scan test at the engine, its seven capture patterns; bad
+       input ``scan-capture-fails`` (``tdo``'s data input tied to 0). Run
+       R22, and the bad input on its build.
+   * - T3
+     - medium
+     - A protocol monitor that accepts a change of ``scan_en`` only at a dead
+       cycle's start would fail a legal test program, and one that samples
+       only at the start would miss a late change. The window is the dead
+       cycle's first 5 ns, both ends included.
+     - The monitor judges every change by its time inside the cycle and by
+       whether any clock pin pulsed in that cycle. The test drives the
+       changes at several offsets inside the window, its ends included, and
+       the bad inputs drive one 6 ns into a dead cycle and one in a shift
+       cycle.
+     - Gate-level scan test, bad inputs ``scan-protocol-fails``. Run R22,
+       and the bad inputs on its build.

@@ -9,9 +9,9 @@ from bumps over the outline, which land on the block's M9 straps. The design,
 its sizes and its budgets are given in *Mapping engine specification*, and the
 ports, formats and registers in *Mapping engine interface*.
 
-Figures in these notes come from run R20 at commit 8fbaff5, which built both
-levels from a clean checkout and passed sign-off at each, unless another run
-is named.
+Figures in these notes come from run R22 at commit 522e53e, which built both
+levels from a clean checkout and passed sign-off and every own check at each,
+unless another run is named. Its layouts equal those of run R20.
 
 .. list-table::
    :header-rows: 1
@@ -29,14 +29,14 @@ is named.
    * - Routing layers
      - Signals M1 to M7, supply mesh on M8 and M9
      - M1 to M6, supply pins on M6
-   * - Placed cells (run R20)
+   * - Placed cells (run R22)
      - 149,047 logic cells with the slices, 399,504 taps, fill and decap
      - 29,665 logic cells, 57,544 taps, fill and decap
 
 Clocks
 ------
 
-.. list-table:: Clock pins and arrival at the port registers (run R20)
+.. list-table:: Clock pins and arrival at the port registers (run R22)
    :header-rows: 1
    :widths: 12 22 16 30 20
 
@@ -82,7 +82,9 @@ ring, and ``tck`` is the chip's test clock. The three clocks are asynchronous
 to each other in ``func`` and ``bist``. In ``shift`` the tester's scan clock
 must reach all three clock pins at a 10 ns period, so the chip's clock
 selection gives each of them a scan clock path, and the three are timed as
-one related clock.
+one related clock. A scan capture cycle pulses one of the three alone (Test,
+Scan protocol), so the chip's clock selection must also be able to pulse each
+pin without the other two, and to hold all three still for a dead cycle.
 
 Resets and start-up
 -------------------
@@ -151,7 +153,7 @@ The constraints of each mode are in ``constraints/mapping_engine.sdc``, and
 the hand-off holds them resolved for each mode. Every input is driven by a
 ``BUFx2_ASAP7_75t_R`` and every output drives 4 fF. Minimum input and output
 delays are 0, so the outside may change a signal at the launching edge. The
-slack columns give the worst path of each group in run R20, setup at the slow
+slack columns give the worst path of each group in run R22, setup at the slow
 corner and hold at the fast corner; ``func`` and ``bist`` are constrained
 alike and give the same figures.
 
@@ -260,10 +262,14 @@ Where a port is not timed in a mode, its paths carry nothing that is sampled
 there. Sign-off holds ``scan_en`` constant in every mode, so its switch
 between shift and capture is not timed by sign-off. The project's flat timing
 times it in ``shift``, from the port with its 5 ns input budget to all 38,238
-scan enable pins of both levels. Hold is met (+92.6 ps at the fast corner,
-run R20), and setup fails at two pins, as listed under Not signed off. Paths between the clocks
-outside ``shift`` are four-phase handshakes with two-flop synchronizers,
-bounded by one core period with no hold check.
+scan enable pins of both levels. Under the scan protocol (Test, Scan
+protocol) setup is met at every pin, +3,960.9 ps at the slow corner, with the
+test port's two falling-edge registers timed at their falling edge one period
+later (+9,306.4 ps), and hold is met, +92.6 ps at the fast corner (run R22).
+Paths between the clocks outside ``shift`` are four-phase handshakes with
+two-flop synchronizers, bounded by one core period with no hold check. The
+scan capture cycle is timed by flat timing as mode ``capture``, one domain at
+a time (Test, Scan protocol).
 
 ``tdo`` and ``tdo_en`` change on the falling edge of ``tck``, as IEEE 1149.1
 requires. Their 10 ns output budget is taken against that falling edge, so
@@ -297,7 +303,7 @@ sign-off uses are written from the routed grid by
 five points along each strap under a pad, 360 for ``VDD`` and 345 for
 ``VSS``.
 
-.. list-table:: Power by mode (run R20, typical corner, 0.70 V)
+.. list-table:: Power by mode (run R22, typical corner, 0.70 V)
    :header-rows: 1
    :widths: 28 22 50
 
@@ -323,7 +329,7 @@ gives, so every power and drop figure is an estimate. Static drop is limited
 to 3% per rail at 1.25 times the worse of the storm and shift, shared as 0.4%
 inside a slice and 2.0% at the top.
 
-.. list-table:: Static drop of each level, worse run (run R20)
+.. list-table:: Static drop of each level, worse run (run R22)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -381,11 +387,43 @@ Modes
      - 1
      - One 10 ns tester clock on all three pins
      - Scan load and unload.
+   * - ``capture``
+     - 1
+     - 0
+     - The 10 ns tester clock on one pin a cycle
+     - Scan capture. Timed by flat timing, not by the sign-off command.
 
 ``test_mode`` is raised only after ``m_desc`` and ``m_log`` have drained, and
-``scan_en`` only while ``test_mode`` is 1. Capture is not a sign-off mode, so
-the capture cycle has not been timed at any speed. After any test, a core
-reset and a commit are required before traffic.
+``scan_en`` only while ``test_mode`` is 1. After any test, a core reset and a
+commit are required before traffic.
+
+Scan protocol
+~~~~~~~~~~~~~
+
+The chip's test program loads, captures and unloads by the protocol of
+*Mapping engine specification*, Scan protocol, on a 10 ns tester cycle in
+which a pulsed clock rises at the cycle's start and falls at its middle:
+
+- ``scan_en`` changes only in a dead cycle, in which none of ``clk``,
+  ``ring_clk`` and ``tck`` pulses, within 5 ns of that cycle's start.
+- A pattern is: dead cycle with ``scan_en`` rising, the load's 1,176 shift
+  cycles, dead cycle with ``scan_en`` falling, the capture cycle, dead cycle
+  with ``scan_en`` rising, the unload's shift cycles, overlapped with the next
+  pattern's load.
+- A capture cycle pulses one domain, ``clk``, ``ring_clk`` or ``tck``. The
+  domains are asynchronous in function and their trees are not balanced to
+  one another.
+- ``test_mode`` stays at 1 from the first load to the last unload.
+
+The protocol costs three dead cycles a pattern: 1,180 tester cycles in place
+of 1,177, 0.25% more. It lets the test port's two falling-edge registers,
+``tdo`` and ``tdo_en``, stay in full scan: they take their scan enable at the
+middle of the first cycle after a dead cycle, which flat timing checks as a
+named exception. A test program that changes ``scan_en`` in a cycle with a
+clock pulse, or later than 5 ns into a dead cycle, leaves their last shift
+undecided. The capture rule also avoids the hold paths between domains that a
+capture pulsing all three clocks on one edge would break (see Not signed off,
+and estimates).
 
 Scan chains
 ~~~~~~~~~~~
@@ -394,10 +432,10 @@ The block has 32 scan chains from ``scan_in[k]`` to ``scan_out[k]``. Chains
 8s to 8s + 7 start in slice s, run through its 931 or 932 registers and its
 own ``scan_out``, and continue through registers of the top to the block's
 pin. Every chain is 1,174 to 1,176 shift cycles long, the longest 1.001 times
-the mean, and inverts or not as listed in the chain order file (run R20).
+the mean, and inverts or not as listed in the chain order file (run R22).
 
 Lockup latches (``DLLx1``, open while their clock is low) stand wherever a
-chain crosses a clock domain or a partition edge, 46 in all (run R20). Each
+chain crosses a clock domain or a partition edge, 46 in all (run R22). Each
 slice segment ends on one (32), and 14 more sit in the top where a chain
 passes between ``clk``, ``ring_clk`` and ``tck``, two on each of chains 5
 and 6 and one on each of chains 1 to 4, 7, 23 and 27 to 30. Chain 6 also
@@ -464,39 +502,31 @@ test access port. ``clk`` runs at its functional period throughout.
 A TAP reset during the run does not stop it, and withdraws a request that the
 core has not yet acknowledged. A request made with ``test_mode`` at 0 is
 acknowledged and dropped. The final-netlist simulation of the block runs this
-procedure and read ``53'h1`` after its first status read (run R20).
+procedure and read ``53'h1`` after its first status read (run R22).
 
 Not signed off, and estimates
 -----------------------------
 
-Both levels passed the sign-off command's whole run in R20. The items below
-are open or lie outside that run. The first makes the project's own
-measurements, and so ``make signoff``, fail.
+Both levels passed the sign-off command's whole run in run R22, and every own
+check passed. The items below lie outside those checks.
 
-- ``scan_en`` misses setup in ``shift`` at the test port's falling-edge
-  registers ``tdo`` and ``tdo_en``, by 693.6 ps at the slow corner and
-  440.5 ps at the fast one (run R20). These registers shift on the falling
-  edge, half a period after the rising edge from which the 5 ns input budget
-  counts, and that budget is the half period, so no wire or buffer can meet
-  it. With a minimum input delay of 0, ``scan_en`` can also change before that
-  falling edge, so the last shift of these two registers before a capture is
-  undecided. The project's flat timing of ``shift`` fails on it, and it is
-  open. The fix is a decision outside the layout: leave the two registers out
-  of the chains, retime ``scan_en`` for them, or use a tester protocol that
-  holds ``scan_en`` still across the falling edge, with an exception proved
-  for it. Every other scan enable pin meets setup and hold.
 - The SRAM macros (``fakeram_256x64`` and ``fakeregfile_128x64``) have
   typical-only timing views, taken at every corner with a 10% derate. Every
   slack through them, and every power and drop figure, is an estimate
-  (run R20).
+  (run R22).
 - The macros have no layout. The GDS holds them as empty cells, and DRC and
-  LVS take them as their LEF pins (run R20). The chip's memories replace
+  LVS take them as their LEF pins (run R22). The chip's memories replace
   them.
 - The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no device. Its DRC deck ran on 54 of the slice's
-  266 windows and on 354 of the top's 1,770 (run R20).
-- Capture is not timed, nor the switching of ``scan_en`` outside ``shift``,
-  and power in ``bist`` is not measured (run R20).
+  266 windows and on 354 of the top's 1,770 (run R22).
+- Capture is timed by flat timing only (mode ``capture``), not by the
+  sign-off command, and only under the protocol's rule of one domain a
+  capture cycle. Pulsed together on one edge, 279 of the 443 endpoints
+  that a path from another domain reaches would miss hold, 278 from
+  ``ring_clk`` into ``clk`` (worst -153.6 ps at the slow corner) and one from
+  ``tck`` into ``clk`` (run R22, flat timing, reported without a verdict). Power in ``bist``
+  is not measured.
 
 Hand-off views
 --------------
@@ -513,7 +543,9 @@ final database and its extracted parasitics.
    * - View (LEVEL is the level's name)
      - Content
    * - ``LEVEL.gds``
-     - Layout. The top's contains the slices' layout, merged in.
+     - Layout. The top's contains the slices' layout, merged in. Written
+       without dates in its headers, so a rebuild of one commit gives the
+       same bytes.
    * - ``LEVEL.lef``
      - Abstract with pins, obstructions and supply pins.
    * - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
@@ -527,23 +559,29 @@ final database and its extracted parasitics.
    * - ``LEVEL.spef``
      - Extracted parasitics, one file for each RC corner of the kit's
        extraction rules, which have one.
-   * - ``LEVEL_func.sdc``, ``_bist.sdc``, ``_shift.sdc``
+   * - ``LEVEL_func.sdc``, ``_bist.sdc``, ``_shift.sdc``, ``_capture.sdc``
      - Constraints of each mode, self-contained, with the clocks propagated
-       and the port budgets resolved on the extracted wires.
+       and the port budgets resolved on the extracted wires. ``capture`` is
+       the scan capture cycle (Test, Scan protocol).
    * - ``LEVEL_scan_chains.txt``
      - Every chain's scan ports, length in shift cycles and inversion, then
        its registers and lockup latches from ``scan_in`` to ``scan_out``,
        as traced on the hand-off netlist and shifted in simulation.
    * - ``MANIFEST.txt``, ``SHA256SUMS``
      - Every view with its size and SHA-256 sum, the commit and run it was
-       built from, the final database of each level, the RC corner, the
-       physical-only cells left out of ``LEVEL.v`` and the result of the
-       scan shift.
+       built from, every file in which the checkout differed from that
+       commit with its SHA-256 sum, the final database of each level, the
+       RC corner, the physical-only cells left out of ``LEVEL.v`` and the
+       result of the scan shift. The hand-off check fails on any differing
+       file but the run table, which a recorded sign-off run rewrites.
 
-The hand-off of run R20 holds these 24 views, 12 a level, and its manifest
-names commit 8fbaff5, marked dirty because the run had rewritten the run
-table in its checkout. The physical-only cells left out of ``LEVEL.v`` are
-2,851 taps, 17,634 fill and 37,059 decap cells in the slice and 5,119 taps,
-19,763 fill and 144,446 decap cells in the top. ``mapping_engine_func.sdc``
-and ``mapping_engine_bist.sdc`` are identical, since the top's constraints
-treat the two modes alike.
+The hand-off of run R22 holds 26 views, 13 a level, and its manifest names
+commit 522e53e with the checkout equal to it: the run's ``--record`` wrote
+the run table again with the same figures. Its views equal
+those of run R20 byte for byte, except the two GDS files, which now carry no
+dates and hold the same layout (layout comparison and XOR), and the two
+constraints of mode ``capture``, which are new. The physical-only cells left
+out of ``LEVEL.v`` are 2,851 taps, 17,634 fill and 37,059 decap cells in the
+slice and 5,119 taps, 19,763 fill and 144,446 decap cells in the top.
+``mapping_engine_func.sdc`` and ``mapping_engine_bist.sdc`` are identical,
+since the top's constraints treat the two modes alike.

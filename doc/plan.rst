@@ -280,14 +280,14 @@ Pseudonyms.
 Sizes and margins
 -----------------
 
-Measured figures below come from run R20 at commit 8fbaff5, which built
-both levels from a clean checkout and passed sign-off at each, unless another
-run is named.
+Measured figures below come from run R22 at commit 522e53e, which built
+both levels from a clean checkout and passed sign-off and every own check at
+each, unless another run is named. Its layouts equal those of run R20.
 
 Size
 ~~~~
 
-.. list-table:: Size by level (run R20, commit 8fbaff5)
+.. list-table:: Size by level (run R22, commit 522e53e)
    :header-rows: 1
    :widths: 14 18 14 14 26 14
 
@@ -344,11 +344,11 @@ entries (runs R06 and R07).
 The top's 22,956 cells exceed its estimate because of the landing buffers,
 which the response crossbar and the log arbiter keep for every slice under
 the landing credits (see Credits). The cells were counted per unit in the
-hierarchical synthesized netlist of R20, as every standard-cell instance
+hierarchical synthesized netlist of R22, as every standard-cell instance
 below each instance of ``mapping_engine``, with the slices and the four
 register-file macros left out. The sum is the 22,956 of the size check.
 
-.. list-table:: Cells of the top by unit (run R20, synthesized netlist)
+.. list-table:: Cells of the top by unit (run R22, synthesized netlist)
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -429,7 +429,7 @@ sized by the credits, eight entries a result side because four could not
 carry a busy server's results (see *Design review*, D1), and four a log.
 
 The top's count was 22,849 in R16, whose top netlist came from run R15. The
-RTL is the same, and R20 synthesized it again with the clock-path transition
+RTL is the same, and R22 synthesized it again with the clock-path transition
 limit in the constraints that synthesis reads. Every unit keeps its register
 count, and the 107 cells more are small changes of mapping: 78 in the
 response crossbar (77 of them in its landing buffers), 29 in the reorder
@@ -440,13 +440,13 @@ fewer in the log queue and the input stage. The slice's count is unchanged.
 The ``cells`` value of each level's locked sign-off limits, 50,000 a slice
 and 30,000 at the top, is not a planned size. It is a ceiling on synthesized
 cells at twice each level's estimate, since synthesis settings alone can move
-a count by half. In R20 the size check counted 23,927 cells in the slice and
+a count by half. In R22 the size check counted 23,927 cells in the slice and
 22,661 at the top, buffers and ties aside.
 
 Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Outline (run R20)
+.. list-table:: Outline (run R22)
    :header-rows: 1
    :widths: 28 36 36
 
@@ -531,7 +531,7 @@ to one slice and the second waits a cycle to issue. An inner slice has no
 second request or response stage and takes 12 or 13. This leaves at least one
 cycle under the limit. A re-identification takes two cycles more in the slice,
 16 or 17 at the outer slices, and is not held to the limit. The testbench's
-workload run measured at most 15 cycles over its uncontended probe (run R20),
+workload run measured at most 15 cycles over its uncontended probe (run R22),
 and the slice's own run latency 6 cycles for a mapping request and 8 for a
 re-identification.
 
@@ -593,7 +593,7 @@ correlate their buckets, so the cap is to be confirmed from the move counts
 measured in the workload run, which fills the tables to the cap. It stands if
 the average cost of an insert over the last eighth of the fill is at most
 8 SRAM cycles. Otherwise it is lowered to the highest fill at which that
-holds. In run R20 the workload run accepted 1.0 descriptor a cycle until the
+holds. In run R22 the workload run accepted 1.0 descriptor a cycle until the
 first slice reached the cap, so inserts kept pace with lookups up to it.
 
 The workload run measures the cost (run R19): over entries 1,176 to 1,343 of
@@ -800,6 +800,9 @@ Clocking
 The three clocks are asynchronous to each other in ``func`` and ``bist``. In
 ``shift`` one 10 ns tester clock drives all three pins, so they are timed as
 related clocks, and lockup latches take the skew where a chain changes domain.
+In a scan capture cycle the same tester clock pulses one of the three pins,
+so flat timing of mode ``capture`` takes them as exclusive clocks (Test, Scan
+protocol).
 Uncertainty is 35 ps for setup and 8 ps for hold on every clock in every mode.
 Derates are 5% early and late on cells and nets and 10% on the SRAMs, whose
 timing views are typical only, so every slack that rests on an SRAM is an
@@ -834,10 +837,10 @@ Clock budget
 Insertion delay must be at most 600 ps and skew at most 100 ps across the
 hierarchy, measured on flat timing. The plan was about 250 ps of trunk and
 200 ps inside a slice, which leaves 150 ps of the insertion limit. The layouts
-of R20 give the following at the slow corner (trunk report of the top and the
+of R22 give the following at the slow corner (trunk report of the top and the
 project's clock measurement on both levels' extracted wires).
 
-.. list-table:: Core clock budget, slow corner (run R20)
+.. list-table:: Core clock budget, slow corner (run R22)
    :header-rows: 1
    :widths: 46 22 32
 
@@ -867,7 +870,7 @@ Skew is the spread of the pins' latencies, each taken midway between its
 early and its late arrival, over every register and macro clock pin of both
 levels. The spread from the earliest early arrival to the latest late one
 applies the 5% derates in opposite directions to the two ends of the common
-trunk. It is reported, 129.2 / 136.9 ps (rise / fall, run R20), and not
+trunk. It is reported, 129.2 / 136.9 ps (rise / fall, run R22), and not
 judged.
 
 Clock-path transition is limited to 100 ps in every mode and corner, about a
@@ -875,14 +878,14 @@ third of the data limit of 320 ps and under a tenth of the core period, so
 that the registers' and macros' timing tables are read in their dense range.
 The trees aim at 60 ps. The project's clock-slew check, which reads every
 one of the 45,980 pins of both levels' clock trees, found at most 88.2 ps at the slow
-corner and 70.7 ps at the fast one in every mode (run R20). The sign-off
+corner and 70.7 ps at the fast one in every mode (run R22). The sign-off
 command's clock check read 37.0 ps in the slice and 36.4 ps at the top at the
 typical corner, and the top's largest clock-pin slew over all corners was
 56.4 ps.
 
 ``ring_clk`` and ``tck`` have small trees near their pins on the south edge.
 At the slow corner their registers see 209.1 to 225.3 ps and 203.4 to
-214.4 ps of insertion (run R20).
+214.4 ps of insertion (run R22).
 
 Floorplan
 ---------
@@ -965,7 +968,7 @@ Supply grid
 The M7 straps are 0.544 um wide every 2.7 um, 17 times the 32 nm minimum as
 the deck's rule M7.W.3 asks, and within the 0.64 um that M7.W.2 allows. The
 earlier straps of 1.088 um every 5.4 um had the same metal share but broke
-M7.W.2. The top of run R20 routed with no violation and passed DRC.
+M7.W.2. The top of run R22 routed with no violation and passed DRC.
 
 IR drop
 ~~~~~~~
@@ -988,7 +991,7 @@ with the activity of the testbench's storm run and of its scan shift run,
 gave the following. Every figure rests on the SRAMs' estimated power and is
 an estimate.
 
-.. list-table:: Drop by level (run R20, typical corner)
+.. list-table:: Drop by level (run R22, typical corner)
    :header-rows: 1
    :widths: 30 16 14 14 26
 
@@ -1043,7 +1046,7 @@ Slice s takes the engine's ``scan_in[8s+7:8s]`` and drives
 ``scan_out[8s+7:8s]``. The flow continues each chain from the slice's
 ``scan_out`` through top flops to the engine's pin, which balances the chain
 lengths at 1,174 to 1,176 shift cycles, the longest 1.001 times the mean
-(run R20). Shift runs at 10 ns with ``scan_en`` and ``test_mode`` at 1.
+(run R22). Shift runs at 10 ns with ``scan_en`` and ``test_mode`` at 1.
 
 A lockup latch (``DLLx1``) sits on the launching side wherever a chain crosses
 a clock domain or a partition edge. No chain ends on a lockup latch, since the
@@ -1053,6 +1056,53 @@ near its ``scan_out``. Clock gates are ``ICGx1`` cells with their scan enable
 tied to ``scan_en``. The scan ports stand in the RTL with their outputs tied
 low and are connected when the chains are inserted. Hold in shift across the
 partition edges is the test exposure, and flat timing checks it.
+
+Scan protocol
+^^^^^^^^^^^^^
+
+Both falling-edge registers of the test access port, ``tdo`` and ``tdo_en``,
+stay in full scan (chain 6). They sample their scan enable half a tester cycle
+after the edge from which the scan ports' 5 ns input budget counts, so without
+a rule on when ``scan_en`` may change, their last shift before a capture is
+undecided (flat timing of ``shift``, -693.6 ps at the slow corner in run R20).
+The chip's test program therefore loads and unloads the chains by this
+protocol, as the load and unload procedures of a scan pattern usually state
+it. A tester cycle is 10 ns; a clock that pulses in a cycle rises at its start
+and falls at its middle.
+
+- ``scan_en`` changes only in a tester cycle in which none of ``clk``,
+  ``ring_clk`` and ``tck`` pulses (a dead cycle), within the scan ports' 5 ns
+  input budget of that cycle's start.
+- A pattern is: a dead cycle with ``scan_en`` rising, the load's shift
+  cycles, a dead cycle with ``scan_en`` falling, the capture cycle, a dead
+  cycle with ``scan_en`` rising, the unload's shift cycles, overlapped with
+  the next pattern's load.
+- A capture cycle pulses one clock domain: ``clk``, ``ring_clk`` or ``tck``.
+  The three domains are asynchronous in function and their trees are not
+  balanced to one another, so a capture that pulsed them together would
+  break hold on paths between them.
+- ``test_mode`` stays at 1 from the first load to the last unload.
+
+A pattern costs three dead cycles besides its 1,176 shift cycles and its
+capture cycle: 1,180 tester cycles in place of 1,177, 0.25% more test time.
+
+Under the protocol a rising-edge scan register first samples a changed
+``scan_en`` at the start of the cycle after the dead cycle, one period after
+the change, and a falling-edge one at the middle of that cycle, one and a half
+periods after it. Flat timing of ``shift`` therefore times ``scan_en`` in one
+period to every rising-edge scan enable pin, and to the two falling-edge
+registers' scan enable pins at the falling edge one period later (a setup
+multicycle of 2, hold at its default edge), an exception named pin by pin.
+The gate-level scan test drives ``scan_en`` by the protocol, and its monitor
+fails a run in which ``scan_en`` changes outside a dead cycle's first 5 ns.
+
+The capture cycle is timed as its own mode, ``capture``, by flat timing only:
+``test_mode`` 1, ``scan_en`` 0, the 10 ns tester clock on each domain alone,
+the three clocks logically exclusive by the rule above. Setup and hold of
+every path within a domain must pass at both corners. The test port's outputs
+are not read in a capture cycle (their registers' values are unloaded through
+the chain), so their 20 ns clock's budget is not applied there; every other
+functional port keeps its budget.
 
 Memory test
 ~~~~~~~~~~~

@@ -251,3 +251,33 @@ marks a figure that the stage does not give.
      - 0 beyond stock rules at both levels
      - as R20
      - `r20_clean_signoff.rst`
+   * - R22a
+     - both
+     - probe from an empty build folder at 8e8adff: both levels to GDS (DEFs, netlists and parasitics equal R20's), hand-off stopped at the capture constraints missing from the manifest's views; fixed in 522e53e, then hand-off, its bad inputs and a second GDS stream passed
+     - as R20
+     - 0
+     - as R20
+     - \-
+     - \-
+     - as R20
+     - `r22_scan_protocol.rst`
+   * - R22
+     - both
+     - make signoff from a clean checkout of 522e53e, recorded: both whole runs SIGNOFF PASS, drop runs, every own check passes (scan_en under the scan protocol, capture timed), hand-off views; layouts equal R20's
+     - slice +0.079, top +0.126
+     - 0
+     - slice +0.009, top +0.010
+     - \-
+     - 0 beyond stock rules at both levels
+     - slice 24,865, top 157,890
+     - `r22_scan_protocol.rst`
+   * - R23
+     - both
+     - release runs (--release) on the build of R22: under way
+     - slice +0.079, top +0.126
+     - 0
+     - slice +0.009, top +0.010
+     - \-
+     - 0 beyond stock rules at both levels
+     - as R22
+     - `r22_scan_protocol.rst`

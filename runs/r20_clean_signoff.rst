@@ -60,8 +60,8 @@ equivalent by the command); levels and goals (die 169,023 um2 against the
 outline goal of 170,700) pass. The five survivors are 11, 22, 28, 99 and 109,
 read in run record R19.
 
-Excerpts: ``runs/excerpts/mapping_slice_whole.txt`` and
-``runs/excerpts/mapping_engine_whole.txt``.
+Excerpts: ``runs/excerpts/mapping_slice_whole_r20.txt`` and
+``runs/excerpts/mapping_engine_whole_r20.txt``; the release runs R21 in ``runs/excerpts/*_release_r21.txt``.
 
 Drop runs
 ---------

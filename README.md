@@ -15,32 +15,54 @@ The specification is [doc/plan.rst](doc/plan.rst), the port and register
 reference [doc/interface.rst](doc/interface.rst), and the integration notes
 [doc/integration.rst](doc/integration.rst).
 
-## Release 1.0
+## Release 1.0.1
 
-**Release 1.0** is the design of commit 8fbaff5 as run R20 built and judged
-it; later commits change documents and run records only. Both levels are
-signed off: the sign-off command's whole runs of R20 ended in SIGNOFF PASS
-(slice 27 checks, top 28), and its release runs on the same build
-(`signoff run ... --release`, which apply the release bars and compare the
-figures with the record of R20) ended in SIGNOFF PASS at both levels
-(run R21: slice 28 checks, top 29; excerpts in `runs/excerpts/*_release.txt`). The hand-off views are those of R20, listed
-with their checksums in its manifest (`runs/excerpts/handoff_manifest_r20.txt`).
+**Release 1.0.1** is the design of commit 522e53e as run R22 built and judged
+it; later commits change documents and run records only. It is the first
+release whose `make signoff` passes end to end: one run from a clean checkout
+with an empty build folder, unattended, in which both levels' whole sign-off
+runs ended in SIGNOFF PASS (slice 27 checks, top 28) and
+every own check passed. The release runs on the same build
+(`signoff run ... --release`, run R23) are under way and are reported here
+when they end. The layout is
+that of Release 1.0: R22's final databases, DEFs, netlists, parasitics and
+timing views equal R20's byte for byte, and its GDS holds R20's layout
+(layout comparison and a per-layer XOR with no difference), now written
+without dates. The hand-off views are listed with their checksums in R22's
+manifest (`runs/excerpts/handoff_manifest_r22.txt`), which names the commit
+and finds the checkout equal to it: the recorded run wrote the run table
+again with the same figures.
 
-Release notes, what remains open:
+Release notes:
 
-- `scan_en` to the test port's two falling-edge output registers (`tdo`,
-  `tdo_en`) misses setup by 693.6 ps at the slow corner in mode shift: they
-  shift half a period after the edge that the specification's 5 ns scan
-  delay counts from, so no layout meets it. The own flat timing check of
-  mode shift fails on it, and `make signoff` ends in "failed: measure". It
-  needs a decision on the test port's scan (leave the two registers out of
-  the chains, retime `scan_en` for them, or a tester protocol that holds
-  `scan_en` across their edge, with a proved exception). Run records R18, R20;
-- the weaknesses listed under Status below.
+- Release 1.0's open item is closed by a scan protocol, not by a change of
+  RTL or layout. `scan_en` missed setup at the test port's two falling-edge
+  registers (`tdo`, `tdo_en`), -693.6 ps at the slow corner in R20. The
+  specification now states how the chip's test program loads and unloads:
+  `scan_en` changes only in a dead cycle, in which no clock pulses, within
+  5 ns of its start, and a capture cycle pulses one clock domain. Under it
+  the two registers first sample `scan_en` one and a half periods after a
+  change; flat timing checks them at that edge by an exception named pin by
+  pin, and the gate-level scan test drives the protocol with a monitor that
+  fails any other change of `scan_en` (run record R22).
+- The scan capture cycle is timed for the first time: flat timing of a new
+  mode `capture`, each domain pulsed alone, setup and hold at both corners,
+  and the hand-off carries its constraints.
+- The gate-level scan test loads, captures with `tck` alone and unloads seven
+  patterns, and checks what the test port's falling-edge registers capture
+  against a prediction from its RTL.
+- The hand-off manifest lists every file in which the checkout differs from
+  its commit, and its check fails on any unexplained one; the GDS files carry
+  no dates, so a rebuild of one commit gives the same bytes.
+- The weaknesses listed under Status below remain.
+
+Release 1.0 (commit 8fbaff5, runs R20 and R21) has the same layout; its
+`make signoff` ended in "failed: measure" on the item that 1.0.1 closes. Its
+record is [runs/r20_clean_signoff.rst](runs/r20_clean_signoff.rst).
 
 ## Targets and measured results
 
-All figures from run R20 (commit 8fbaff5, clean checkout).
+All figures from run R22 (commit 522e53e, clean checkout).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -48,7 +70,8 @@ All figures from run R20 (commit 8fbaff5, clean checkout).
 | hold, also at FF | 0 ns | slice +0.009 ns, top +0.010 ns | sign-off |
 | uncertainty | 35 ps setup, 8 ps hold | as constrained; the sdc check passes | sign-off |
 | flat timing across the hierarchy, every mode, SS and FF | 0 ps | setup +81.9 ps, hold +10.9 ps | own |
-| `scan_en` to every scan enable pin in shift, both edges | 0 ps | hold +92.6 ps; setup met on 38,236 of 38,238 pins, -693.6 ps at `tdo_en` and `tdo`, **miss** | own |
+| `scan_en` to every scan enable pin in shift, both edges, under the scan protocol | 0 ps | setup +3,960.9 ps (the test port's two falling-edge registers +9,306.4 ps at their edge under the protocol), hold +92.6 ps, all 38,238 pins | own |
+| scan capture cycle, each clock domain alone, SS and FF | 0 ps | setup +434.0 ps, hold +10.9 ps | own |
 | clock-path transition, every mode and corner | 100 ps | 88.2 ps (slow), 70.7 ps (fast) | own |
 | core insertion delay | at most 600 ps | 464.4 / 488.4 ps (slow, rise / fall) | own |
 | core skew across the hierarchy | at most 100 ps | 67.5 / 73.6 ps slow, 56.3 / 63.8 ps fast | own |
@@ -64,36 +87,31 @@ All figures from run R20 (commit 8fbaff5, clean checkout).
 | fill cap: insert cost over the last eighth of the fill | at most 8 SRAM cycles | 2.635 (0.427 moves an insert) | sign-off bench |
 | coverage | 90% of lines and branches | slice 99.3% / 99.1%, top 99.2% / 96.2% | sign-off |
 | mutants | 85% of all, 70% of control | slice 100% / 100%, top 90% / 90% (27 of 30, 18 of 20) | sign-off |
-| scan chains | 32, at most 1.05 of the mean | 32 of 1,174 to 1,176 cycles, longest 1.001 of the mean | own |
+| scan chains | 32, at most 1.05 of the mean | 32 of 1,174 to 1,176 cycles, longest 1.001 of the mean; shifted, and at the engine loaded, captured and unloaded, under the scan protocol | own |
 | memory test through the test port, final netlist | every macro passes | 52 of 52 | own and sign-off gatesim |
 | DRC and LVS | no error beyond a stock block's | slice and top: no marker beyond the rules that stock blocks break; LVS clean at both levels | sign-off |
 
 ## Status
 
-Figures and verdicts below come from run R20: one `make signoff` from a clean
-checkout of commit 8fbaff5 with an empty build folder, unattended from start
-to end (1 h 57 min). Its record is
-[runs/r20_clean_signoff.rst](runs/r20_clean_signoff.rst); the run table is
+Figures and verdicts below come from run R22: one `make signoff` from a clean
+checkout of commit 522e53e with an empty build folder, unattended from start
+to end (1 h 50 min). Its record is
+[runs/r22_scan_protocol.rst](runs/r22_scan_protocol.rst); the run table is
 [runs/README.rst](runs/README.rst), and short excerpts of the sign-off reports
 are in `runs/excerpts/`.
 
 - The slice is **signed off**: the sign-off command's whole run ended in
   SIGNOFF PASS (27 checks).
 - The top is **signed off**: the sign-off command's whole run ended in
-  SIGNOFF PASS (28 checks), DRC included, since the M7 supply straps are now
-  0.544 um every 2.7 um, within the deck's maximum M7 width.
-- The project's own checks on the final layouts pass, except one: flat
-  timing of mode shift, which now times `scan_en` to every scan enable pin,
-  fails on the test port's two falling-edge output registers (`tdo`,
-  `tdo_en`), -693.6 ps at the slow corner. Their shift edge lies half a
-  shift period after the edge that the scan ports' 5 ns delay counts from,
-  so no layout meets it; it is a test hazard of the design with the
-  specification's scan timing (run record R18). `make signoff` therefore ends
-  in "failed: measure". The other 37,592 register and 644 clock-gate scan
-  enable pins meet setup and hold.
-- Version 1.0 is released on these figures (Release 1.0 above). The release
-  runs came after R20, since the command's release runs compare figures with
-  a record that a run of its own has written.
+  SIGNOFF PASS (28 checks), DRC included.
+- Every own check passes on the final layouts: gate-level scan, load,
+  capture and unload under the scan protocol, reset and memory test; flat
+  timing in every mode and in the scan capture cycle at both corners,
+  `scan_en` included; clock, slew, SLVT, outline and drop budget; the
+  hand-off check. `make signoff` ended with "every step ran".
+- Version 1.0.1 is released on these figures (Release 1.0.1 above). The
+  release runs came after R22, since the command's release runs compare
+  figures with a record that a run of its own has written.
 
 **RTL freeze.** The RTL is frozen at commit aded4cb, whose change held the
 `STATUS` busy bit in the cycle after the commit handshake, a fault found by
@@ -101,10 +119,22 @@ the bench's back-to-back `STATUS` reads. No RTL has changed since.
 
 Open or known weaknesses:
 
-- `scan_en` to the test port's falling-edge registers, as above. Fixes that
-  need a decision: leave the two registers out of the chains, retime
-  `scan_en` for them, or have the tester hold `scan_en` still across the
-  falling edge, with a proved exception;
+- the test port's two falling-edge registers meet `scan_en` only under the
+  scan protocol; a test program that changes `scan_en` outside a dead
+  cycle's first 5 ns leaves their last shift undecided. The exception in
+  flat timing rests on the bench's protocol monitor, not on a formal proof;
+- capture is timed by flat timing only, with the three domains exclusive;
+  pulsed together on one edge, 279 of the 443 endpoints reached from another domain would miss hold (worst -153.6 ps, from `ring_clk` into `clk`);
+- the gate-level capture patterns compare `tdo` and `tdo_en` with the test
+  port's prediction, and the clk and ring_clk registers with the load; the
+  other 178 registers of `tck` are not compared, and the capture of the clk
+  and ring_clk domains is simulated by no pattern. The pattern that forces
+  Test-Logic-Reset by `tms` history gives the same `tdo` and `tdo_en` as one
+  without the rule, so it does not tell the two apart. When a bad driver
+  raised `scan_en` inside the capture cycle, the two registers shifted in
+  bits that happened to equal the prediction, and only the monitor caught
+  it; the monitor judges when `scan_en` changes, not its level in each
+  shift cycle;
 - five top mutants survive, over the bars (27 of 30 caught over all
   modules, 18 of 20 in control logic): 11, 99 and 109 read as equivalent in
   every reachable state and 22 under a host rule of the interface, none
@@ -149,9 +179,9 @@ Other targets:
 |---|---|
 | `make all` | both levels from the RTL to GDS, the pictures and the hand-off views |
 | `make signoff` | every level to GDS, the sign-off command's whole run at each level (slice first), its power and drop runs of the insert storm and of scan shift, the own gate-level checks, the own measurements and the hand-off views, side by side where their inputs allow, each step's wall time in `build/signoff/steps.txt`; it fails at the end if any step failed (`SIGNOFF_RECORD=--record` renews `runs/signoff.csv`, `SIGNOFF_RUN` names the run in the hand-off manifest) |
-| `make handoff` | for both levels: GDS (the top's with the slices merged), LEF, Liberty at three corners, the netlist with and without physical-only cells, SPEF, self-contained SDC per mode and the scan chains' order, with a manifest of sizes, checksums, commit and run, in `build/handoff/`; the views are checked against the manifest (`make handoff-fails` shows the check failing) |
-| `make gatesim` | own gate-level checks: scan shift through every chain, four-state reset, March C- through the test port |
-| `make measure` | own measurements: flat timing of both levels in every mode at both corners (with `scan_en` timed to every scan enable pin in shift), clock insertion and skew across the hierarchy, clock-tree slew against the constraints' clock-path limit, SLVT share, outlines and channels, and the drop budget |
+| `make handoff` | for both levels: GDS (the top's with the slices merged), LEF, Liberty at three corners, the netlist with and without physical-only cells, SPEF, self-contained SDC per mode (func, bist, shift and the scan capture cycle) and the scan chains' order, with a manifest of sizes, checksums, commit, run and every file in which the checkout differs from the commit, in `build/handoff/`; the views are checked against the manifest, and any unexplained difference from the commit fails (`make handoff-fails` shows the check failing) |
+| `make gatesim` | own gate-level checks: scan shift through every chain under the scan protocol, with a monitor of `scan_en` and, at the engine, seven load, capture and unload patterns of the test port, four-state reset, March C- through the test port |
+| `make measure` | own measurements: flat timing of both levels in every mode and in the scan capture cycle at both corners (with `scan_en` timed to every scan enable pin in shift), clock insertion and skew across the hierarchy, clock-tree slew against the constraints' clock-path limit, SLVT share, outlines and channels, and the drop budget |
 | `make measure-fails`, `make gatesim-fails` | each own check on a bad input, which it must fail |
 | `make model` | the protocol models (outside CI) |
 
@@ -170,9 +200,9 @@ a scratch disk. The committed pictures in `runs/pictures/` are generated by
 | `rtl/` | SystemVerilog, one module per file; `mapping_pkg.sv` holds the sizes and the hash and Feistel functions |
 | `models/` | behavioural models of the two SRAM macros, with the pins of the kit's LEFs |
 | `tb/` | reference model, engine bench and slice unit bench |
-| `tests/` | own gate-level benches (scan shift, four-state reset, memory test through the test port) |
+| `tests/` | own gate-level benches (scan shift, load, capture and unload under the scan protocol, four-state reset, memory test through the test port) |
 | `model/` | Murphi models of the slice pipeline and of the top-to-slice messages |
-| `constraints/` | one SDC a level, the mode taken from the sign-off mode |
+| `constraints/` | one SDC a level, the mode taken from the sign-off mode (func, bist, shift; capture for flat timing and the hand-off) |
 | `flow/` | floorplan, power grid, scan, clock trees, placement, routing and hand-off views, by level |
 | `tools/` | the tool layer: synthesis script, stage rules, equivalence, simulation and measurement rules, versions |
 | `signoff/` | sign-off configurations, locked limits and the open items |
