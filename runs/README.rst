@@ -273,7 +273,7 @@ marks a figure that the stage does not give.
      - `r22_scan_protocol.rst`
    * - R23
      - both
-     - release runs (--release) on the build of R22: under way
+     - release runs (--release) on the build of R22: SIGNOFF PASS at both levels (slice 28 checks, top 29)
      - slice +0.079, top +0.126
      - 0
      - slice +0.009, top +0.010

@@ -289,5 +289,15 @@ difference on any layer (0 polygons). R22 adds the two constraints of mode
 R23: release runs
 ~~~~~~~~~~~~~~~~~
 
-The release runs on R22's build are under way.
+After R22, ``signoff run signoff/NAME.toml --release -j 14`` ran at each
+level, one after the other, in R22's checkout and on its build, each with its
+own ``--out``: the slice from 23:49 to 00:11 UTC (1,337 s) and the top from
+00:11 to 01:01 (2,970 s). Both ended in **SIGNOFF PASS**: the slice with 28
+checks and the top with 29, the record check included (21 and 22 figures
+compared with R22's record); lock, frozen, antenna, rebuilt, faults (and at
+the slice levels) not applicable. Excerpts:
+``runs/excerpts/mapping_slice_release.txt`` and
+``runs/excerpts/mapping_engine_release.txt``. A partial sign-off run of
+another checkout ran at low priority beside the top's release run; it shared
+the cores, not the build.
 

@@ -23,8 +23,10 @@ release whose `make signoff` passes end to end: one run from a clean checkout
 with an empty build folder, unattended, in which both levels' whole sign-off
 runs ended in SIGNOFF PASS (slice 27 checks, top 28) and
 every own check passed. The release runs on the same build
-(`signoff run ... --release`, run R23) are under way and are reported here
-when they end. The layout is
+(`signoff run ... --release`, which apply the release bars and compare the
+figures with R22's record) ended in SIGNOFF PASS at both levels (run R23:
+slice 28 checks, top 29; excerpts in `runs/excerpts/*_release.txt`). The
+layout is
 that of Release 1.0: R22's final databases, DEFs, netlists, parasitics and
 timing views equal R20's byte for byte, and its GDS holds R20's layout
 (layout comparison and a per-layer XOR with no difference), now written
