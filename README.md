@@ -56,7 +56,10 @@ Release notes:
 - The hand-off manifest lists every file in which the checkout differs from
   its commit, and its check fails on any unexplained one; the GDS files carry
   no dates, so a rebuild of one commit gives the same bytes.
-- The weaknesses listed under Status below remain.
+- The weaknesses listed under Status below remain. Neither level carries
+  spare cells yet: groups of them are built and partly checked on branch
+  `spare-cells` (probe R24, recorded there), which is not signed off and not
+  part of this release.
 
 Release 1.0 (commit 8fbaff5, runs R20 and R21) has the same layout; its
 `make signoff` ended in "failed: measure" on the item that 1.0.1 closes. Its
