@@ -1,5 +1,6 @@
 # hand-off views of both routed levels: GDS, abstract LEF, Liberty per corner, netlists with and
-# without the physical-only cells, SPEF, the constraints of each mode and the scan chains' order,
+# without the physical-only cells, SPEF, the constraints of each mode, the scan chains' order and the
+# spare cells,
 # listed with their sizes and checksums in MANIFEST.txt, with the commit they were built from and
 # every file in which the checkout differs from it; the GDS files are the levels' final.gds as
 # streamed, without dates, copied as they are
@@ -18,7 +19,7 @@ handoff_slice := $(HANDOFF)/mapping_slice
 handoff_top := $(HANDOFF)/mapping_engine
 
 # $(call handoff_files,LEVEL): the views of one level, relative to the hand-off folder
-handoff_files = $(addprefix $(1)/$(1),.gds .lef .v _physical.v .spef _scan_chains.txt \
+handoff_files = $(addprefix $(1)/$(1),.gds .lef .v _physical.v .spef _scan_chains.txt _spares.txt \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 handoff_views := $(call handoff_files,mapping_slice) $(call handoff_files,mapping_engine)
 
@@ -50,6 +51,10 @@ $(handoff_slice)/mapping_slice.v $(handoff_slice)/mapping_slice_physical.v &: $(
 	  $(handoff_slice_env) FLOW_VIEW=netlist FLOW_VIEW_OUT=$(handoff_slice)/mapping_slice.v \
 	  FLOW_VIEW_CELLS=$(handoff_slice)/logs/physical_only.txt)
 
+$(handoff_slice)/mapping_slice_spares.txt: $(handoff_slice)/logs/views.stamp
+	$(call layout,flow/common/handoff.tcl,$(handoff_slice)/logs/spares.log,\
+	  $(handoff_slice_env) FLOW_VIEW=spares FLOW_VIEW_OUT=$@)
+
 $(handoff_slice)/mapping_slice_%.sdc: $(handoff_slice)/logs/views.stamp
 	$(call layout,flow/common/handoff.tcl,$(handoff_slice)/logs/sdc_$*.log,\
 	  $(handoff_slice_env) FLOW_VIEW=sdc SIGNOFF_MODE=$* FLOW_VIEW_OUT=$@)
@@ -80,6 +85,10 @@ $(handoff_top)/mapping_engine_slow.lib $(handoff_top)/mapping_engine.lef &: $(ha
 $(handoff_top)/mapping_engine_%.lib: $(handoff_top)/logs/views.stamp
 	$(call layout,flow/common/handoff.tcl,$(handoff_top)/logs/lib_$*.log,\
 	  $(handoff_top_env) FLOW_CORNER=$* FLOW_VIEW=lib FLOW_VIEW_OUT=$@)
+
+$(handoff_top)/mapping_engine_spares.txt: $(handoff_top)/logs/views.stamp
+	$(call layout,flow/common/handoff.tcl,$(handoff_top)/logs/spares.log,\
+	  $(handoff_top_env) FLOW_VIEW=spares FLOW_VIEW_OUT=$@)
 
 $(handoff_top)/mapping_engine_%.sdc: $(handoff_top)/logs/views.stamp
 	$(call layout,flow/common/handoff.tcl,$(handoff_top)/logs/sdc_$*.log,\
@@ -115,7 +124,8 @@ $(handoff_top)/mapping_engine_scan_chains.txt: $(HANDOFF_CHAINS)/scan_shift.pass
 # sign-off helper and read the environment), the top's shift constraints read a file of the build
 # folder and the slice's GDS carries a date in its library header. Its manifest is written from a
 # clone of the commit in which the run record and one other file are modified: the run record is
-# explained and passes, the other file fails. The good views are linked, not copied. A manifest
+# explained and passes, the other file fails. The slice's spare cell list is the top's. The good views
+# are linked, not copied. A manifest
 # written outside a git checkout must fail too, and so must the stream's check of a GDS without dates
 # (scripts/gds_no_dates.py) on the dated slice GDS, given the top's as its reference.
 handoff_bad := $(HANDOFF)_bad
@@ -149,6 +159,8 @@ handoff-fails: handoff
 	cp $(handoff_slice)/mapping_slice.gds $(handoff_bad)/mapping_slice/mapping_slice.gds
 	printf '\007\352\000\014\000\031\000\014\000\000\000\000\007\352\000\014\000\031\000\014\000\000\000\000' \
 	  | dd of=$(handoff_bad)/mapping_slice/mapping_slice.gds bs=1 seek=10 conv=notrunc status=none
+	rm $(handoff_bad)/mapping_slice/mapping_slice_spares.txt
+	cp $(handoff_top)/mapping_engine_spares.txt $(handoff_bad)/mapping_slice/mapping_slice_spares.txt
 	if $(PINNED) tclsh scripts/handoff_manifest.tcl check $(handoff_bad) $(handoff_views) > $(handoff_bad)/check.log 2>&1; \
 	  then cat $(handoff_bad)/check.log; echo "FAIL: the hand-off check passed a bad copy"; exit 1; fi
 	grep -q '^FAIL: mapping_slice/mapping_slice.spef is missing$$' $(handoff_bad)/check.log
@@ -158,6 +170,7 @@ handoff-fails: handoff
 	grep -q '^FAIL: mapping_engine/mapping_engine_shift.sdc:[0-9]*: runs read_sdc, which takes a file' $(handoff_bad)/check.log
 	grep -q '^FAIL: mapping_engine/mapping_engine_shift.sdc:[0-9]*: names a path outside the folder (build/)' $(handoff_bad)/check.log
 	grep -q '^FAIL: mapping_slice/mapping_slice.gds carries the date 2026-12-25 12:00:00 in its library header$$' $(handoff_bad)/check.log
+	grep -q '^FAIL: mapping_slice/mapping_slice_spares.txt does not open as the spare cell list of mapping_slice$$' $(handoff_bad)/check.log
 	grep -q '^FAIL: the checkout differs from commit [0-9a-f]*: flow/handoff.mk (modified), which nothing explains$$' \
 	  $(handoff_bad)/check.log
 	if grep -q 'runs/signoff.csv' $(handoff_bad)/check.log; then echo "FAIL: the explained run record failed"; exit 1; fi

@@ -44,7 +44,7 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.stamp
 
 # floorplan: outline, slices, register files, rows, taps and pins
 $(TOP_BUILD)/floorplan.stamp: $(TOP_NETLIST) FORCE
-	$(call content_stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_SETUP) $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pins.tcl flow/common/floorplan.tcl flow/common/macros.tcl flow/common/scan.tcl,)
+	$(call content_stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_SETUP) $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pins.tcl flow/common/floorplan.tcl flow/common/macros.tcl flow/common/scan.tcl flow/common/spares.tcl,)
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/floorplan.stamp
 	@mkdir -p $(TOP_BUILD)/reports
 	$(call layout,$(TOP_FLOW)/floorplan.tcl,$(TOP_BUILD)/logs/1_floorplan.log,$(TOP_VARIABLES))
@@ -69,7 +69,7 @@ $(TOP_BUILD)/reports/ir_floorplan.txt: $(TOP_BUILD)/ir.stamp
 
 # placement with timing repair at the slow corner
 $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/2_pdn.odb FORCE
-	$(call content_stamp,$(TOP_BUILD)/2_pdn.def $(TOP_SDC) $(TOP_SETUP) $(TOP_FLOW)/place.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/scan.tcl flow/common/scan.tcl flow/common/reports.tcl,)
+	$(call content_stamp,$(TOP_BUILD)/2_pdn.def $(TOP_SDC) $(TOP_SETUP) $(TOP_FLOW)/place.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/scan.tcl flow/common/scan.tcl flow/common/spares.tcl flow/common/reports.tcl,)
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/place.stamp
 	$(call layout,$(TOP_FLOW)/place.tcl,$(TOP_BUILD)/logs/3_place.log,$(TOP_VARIABLES) FLOW_DB=$(TOP_BUILD)/2_pdn.odb)
 
@@ -90,7 +90,7 @@ top_corners_env = $(TOP_VARIABLES) KIT_SRAM_LIBS='$(SRAM_LIBS)' \
   KIT_SLOW_LIBS='$(SLOW_LIBS) $(SLICE_SLOW_LIB)' KIT_TYPICAL_LIBS='$(TYPICAL_LIBS) $(SLICE_TYPICAL_LIB)' \
   KIT_FAST_LIBS='$(FAST_LIBS) $(SLICE_FAST_LIB)' \
   SLICE_SLOW_LIB=$(SLICE_SLOW_LIB) SLICE_TYPICAL_LIB=$(SLICE_TYPICAL_LIB) SLICE_FAST_LIB=$(SLICE_FAST_LIB)
-TOP_CORNERS_SETUP := flow/common/corners.tcl flow/common/reports.tcl flow/common/timing.tcl \
+TOP_CORNERS_SETUP := flow/common/corners.tcl flow/common/reports.tcl flow/common/timing.tcl flow/common/spares.tcl \
   $(TOP_FLOW)/config.tcl $(TOP_FLOW)/clock.tcl $(SLICE_LEF) $(SLICE_SLOW_LIB) $(SLICE_TYPICAL_LIB) $(SLICE_FAST_LIB)
 
 .PHONY: top-cts top-route top-final top-gds top-routed-picture

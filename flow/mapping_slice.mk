@@ -8,7 +8,7 @@ SLICE_RTL ?= rtl/mapping_pkg.sv rtl/clock_gate.sv rtl/ram_256x64.sv rtl/march_bi
   $(sort $(wildcard rtl/slice_*.sv)) rtl/mapping_slice.sv
 SLICE_SDC := constraints/mapping_slice.sdc
 SLICE_COMMON := flow/common/setup.tcl flow/common/floorplan.tcl flow/common/macros.tcl \
-  flow/common/pins.tcl flow/common/power.tcl flow/common/scan.tcl flow/common/reports.tcl \
+  flow/common/pins.tcl flow/common/power.tcl flow/common/scan.tcl flow/common/spares.tcl flow/common/reports.tcl \
   flow/mapping_slice/config.tcl
 SLICE_CORNERS := slow typical fast
 SLICE_TIMING := flow/common/corners.tcl flow/common/reports.tcl flow/common/timing.tcl \
@@ -57,7 +57,7 @@ $(SLICE_BUILD)/place.odb: $(SLICE_BUILD)/place.stamp
 # budgets that follow it
 $(SLICE_BUILD)/cts.stamp: $(SLICE_BUILD)/place.odb FORCE
 	$(call content_stamp,$< $(SLICE_SDC) $(SLICE_TIMING) flow/common/clock.tcl flow/common/scan.tcl \
-	  flow/mapping_slice/cts.tcl,$(SLICE_CORNERS))
+	  flow/common/spares.tcl flow/mapping_slice/cts.tcl,$(SLICE_CORNERS))
 
 $(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/cts.stamp
 	$(call layout,flow/mapping_slice/cts.tcl,$(SLICE_BUILD)/cts.log,\
@@ -120,7 +120,8 @@ slice-check: $(SLICE_BUILD)/place.odb
 	@tail -1 $(SLICE_BUILD)/check_floorplan.txt
 	@tail -1 $(SLICE_BUILD)/check_place.txt
 
-# the check must fail on a placement whose last reverse way is turned so that its pins face the east edge
+# the check must fail on a placement whose last reverse way is turned so that its pins face the east edge,
+# and on one whose first spare cell is placed but not locked
 slice-check-fails: $(SLICE_BUILD)/place.odb
 	awk '/^ *- u_reverse_table.* fakeram_256x64 .* N ;$$/ {last = NR} {lines[NR] = $$0} \
 	  END {for (i = 1; i <= NR; i++) {if (i == last) sub(/ N ;$$/, " FN ;", lines[i]); print lines[i]}}' \
@@ -129,3 +130,9 @@ slice-check-fails: $(SLICE_BUILD)/place.odb
 	  then echo "check passed a mirrored way"; exit 1; fi
 	grep -q '^FAIL: reverse .* MY at the east edge' $(SLICE_BUILD)/check_bad.txt
 	@grep '^FAIL' $(SLICE_BUILD)/check_bad.txt
+	awk '!done && /^ *- spare_.* \+ FIXED / {sub(/\+ FIXED/, "+ PLACED"); done = 1} {print} END {exit !done}' \
+	  $(SLICE_BUILD)/place.def > $(SLICE_BUILD)/check_bad_spare.def
+	if CHECK_DEF=$(SLICE_BUILD)/check_bad_spare.def $(PINNED) $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl > $(SLICE_BUILD)/check_bad_spare.txt 2>&1; \
+	  then echo "check passed an unlocked spare cell"; exit 1; fi
+	grep -q '^FAIL: spare cells: 1 not locked' $(SLICE_BUILD)/check_bad_spare.txt
+	@grep '^FAIL' $(SLICE_BUILD)/check_bad_spare.txt

@@ -2,6 +2,8 @@
 # OpenROAD from the repository's root, with the KIT_* variables of tools/tools.mk and CHECK_DEF naming
 # the floorplan's or the placement's DEF. On a floorplan (standard cells not yet placed) it judges the
 # starting utilization; on a placement the keep-outs, the scan chains and the scan enable's tree.
+# Spare cells are counted apart: they are left out of the utilization and of the chains, and are
+# checked as spares (whole groups, locked, inputs on their own group's tie cells, outputs open).
 # Every missed target prints a FAIL line, and the exit status is then 1, as it is for any error.
 
 set targets {
@@ -16,6 +18,7 @@ set targets {
   enable_fanout 32
   clock_offset 1.0
   flush 0.3
+  spare_share 0.01
 }
 set failures 0
 
@@ -33,6 +36,7 @@ proc um {value} {
 
 source flow/mapping_slice/config.tcl
 source flow/common/macros.tcl
+source flow/common/spares.tcl
 
 # the flow's settings
 check [expr {$core_utilization == [dict get $targets utilization]}] "flow sets the starting utilization to $core_utilization"
@@ -61,9 +65,12 @@ set die [$block getDieArea]
 
 set cells {}
 set macros {}
+set spares {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
+  if {[is_spare $inst]} {
+    lappend spares $inst
+  } elseif {[$master isBlock]} {
     lappend macros $inst
   } elseif {![$master isFiller] && ![$master isEndCap] && [$master getType] ne "CORE_WELLTAP"} {
     lappend cells $inst
@@ -77,17 +84,70 @@ set aspect [expr {double([$core dy]) / [$core dx]}]
 check [expr {abs($aspect - [dict get $targets aspect]) <= [dict get $targets aspect_tolerance]}] \
   [format "core %.2f x %.2f um, height over width %.3f" [um [$core dx]] [um [$core dy]] $aspect]
 set area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isFiller]} continue
-  set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+  set size [expr {double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+  if {[is_spare $inst]} {
+    set spare_area [expr {$spare_area + $size}]
+  } else {
+    set area [expr {$area + $size}]
+  }
 }
 set utilization [expr {$area / (double([$core dx]) * [$core dy])}]
+set spare_share [expr {$spare_area / (double([$core dx]) * [$core dy])}]
 if {$placed} {
   puts [format "note: utilization after placement and repair %.3f" $utilization]
 } else {
   check [expr {abs($utilization - [dict get $targets utilization]) <= [dict get $targets utilization_tolerance]}] \
-    [format "starting utilization %.3f (target %.2f)" $utilization [dict get $targets utilization]]
+    [format "starting utilization %.3f (target %.2f), spare cells left out" $utilization [dict get $targets utilization]]
 }
+
+proc is_spare_net {net} {
+  string match "$::spare_prefix*" [$net getName]
+}
+
+# spare cells: whole groups of the flow's mix, locked in rows, every input on a tie cell of its own
+# group and every output open, and a small share of the core beside the utilization above
+set kinds [dict create]
+set unlocked 0
+set wrong_inputs 0
+set unclocked 0
+set driven 0
+foreach inst $spares {
+  regexp "^(${spare_prefix}g\\d+_)(\\w+)\$" [$inst getName] -> group kind
+  dict lappend kinds $kind [[$inst getMaster] getName]
+  if {![$inst isFixed]} {
+    incr unlocked
+  }
+  set clock [$inst findITerm CLK]
+  if {$clock ne "NULL" && ([$clock getNet] eq "NULL" || [is_spare_net [$clock getNet]])} {
+    incr unclocked
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getName] ni [list ${group}tiehi ${group}tielo]} {
+        incr wrong_inputs
+      }
+    } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ni {H L}} {
+      incr driven
+    }
+  }
+}
+set groups [llength [dict get $kinds [lindex $spare_cells 0]]]
+set whole 1
+foreach {kind master} $spare_cells {
+  set whole [expr {$whole && [dict exists $kinds $kind] && [lsort -unique [dict get $kinds $kind]] eq [list $master]
+    && [llength [dict get $kinds $kind]] == $groups}]
+}
+check [expr {$groups > 0 && $whole && [dict size $kinds] == [llength $spare_cells] / 2}] \
+  "[llength $spares] spare cells in $groups whole groups of [expr {[llength $spare_cells] / 2}] cells"
+check [expr {$unlocked == 0 && $wrong_inputs == 0 && $driven == 0 && $unclocked == 0}] \
+  "spare cells: $unlocked not locked, $wrong_inputs inputs not on their group's tie cells, $driven outputs connected, $unclocked registers without a clock net"
+check [expr {$spare_share <= [dict get $targets spare_share]}] \
+  [format "spare cells %.1f um2, %.2f%% of the core beside the utilization (at most %.0f%%)" \
+    [expr {$spare_area / pow([$block getDbUnitsPerMicron], 2)}] [expr {100 * $spare_share}] [expr {100 * [dict get $targets spare_share]}]]
 
 # macros: forward ways flush with the north edge, reverse ways with the west or east edge, all
 # unrotated or mirrored about the vertical axis, with their pins facing the logic
@@ -201,6 +261,7 @@ proc chain_ports {net} {
 if {$placed} {
   set registers {}
   set plain 0
+  # the spare registers are in $spares, on no chain and counted there
   foreach inst $cells {
     set name [[$inst getMaster] getName]
     if {[regexp {^SDF[HL]x} $name]} {
@@ -210,6 +271,10 @@ if {$placed} {
     }
   }
   check [expr {$plain == 0}] "$plain registers without scan"
+  set spare_registers [lmap inst $spares {expr {[[$inst getMaster] isSequential] ? $inst : [continue]}}]
+  set scan_pins [llength [lmap inst $spare_registers {expr {[$inst findITerm SI] ne "NULL" ? $inst : [continue]}}]]
+  check [expr {[llength $spare_registers] == $groups && $scan_pins == 0}] \
+    "[llength $spare_registers] spare registers, one a group, plain and on no chain, counted apart"
   set lengths {}
   for {set k 0} {$k < [dict get $targets chains]} {incr k} {
     set bterm [$block findBTerm "scan_in\[$k\]"]

@@ -53,6 +53,7 @@ proc describe {view} {
     "^$q\\.spef\$" {return [list $level spef "" "SPEF, the one RC corner"]} \
     "^${q}_(func|bist|shift|capture)\\.sdc\$" {return [list $level sdc [lindex $match 1] "SDC, mode [lindex $match 1]"]} \
     "^${q}_scan_chains\\.txt\$" {return [list $level chains "" "scan chain order"]} \
+    "^${q}_spares\\.txt\$" {return [list $level spares "" "spare cells with their cell and location"]} \
   ]
   fail "$view: no view of that name"
 }
@@ -67,6 +68,7 @@ proc signature {level kind variant} {
     spef {return "\n*DESIGN \"$level\""}
     sdc {return "\ncurrent_design $level\n"}
     chains {return "\ndesign $level chains "}
+    spares {return "\ndesign $level spare cells "}
   }
 }
 
@@ -322,6 +324,22 @@ if {$command eq "write"} {
     puts $out "  $level: [join [lmap {class count} $classes {string cat "$count $class"}] {, }] instances"
   }
   puts $out ""
+  puts $out "Spare cells for metal-only fixes stand in groups over the rows of each level, each group with"
+  puts $out "its own tie cells, which hold every spare input. Their outputs are open, their registers are"
+  puts $out "clocked by clk and on no scan chain. NAME_spares.txt lists each with its cell and location:"
+  foreach view $views {
+    lassign [describe $view] level kind
+    if {$kind ne "spares"} continue
+    set channel [open $folder/$view]
+    set spare_lines [lrange [split [string trim [read $channel]] "\n"] 2 end]
+    close $channel
+    set counts [dict create]
+    foreach line $spare_lines {
+      dict incr counts [lindex $line 1]
+    }
+    puts $out "  $level: [llength $spare_lines] cells, [join [lmap {cell count} $counts {string cat "$count $cell"}] {, }]"
+  }
+  puts $out ""
   puts $out "The scan chain order was traced from scan_in to scan_out on NAME_physical.v, and the scan"
   puts $out "shift simulation of those netlists shifted every chain at its traced length and inversion:"
   foreach line $shift_lines {
@@ -448,7 +466,7 @@ foreach view $present {
   }
   if {!$found} {
     set name [dict get {gds "GDS file" lef "LEF abstract" lib "Liberty view" netlist netlist spef SPEF
-      sdc "constraints" chains "chain order"} $kind]
+      sdc "constraints" chains "chain order" spares "spare cell list"} $kind]
     lappend failures "$view does not open as the $name of $level"
   }
   if {$kind eq "sdc"} {

@@ -1,10 +1,12 @@
 # Outline and utilization of one level, from its database. The slice is judged at its floorplan: core
-# height over width 1.4 and 53% starting utilization (cells, taps and macros over the core). The top is
+# height over width 1.4 and 53% starting utilization (cells, taps and macros over the core, spare cells
+# left out and their share reported on a line of its own). The top is
 # judged on its final database: die width over height about 2, the four slices in one row flush with
 # the core's north edge, and channels between neighbouring slices of at most 10 um.
 # variables: OUTLINE_LEVEL (slice or top), OUTLINE_DB, OUTLINE_REPORT
 # The report ends in a verdict line, and the exit status is 1 on a miss or an error.
 
+source flow/common/spares.tcl
 set level $::env(OUTLINE_LEVEL)
 read_db $::env(OUTLINE_DB)
 set block [ord::get_db_block]
@@ -38,10 +40,17 @@ if {$level eq "slice"} {
   set cells 0
   set area 0.0
   set macro_area 0.0
+  set spare_area 0.0
+  set spares 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isFiller]} continue
     set size [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[is_spare $inst]} {
+      set spare_area [expr {$spare_area + $size}]
+      incr spares
+      continue
+    }
     set area [expr {$area + $size}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $size}]
@@ -52,6 +61,8 @@ if {$level eq "slice"} {
   check [expr {$cells > 0 && $macro_area > 0}] "$cells standard cells and [format %.1f [expr {$macro_area / $dbu / $dbu}]] um2 of macros"
   set utilization [expr {100.0 * $area / (double([$core dx]) * [$core dy])}]
   check [expr {abs($utilization - 53.0) <= 0.5}] [format "starting utilization %.2f%% (53%% within half a point)" $utilization]
+  lappend lines [format "note: %d spare cells, %.1f um2, %.2f%% of the core, left out of the utilization" \
+    $spares [expr {$spare_area / $dbu / $dbu}] [expr {100.0 * $spare_area / (double([$core dx]) * [$core dy])}]]
 } else {
   set aspect [expr {double([$die dx]) / [$die dy]}]
   check [expr {abs($aspect - 2.0) <= 0.02}] [format "die width over height %.4f (about 2, within 1%%)" $aspect]

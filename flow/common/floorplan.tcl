@@ -1,11 +1,15 @@
 # outline and placement grid of a block
 
-# area of the block's instances in um2, each register counted at its scan twin's size
+source [file join [file dirname [info script]] spares.tcl]
+
+# area of the block's instances in um2, each register counted at its scan twin's size, spare cells
+# left out
 proc block_area {} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set area 0.0
   foreach inst [$block getInsts] {
+    if {[is_spare $inst]} continue
     set master [$inst getMaster]
     set twin [scan_twin [$master getName]]
     if {$twin ne ""} {

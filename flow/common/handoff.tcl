@@ -8,13 +8,42 @@
 #     into every arc); at the slow corner the abstract LEF too
 #   FLOW_VIEW = netlist: the Verilog netlist without the physical-only cells, and beside it
 #     (NAME_physical.v) the netlist with them, with a list of those cells in FLOW_VIEW_CELLS
+#   FLOW_VIEW = spares: the spare cells, one a line with cell, location in um and orientation
 # variables: those of flow/common/setup.tcl (FLOW_DB is the final database), FLOW_SPEF (its
 # extracted parasitics), FLOW_VIEW and FLOW_VIEW_OUT (the file written; the LEF goes beside it)
 
 set view $::env(FLOW_VIEW)
 set out $::env(FLOW_VIEW_OUT)
-if {$view ni {sdc lib netlist}} {
-  error "FLOW_VIEW is $view, not sdc, lib or netlist"
+if {$view ni {sdc lib netlist spares}} {
+  error "FLOW_VIEW is $view, not sdc, lib, netlist or spares"
+}
+
+# spare cells
+if {$view eq "spares"} {
+  source flow/common/spares.tcl
+  read_db $::env(FLOW_DB)
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set lines {}
+  set groups {}
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [spare_insts]] {
+    lassign [$inst getLocation] x y
+    lappend lines [format "%-20s %-24s %9.3f %9.3f %s" [$inst getName] [[$inst getMaster] getName] \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient]]
+    regexp "^(${spare_prefix}g\\d+)_" [$inst getName] -> group
+    if {$group ni $groups} {
+      lappend groups $group
+    }
+  }
+  if {![llength $lines]} {
+    error "no spare cells in $::env(FLOW_DB)"
+  }
+  set out_file [open $out w]
+  puts $out_file "design $::env(FLOW_DESIGN) spare cells [llength $lines] in [llength $groups] groups"
+  puts $out_file "name                 cell                        x (um)    y (um) orientation"
+  puts $out_file [join $lines "\n"]
+  close $out_file
+  exit
 }
 
 # netlists

@@ -1,5 +1,8 @@
 # scan insertion by odb: register swap after the floorplan, chains stitched by placement after a first
 # global placement, lockup latches at the block's edge, and a buffer tree on the scan enable
+# Spare cells are on no chain: the swap, the chain order and the top's segments skip them.
+
+source [file join [file dirname [info script]] spares.tcl]
 
 # the kit's scan twin of a register master, or "" where the master is no plain register
 # (DFFHQN and SDFH both store the complement and name it QN, and so do DFFLQN and SDFL)
@@ -14,7 +17,7 @@ proc scan_twin {master} {
 }
 
 proc is_scan_register {inst} {
-  regexp {^SDF[HL]x} [[$inst getMaster] getName]
+  expr {[regexp {^SDF[HL]x} [[$inst getMaster] getName]] && ![is_spare $inst]}
 }
 
 proc port_net {name} {
@@ -38,6 +41,7 @@ proc swap_scan_registers {scan_enable} {
   set enable_net [port_net $scan_enable]
   set swapped 0
   foreach inst [$block getInsts] {
+    if {[is_spare $inst]} continue
     set master [$inst getMaster]
     set name [$master getName]
     set twin [scan_twin $name]

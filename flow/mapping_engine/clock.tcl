@@ -1,5 +1,7 @@
 # procedures of the top's clock trunk, shared by the stages from the clock tree on
 
+source [file join [file dirname [info script]] .. common spares.tcl]
+
 proc um {dbu_value} {
   expr {double($dbu_value) / [[ord::get_db_block] getDbUnitsPerMicron]}
 }
@@ -74,12 +76,13 @@ proc view_insertion {liberty pin_name slew} {
 }
 
 # clock pins of the top's own registers on a clock: flops and latches, not clock gates, register
-# files or slices
+# files, slices or spare registers
 proc top_register_clock_pins {clock} {
   set pins {}
   foreach pin [all_registers -clock $clock -clock_pins] {
-    set cell [get_property [get_property $pin instance] ref_name]
-    if {[regexp {^(SDF|DFF|DLL|DHL)} $cell]} {
+    set inst [get_property $pin instance]
+    set cell [get_property $inst ref_name]
+    if {[regexp {^(SDF|DFF|DLL|DHL)} $cell] && ![string match "$::spare_prefix*" [get_full_name $inst]]} {
       lappend pins $pin
     }
   }

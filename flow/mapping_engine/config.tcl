@@ -14,6 +14,10 @@ set log_queue_pattern {u_log_queue/*}
 set log_queue_share 0.3
 set log_queue_lift 2.16
 
+# spare groups: the slice's reach, from the same wire and cell
+set spare_reach 20.0
+set test_port_pins {tck tms tdi tdo tdo_en}
+
 # routing
 # Clock nets that reach no register, the clock trunk and the upper levels of the trees, run on M6 and
 # M7, the layers of least resistance below the supply mesh, M6 east and west and M7 north and south.

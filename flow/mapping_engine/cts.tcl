@@ -23,6 +23,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # and the same wire, and the common run from the corner adds no skew. The routing layers of clock
 # nets put east-west wire on M6 and north-south wire on M7, since M7 runs only north and south in
 # this kit.
+release_spare_clocks
 set clock_port [$block findBTerm clk]
 set port_net [$clock_port getNet]
 $port_net setSigType CLOCK
@@ -165,6 +166,7 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $gated_nets -max_slew 60 -max_skew 20
 clock_tree_synthesis -clk_nets [list clock_registers_net ring_clk tck] -max_slew 60 -max_skew 40
+protect_spares
 
 # port budgets count from the tree's mean arrival once it is built
 set ::clock_tree_built 1

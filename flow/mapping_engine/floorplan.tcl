@@ -68,6 +68,16 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
 
 source $::env(FLOW_DIR)/mapping_engine/pins.tcl
 
+# spare groups over the band, the first beside the pins of each register file of the reorder buffer
+# and the log queue and at the test port's pins; locked before placement, registers on clk
+set anchors {}
+foreach macro [concat $reorder_buffer $log_queue] {
+  lappend anchors [pin_centroid [list $macro]]
+}
+lappend anchors [port_centroid $test_port_pins]
+place_spare_groups $spare_reach $macro_halo [port_net clk] $anchors
+puts [spare_report]
+
 # scan registers, with clock gates already in from the RTL; chains are stitched after placement
 puts "scan registers: [swap_scan_registers scan_en]"
 
@@ -87,6 +97,7 @@ puts $report [format "die %.2f x %.2f um (%.3f : 1), core %.2f %.2f %.2f %.2f" $
 puts $report [format "shared band %.2f um high, %.0f um2" $band_height $band_area]
 puts $report [format "shared cells and register files %.0f um2 (registers at their scan twin's size), %.1f%% of the band" $shared_area [expr {100 * $shared_area / $band_area}]]
 puts $report [format "macros %.0f um2" $macro_area]
+puts $report [spare_report]
 close $report
 
 write_db $::env(RESULTS_DIR)/1_floorplan.odb

@@ -22,7 +22,9 @@ estimate_parasitics -placement
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
   BUFx16f_ASAP7_75t_SL}
 set macro_clocks [detach_macro_clocks clk]
+release_spare_clocks
 clock_tree_synthesis -max_skew 40 -max_slew 60 -buf_list $clock_buffers
+protect_spares
 
 # macros on the register tree, three to a buffer at their centre, each buffer under an M5 strap;
 # the forward tables along the north edge stand 110 to 160 um from the tree's upper nets

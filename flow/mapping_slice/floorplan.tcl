@@ -80,6 +80,11 @@ foreach way [lrange $reverse $west_count end] {
 # keep-outs round the SRAMs, well taps and supply grid
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# spare groups in the rows that the taps leave, locked before placement, registers on clk
+place_spare_groups $spare_reach $macro_halo [port_net $clock_pin] {}
+puts [spare_report]
+
 source flow/common/power.tcl
 check_power_grid -net VDD
 check_power_grid -net VSS

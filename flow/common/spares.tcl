@@ -1,0 +1,373 @@
+# spare cell groups for metal-only fixes
+# Every group holds the cells below in one row, with its own tie cells. The mix follows the final
+# netlists: x1 AND-OR and OR-AND gates and x1 inverters are the bulk of the logic, AO32 and OA332
+# the most used complex gates, XOR2x2 the usual exclusive-or, BUFx2 the usual buffer and
+# DFFHQNx1 every register before its scan swap. AO22x1 with one of the inverters on the select is
+# the kit's multiplexer, as the kit has none.
+set spare_prefix spare_
+set spare_cells {
+  nand NAND2x1_ASAP7_75t_R
+  nor NOR2x1_ASAP7_75t_R
+  inv0 INVx1_ASAP7_75t_R
+  inv1 INVx1_ASAP7_75t_R
+  buf BUFx2_ASAP7_75t_R
+  ao21 AO21x1_ASAP7_75t_R
+  ao32 AO32x1_ASAP7_75t_R
+  oa21 OA21x2_ASAP7_75t_R
+  oa332 OA332x1_ASAP7_75t_R
+  mux AO22x1_ASAP7_75t_R
+  xor XOR2x2_ASAP7_75t_R
+  flop DFFHQNx1_ASAP7_75t_R
+  tiehi TIEHIx1_ASAP7_75t_R
+  tielo TIELOx1_ASAP7_75t_R
+}
+
+proc is_spare {inst} {
+  string match "$::spare_prefix*" [$inst getName]
+}
+
+proc spare_insts {} {
+  lmap inst [[ord::get_db_block] getInsts] {expr {[is_spare $inst] ? $inst : [continue]}}
+}
+
+# occupied stretches of each row, in dbu, from the instances placed so far, the macros with their
+# halos and the placement blockages
+proc row_obstacles {halo} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    set margin 0
+    if {[[$inst getMaster] isBlock]} {
+      set margin $halo
+      if {[$inst getHalo] ne "NULL"} {
+        set margin [expr {max($halo, [[$inst getHalo] xMin])}]
+      }
+    }
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+# free site stretches of every row as {y_min y_max x0 site orient {{first last} ...}}, site indices
+# counted from the row's origin, last exclusive
+proc free_row_sites {halo} {
+  set obstacles [row_obstacles $halo]
+  set rows {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    lassign [$row getOrigin] x0
+    set count [$row getSiteCount]
+    set taken {}
+    foreach obstacle $obstacles {
+      lassign $obstacle xl yl xh yh
+      if {$yh <= [$box yMin] || $yl >= [$box yMax] || $xh <= [$box xMin] || $xl >= [$box xMax]} continue
+      lappend taken [list [expr {max(0, ($xl - $x0) / $site)}] [expr {min($count, ($xh - $x0 + $site - 1) / $site)}]]
+    }
+    set free {}
+    set start 0
+    foreach stretch [lsort -integer -index 0 $taken] {
+      lassign $stretch first last
+      if {$first > $start} {
+        lappend free [list $start $first]
+      }
+      set start [expr {max($start, $last)}]
+    }
+    if {$start < $count} {
+      lappend free [list $start $count]
+    }
+    lappend rows [list [$box yMin] [$box yMax] $x0 $site [$row getOrient] $free]
+  }
+  return $rows
+}
+
+# the free stretch of sites nearest a point (dbu) that takes a group of the given width in sites:
+# {distance row_index x y} with x, y the group's lower left corner, or {} where none does
+proc nearest_free_place {rows x y sites} {
+  set best {}
+  set index 0
+  foreach row $rows {
+    lassign $row yl yh x0 site orient free
+    set dy [expr {abs(($yl + $yh) / 2 - $y)}]
+    if {[llength $best] && $dy >= [lindex $best 0]} {
+      incr index
+      continue
+    }
+    foreach stretch $free {
+      lassign $stretch first last
+      if {$last - $first < $sites} continue
+      set start [expr {int(round(($x - $x0) / double($site) - $sites / 2.0))}]
+      set start [expr {min(max($start, $first), $last - $sites)}]
+      set cx [expr {$x0 + ($start + $sites / 2.0) * $site}]
+      set distance [expr {abs($cx - $x) + $dy}]
+      if {![llength $best] || $distance < [lindex $best 0]} {
+        set best [list $distance $index [expr {$x0 + $start * $site}] $yl]
+      }
+    }
+    incr index
+  }
+  return $best
+}
+
+# takes a group's sites out of its row's free stretches
+proc take_sites {rows index x sites} {
+  lassign [lindex $rows $index] yl yh x0 site orient free
+  set first [expr {($x - $x0) / $site}]
+  set last [expr {$first + $sites}]
+  set left {}
+  foreach stretch $free {
+    lassign $stretch a b
+    if {$b <= $first || $a >= $last} {
+      lappend left $stretch
+      continue
+    }
+    if {$a < $first} {
+      lappend left [list $a $first]
+    }
+    if {$b > $last} {
+      lappend left [list $last $b]
+    }
+  }
+  lset rows $index 5 $left
+  return $rows
+}
+
+# one group at a row place: its cells side by side in the row's orientation, locked, every input
+# on one of the group's two tie cells in turn, outputs open and the register's clock on clock_net
+proc create_spare_group {number orient x y clock_net} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set prefix [format "%sg%02d_" $::spare_prefix $number]
+  set ties [dict create]
+  foreach {kind pin} {tiehi H tielo L} {
+    set net [odb::dbNet_create $block ${prefix}$kind]
+    dict set ties $kind $net
+  }
+  set insts {}
+  set inputs 0
+  foreach {kind master_name} $::spare_cells {
+    set master [$db findMaster $master_name]
+    set inst [odb::dbInst_create $block $master $prefix$kind]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus LOCKED
+    set x [expr {$x + [$master getWidth]}]
+    lappend insts $inst
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+      set iterm [$inst findITerm [$mterm getName]]
+      if {$kind in {tiehi tielo} && [$mterm getIoType] eq "OUTPUT"} {
+        $iterm connect [dict get $ties $kind]
+      } elseif {$kind eq "flop" && [$mterm getName] eq "CLK"} {
+        $iterm connect $clock_net
+      } elseif {[$mterm getIoType] eq "INPUT"} {
+        $iterm connect [dict get $ties [lindex {tielo tiehi} [expr {$inputs % 2}]]]
+        incr inputs
+      }
+    }
+  }
+  return $insts
+}
+
+proc group_centre {rows index x y width} {
+  lassign [lindex $rows $index] yl yh
+  list [expr {$x + $width / 2}] [expr {$y + ($yh - $yl) / 2}] $index $x $y
+}
+
+proc spare_group_sites {site} {
+  set sites 0
+  foreach {kind master_name} $::spare_cells {
+    incr sites [expr {[[[ord::get_db] findMaster $master_name] getWidth] / $site}]
+  }
+  return $sites
+}
+
+# Groups on a diamond lattice of the given reach (um), so that every point of the rows lies within
+# that Manhattan distance of a group's centre: first one at each anchor point (um), then one at
+# each lattice point that has free sites within half the reach and no group yet within half the
+# reach, then one more wherever a point of the rows is still further than the reach. Each group
+# takes the free row place nearest its point. The groups are locked before global placement and
+# kept from the flow's optimization with dont_touch; the registers' clock pins go on clock_net.
+proc place_spare_groups {reach halo clock_net anchors} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($reach * $dbu)}]
+  set rows [free_row_sites [expr {round($halo * $dbu)}]]
+  set site [lindex $rows 0 3]
+  set sites [spare_group_sites $site]
+  set width [expr {$sites * $site}]
+  set centres {}
+
+  set points {}
+  foreach anchor $anchors {
+    lappend points [lmap value $anchor {expr {round($value * $dbu)}}]
+  }
+  set core [$block getCoreArea]
+  set half [expr {$reach / 2}]
+  for {set j 0} {[$core yMin] + $half + $j * $reach < [$core yMax] + $half} {incr j} {
+    for {set i [expr {$j % 2}]} {[$core xMin] + $half + $i * $reach < [$core xMax] + $half} {incr i 2} {
+      lappend points [list [expr {[$core xMin] + $half + $i * $reach}] [expr {[$core yMin] + $half + $j * $reach}] lattice]
+    }
+  }
+  foreach point $points {
+    lassign $point x y kind
+    if {$kind eq "lattice"} {
+      set near 0
+      foreach centre $centres {
+        if {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y) < $half} {
+          set near 1
+          break
+        }
+      }
+      if {$near} continue
+    }
+    set place [nearest_free_place $rows $x $y $sites]
+    if {![llength $place] || ($kind eq "lattice" && [lindex $place 0] > $half)} continue
+    lassign $place distance index gx gy
+    set rows [take_sites $rows $index $gx $sites]
+    lappend centres [group_centre $rows $index $gx $gy $width]
+  }
+
+  # the rows sampled every micron; each sample keeps its distance to the nearest group
+  set samples {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $dbu} {
+      lappend samples $x $y
+    }
+  }
+  set nearest [lrepeat [expr {[llength $samples] / 2}] [expr {1 << 40}]]
+  set added 0
+  set pending $centres
+  while {1} {
+    set worst -1
+    set worst_at 0
+    set k 0
+    foreach {x y} $samples {
+      set distance [lindex $nearest $k]
+      foreach centre $pending {
+        set d [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
+        if {$d < $distance} {
+          set distance $d
+        }
+      }
+      lset nearest $k $distance
+      if {$distance > $worst} {
+        set worst $distance
+        set worst_at $k
+      }
+      incr k
+    }
+    if {$worst <= $reach} break
+    # the group goes to the centre of the uncovered points within the reach of the worst one, so
+    # that it covers as many of them as it can, or to the worst point where that place is too far
+    set x [lindex $samples [expr {2 * $worst_at}]]
+    set y [lindex $samples [expr {2 * $worst_at + 1}]]
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    set k 0
+    foreach {sx sy} $samples {
+      if {[lindex $nearest $k] > $reach && abs($sx - $x) + abs($sy - $y) <= $reach} {
+        set sum_x [expr {$sum_x + $sx}]
+        set sum_y [expr {$sum_y + $sy}]
+        incr count
+      }
+      incr k
+    }
+    set place [nearest_free_place $rows [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}] $sites]
+    if {![llength $place] || abs([lindex [group_centre $rows {*}[lrange $place 1 3] $width] 0] - $x)
+        + abs([lindex [group_centre $rows {*}[lrange $place 1 3] $width] 1] - $y) > $reach} {
+      set place [nearest_free_place $rows $x $y $sites]
+    }
+    if {![llength $place] || [lindex $place 0] > $reach} {
+      error [format "spares: no free place for a group within %.1f um of (%.1f, %.1f)" \
+        [expr {double($reach) / $dbu}] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    lassign $place distance index gx gy
+    set rows [take_sites $rows $index $gx $sites]
+    set pending [list [group_centre $rows $index $gx $gy $width]]
+    lappend centres [lindex $pending 0]
+    incr added
+  }
+
+  set number 0
+  set spares {}
+  foreach centre $centres {
+    lassign $centre cx cy index gx gy
+    lappend spares {*}[create_spare_group $number [lindex $rows $index 4] $gx $gy $clock_net]
+    incr number
+  }
+  protect_spares
+  puts [format "spares: %d groups (%d to fill gaps), %d cells, every row point within %.1f um of a group (worst %.1f um)" \
+    $number $added [llength $spares] [expr {double($reach) / $dbu}] [expr {double($worst) / $dbu}]]
+  return $number
+}
+
+# dont_touch on every spare cell and tie net, so that repair, buffer removal and dead logic
+# elimination leave them; the tree builder refuses to connect a dont_touch register's clock pin
+# (ODB-0370), so release_spare_clocks takes the registers out for the tree and this puts them back
+proc protect_spares {} {
+  set insts [lmap inst [spare_insts] {$inst getName}]
+  if {![llength $insts]} {
+    error "spares: no spare cells"
+  }
+  set_dont_touch [get_cells $insts]
+  set_dont_touch [get_nets "$::spare_prefix*"]
+}
+
+proc release_spare_clocks {} {
+  set registers [lmap inst [spare_insts] {expr {[[$inst getMaster] isSequential] ? [$inst getName] : [continue]}}]
+  if {![llength $registers]} {
+    error "spares: no spare registers"
+  }
+  unset_dont_touch [get_cells $registers]
+}
+
+# mean position in um of some ports' pins
+proc port_centroid {names} {
+  set block [ord::get_db_block]
+  set xs {}
+  set ys {}
+  foreach name $names {
+    set box [[$block findBTerm $name] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / $dbu}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / $dbu}]
+}
+
+# count, cells by kind and area of the spares, and their share of the rows' area
+proc spare_report {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set kinds [dict create]
+  set area 0.0
+  set insts [spare_insts]
+  foreach inst $insts {
+    set master [$inst getMaster]
+    dict incr kinds [$master getName]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  set rows 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set rows [expr {$rows + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+  }
+  set groups [dict get $kinds [lindex $::spare_cells 1]]
+  set lines [list [format "spare cells: %d groups, %d cells, %.1f um2, %.2f%% of the rows' %.0f um2" \
+    $groups [llength $insts] $area [expr {100 * $area / $rows}] $rows]]
+  dict for {name count} $kinds {
+    lappend lines [format "  %-24s %d" $name $count]
+  }
+  join $lines "\n"
+}
