@@ -235,7 +235,7 @@ proc place_spare_groups {reach halo clock_net anchors} {
     lappend centres [group_centre $rows $index $gx $gy $width]
   }
 
-  # the rows sampled every micron; each sample keeps its distance to the nearest group
+  # the rows sampled every micron along their middle; each sample keeps its distance to the nearest group
   set samples {}
   foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
@@ -284,8 +284,10 @@ proc place_spare_groups {reach halo clock_net anchors} {
       incr k
     }
     set place [nearest_free_place $rows [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}] $sites]
-    if {![llength $place] || abs([lindex [group_centre $rows {*}[lrange $place 1 3] $width] 0] - $x)
-        + abs([lindex [group_centre $rows {*}[lrange $place 1 3] $width] 1] - $y) > $reach} {
+    if {[llength $place]} {
+      lassign [group_centre $rows {*}[lrange $place 1 3] $width] cx cy
+    }
+    if {![llength $place] || abs($cx - $x) + abs($cy - $y) > $reach} {
       set place [nearest_free_place $rows $x $y $sites]
     }
     if {![llength $place] || [lindex $place 0] > $reach} {

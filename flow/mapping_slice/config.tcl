@@ -16,7 +16,7 @@ set hit_stage_density 0.5
 # spare groups: every row point within this Manhattan distance (um) of a group's centre, so that
 # an x1 spare wired into a path at 850 MHz needs no buffer: with the kit's mean M2 to M4 wire
 # (34 ohm and 0.176 fF a micron) at the slow corner, a NAND2x1 whose input and output wires run
-# 20 um each puts out a 68 ps slew and adds about 70 ps to the path it joins
+# 20 um each puts out a 68 ps slew and adds about 66 ps to the path it joins
 set spare_reach 20.0
 
 # routing
