@@ -567,6 +567,9 @@ final database and its extracted parasitics.
      - Every chain's scan ports, length in shift cycles and inversion, then
        its registers and lockup latches from ``scan_in`` to ``scan_out``,
        as traced on the hand-off netlist and shifted in simulation.
+   * - ``LEVEL_spares.txt``
+     - Every spare cell with its cell, lower-left location in um and
+       orientation, from the final database.
    * - ``MANIFEST.txt``, ``SHA256SUMS``
      - Every view with its size and SHA-256 sum, the commit and run it was
        built from, every file in which the checkout differed from that

@@ -189,31 +189,21 @@ proc spare_group_sites {site} {
   return $sites
 }
 
-# Groups on a diamond lattice of the given reach (um), so that every point of the rows lies within
-# that Manhattan distance of a group's centre: first one at each anchor point (um), then one at
-# each lattice point that has free sites within half the reach and no group yet within half the
-# reach, then one more wherever a point of the rows is still further than the reach. Each group
-# takes the free row place nearest its point. The groups are locked before global placement and
-# kept from the flow's optimization with dont_touch; the registers' clock pins go on clock_net.
-proc place_spare_groups {reach halo clock_net anchors} {
+# Group centres for one lattice, in dbu: first one at each anchor point, then one at each point of a
+# diamond lattice of the given step from (x0, y0) that has free sites within half the reach and no
+# group yet within half the reach, then one more wherever a row sample is still further than the
+# reach from every group. Each group takes the free row place nearest its point. Returns the centres,
+# the number added for gaps and the worst distance left.
+proc plan_spare_groups {rows sites width reach anchors x0 y0 step samples} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set reach [expr {round($reach * $dbu)}]
-  set rows [free_row_sites [expr {round($halo * $dbu)}]]
-  set site [lindex $rows 0 3]
-  set sites [spare_group_sites $site]
-  set width [expr {$sites * $site}]
-  set centres {}
-
-  set points {}
-  foreach anchor $anchors {
-    lappend points [lmap value $anchor {expr {round($value * $dbu)}}]
-  }
   set core [$block getCoreArea]
   set half [expr {$reach / 2}]
-  for {set j 0} {[$core yMin] + $half + $j * $reach < [$core yMax] + $half} {incr j} {
-    for {set i [expr {$j % 2}]} {[$core xMin] + $half + $i * $reach < [$core xMax] + $half} {incr i 2} {
-      lappend points [list [expr {[$core xMin] + $half + $i * $reach}] [expr {[$core yMin] + $half + $j * $reach}] lattice]
+  set centres {}
+
+  set points $anchors
+  for {set j -1} {$y0 + $j * $step < [$core yMax] + $half} {incr j} {
+    for {set i [expr {$j % 2 - 2}]} {$x0 + $i * $step < [$core xMax] + $half} {incr i 2} {
+      lappend points [list [expr {$x0 + $i * $step}] [expr {$y0 + $j * $step}] lattice]
     }
   }
   foreach point $points {
@@ -235,15 +225,6 @@ proc place_spare_groups {reach halo clock_net anchors} {
     lappend centres [group_centre $rows $index $gx $gy $width]
   }
 
-  # the rows sampled every micron along their middle; each sample keeps its distance to the nearest group
-  set samples {}
-  foreach row [[ord::get_db_block] getRows] {
-    set box [$row getBBox]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $dbu} {
-      lappend samples $x $y
-    }
-  }
   set nearest [lrepeat [expr {[llength $samples] / 2}] [expr {1 << 40}]]
   set added 0
   set pending $centres
@@ -267,8 +248,8 @@ proc place_spare_groups {reach halo clock_net anchors} {
       incr k
     }
     if {$worst <= $reach} break
-    # the group goes to the centre of the uncovered points within the reach of the worst one, so
-    # that it covers as many of them as it can, or to the worst point where that place is too far
+    # the group goes to the centre of the uncovered samples within the reach of the worst one, so
+    # that it covers as many of them as it can, or to the worst one where that place is too far
     set x [lindex $samples [expr {2 * $worst_at}]]
     set y [lindex $samples [expr {2 * $worst_at + 1}]]
     set sum_x 0.0
@@ -291,6 +272,7 @@ proc place_spare_groups {reach halo clock_net anchors} {
       set place [nearest_free_place $rows $x $y $sites]
     }
     if {![llength $place] || [lindex $place 0] > $reach} {
+      set dbu [$block getDbUnitsPerMicron]
       error [format "spares: no free place for a group within %.1f um of (%.1f, %.1f)" \
         [expr {double($reach) / $dbu}] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     }
@@ -300,6 +282,44 @@ proc place_spare_groups {reach halo clock_net anchors} {
     lappend centres [lindex $pending 0]
     incr added
   }
+  list $centres $added $worst
+}
+
+# Spare groups so that every point of the rows lies within the reach (um, Manhattan) of a group's
+# centre, checked on samples every micron along the middle of each row. The lattice step is 0.95 of
+# the reach, so that groups moved by a few sites to a free place still overlap; of eight offsets of
+# the lattice the one that needs the fewest groups is kept. Anchors are points in um that get a group
+# each before the lattice. The groups are locked before global placement and kept from the flow's
+# optimization with dont_touch; the registers' clock pins go on clock_net.
+proc place_spare_groups {reach halo clock_net anchors} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($reach * $dbu)}]
+  set rows [free_row_sites [expr {round($halo * $dbu)}]]
+  set sites [spare_group_sites [lindex $rows 0 3]]
+  set width [expr {$sites * [lindex $rows 0 3]}]
+  set anchor_points [lmap anchor $anchors {lmap value $anchor {expr {round($value * $dbu)}}}]
+
+  set samples {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $dbu} {
+      lappend samples $x $y
+    }
+  }
+
+  set core [$block getCoreArea]
+  set step [expr {round(0.95 * $reach)}]
+  set best {}
+  foreach {dx dy} {0 0 0.5 0 1 0 1.5 0 0 0.5 0.5 0.5 1 0.5 1.5 0.5} {
+    set plan [plan_spare_groups $rows $sites $width $reach $anchor_points \
+      [expr {[$core xMin] + round($dx * $step)}] [expr {[$core yMin] + round($dy * $step)}] $step $samples]
+    if {![llength $best] || [llength [lindex $plan 0]] < [llength [lindex $best 0]]} {
+      set best $plan
+    }
+  }
+  lassign $best centres added worst
 
   set number 0
   set spares {}
