@@ -23,7 +23,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # and the same wire, and the common run from the corner adds no skew. The routing layers of clock
 # nets put east-west wire on M6 and north-south wire on M7, since M7 runs only north and south in
 # this kit.
-release_spare_clocks
 set clock_port [$block findBTerm clk]
 set port_net [$clock_port getNet]
 $port_net setSigType CLOCK
@@ -119,7 +118,9 @@ foreach side {west east} x $pair_x pins [list [lrange $slice_pins 0 1] [lrange $
 
 # The register branch leaves the trunk at the centre, beside the split, as late as the slices'
 # branches do, so that it can be padded to their insertion delay. Every other sink of clk joins it:
-# registers, clock gates and register files.
+# registers, clock gates and register files. The spare registers leave dont_touch while they move
+# to the branch and the trees are built, since neither can connect a dont_touch register's clock pin.
+release_spare_clocks
 set register_root [trunk_buffer clock_registers $run_cell [expr {$centre_x + 2.0}] [expr {$trunk_y + 1.0}]]
 set register_net [clock_net clock_registers]
 join_buffer $register_root $centre_net $register_net
