@@ -135,7 +135,7 @@ foreach inst $spares {
     }
   }
 }
-set groups [llength [dict get $kinds [lindex $spare_cells 0]]]
+set groups [expr {[dict exists $kinds [lindex $spare_cells 0]] ? [llength [dict get $kinds [lindex $spare_cells 0]]] : 0}]
 set whole 1
 foreach {kind master} $spare_cells {
   set whole [expr {$whole && [dict exists $kinds $kind] && [lsort -unique [dict get $kinds $kind]] eq [list $master]
