@@ -127,7 +127,7 @@ foreach inst $spares {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getName] ni [list ${group}tiehi ${group}tielo]} {
+      if {$net eq "NULL" || [$net getName] ni [list ${group}tiehi_net ${group}tielo_net]} {
         incr wrong_inputs
       }
     } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ni {H L}} {

@@ -146,8 +146,10 @@ proc create_spare_group {number orient x y clock_net} {
   set block [ord::get_db_block]
   set prefix [format "%sg%02d_" $::spare_prefix $number]
   set ties [dict create]
+  # the tie nets take a name of their own: a netlist in which a net and a cell share a name is
+  # refused by netlist readers (yosys: "Cannot add cell ... because a signal with the same name")
   foreach {kind pin} {tiehi H tielo L} {
-    set net [odb::dbNet_create $block ${prefix}$kind]
+    set net [odb::dbNet_create $block ${prefix}${kind}_net]
     dict set ties $kind $net
   }
   set insts {}
