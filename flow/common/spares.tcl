@@ -348,6 +348,97 @@ proc protect_spares {} {
   set_dont_touch [get_nets "$::spare_prefix*"]
 }
 
+# A spare register's clock pin leaves its net while the tree is built where a register of the same
+# net stands within the limit (um, Manhattan) of it, so that the builder does not balance unused
+# registers as sinks: with all 36 a slice in the tree, spread over the whole lattice, the slice's
+# insertion delay rose by 30 ps and its worst clock slew to 94.4 of 100 ps. A spare register
+# further than the limit from every register (in the top's sparse band, or under the slice's
+# macros) stays a sink of the builder, which gives it a branch of its own: hung on a leaf net it
+# pulled a clock wire of up to 159 um; given a buffer of its own fed from a net above the leaves it
+# saw up to 202 ps of clock slew and 624 ps of latency after the tree, and given one at its leaf's
+# nearest pin, 225 ps of slew over a run of 187 um. The builder may put such registers on a leaf
+# with the design's own: at the top it put six on the log queue's output leaf, whose registers were
+# then clocked 15 ps later at the fast corner. Returns the detached pins with their nets.
+proc detach_spare_clocks {limit} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set limit [expr {$limit * $dbu}]
+  set detached {}
+  set kept 0
+  foreach inst [spare_insts] {
+    if {![[$inst getMaster] isSequential]} continue
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "spares: [$inst getName] has no clock"
+    }
+    lassign [iterm_center $iterm] x y
+    set nearest ""
+    foreach pin [$net getITerms] {
+      if {[is_spare [$pin getInst]] || ![is_clock_sink $pin]} continue
+      lassign [iterm_center $pin] px py
+      set d [expr {abs($px - $x) + abs($py - $y)}]
+      if {$nearest eq "" || $d < $nearest} {
+        set nearest $d
+      }
+    }
+    if {$nearest ne "" && $nearest <= $limit} {
+      $iterm disconnect
+      lappend detached [list $iterm $net]
+    } else {
+      incr kept
+      puts [format "spares: %s stays a sink of the tree, %s from the nearest register" [$inst getName] \
+        [expr {$nearest eq "" ? "no register on its net" : [format "%.1f um" [expr {double($nearest) / $dbu}]]}]]
+    }
+  }
+  if {![llength $detached] && !$kept} {
+    error "spares: no spare registers"
+  }
+  puts "spares: [llength $detached] registers off the tree while it is built, $kept on it"
+  return $detached
+}
+
+# Once the tree stands, each detached clock pin joins the leaf net of its own clock's tree that has
+# a pin nearest to it: a leaf that already drives registers, so the spare register is clocked as its
+# neighbours are, at their latency plus its short branch, and the tree is not rebuilt. The nearest
+# pin of the net, not its driver, counts, since the router joins the new pin there (the drivers
+# stood up to 71 um away). A later metal change can then use the spare register at the full clock
+# rate without touching the tree. Leaves are the nets of the detached net's tree, reached through
+# buffers and inverters only (no clock gate), that drive register clock pins. Prints each choice.
+proc hang_spare_clocks {detached} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set worst 0
+  set trees [dict create]
+  foreach pair $detached {
+    lassign $pair iterm root
+    if {![dict exists $trees $root]} {
+      set leaves [dict keys [dict filter [ungated_tree_nets $root] script {net sinks} {expr {$sinks > 0}}]]
+      if {![llength $leaves]} {
+        error "spares: the tree of [$root getName] has no leaf net"
+      }
+      dict set trees $root $leaves
+    }
+    lassign [iterm_center $iterm] x y
+    set leaf ""
+    foreach net [dict get $trees $root] {
+      foreach pin [$net getITerms] {
+        lassign [iterm_center $pin] px py
+        set d [expr {abs($px - $x) + abs($py - $y)}]
+        if {$leaf eq "" || $d < $distance} {
+          set leaf $net
+          set distance $d
+        }
+      }
+    }
+    $iterm connect $leaf
+    set distance [expr {double($distance) / $dbu}]
+    set worst [expr {max($worst, $distance)}]
+    puts [format "spares: %s clocked from leaf %s, its nearest pin %.1f um away" \
+      [[$iterm getInst] getName] [$leaf getName] $distance]
+  }
+  puts [format "spares: %d registers on leaf nets, furthest %.1f um from their leaf's nearest pin" \
+    [llength $detached] $worst]
+}
+
 proc release_spare_clocks {} {
   set registers [lmap inst [spare_insts] {expr {[[$inst getMaster] isSequential] ? [$inst getName] : [continue]}}]
   if {![llength $registers]} {

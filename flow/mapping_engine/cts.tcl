@@ -120,6 +120,13 @@ foreach side {west east} x $pair_x pins [list [lrange $slice_pins 0 1] [lrange $
 # branches do, so that it can be padded to their insertion delay. Every other sink of clk joins it:
 # registers, clock gates and register files. The spare registers leave dont_touch while they move
 # to the branch and the trees are built, since neither can connect a dont_touch register's clock pin.
+# They stay sinks of the builder here, unlike in the slice: 47 of the 102 stand further than 40 um
+# from every register of the sparse band. Hung on leaf nets they pulled runs of up to 202 um (225 ps
+# of clock slew behind one buffer, 142 buffers when repeated); left to the builder while the other
+# 55 joined leaf nets, they pulled its first split west and the root's slew to 101.5 ps; given a
+# branch of their own, padded to the registers' mean, the spread of arrivals at the fast corner
+# reached 101.8 ps and one spare register's clock slew 149.9 ps. Balanced with the registers, all
+# passed (flow/common/spares.tcl).
 release_spare_clocks
 set register_root [trunk_buffer clock_registers $run_cell [expr {$centre_x + 2.0}] [expr {$trunk_y + 1.0}]]
 set register_net [clock_net clock_registers]

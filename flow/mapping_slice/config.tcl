@@ -18,6 +18,11 @@ set hit_stage_density 0.5
 # (34 ohm and 0.176 fF a micron) at the slow corner, a NAND2x1 whose input and output wires run
 # 20 um each puts out a 68 ps slew and adds about 66 ps to the path it joins
 set spare_reach 20.0
+# a spare register within this distance (um) of a pin of the clock tree's leaf nets joins the
+# nearest leaf net; the others get a branch of their own (flow/common/spares.tcl): a 44 um branch on
+# a leaf net gave the slice's worst routed clock slew, 74.8 ps at the slow corner, against the
+# limit of 100
+set spare_clock_limit 40.0
 
 # routing
 set signal_layers M2-M6

@@ -18,12 +18,15 @@ estimate_parasitics -placement
 # tree on the registers alone; skew is bounded at the slice's share of the hierarchy's, less a
 # reserve for routing, so that the builder does not spend it on data paths, and the slew aim leaves
 # the typical corner under sign-off's limit of 60 ps; super-low threshold buffers keep the insertion
-# delay near the plan's
+# delay near the plan's; spare registers near a register are no sinks of the builder and join the
+# nearest leaf net once the tree stands, the others stay sinks (flow/common/spares.tcl)
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
   BUFx16f_ASAP7_75t_SL}
 set macro_clocks [detach_macro_clocks clk]
 release_spare_clocks
+set spare_clocks [detach_spare_clocks $spare_clock_limit]
 clock_tree_synthesis -max_skew 40 -max_slew 60 -buf_list $clock_buffers
+hang_spare_clocks $spare_clocks
 protect_spares
 
 # macros on the register tree, three to a buffer at their centre, each buffer under an M5 strap;
