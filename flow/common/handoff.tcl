@@ -38,10 +38,78 @@ if {$view eq "spares"} {
   if {![llength $lines]} {
     error "no spare cells in $::env(FLOW_DB)"
   }
+
+  # groups nearest the test port's registers (u_tap/*), by the Manhattan distance from a group's
+  # centre to the register's centre, with the nearest register of the data shift register apart: a
+  # metal-only change of the test port takes its spares from the first of these
+  source flow/$::env(FLOW_DESIGN)/config.tcl
+  set centres [dict create]
+  foreach inst [spare_insts] {
+    regexp "^(${spare_prefix}g\\d+)_" [$inst getName] -> group
+    set box [$inst getBBox]
+    dict lappend centres $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  set tap_registers {}
+  foreach inst [$block getInsts] {
+    if {[string match "u_tap/*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+      set box [$inst getBBox]
+      lappend tap_registers [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2.0}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    }
+  }
+  set near_lines {}
+  if {[llength $tap_registers]} {
+    set near {}
+    dict for {group boxes} $centres {
+      set xs {}
+      set ys {}
+      foreach {xl yl xh yh} $boxes {
+        lappend xs $xl $xh
+        lappend ys $yl $yh
+      }
+      set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+      set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+      set best {}
+      set best_shift {}
+      set within 0
+      foreach register $tap_registers {
+        lassign $register name rx ry
+        set d [expr {(abs($rx - $cx) + abs($ry - $cy)) / $dbu}]
+        if {$d <= $spare_reach} {
+          incr within
+        }
+        if {![llength $best] || $d < [lindex $best 1]} {
+          set best [list $name $d]
+        }
+        if {[string match "u_tap/data_shift*" $name] && (![llength $best_shift] || $d < [lindex $best_shift 1])} {
+          set best_shift [list $name $d]
+        }
+      }
+      if {$within} {
+        lappend near [list $group [lindex $best 1] [lindex $best 0] $within {*}$best_shift]
+      }
+    }
+    if {![llength $near]} {
+      error "spares: no group within [format %.1f $spare_reach] um of a test port register"
+    }
+    lappend near_lines "groups within [format %.1f $spare_reach] um (the spare reach) of a test port register (u_tap), nearest first:"
+    lappend near_lines [format "%-10s %8s %-54s %6s %8s %s" group um "nearest register" within um \
+      "nearest register of the data shift register"]
+    foreach entry [lsort -real -index 1 $near] {
+      lassign $entry group distance name within shift_name shift_distance
+      lappend near_lines [format "%-10s %8.1f %-54s %6d %8.1f %s" $group $distance $name $within \
+        $shift_distance $shift_name]
+    }
+  }
+
   set out_file [open $out w]
   puts $out_file "design $::env(FLOW_DESIGN) spare cells [llength $lines] in [llength $groups] groups"
   puts $out_file "name                 cell                        x (um)    y (um) orientation"
   puts $out_file [join $lines "\n"]
+  if {[llength $near_lines]} {
+    puts $out_file ""
+    puts $out_file [join $near_lines "\n"]
+  }
   close $out_file
   exit
 }
