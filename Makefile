@@ -103,7 +103,8 @@ clean:
 # small pictures of the routed levels for the README and the run records
 PICTURES := runs/pictures
 .PHONY: pictures
-pictures: $(PICTURES)/mapping_slice_routed.png $(PICTURES)/mapping_engine_routed.png
+pictures: $(PICTURES)/mapping_slice_routed.png $(PICTURES)/mapping_engine_routed.png \
+  $(PICTURES)/mapping_slice_spares.png $(PICTURES)/mapping_engine_spares.png
 
 $(PICTURES)/mapping_slice_routed.png: $(SLICE_BUILD)/final.def flow/common/picture.tcl
 	$(call picture,flow/common/picture.tcl,build/pictures/mapping_slice.log,\
@@ -112,3 +113,10 @@ $(PICTURES)/mapping_slice_routed.png: $(SLICE_BUILD)/final.def flow/common/pictu
 $(PICTURES)/mapping_engine_routed.png: $(TOP_BUILD)/final.def flow/mapping_engine/picture.tcl
 	$(call picture,flow/mapping_engine/picture.tcl,build/pictures/mapping_engine.log,\
 	  $(TOP_VARIABLES) PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_FILE=$@ PICTURE_RESOLUTION=0.8)
+
+# the placed cells of each level with the spare cell groups in red, drawn by KLayout
+$(PICTURES)/mapping_slice_spares.png: $(SLICE_BUILD)/final.def scripts/spare_picture.py
+	$(PINNED) $(PYTHON_EXE) scripts/spare_picture.py $< $@ 1400 $(CELL_LEFS) $(SRAM_LEFS)
+
+$(PICTURES)/mapping_engine_spares.png: $(TOP_BUILD)/final.def scripts/spare_picture.py
+	$(PINNED) $(PYTHON_EXE) scripts/spare_picture.py $< $@ 2400 $(CELL_LEFS) $(SRAM_LEFS) $(SLICE_LEF)
