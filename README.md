@@ -56,10 +56,11 @@ Release notes:
 - The hand-off manifest lists every file in which the checkout differs from
   its commit, and its check fails on any unexplained one; the GDS files carry
   no dates, so a rebuild of one commit gives the same bytes.
-- The weaknesses listed under Status below remain. Neither level carries
-  spare cells yet: groups of them are built and partly checked on branch
-  `spare-cells` (probe R24, recorded there), which is not signed off and not
-  part of this release.
+- The weaknesses listed under Status below remain. Release 1.0.1 carries no
+  spare cells. Later commits add groups of spare cells at both levels (probe
+  R24, [runs/r24_spare_cells_probe.rst](runs/r24_spare_cells_probe.rst));
+  they are not part of this release, and until their own clean `make
+  signoff` (run R25) has passed they are not signed off.
 
 Release 1.0 (commit 8fbaff5, runs R20 and R21) has the same layout; its
 `make signoff` ended in "failed: measure" on the item that 1.0.1 closes. Its
