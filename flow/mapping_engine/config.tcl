@@ -14,6 +14,11 @@ set log_queue_pattern {u_log_queue/*}
 set log_queue_share 0.3
 set log_queue_lift 2.16
 
+# the register branch's pad buffers: the last of them drives the root net of the register tree,
+# whose first split the builder may spread 110 um wide; a BUFx4f there gave that net 121.7 ps of
+# clock slew at the slow corner (against the limit of 100) once the spare registers came in
+set register_pad_cell BUFx12f_ASAP7_75t_SL
+
 # spare groups: the slice's reach, from the same wire and cell
 set spare_reach 20.0
 set test_port_pins {tck tms tdi tdo tdo_en}

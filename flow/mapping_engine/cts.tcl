@@ -189,7 +189,7 @@ estimate_parasitics -placement
 # until the top's registers meet the middle of that range; the route stage pads it again on the
 # global routes, whose trunk delay is nearer the routed one.
 set views [dict create slow $::env(SLICE_SLOW_LIB) fast $::env(SLICE_FAST_LIB)]
-pad_register_branch $register_root [register_branch_target $::env(SLICE_SLOW_LIB)] BUFx4f_ASAP7_75t_SL -placement
+pad_register_branch $register_root [register_branch_target $::env(SLICE_SLOW_LIB)] $register_pad_cell -placement
 
 estimate_parasitics -placement
 write_trunk_report $::env(REPORTS_DIR)/cts_trunk.txt $corners $views

@@ -39,7 +39,7 @@ write_corner_timing $::env(REPORTS_DIR) global_route $corners
 # repaired with 10 ps in hand, and the changed nets routed again
 global_route -start_incremental
 pad_register_branch [$block findInst clock_registers] [register_branch_target $::env(SLICE_SLOW_LIB)] \
-  BUFx4f_ASAP7_75t_SL -global_routing
+  $register_pad_cell -global_routing
 pad_register_files BUFx4f_ASAP7_75t_SL -global_routing
 repair_design
 repair_timing -setup -setup_margin 10
@@ -89,7 +89,7 @@ remove_fillers
 set before [cell_connections]
 global_route -start_incremental
 pad_register_branch [$block findInst clock_registers] [register_branch_target $::env(SLICE_SLOW_LIB)] \
-  BUFx4f_ASAP7_75t_SL ""
+  $register_pad_cell ""
 pad_register_files BUFx4f_ASAP7_75t_SL ""
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
