@@ -331,13 +331,24 @@ if {$command eq "write"} {
     lassign [describe $view] level kind
     if {$kind ne "spares"} continue
     set channel [open $folder/$view]
-    set spare_lines [lrange [split [string trim [read $channel]] "\n"] 2 end]
+    set lines [split [string trim [read $channel]] "\n"]
     close $channel
+    # the cell lines come after the two header lines and end at the first blank line, after which
+    # the top's list names the groups nearest the test port; their count must be the header's
+    set spare_lines {}
+    foreach line [lrange $lines 2 end] {
+      if {[string trim $line] eq ""} break
+      lappend spare_lines $line
+    }
+    if {![regexp {spare cells (\d+) in (\d+) groups} [lindex $lines 0] -> listed groups] || $listed != [llength $spare_lines]} {
+      error "$view: [llength $spare_lines] cell lines, against the header's count in '[lindex $lines 0]'"
+    }
     set counts [dict create]
     foreach line $spare_lines {
       dict incr counts [lindex $line 1]
     }
-    puts $out "  $level: [llength $spare_lines] cells, [join [lmap {cell count} $counts {string cat "$count $cell"}] {, }]"
+    set near [expr {[lsearch -glob $lines "groups within*"] >= 0 ? "; then the groups nearest the test port" : ""}]
+    puts $out "  $level: [llength $spare_lines] cells in $groups groups, [join [lmap {cell count} $counts {string cat "$count $cell"}] {, }]$near"
   }
   puts $out ""
   puts $out "The scan chain order was traced from scan_in to scan_out on NAME_physical.v, and the scan"
