@@ -281,3 +281,43 @@ marks a figure that the stage does not give.
      - 0 beyond stock rules at both levels
      - as R22
      - `r22_scan_protocol.rst`
+   * - R24b
+     - both
+     - builds to GDS from the working tree that decided how the spare registers are clocked (seven ways; record R27, finding 2)
+     - slice +0.039 to +0.071, top +0.085 to +0.175
+     - 0
+     - \-
+     - \-
+     - \-
+     - as R22
+     - `r27_spare_cells.rst`
+   * - R25
+     - both
+     - make signoff from a clean checkout of 7f4e5f2 (spare cells): slice SIGNOFF PASS (27 checks), own checks pass; the top's whole run failed electrical (port_buffers: m_desc_tready), stopped in DRC
+     - slice +0.074, top \-
+     - 0
+     - slice +0.010, top \-
+     - \-
+     - \-
+     - slice 24,865
+     - `r27_spare_cells.rst`
+   * - R26
+     - both
+     - make signoff from a clean checkout of 527c345, stopped in its build phase: a pre-test found the top's clock slew over its limit (121.7 ps)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r27_spare_cells.rst`
+   * - R27
+     - both
+     - make signoff from a clean checkout of 57b0553, recorded: both whole runs SIGNOFF PASS (slice 27 checks, top 28), drop runs, every own check passes, hand-off views with the spare lists
+     - slice +0.074, top +0.165
+     - 0
+     - slice +0.010, top +0.010
+     - slice 16 tracks, top 1,192 tracks, no edge short
+     - 0 beyond stock rules at both levels
+     - slice 24,865, top 157,890
+     - `r27_spare_cells.rst`

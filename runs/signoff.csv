@@ -6,19 +6,19 @@ mapping_engine,bench_hit_latency_cycles,15
 mapping_engine,bench_hot_desc_per_cycle,1
 mapping_engine,bench_hot_pair_desc_per_cycle,1
 mapping_engine,bench_storm_desc_per_cycle,0.3116
-mapping_engine,cell_area_um2,4904.33
+mapping_engine,cell_area_um2,5113.18
 mapping_engine,core_area_um2,49407.7
 mapping_engine,die_area_um2,169023
-mapping_engine,excepted_endpoints,2863
+mapping_engine,excepted_endpoints,2855
 mapping_engine,exceptions,22
-mapping_engine,hold_slack_ns,0.01013
+mapping_engine,hold_slack_ns,0.010206
 mapping_engine,max_delays_ns,6.176
 mapping_engine,period_ns,1.176
-mapping_engine,power_mw,264.67
-mapping_engine,setup_slack_ns,0.126102
-mapping_engine,synth_cells,22956
-mapping_engine,timed_endpoints,52366
-mapping_engine,wire_length_um,495344
+mapping_engine,power_mw,265.339
+mapping_engine,setup_slack_ns,0.164837
+mapping_engine,synth_cells,20813
+mapping_engine,timed_endpoints,52360
+mapping_engine,wire_length_um,506662
 mapping_slice,bench_desc_per_cycle,1
 mapping_slice,bench_fill_moves_per_insert,0.427
 mapping_slice,bench_fill_sram_cycles_per_insert,2.635
@@ -26,15 +26,15 @@ mapping_slice,bench_hit_latency_cycles,15
 mapping_slice,bench_hot_desc_per_cycle,1
 mapping_slice,bench_hot_pair_desc_per_cycle,1
 mapping_slice,bench_storm_desc_per_cycle,0.3116
-mapping_slice,cell_area_um2,5256.51
+mapping_slice,cell_area_um2,5315.96
 mapping_slice,core_area_um2,24864.6
 mapping_slice,die_area_um2,25560.1
 mapping_slice,excepted_endpoints,0
 mapping_slice,exceptions,5
-mapping_slice,hold_slack_ns,0.009448
+mapping_slice,hold_slack_ns,0.010412
 mapping_slice,period_ns,1.176
-mapping_slice,power_mw,57.7755
-mapping_slice,setup_slack_ns,0.078596
+mapping_slice,power_mw,57.843
+mapping_slice,setup_slack_ns,0.07425
 mapping_slice,synth_cells,24317
 mapping_slice,timed_endpoints,48332
-mapping_slice,wire_length_um,304821
+mapping_slice,wire_length_um,305806
