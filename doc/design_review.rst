@@ -456,3 +456,72 @@ Found in layout and test
        cycle.
      - Gate-level scan test, bad inputs ``scan-protocol-fails``. Run R22,
        and the bad inputs on its build.
+
+Review of the spare cells
+-------------------------
+
+A review of the change that adds spare cells (Release 1.1) found three
+cases in the flow as it stood; the flow was then built with the fixes. It
+left two questions open, which the sign-off command answers on the layouts
+with spares: whether equivalence accepts spare registers that have no
+counterpart in the RTL, and whether DRC and LVS accept tie cells whose nets
+stay inside a group and cells whose outputs are open. Run R27 answered both
+(record *R27: spare cells at both levels*): the command's equivalence check
+passed at both levels with the 36 spare registers of each slice and the 102
+of the top in the layout and none in the RTL, and its DRC and LVS checks
+passed at both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - S1
+     - high
+     - The flow swaps every register for its scan twin, orders every scan
+       register into a chain by place and registers the clock of every scan
+       register at the top. A spare register would be swapped, moved off
+       its place, and stitched into a chain whose shift then stops at it,
+       since its data input is tied and its output open.
+     - Swapping, stitching, the top's segment list and the top's clock
+       registration skip the prefix ``spare_``. The floorplan and scan
+       check counts spare registers apart and fails on one that has a scan
+       input or on a group that is not whole.
+     - Floorplan and scan check on the slice's placement, bad input
+       ``slice-check-fails`` (a spare register swapped for its scan twin);
+       gate-level scan shift of every chain at both levels. Run R27, and
+       the bad input on its build.
+   * - S2
+     - high
+     - A spare register whose clock is tied counts as an unclocked register
+       and its data pin as an unconstrained endpoint, which CI and the
+       sign-off command's ``constrained`` check fail; and a later change
+       could not use it at 850 MHz without a new clock wire into the frozen
+       tree.
+     - Spare registers are clocked by ``clk`` (*Mapping engine
+       specification*, Spare cells): near registers, on the nearest leaf
+       net once the tree is built, else as sinks of the tree builder. The
+       floorplan and scan check fails on a spare register without a clock
+       net.
+     - Sign-off ``constrained`` and ``clocks`` at both levels; the project's
+       clock slew and skew measurements; floorplan and scan check, bad
+       input ``slice-check-fails`` (a spare register's clock removed). Run
+       R27, and the bad input on its build.
+   * - S3
+     - medium
+     - The floorplan check's starting utilization (53.32%, within half a
+       point of 53%) counts every cell in the rows. Spare cells, 0.21% of
+       the slice's core, would enter it and move it, while their own share
+       would be seen nowhere.
+     - The check leaves the prefix ``spare_`` out of the starting
+       utilization and reports the spares' share of the core on its own
+       line, with a limit of 1%. The plan's utilization stays that of the
+       design's own cells, with the share beside it.
+     - Floorplan and scan check on the slice's floorplan (53.32%, spares
+       0.21% of the core). Run R27. Counting the spares in would stay
+       within the half-point tolerance, so no bad input shows this case
+       failing; the check's two lines show the split.

@@ -528,6 +528,72 @@ check passed. The items below lie outside those checks.
   ``tck`` into ``clk`` (run R22, flat timing, reported without a verdict). Power in ``bist``
   is not measured.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for metal-only changes (design and
+reasons in *Mapping engine specification*, Spare cells). Figures from run
+R27.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Cell (regular threshold voltage)
+     - In a group
+     - ``mapping_slice`` (each of 4)
+     - ``mapping_engine``, own band
+   * - ``NAND2x1``, ``NOR2x1``, ``BUFx2``, ``AO21x1``, ``AO32x1``,
+       ``OA21x2``, ``OA332x1``, ``XOR2x2``
+     - 1 each
+     - 36 each
+     - 102 each
+   * - ``INVx1``
+     - 2
+     - 72
+     - 204
+   * - ``AO22x1`` (with an inverter on the select: the multiplexer)
+     - 1
+     - 36
+     - 102
+   * - ``DFFHQNx1`` (register, no scan)
+     - 1
+     - 36
+     - 102
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - 36 each
+     - 102 each
+   * - Groups, cells, area
+     - 14 cells
+     - 36, 504, 53.0 um2 (0.36% of the rows)
+     - 102, 1,428, 150.2 um2 (0.32% of the rows)
+
+Rules for a change that uses them:
+
+- Every point of the standard-cell rows lies within 20 um (Manhattan) of a
+  group's centre; groups stand on a staggered lattice of 19 um. A spare x1
+  gate with 20 um of wire on each side adds about 66 ps to a path at the slow
+  corner, without a new buffer.
+- Spare cells carry the prefix ``spare_`` and the name of their group
+  (``spare_gNN_KIND``). They are ``LOCKED`` and under ``dont_touch``: a change
+  lifts ``dont_touch`` from the cells it uses for its edits only, leaves them
+  locked, and gives it back.
+- Each group's inputs are tied, in turn, to its own ``TIEHIx1`` and
+  ``TIELOx1`` (nets ``spare_gNN_tiehi_net`` and ``_tielo_net``), never to a
+  rail. An input that a change uses leaves its tie net for its new net; unused
+  inputs stay tied and unused outputs stay open.
+- Spare registers are on no scan chain, so a register added by a metal change
+  is not scanned. Each is clocked by ``clk`` at about its neighbours'
+  latency: in each slice 34 of the 36 are on the leaf net of the tree nearest
+  to them, and the other 2 and all 102 of the top are sinks of the tree,
+  balanced with the registers. The clock tree stays as it is when a spare
+  register is used.
+- ``LEVEL_spares.txt`` of the hand-off lists every spare cell with its cell,
+  lower-left location and orientation. The top's list then names the groups
+  within 20 um of a register of the test access port, nearest first, with
+  the nearest register of its data shift register.
+
 Hand-off views
 --------------
 
@@ -569,7 +635,9 @@ final database and its extracted parasitics.
        as traced on the hand-off netlist and shifted in simulation.
    * - ``LEVEL_spares.txt``
      - Every spare cell with its cell, lower-left location in um and
-       orientation, from the final database.
+       orientation, from the final database; in the top's, then the groups
+       within the spare reach of the test access port's registers, nearest
+       first (Spare cells).
    * - ``MANIFEST.txt``, ``SHA256SUMS``
      - Every view with its size and SHA-256 sum, the commit and run it was
        built from, every file in which the checkout differed from that

@@ -837,10 +837,10 @@ Clock budget
 Insertion delay must be at most 600 ps and skew at most 100 ps across the
 hierarchy, measured on flat timing. The plan was about 250 ps of trunk and
 200 ps inside a slice, which leaves 150 ps of the insertion limit. The layouts
-of R22 give the following at the slow corner (trunk report of the top and the
+of R27 give the following at the slow corner (trunk report of the top and the
 project's clock measurement on both levels' extracted wires).
 
-.. list-table:: Core clock budget, slow corner (run R22)
+.. list-table:: Core clock budget, slow corner (run R27)
    :header-rows: 1
    :widths: 46 22 32
 
@@ -849,43 +849,41 @@ project's clock measurement on both levels' extracted wires).
      - Measured
    * - Trunk, ``clk`` pin to a slice's clock pin
      - about 250 ps
-     - 245.2 to 247.0 ps
+     - 246.2 to 249.9 ps
    * - Inside a slice, clock pin to its registers
      - about 200 ps
-     - 163.4 to 207.1 ps
+     - 160.2 to 213.3 ps
    * - Slice registers
      -
-     - 408.6 to 454.1 ps by the slice's view, 464.4 ps latest on flat timing
+     - 406.4 to 463.2 ps by the slice's view, 473.8 ps latest on flat timing
    * - Top registers
      - to match the slices
-     - 391.2 to 443.3 ps, mean 425.8 ps
+     - 398.1 to 453.2 ps, mean 436.1 ps
    * - Insertion, latest late arrival (rise / fall)
      - at most 600 ps
-     - 464.4 / 488.4 ps, and 319.6 / 343.5 ps at the fast corner
+     - 473.8 / 499.0 ps, and 330.6 / 356.8 ps at the fast corner
    * - Skew (rise / fall)
      - at most 100 ps
-     - 67.5 / 73.6 ps, and 56.3 / 63.8 ps at the fast corner
+     - 70.8 / 71.4 ps, and 57.6 / 67.4 ps at the fast corner
 
 Skew is the spread of the pins' latencies, each taken midway between its
 early and its late arrival, over every register and macro clock pin of both
-levels. The spread from the earliest early arrival to the latest late one
-applies the 5% derates in opposite directions to the two ends of the common
-trunk. It is reported, 129.2 / 136.9 ps (rise / fall, run R22), and not
-judged.
+levels, spare registers included. The spread from the earliest early arrival
+to the latest late one applies the 5% derates in opposite directions to the
+two ends of the common trunk. It is reported, 131.4 / 136.0 ps (rise / fall,
+run R27), and not judged.
 
 Clock-path transition is limited to 100 ps in every mode and corner, about a
 third of the data limit of 320 ps and under a tenth of the core period, so
 that the registers' and macros' timing tables are read in their dense range.
 The trees aim at 60 ps. The project's clock-slew check, which reads every
-one of the 45,980 pins of both levels' clock trees, found at most 88.2 ps at the slow
-corner and 70.7 ps at the fast one in every mode (run R22). The sign-off
-command's clock check read 37.0 ps in the slice and 36.4 ps at the top at the
-typical corner, and the top's largest clock-pin slew over all corners was
-56.4 ps.
+one of the 45,702 pins of both levels' clock trees, found at most 95.4 ps at
+the slow corner (at a buffer of a gated branch of the top's log arbiter) and
+79.7 ps at the fast one in every mode (run R27).
 
 ``ring_clk`` and ``tck`` have small trees near their pins on the south edge.
-At the slow corner their registers see 209.1 to 225.3 ps and 203.4 to
-214.4 ps of insertion (run R22).
+At the slow corner their registers see 171.5 to 188.3 ps and 176.6 to
+187.0 ps of insertion (run R27).
 
 Floorplan
 ---------
@@ -918,6 +916,100 @@ are routed on M1 to M7, and M8 and M9 carry the supply mesh.
 
 Placement met setup timing at both levels, with a worst slack of +0.112 ns in
 the slice (run R04) and +0.124 ns at the top (run R05) *(estimate)*.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of spare cells, so that a logic fix found after the
+base layers are fixed can be made in metal only. Spares change no function:
+every input is tied, every output is open.
+
+*Mix.* Each group holds 14 regular-threshold cells: ``NAND2x1``, ``NOR2x1``,
+two ``INVx1``, ``BUFx2``, ``AO21x1``, ``AO32x1``, ``OA21x2``, ``OA332x1``,
+``AO22x1``, ``XOR2x2``, ``DFFHQNx1``, ``TIEHIx1`` and ``TIELOx1``. The mix
+follows what the routed netlists are made of (Release 1.0.1, run R22): in the
+slice ``AO32x1`` (2,700), ``INVx1`` (2,368), ``OA332x1`` (1,874), ``AO332x1``
+(1,399) and ``XOR2x2`` (1,192) are the most used logic cells, at the top
+``INVx1`` (6,670), ``AO32x1`` (4,114), ``NOR2x1`` (428) and ``OA332x1``
+(406); ``BUFx2`` is the buffer that repair uses most, and every register is a
+``DFFHQNx1`` until the flow swaps it for its scan twin. x1 cells are what
+most of the logic is sized as; ``OA21x2`` and ``XOR2x2`` are the kit's
+smallest of their kind. The kit has no multiplexer cell: ``AO22x1`` with one
+inverter on the select serves as one, hence the second inverter. NAND2 and
+NOR2 build any missing function. The spare register is the unscanned
+``DFFHQNx1``, since a register added by a metal change cannot join a chain
+without changing the chain's order in the test program.
+
+*Reach and pitch.* Every point of the standard-cell rows lies within 20 um
+(Manhattan) of a group's centre. With the kit's mean M2 to M4 wire (34 ohm
+and 0.176 fF a micron) at the slow corner, a spare ``NAND2x1`` wired into a
+path with 20 um of wire on its input and 20 um on its output puts out a
+68 ps transition and adds about 66 ps to the path, within the data
+transition limit and without a new buffer; a change on a path with less
+than that slack needs a spare gate nearer the path, and the hand-off lists
+every group's place for that choice. The groups stand on a staggered
+(diamond) lattice with a step of 19 um, 0.95 of the reach, so that a group
+moved by a few sites to a free place still overlaps its neighbours; of eight
+offsets of the lattice the flow keeps the one that needs the fewest groups,
+then adds a group wherever a sample of the rows, one every micron along each
+row's middle, is still further than the reach from every group. At the top,
+the first groups stand beside the pins of each register file of the reorder
+buffer and the log queue and at the test port's pins.
+
+*Share.* The slice holds 36 groups (504 cells, 53.0 um2), 0.36% of its rows'
+14,696 um2, and the top 102 groups (1,428 cells, 150.2 um2), 0.32% of its
+rows' 47,530 um2 (run R27). The outline and the utilization figures of
+*Outline and utilization* stay those of the design's own cells: the
+floorplan check leaves the spare prefix out of the starting utilization and
+reports the spares' share on its own line.
+
+*Placement and protection.* The flow places the groups at the floorplan
+stage, before global placement, from a query of the rows, the macros with
+their halos, and the placement blockages, never from typed coordinates. Each
+group's cells stand side by side in one row, ``LOCKED``, with the name prefix
+``spare_``. Every spare cell and tie net carries ``dont_touch``, so that
+repair, buffer removal, dead-logic removal and filling leave them. Inputs are
+tied through the group's own tie cells, in turn high and low, never directly
+to a rail. Swapping registers for scan twins, chain stitching, the top's
+segment list and the top's clock registration skip the prefix, so no spare
+register is on a scan chain.
+
+*Clocking of the spare registers.* Every spare register is clocked by
+``clk`` at about the latency of the registers around it, so that a later
+metal change can use it at 850 MHz without touching the clock tree, which a
+base-layer freeze keeps. A tied clock would leave the register unclocked, so
+that neither the flow nor sign-off could time a change through it, and
+connecting it later would add a sink to the frozen tree.
+
+- In the slice, a spare register within 40 um of a register of ``clk`` (34 of
+  the 36) is no sink of the tree builder: its clock pin leaves the net while
+  the tree is built and then joins the leaf net that has the pin nearest to
+  it (at most 28.5 um away), a leaf that already drives registers, so it sees
+  its neighbours' latency plus a short branch. Balancing all 36 as sinks
+  raised the slice's insertion delay by 30 ps, its worst clock-pin transition
+  to 94.4 ps of the 100 ps limit and took its worst setup slack in the flow
+  from 0.073 to 0.038 ns, for registers that do nothing (probe R24). The two
+  spare registers beside the north macros, 44.6 and 59.7 um from the nearest
+  register, stay sinks of the builder, since a leaf net would pull a run of
+  that length (a 44 um branch gave 74.8 ps of clock-pin transition).
+- At the top all 102 spare registers stay sinks of the builder, balanced with
+  the registers. 47 of them stand more than 40 um from every register of the
+  sparse band, and each other way failed a clock check there: hung on leaf
+  nets they pulled runs of up to 202 um (225 ps of transition behind one
+  buffer, or 142 buffers when repeated); left to the builder while the other
+  55 joined leaf nets, they pulled its first split west and the root's
+  transition to 101.5 ps; given a branch of their own padded to the
+  registers' mean arrival, the spread of arrivals at the fast corner reached
+  101.8 ps of the 100 ps skew limit and one spare register's clock-pin
+  transition 149.9 ps.
+
+*Test port.* The next metal change is expected in the test access port. The
+hand-off's spare list of the top names every group within the reach of a
+register of ``u_tap``, nearest first, with the distance to the nearest
+register of the data shift register; writing the list fails if no group is
+within the reach. The spare registers there are on ``clk`` too: a change in
+the ``tck`` domain takes the spare gates, and a register of that domain
+would need a spare register's clock moved in metal, outside the frozen tree.
 
 Power
 -----
