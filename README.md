@@ -15,6 +15,47 @@ The specification is [doc/plan.rst](doc/plan.rst), the port and register
 reference [doc/interface.rst](doc/interface.rst), and the integration notes
 [doc/integration.rst](doc/integration.rst).
 
+## Release 1.1 (candidate, not yet released)
+
+Commits after Release 1.0.1 add groups of spare cells to both levels, for
+metal-only changes: 36 groups of 14 regular-threshold cells in each slice and
+102 in the top's band, each group with its own tie cells, placed from a query
+of the rows before placement, locked and protected, on no scan chain, and
+every spare register clocked by `clk` (design in *Mapping engine
+specification*, Spare cells; rules in the integration notes, Spare cells).
+The RTL is unchanged.
+
+Run R27, one `make signoff` from a clean checkout of commit 57b0553 with an
+empty build folder, unattended, passed end to end: slice SIGNOFF PASS (27
+checks), top SIGNOFF PASS (28 checks, DRC included), every own check passed
+("every step ran"). Its record is
+[runs/r27_spare_cells.rst](runs/r27_spare_cells.rst), with the before-and-after
+table against Release 1.0.1 and the pictures with the spare groups
+(`runs/pictures/*_spares.png`). **Open:** the release runs (`--release`) on
+R27's build: the top's was started after R27 and the slice's is still to
+run; until both pass, 1.1 is not released and Release 1.0.1 below stays the
+released design.
+
+Changes since 1.0.1:
+
+- spare cell groups at both levels (share of the rows: 0.36% slice, 0.32%
+  top; the slice's starting utilization stays 53.32%, the spares' share on
+  its own line), a hand-off view listing every spare cell and, at the top,
+  the groups nearest the test port's registers;
+- in the slice, spare registers within 40 um of a register join the nearest
+  leaf net of the clock tree instead of being balanced by the builder (the
+  probe with all of them balanced lost 30 ps of insertion and closed at
+  0.038 ns in the flow, R27 at 0.071 ns); at the top they stay balanced, as
+  every other way failed a clock check there;
+- the top's input nets are held from their pin to their buffer, since setup
+  repair had removed a port buffer (run R25's electrical failure), and the
+  top's register branch is padded with `BUFx12f`, since its last pad drives
+  the register tree's root net (121.7 ps of clock slew with `BUFx4f`);
+- the floorplan check's bad inputs cover a spare register swapped for its
+  scan twin and one without a clock; the hand-off manifest's spare count
+  is checked against each list's header (fixed after R27, whose manifest
+  counted 1,444 spare cells at the top for 1,428).
+
 ## Release 1.0.1
 
 **Release 1.0.1** is the design of commit 522e53e as run R22 built and judged
@@ -68,26 +109,28 @@ record is [runs/r20_clean_signoff.rst](runs/r20_clean_signoff.rst).
 
 ## Targets and measured results
 
-All figures from run R22 (commit 522e53e, clean checkout).
+All figures from run R27 (commit 57b0553, clean checkout, spare cells in
+both levels); Release 1.0.1's are in its record, run R22.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV | 1.176 ns | slice setup +0.079 ns, top +0.126 ns, every mode | sign-off |
-| hold, also at FF | 0 ns | slice +0.009 ns, top +0.010 ns | sign-off |
+| core clock at SS, 0.63 V, 100 C, OCV | 1.176 ns | slice setup +0.074 ns, top +0.165 ns, every mode | sign-off |
+| hold, also at FF | 0 ns | slice +0.010 ns, top +0.010 ns | sign-off |
 | uncertainty | 35 ps setup, 8 ps hold | as constrained; the sdc check passes | sign-off |
-| flat timing across the hierarchy, every mode, SS and FF | 0 ps | setup +81.9 ps, hold +10.9 ps | own |
-| `scan_en` to every scan enable pin in shift, both edges, under the scan protocol | 0 ps | setup +3,960.9 ps (the test port's two falling-edge registers +9,306.4 ps at their edge under the protocol), hold +92.6 ps, all 38,238 pins | own |
-| scan capture cycle, each clock domain alone, SS and FF | 0 ps | setup +434.0 ps, hold +10.9 ps | own |
-| clock-path transition, every mode and corner | 100 ps | 88.2 ps (slow), 70.7 ps (fast) | own |
-| core insertion delay | at most 600 ps | 464.4 / 488.4 ps (slow, rise / fall) | own |
-| core skew across the hierarchy | at most 100 ps | 67.5 / 73.6 ps slow, 56.3 / 63.8 ps fast | own |
-| SLVT share | at most 28% | 3.55% | own |
-| slice outline | 1:1.4, 53% | 1:1.3999, 53.32% | own |
+| flat timing across the hierarchy, every mode, SS and FF | 0 ps | setup +101.8 ps, hold +11.0 ps | own |
+| `scan_en` to every scan enable pin in shift, both edges, under the scan protocol | 0 ps | setup +3,986.1 ps (the test port's two falling-edge registers +9,284.5 ps at their edge under the protocol), hold +67.3 ps, all 38,238 pins | own |
+| scan capture cycle, each clock domain alone, SS and FF | 0 ps | setup +500.5 ps, hold +11.0 ps | own |
+| clock-path transition, every mode and corner | 100 ps | 95.4 ps (slow), 79.7 ps (fast) | own |
+| core insertion delay | at most 600 ps | 473.8 / 499.0 ps (slow, rise / fall) | own |
+| core skew across the hierarchy | at most 100 ps | 70.8 / 71.4 ps slow, 57.6 / 67.4 ps fast | own |
+| SLVT share | at most 28% | 3.93% | own |
+| slice outline | 1:1.4, 53% | 1:1.3999, 53.32% (spare cells 0.21% of the core, apart) | own |
+| spare cells | a small share of each level's rows | slice 504 (0.36%), top 1,428 (0.32%) | own |
 | die area at RTL freeze | slice 25,800 um2, top 170,700 um2 | 25,560 and 169,023 um2 | sign-off goals |
 | top outline and channels | about 2:1, at most 10 um | 1.9989:1, 8.856 um | own |
 | static drop, slice share | 0.4% | 0.26% VDD, 0.39% VSS (workload) | sign-off |
-| static drop, top share | 2.0% | 1.49% VDD, 1.43% VSS (workload, slices included) | sign-off |
-| static drop, both levels at 1.25x the worse of storm and shift | 3% | 2.19% VDD, 2.27% VSS | own, from sign-off's drop runs |
+| static drop, top share | 2.0% | 1.50% VDD, 1.43% VSS (workload, slices included) | sign-off |
+| static drop, both levels at 1.25x the worse of storm and shift | 3% | 2.20% VDD, 2.27% VSS | own, from sign-off's drop runs |
 | throughput | at least 1.0 descriptor a cycle | 1.0 (workload), 1.0 (busy server), 1.0 (busy pair) | sign-off bench |
 | hit latency | at most 16 cycles | 15 | sign-off bench |
 | fill cap: insert cost over the last eighth of the fill | at most 8 SRAM cycles | 2.635 (0.427 moves an insert) | sign-off bench |
@@ -99,31 +142,43 @@ All figures from run R22 (commit 522e53e, clean checkout).
 
 ## Status
 
-Figures and verdicts below come from run R22: one `make signoff` from a clean
-checkout of commit 522e53e with an empty build folder, unattended from start
-to end (1 h 50 min). Its record is
-[runs/r22_scan_protocol.rst](runs/r22_scan_protocol.rst); the run table is
+Figures and verdicts below come from run R27: one `make signoff` from a clean
+checkout of commit 57b0553 (spare cells in both levels) with an empty build
+folder, unattended from start to end (about 1 h 41 min). Its record is
+[runs/r27_spare_cells.rst](runs/r27_spare_cells.rst); the run table is
 [runs/README.rst](runs/README.rst), and short excerpts of the sign-off reports
-are in `runs/excerpts/`.
+are in `runs/excerpts/` (`*_whole.txt` are R27's, `*_release.txt` R23's for
+Release 1.0.1).
 
-- The slice is **signed off**: the sign-off command's whole run ended in
-  SIGNOFF PASS (27 checks).
-- The top is **signed off**: the sign-off command's whole run ended in
-  SIGNOFF PASS (28 checks), DRC included.
+- The slice is **signed off** at 57b0553: the sign-off command's whole run
+  ended in SIGNOFF PASS (27 checks).
+- The top is **signed off** at 57b0553: the sign-off command's whole run
+  ended in SIGNOFF PASS (28 checks), DRC included.
 - Every own check passes on the final layouts: gate-level scan, load,
   capture and unload under the scan protocol, reset and memory test; flat
   timing in every mode and in the scan capture cycle at both corners,
   `scan_en` included; clock, slew, SLVT, outline and drop budget; the
   hand-off check. `make signoff` ended with "every step ran".
-- Version 1.0.1 is released on these figures (Release 1.0.1 above). The
-  release runs came after R22, since the command's release runs compare
-  figures with a record that a run of its own has written.
+- **Open:** the release runs of R27's build. Until both levels' release
+  runs pass, the released design is Release 1.0.1 (commit 522e53e, runs R22
+  and R23), which carries no spare cells.
+- Commits after 57b0553 change documents, run records and the hand-off
+  manifest's spare count (eb0818b); no layout step.
 
 **RTL freeze.** The RTL is frozen at commit aded4cb, whose change held the
 `STATUS` busy bit in the cycle after the commit handshake, a fault found by
 the bench's back-to-back `STATUS` reads. No RTL has changed since.
 
 Open or known weaknesses:
+
+- spare cells: the worst clock-path transition at the slow corner is 95.4 ps
+  of the 100 ps limit (R22: 88.2 ps), at a buffer of a gated branch of the
+  top's log arbiter, not analysed; the top's 102 spare registers are
+  balanced sinks of its tree (47 of them more than 40 um from any register),
+  and the top carries 485 more hold buffers than in R22, not analysed; the
+  slice's spare registers on leaf nets sit up to 28.5 um from their leaf's
+  nearest pin. Whether a metal change can use the spares as planned is
+  shown by no change yet;
 
 - the test port's two falling-edge registers meet `scan_en` only under the
   scan protocol; a test program that changes `scan_en` outside a dead
