@@ -282,6 +282,12 @@ unattended, about 1 h 41 min from start to end, exit 0 with "every step ran"
 - ``--record`` rewrote ``runs/signoff.csv`` with R27's figures, committed
   with this record; the manifest names commit 57b0553 with that file as the
   one, explained, difference.
+- On R27's build, ``make slice-check-fails`` made the floorplan and scan
+  check fail on each of its four bad inputs (a turned way; an unlocked
+  spare cell; a spare register swapped for its scan twin, which also broke
+  its group's whole-group and tie counts; a spare register without its
+  clock). ``make gatesim-fails``, ``measure-fails`` and ``handoff-fails``
+  were not run on it: the release run had the cores.
 - The manifest's line on the spare lists counts 1,444 cells at the top: its
   count took the 16 lines of the test-port section as cells (the list holds
   1,428). Commit eb0818b, after R27, counts the cell lines only and fails

@@ -243,7 +243,7 @@ Other targets:
 | `make handoff` | for both levels: GDS (the top's with the slices merged), LEF, Liberty at three corners, the netlist with and without physical-only cells, SPEF, self-contained SDC per mode (func, bist, shift and the scan capture cycle) and the scan chains' order, with a manifest of sizes, checksums, commit, run and every file in which the checkout differs from the commit, in `build/handoff/`; the views are checked against the manifest, and any unexplained difference from the commit fails (`make handoff-fails` shows the check failing) |
 | `make gatesim` | own gate-level checks: scan shift through every chain under the scan protocol, with a monitor of `scan_en` and, at the engine, seven load, capture and unload patterns of the test port, four-state reset, March C- through the test port |
 | `make measure` | own measurements: flat timing of both levels in every mode and in the scan capture cycle at both corners (with `scan_en` timed to every scan enable pin in shift), clock insertion and skew across the hierarchy, clock-tree slew against the constraints' clock-path limit, SLVT share, outlines and channels, and the drop budget |
-| `make measure-fails`, `make gatesim-fails` | each own check on a bad input, which it must fail |
+| `make measure-fails`, `make gatesim-fails`, `make slice-check-fails` | each own check on a bad input, which it must fail (the last: the floorplan and scan check on a turned way, an unlocked spare cell, a spare register swapped for its scan twin and one without its clock) |
 | `make model` | the protocol models (outside CI) |
 
 The project needs the installed design tools listed, with the step that each
