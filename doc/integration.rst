@@ -656,3 +656,12 @@ out of ``LEVEL.v`` are 2,851 taps, 17,634 fill and 37,059 decap cells in the
 slice and 5,119 taps, 19,763 fill and 144,446 decap cells in the top.
 ``mapping_engine_func.sdc`` and ``mapping_engine_bist.sdc`` are identical,
 since the top's constraints treat the two modes alike.
+
+The hand-off of run R27 (commit 57b0553, spare cells in both levels) holds
+28 views, 14 a level, the spare lists added; its manifest names the commit
+with the run table as the one, explained, difference. The physical-only
+cells left out of ``LEVEL.v`` are 2,851 taps, 17,525 fill and 36,663 decap
+cells in the slice and 5,119 taps, 19,947 fill and 143,897 decap cells in
+the top. Its manifest counts 1,444 spare cells at the top, taking the 16
+lines of the test-port section for cells; the list holds 1,428, and the
+manifest script counts them so from commit eb0818b on.
