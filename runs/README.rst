@@ -321,3 +321,13 @@ marks a figure that the stage does not give.
      - 0 beyond stock rules at both levels
      - slice 24,865, top 157,890
      - `r27_spare_cells.rst`
+   * - R28
+     - top
+     - release run (--release) on the build of R27: SIGNOFF PASS (29 checks); the slice's release run not yet run
+     - top +0.165
+     - 0
+     - top +0.010
+     - \-
+     - 0 beyond stock rules
+     - as R27
+     - `r27_spare_cells.rst`

@@ -427,4 +427,12 @@ Questions the review left open
 Release runs
 ------------
 
-FILLED
+R28, ``signoff run signoff/mapping_engine.toml --release -j 14 --out
+build/signoff/release_engine`` on R27's build, started after R27 ended, in a
+folder of its own: **SIGNOFF PASS**, 29 checks, about 50 min
+(``runs/excerpts/mapping_engine_release_r28.txt``).
+
+The slice's release run on the same build was not run in this session: it
+needs about 22 min more, after which the session would have had no time to
+land. Until it passes, Release 1.1 is a candidate and Release 1.0.1 stays the
+released design.

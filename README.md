@@ -31,10 +31,11 @@ checks), top SIGNOFF PASS (28 checks, DRC included), every own check passed
 ("every step ran"). Its record is
 [runs/r27_spare_cells.rst](runs/r27_spare_cells.rst), with the before-and-after
 table against Release 1.0.1 and the pictures with the spare groups
-(`runs/pictures/*_spares.png`). **Open:** the release runs (`--release`) on
-R27's build: the top's was started after R27 and the slice's is still to
-run; until both pass, 1.1 is not released and Release 1.0.1 below stays the
-released design.
+(`runs/pictures/*_spares.png`). The top's release run on R27's build
+(`--release`, run R28) ended in SIGNOFF PASS (29 checks;
+`runs/excerpts/mapping_engine_release_r28.txt`). **Open:** the slice's
+release run on the same build has not been run; until it passes, 1.1 is not
+released and Release 1.0.1 below stays the released design.
 
 Changes since 1.0.1:
 
@@ -159,9 +160,10 @@ Release 1.0.1).
   timing in every mode and in the scan capture cycle at both corners,
   `scan_en` included; clock, slew, SLVT, outline and drop budget; the
   hand-off check. `make signoff` ended with "every step ran".
-- **Open:** the release runs of R27's build. Until both levels' release
-  runs pass, the released design is Release 1.0.1 (commit 522e53e, runs R22
-  and R23), which carries no spare cells.
+- The top's release run on R27's build passed (run R28, 29 checks).
+  **Open:** the slice's release run on that build. Until it passes, the
+  released design is Release 1.0.1 (commit 522e53e, runs R22 and R23), which
+  carries no spare cells.
 - Commits after 57b0553 change documents, run records and the hand-off
   manifest's spare count (eb0818b); no layout step.
 
