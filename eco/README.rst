@@ -1,0 +1,41 @@
+Revision B
+==========
+
+Revision B is a metal-only change of Release 1.1: the identification value of the test port goes
+from ``32'h1A5E_1001`` (version 1) to ``32'h2A5E_1001`` (version 2). ``rtl/`` stays Release 1.1's RTL.
+
+Files
+-----
+
+``revision_b.patch``
+   The change, as a patch to a copy of the sources: the package's ``IDCODE`` and the top bench's
+   expected value ``IDCODE_VALUE``, the only bench line that must know the value (the gate-level
+   benches take it as a parameter). ``make revision-b-src`` copies ``rtl/`` and the top bench to
+   ``build/revision_b/src``, applies the patch there and writes a design description naming the copy,
+   which revision B's sign-off configuration reads (``signoff/mapping_engine_revb.toml``).
+
+``release_1.1.sha256``
+   The SHA-256 of both levels' final database, DEF and GDS of Release 1.1 (run R27). Before the ECO
+   stage runs, ``scripts/check_base.sh`` compares the rebuilt base with it and stops on a missing or
+   differing file (``make revision-b-base``; ``make revision-b-base-fails`` shows it failing on a DEF
+   with one line more).
+
+How revision B is built
+-----------------------
+
+``flow/revision_b.mk`` holds the stages, each in ``build/revision_b``:
+
+1. the revised sources, and their synthesis as the reference netlist for equivalence only;
+2. the logic derivation (``scripts/eco_derive.py``) on the base's routed netlist: the registers whose
+   captured value changes, the truth table of every net of their input cones, and the smallest edit
+   that gives each revised function, written as named edits (``build/revision_b/eco/edits.txt``);
+3. the ECO stage (``flow/revision_b/eco.tcl``) on a copy of the base's routed top: the spare group is
+   chosen by query, the edits are made, and no cell is added, removed, moved or resized;
+4. the changed nets routed in a scratch session with every other wire held as special wires
+   (``flow/revision_b/route.tcl``), on the lowest metal range that routes them cleanly, and their
+   wiring spliced into the patched DEF (``scripts/def_splice.py``, which checks that nothing else
+   differs from the base);
+5. the database, parasitics, netlist and reports as the base's finish stage writes them, and the GDS
+   with Release 1.1's slices.
+
+The base's databases are never written: they are the start of the sign-off's frozen check.
