@@ -6,6 +6,7 @@ include flow/mapping_slice.mk
 include flow/mapping_engine.mk
 include model/model.mk
 include tools/checks.mk
+include flow/revision_b.mk
 include flow/handoff.mk
 
 SIGNOFF ?= signoff

@@ -1,0 +1,121 @@
+# revision B of the top, a metal-only change made with the spare cells of Release 1.1: the revised
+# sources, the check of the rebuilt base against Release 1.1's checksums, the reference netlist for
+# equivalence, and the ECO stage on a copy of the base's routed top, to revision B's final database,
+# DEF, netlist, parasitics and GDS in a build folder of its own
+# included by the top-level Makefile after the levels' stage rules; paths count from the repository's
+# root. Each stage is redone when the content of its inputs changes (content_stamp of tools/tools.mk).
+# The base's stages are never rebuilt here: every ECO stage first checks the base against
+# eco/release_1.1.sha256, and the base's databases stay as they are (the frozen check's start).
+
+REVB_BUILD ?= build/revision_b
+REVB_SRC := $(REVB_BUILD)/src
+REVB_ECO := $(REVB_BUILD)/eco
+REVB_PATCH := eco/revision_b.patch
+REVB_RELEASE_SUMS := eco/release_1.1.sha256
+# metal ranges that the changed nets may take, lowest first; the first that routes them cleanly is used
+REVB_LAYER_TRIES := M2-M3 M2-M4 M2-M5
+
+# the revised sources: a copy of the RTL and of the top's bench with the patch applied, and a design
+# description that names them (every other file as the base's)
+REVB_COPIED := $(wildcard rtl/*.sv) tb/mapping_engine_tb.sv design.json
+$(REVB_BUILD)/src.stamp: FORCE
+	$(call content_stamp,$(REVB_COPIED) $(REVB_PATCH),)
+$(REVB_SRC)/design.json: $(REVB_BUILD)/src.stamp
+	rm -rf $(REVB_SRC); mkdir -p $(REVB_SRC)/rtl $(REVB_SRC)/tb
+	cp rtl/*.sv $(REVB_SRC)/rtl/
+	cp tb/mapping_engine_tb.sv $(REVB_SRC)/tb/
+	patch --no-backup-if-mismatch -d $(REVB_SRC) -p1 < $(REVB_PATCH)
+	grep -q "IDCODE = 32'h2A5E_1001" $(REVB_SRC)/rtl/mapping_pkg.sv
+	sed -e 's|"rtl/|"$(REVB_SRC)/rtl/|' -e 's|"tb/mapping_engine_tb.sv"|"$(REVB_SRC)/tb/mapping_engine_tb.sv"|' \
+	  design.json > $@.new
+	grep -q '"$(REVB_SRC)/tb/mapping_engine_tb.sv"' $@.new
+	mv $@.new $@
+
+REVB_TOP_RTL := $(patsubst rtl/%,$(REVB_SRC)/rtl/%,$(TOP_RTL))
+.PHONY: revision-b-src revision-b-synth revision-b-base revision-b-base-fails revision-b-eco revision-b-layout
+revision-b-src: $(REVB_SRC)/design.json
+
+# the rebuilt base must equal Release 1.1: its final databases, DEFs and GDS of both levels
+$(REVB_BUILD)/base.ok: $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.def $(SLICE_BUILD)/final.gds \
+  $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(REVB_RELEASE_SUMS) scripts/check_base.sh
+	@mkdir -p $(@D)
+	scripts/check_base.sh $(REVB_RELEASE_SUMS) build > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@cat $@.new; mv $@.new $@
+revision-b-base: $(REVB_BUILD)/base.ok
+
+# the check on a base that differs: the top's final DEF with one more comment line, the other five
+# files as built; it must fail and name that file
+revision-b-base-fails:
+	rm -rf $(REVB_BUILD)/bad_base; mkdir -p $(REVB_BUILD)/bad_base/mapping_slice $(REVB_BUILD)/bad_base/mapping_engine
+	for f in mapping_slice/final.odb mapping_slice/final.def mapping_slice/final.gds mapping_engine/final.odb \
+	  mapping_engine/final.gds; do ln -s $(abspath build)/$$f $(REVB_BUILD)/bad_base/$$f; done
+	{ cat $(TOP_BUILD)/final.def; echo '# one line more'; } > $(REVB_BUILD)/bad_base/mapping_engine/final.def
+	if scripts/check_base.sh $(REVB_RELEASE_SUMS) $(REVB_BUILD)/bad_base > $(REVB_BUILD)/bad_base.log 2>&1; then \
+	  cat $(REVB_BUILD)/bad_base.log; echo "FAIL: the base check passed a base that differs"; exit 1; fi
+	grep 'FAIL: mapping_engine/final.def' $(REVB_BUILD)/bad_base.log
+	@echo "failed as it must: $$(grep -m1 '^FAIL' $(REVB_BUILD)/bad_base.log)"
+
+# the revised RTL synthesized as the reference for equivalence only, as the base's is, with the
+# slices as hardened blocks; it is never laid out
+$(REVB_BUILD)/synth/synth.stamp: $(SLICE_LEF) $(SLICE_SLOW_LIB) $(REVB_SRC)/design.json FORCE
+	$(call content_stamp,$(REVB_TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/top.mk $(SLICE_LEF) $(SLICE_SLOW_LIB),$(REVB_TOP_RTL))
+$(REVB_BUILD)/synth/synth.v: $(REVB_BUILD)/synth/synth.stamp
+	$(call synthesize_top,$(REVB_TOP_RTL),$(TOP_SDC),$(REVB_BUILD)/synth,$(SLICE_LEF),$(SLICE_SLOW_LIB))
+revision-b-synth: $(REVB_BUILD)/synth/synth.v
+
+# logic derivation: the registers whose captured value changes, read in the base's routed netlist
+$(REVB_ECO)/derive.stamp: $(REVB_BUILD)/base.ok $(REVB_SRC)/design.json FORCE
+	$(call content_stamp,$(TOP_BUILD)/final.v rtl/mapping_pkg.sv $(REVB_SRC)/rtl/mapping_pkg.sv rtl/tap_port.sv \
+	  rtl/tap_controller.sv scripts/eco_derive.py,$(TYPICAL_LIBS))
+$(REVB_ECO)/edits.txt: $(REVB_ECO)/derive.stamp
+	$(PINNED) python3 scripts/eco_derive.py $(TOP_BUILD)/final.v rtl/mapping_pkg.sv $(REVB_SRC)/rtl/mapping_pkg.sv \
+	  rtl/tap_port.sv rtl/tap_controller.sv $@.new $(REVB_ECO)/derivation.txt $(TYPICAL_LIBS) > $(REVB_ECO)/derive.log 2>&1 \
+	  || { tail -5 $(REVB_ECO)/derive.log; exit 1; }
+	@tail -1 $(REVB_ECO)/derive.log; mv $@.new $@
+
+revb_eco_env = FLOW_DIR=flow FLOW_DESIGN=mapping_engine ECO_OUT=$(REVB_ECO) \
+  KIT_SRAM_LEFS='$(SRAM_LEFS) $(SLICE_LEF)'
+
+# the named edits on a copy of the base's routed top, with spares chosen by query
+$(REVB_ECO)/eco.stamp: $(REVB_ECO)/edits.txt FORCE
+	$(call content_stamp,$(REVB_ECO)/edits.txt $(TOP_BUILD)/final.odb flow/revision_b/eco.tcl flow/common/spares.tcl \
+	  flow/mapping_engine/config.tcl,)
+$(REVB_ECO)/patched.odb $(REVB_ECO)/patched.def $(REVB_ECO)/changed_nets.txt &: $(REVB_ECO)/eco.stamp
+	$(call layout,flow/revision_b/eco.tcl,$(REVB_ECO)/logs/eco.log,\
+	  $(revb_eco_env) FLOW_DB=$(TOP_BUILD)/final.odb ECO_EDITS=$(REVB_ECO)/edits.txt)
+
+# the changed nets routed in a scratch session with every other wire held, then spliced
+$(REVB_ECO)/route.stamp: $(REVB_ECO)/patched.def FORCE
+	$(call content_stamp,$(REVB_ECO)/patched.def $(REVB_ECO)/changed_nets.txt flow/revision_b/route.tcl \
+	  $(SLICE_LEF),$(REVB_LAYER_TRIES))
+$(REVB_ECO)/routed_changed.def: $(REVB_ECO)/route.stamp
+	$(call layout,flow/revision_b/route.tcl,$(REVB_ECO)/logs/route.log,\
+	  $(revb_eco_env) ECO_LAYER_TRIES='$(REVB_LAYER_TRIES)')
+
+$(REVB_ECO)/spliced.def: $(REVB_ECO)/routed_changed.def scripts/def_splice.py
+	$(PINNED) python3 scripts/def_splice.py $(REVB_ECO)/patched.def $< $(REVB_ECO)/changed_nets.txt $(TOP_BUILD)/final.def \
+	  $@.new > $(REVB_ECO)/splice.log 2>&1 || { cat $(REVB_ECO)/splice.log; exit 1; }
+	@cat $(REVB_ECO)/splice.log; mv $@.new $@
+
+$(REVB_ECO)/database.stamp: $(REVB_ECO)/spliced.def FORCE
+	$(call content_stamp,$(REVB_ECO)/spliced.def flow/revision_b/database.tcl $(SLICE_LEF),)
+$(REVB_ECO)/spliced.odb: $(REVB_ECO)/database.stamp
+	$(call layout,flow/revision_b/database.tcl,$(REVB_ECO)/logs/database.log,$(revb_eco_env))
+revision-b-eco: $(REVB_ECO)/spliced.odb
+
+# final database, DEF, netlist, parasitics and reports, as the base's finish stage writes them
+$(REVB_BUILD)/finish.stamp: $(REVB_ECO)/spliced.odb $(SLICE_TYPICAL_LIB) $(SLICE_FAST_LIB) FORCE
+	$(call content_stamp,$(REVB_ECO)/spliced.def $(TOP_SDC) $(TOP_CORNERS_SETUP) $(TOP_FLOW)/finish.tcl,$(TOP_FINAL_CORNERS))
+$(REVB_BUILD)/final.odb $(REVB_BUILD)/final.def $(REVB_BUILD)/final.v $(REVB_BUILD)/final.spef &: $(REVB_BUILD)/finish.stamp
+	@mkdir -p $(REVB_BUILD)/reports
+	$(call layout,$(TOP_FLOW)/finish.tcl,$(REVB_BUILD)/logs/6_finish.log,\
+	  $(top_corners_env) FLOW_CORNERS='$(TOP_FINAL_CORNERS)' FLOW_DB=$(REVB_ECO)/spliced.odb \
+	  RESULTS_DIR=$(REVB_BUILD) REPORTS_DIR=$(REVB_BUILD)/reports)
+
+# GDS with Release 1.1's slices, which the change does not touch
+$(REVB_BUILD)/final.gds: SRAM_LEFS += $(SLICE_LEF)
+$(REVB_BUILD)/final.gds: CELL_GDS += $(SLICE_GDS)
+$(REVB_BUILD)/final.gds: $(REVB_BUILD)/final.def $(SLICE_GDS)
+	$(call stream,$<,$@,mapping_engine,$(REVB_BUILD)/logs/stream.log)
+
+revision-b-layout: $(REVB_BUILD)/final.gds $(REVB_BUILD)/synth/synth.v
