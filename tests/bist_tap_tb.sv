@@ -4,6 +4,8 @@ module bist_tap_tb;
 
   // ways of the netlist under test; the build gives it where the netlist predates the package
   parameter int WAYS = mapping_pkg::WAYS;
+  // identification code expected at the port; revision B's netlist reads 32'h2A5E_1001
+  parameter logic [31:0] IDCODE = 32'h1A5E_1001;
 
   localparam real CLK_NS = 1.176;
   localparam real RING_NS = 5.0;
@@ -22,7 +24,6 @@ module bist_tap_tb;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_BIST_CTRL = 4'b1000;
   localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
-  localparam logic [31:0] IDCODE = 32'h1A5E_1001;
 
   logic         clk;
   logic         rst_n;
@@ -85,6 +86,12 @@ module bist_tap_tb;
       return $sformatf("slice %0d reverse way %0d", flag / SLICE_MACROS, macro - WAYS);
     end
     return $sformatf("top %s", tops[flag - 4 * SLICE_MACROS]);
+  endfunction
+
+  function automatic string hex32(logic [31:0] value);
+    string digits;
+    digits = $sformatf("%h", value);
+    return {"32'h", digits.toupper()};
   endfunction
 
   // test port: tms and tdi change on the falling edge, tdo is read on the rising edge
@@ -172,7 +179,7 @@ module bist_tap_tb;
     // the identification register shows the port working before the run
     tap_data(32, '0, value);
     if (value[31:0] !== IDCODE) begin
-      $display("IDCODE read %h, expected %h", value[31:0], IDCODE);
+      $display("IDCODE read %s, expected %s", hex32(value[31:0]), hex32(IDCODE));
       errors++;
     end
 

@@ -6,6 +6,8 @@ module scan_shift_tb;
   // 1: after the shift run, patterns of load, capture and unload, each capture cycle pulsing tck alone
   // (the engine); 0: the shift run alone (the slice, which has clk alone)
   parameter bit CAPTURE = 0;
+  // identification code of the netlist under test
+  parameter logic [31:0] IDCODE = 32'h1A5E_1001;
 
   // The tester's cycle is 10 ns and starts with the rising edge of shift_clock. A clock pin that
   // pulses in a cycle rises at its start and falls at its middle. In a shift cycle every clock pin
@@ -50,7 +52,7 @@ module scan_shift_tb;
   localparam logic [3:0] INSTRUCTION_IDCODE = 4'b0001;
   localparam logic [3:0] INSTRUCTION_BIST_STATUS = 4'b1001;
   // bit 0 of the identification code, which IEEE 1149.1 sets to 1
-  localparam logic IDCODE_BIT0 = 1'b1;
+  localparam logic IDCODE_BIT0 = IDCODE[0];
 
   logic              shift_clock;
   logic [2:0]        clock_enable;

@@ -23,9 +23,21 @@ GATESIM_FLAVOURS := $(GATESIM_BUILD)/cell_flavours.v
 GATESIM_CELLS := $(GATESIM_FLAVOURS) $(GATESIM_CELL_MODELS)
 GATESIM_MACROS := models/fakeram_256x64.v models/fakeregfile_128x64.v
 
-GATESIM_SLICE_RTL := rtl/mapping_pkg.sv rtl/clock_gate.sv rtl/sync_2ff.sv rtl/ram_256x64.sv rtl/march_bist.sv \
-  $(sort $(wildcard rtl/slice_*.sv)) rtl/mapping_slice.sv
-GATESIM_ENGINE_RTL := rtl/mapping_pkg.sv $(filter-out rtl/mapping_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# The RTL folder and the identification code that the benches expect. A revision names its patched copy
+# of the RTL and its own code.
+GATESIM_RTL ?= rtl
+GATESIM_IDCODE ?= 32'h1A5E1001
+
+GATESIM_SLICE_RTL := $(GATESIM_RTL)/mapping_pkg.sv $(GATESIM_RTL)/clock_gate.sv $(GATESIM_RTL)/sync_2ff.sv \
+  $(GATESIM_RTL)/ram_256x64.sv $(GATESIM_RTL)/march_bist.sv $(sort $(wildcard $(GATESIM_RTL)/slice_*.sv)) \
+  $(GATESIM_RTL)/mapping_slice.sv
+GATESIM_ENGINE_RTL := $(GATESIM_RTL)/mapping_pkg.sv \
+  $(filter-out $(GATESIM_RTL)/mapping_pkg.sv,$(sort $(wildcard $(GATESIM_RTL)/*.sv)))
+
+# a code as eight upper-case hex digits, from 32'hXXXX_XXXX in either case; empty if it is not one
+gatesim_hex = $(shell echo "$(1)" | sed -e "s/^32'[hH]//" -e 's/_//g' | tr a-f A-F | grep -x '[0-9A-F]\{8\}')
+# the bench parameter; a code that is not one leaves the value empty, and the run fails at elaboration
+gatesim_idcode = -G "IDCODE=32'h$(call gatesim_hex,$(1))"
 
 # ways of the netlist under test, from its macros (two a way), read when a run starts
 gatesim_ways = $(shell echo $$(( $$(grep -c '^ *fakeram_256x64 ' $(GATESIM_SLICE_NETLIST)) / 2 )))
@@ -87,7 +99,8 @@ GATESIM_SLICE_SCAN := tests/scan_shift_tb.sv tests/scan_harness_slice.sv $(GATES
   +chains=$(GATESIM_BUILD)/slice_chains.table +elements=$(GATESIM_BUILD)/slice_chains.elements
 GATESIM_ENGINE_SCAN := tests/scan_shift_tb.sv tests/scan_harness_engine.sv $(GATESIM_TOP_NETLIST) $(GATESIM_SLICE_NETLIST) \
   $(GATESIM_CELLS) $(GATESIM_MACROS) --top scan_shift_tb -G CHAINS=$(GATESIM_TOP_CHAINS) -G CAPTURE=1 \
-  +chains=$(GATESIM_BUILD)/engine_chains.table +elements=$(GATESIM_BUILD)/engine_chains.elements
+  $(call gatesim_idcode,$(GATESIM_IDCODE)) +chains=$(GATESIM_BUILD)/engine_chains.table \
+  +elements=$(GATESIM_BUILD)/engine_chains.elements
 
 scan-shift: $(GATESIM_BUILD)/slice_chains.table $(GATESIM_BUILD)/engine_chains.table $(GATESIM_FLAVOURS)
 	$(call gatesim,$(GATESIM_BUILD)/scan_shift_slice.log,SCAN SHIFT PASS,$(GATESIM_SLICE_SCAN))
@@ -98,7 +111,7 @@ xprop-reset: $(GATESIM_SLICE_NETLIST) $(GATESIM_TOP_NETLIST) $(GATESIM_FLAVOURS)
 	$(call gatesim,$(GATESIM_BUILD)/xprop_slice_rtl.log,XPROP PASS,\
 	  $(GATESIM_SLICE_RTL) tests/slice_xprop_tb.sv $(GATESIM_MACROS) $(GATESIM_CELL_MODELS) --top slice_xprop_tb)
 	$(call gatesim,$(GATESIM_BUILD)/xprop_slice_netlist.log,XPROP PASS,\
-	  rtl/mapping_pkg.sv tests/slice_xprop_tb.sv $(GATESIM_SLICE_NETLIST) $(GATESIM_CELLS) $(GATESIM_MACROS) \
+	  $(GATESIM_RTL)/mapping_pkg.sv tests/slice_xprop_tb.sv $(GATESIM_SLICE_NETLIST) $(GATESIM_CELLS) $(GATESIM_MACROS) \
 	  --top slice_xprop_tb -G WAYS=$(gatesim_ways))
 	$(call gatesim,$(GATESIM_BUILD)/xprop_engine_rtl.log,XPROP PASS,\
 	  $(GATESIM_ENGINE_RTL) tests/xprop_tb.sv $(GATESIM_MACROS) $(GATESIM_CELL_MODELS) --top xprop_tb)
@@ -108,12 +121,15 @@ xprop-reset: $(GATESIM_SLICE_NETLIST) $(GATESIM_TOP_NETLIST) $(GATESIM_FLAVOURS)
 # March C- on every macro through the test access port
 bist-rtl: $(GATESIM_CELL_MODELS)
 	$(call gatesim,$(GATESIM_BUILD)/bist_rtl.log,BIST PASS,\
-	  $(GATESIM_ENGINE_RTL) tests/bist_tap_tb.sv $(GATESIM_MACROS) $(GATESIM_CELL_MODELS) --top bist_tap_tb)
+	  $(GATESIM_ENGINE_RTL) tests/bist_tap_tb.sv $(GATESIM_MACROS) $(GATESIM_CELL_MODELS) --top bist_tap_tb \
+	  $(call gatesim_idcode,$(GATESIM_IDCODE)))
+
+GATESIM_ENGINE_TAP = $(GATESIM_RTL)/mapping_pkg.sv tests/bist_tap_tb.sv $(GATESIM_TOP_NETLIST) $(GATESIM_SLICE_NETLIST) \
+  $(GATESIM_CELLS) $(GATESIM_MACROS) --top bist_tap_tb -G WAYS=$(gatesim_ways)
 
 bist-netlist: $(GATESIM_SLICE_NETLIST) $(GATESIM_TOP_NETLIST) $(GATESIM_FLAVOURS)
 	$(call gatesim,$(GATESIM_BUILD)/bist_netlist.log,BIST PASS,\
-	  rtl/mapping_pkg.sv tests/bist_tap_tb.sv $(GATESIM_TOP_NETLIST) $(GATESIM_SLICE_NETLIST) $(GATESIM_CELLS) \
-	  $(GATESIM_MACROS) --top bist_tap_tb -G WAYS=$(gatesim_ways))
+	  $(GATESIM_ENGINE_TAP) $(call gatesim_idcode,$(GATESIM_IDCODE)))
 
 # bad inputs, each of which must fail its check: a chain register whose scan enable is tied low, one
 # whose scan input is open, a top register that loses its data input, and a macro with a stuck bit
@@ -175,7 +191,7 @@ bist-netlist-fails: $(GATESIM_SLICE_NETLIST) $(GATESIM_TOP_NETLIST) $(GATESIM_FL
 	grep -q 'written(wd_in, addr_in)' $(GATESIM_BAD)/fakeram_256x64.v
 	grep -q 'fault_macro_select.vh' $(GATESIM_BAD)/fakeram_256x64.v
 	$(call gatesim_fails,$(GATESIM_BAD)/bist_netlist.log,slice 2 reverse way 1. is 1,\
-	  rtl/mapping_pkg.sv tests/bist_tap_tb.sv $(GATESIM_TOP_NETLIST) $(GATESIM_SLICE_NETLIST) $(GATESIM_CELLS) \
+	  $(GATESIM_RTL)/mapping_pkg.sv tests/bist_tap_tb.sv $(GATESIM_TOP_NETLIST) $(GATESIM_SLICE_NETLIST) $(GATESIM_CELLS) \
 	  $(GATESIM_BAD)/fakeram_256x64.v models/fakeregfile_128x64.v --top bist_tap_tb -G WAYS=$(gatesim_ways) \
-	  '+fault_macro=u_slice2.u_reverse_table/g_way[1].u_ram/u_macro')
+	  $(call gatesim_idcode,$(GATESIM_IDCODE)) '+fault_macro=u_slice2.u_reverse_table/g_way[1].u_ram/u_macro')
 	test "$$(grep -c '^fail flag' $(GATESIM_BAD)/bist_netlist.log)" = 1
