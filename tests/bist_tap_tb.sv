@@ -24,6 +24,7 @@ module bist_tap_tb;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_BIST_CTRL = 4'b1000;
   localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
+  localparam int IDCODE_TRAILER_BITS = 8;
 
   logic         clk;
   logic         rst_n;
@@ -142,6 +143,21 @@ module bist_tap_tb;
     tap_step(1'b0, 1'b0, unused);
   endtask
 
+  // ones shifted in behind the identification register must come out exactly after its 32 bits
+  task automatic read_idcode(string where);
+    logic [SHIFT_BITS-1:0] value;
+    tap_data(32 + IDCODE_TRAILER_BITS, '1, value);
+    $display("%0.1f ns: IDCODE %s %s", $realtime, where, hex32(value[31:0]));
+    if (value[31:0] !== IDCODE) begin
+      $display("IDCODE read %s, expected %s", hex32(value[31:0]), hex32(IDCODE));
+      errors++;
+    end
+    if (value[32 +: IDCODE_TRAILER_BITS] !== '1) begin
+      $display("IDCODE is not 32 bits long: %b follows its bits", value[32 +: IDCODE_TRAILER_BITS]);
+      errors++;
+    end
+  endtask
+
   initial begin
     logic [SHIFT_BITS-1:0]  value;
     logic                   done;
@@ -175,6 +191,19 @@ module bist_tap_tb;
       end
       tap_reset();
     join
+
+    // +idcode_only: the identification register after the reset and after its instruction, and no run
+    if ($test$plusargs("idcode_only")) begin
+      read_idcode("after the TAP reset");
+      tap_instruction(IR_IDCODE);
+      read_idcode("after loading IDCODE");
+      if (errors == 0) begin
+        $display("IDCODE PASS %s after the TAP reset and after loading IDCODE", hex32(IDCODE));
+      end else begin
+        $error("IDCODE FAIL: %0d errors", errors);
+      end
+      $finish;
+    end
 
     // the identification register shows the port working before the run
     tap_data(32, '0, value);

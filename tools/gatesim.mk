@@ -24,9 +24,10 @@ GATESIM_CELLS := $(GATESIM_FLAVOURS) $(GATESIM_CELL_MODELS)
 GATESIM_MACROS := models/fakeram_256x64.v models/fakeregfile_128x64.v
 
 # The RTL folder and the identification code that the benches expect. A revision names its patched copy
-# of the RTL and its own code.
+# of the RTL, its own code, and the other revision's code, which its netlist must refuse.
 GATESIM_RTL ?= rtl
 GATESIM_IDCODE ?= 32'h1A5E1001
+GATESIM_IDCODE_OTHER ?= 32'h2A5E1001
 
 GATESIM_SLICE_RTL := $(GATESIM_RTL)/mapping_pkg.sv $(GATESIM_RTL)/clock_gate.sv $(GATESIM_RTL)/sync_2ff.sv \
   $(GATESIM_RTL)/ram_256x64.sv $(GATESIM_RTL)/march_bist.sv $(sort $(wildcard $(GATESIM_RTL)/slice_*.sv)) \
@@ -38,6 +39,7 @@ GATESIM_ENGINE_RTL := $(GATESIM_RTL)/mapping_pkg.sv \
 gatesim_hex = $(shell echo "$(1)" | sed -e "s/^32'[hH]//" -e 's/_//g' | tr a-f A-F | grep -x '[0-9A-F]\{8\}')
 # the bench parameter; a code that is not one leaves the value empty, and the run fails at elaboration
 gatesim_idcode = -G "IDCODE=32'h$(call gatesim_hex,$(1))"
+comma := ,
 
 # ways of the netlist under test, from its macros (two a way), read when a run starts
 gatesim_ways = $(shell echo $$(( $$(grep -c '^ *fakeram_256x64 ' $(GATESIM_SLICE_NETLIST)) / 2 )))
@@ -66,9 +68,10 @@ define gatesim_fails
 endef
 
 .PHONY: gatesim gatesim-fails scan-shift xprop-reset bist-rtl bist-netlist scan-shift-fails xprop-reset-fails \
-  bist-netlist-fails scan-protocol-fails scan-capture-fails
-gatesim: scan-shift xprop-reset bist-rtl bist-netlist
-gatesim-fails: scan-shift-fails scan-protocol-fails scan-capture-fails xprop-reset-fails bist-netlist-fails
+  bist-netlist-fails scan-protocol-fails scan-capture-fails idcode-read idcode-read-fails
+gatesim: scan-shift xprop-reset bist-rtl bist-netlist idcode-read
+gatesim-fails: scan-shift-fails scan-protocol-fails scan-capture-fails xprop-reset-fails bist-netlist-fails \
+  idcode-read-fails
 
 # netlists of the placed databases
 $(GATESIM_BUILD)/netlist/mapping_slice.v: $(GATESIM_SLICE_DB) flow/common/netlist.tcl
@@ -130,6 +133,12 @@ GATESIM_ENGINE_TAP = $(GATESIM_RTL)/mapping_pkg.sv tests/bist_tap_tb.sv $(GATESI
 bist-netlist: $(GATESIM_SLICE_NETLIST) $(GATESIM_TOP_NETLIST) $(GATESIM_FLAVOURS)
 	$(call gatesim,$(GATESIM_BUILD)/bist_netlist.log,BIST PASS,\
 	  $(GATESIM_ENGINE_TAP) $(call gatesim_idcode,$(GATESIM_IDCODE)))
+
+# the identification register through the test access port, after the TAP reset and after its
+# instruction, without a memory test
+idcode-read: $(GATESIM_SLICE_NETLIST) $(GATESIM_TOP_NETLIST) $(GATESIM_FLAVOURS)
+	$(call gatesim,$(GATESIM_BUILD)/idcode_read.log,IDCODE PASS 32.h$(call gatesim_hex,$(GATESIM_IDCODE)) after,\
+	  $(GATESIM_ENGINE_TAP) $(call gatesim_idcode,$(GATESIM_IDCODE)) +idcode_only)
 
 # bad inputs, each of which must fail its check: a chain register whose scan enable is tied low, one
 # whose scan input is open, a top register that loses its data input, and a macro with a stuck bit
@@ -195,3 +204,16 @@ bist-netlist-fails: $(GATESIM_SLICE_NETLIST) $(GATESIM_TOP_NETLIST) $(GATESIM_FL
 	  $(GATESIM_BAD)/fakeram_256x64.v models/fakeregfile_128x64.v --top bist_tap_tb -G WAYS=$(gatesim_ways) \
 	  $(call gatesim_idcode,$(GATESIM_IDCODE)) '+fault_macro=u_slice2.u_reverse_table/g_way[1].u_ram/u_macro')
 	test "$$(grep -c '^fail flag' $(GATESIM_BAD)/bist_netlist.log)" = 1
+
+GATESIM_IDCODE_REFUSED = ^IDCODE read 32.h$(call gatesim_hex,$(GATESIM_IDCODE))$(comma) expected \
+  32.h$(call gatesim_hex,$(GATESIM_IDCODE_OTHER))$$
+
+# the other revision's code expected of the same netlist: both reads must give this netlist's own code
+# and refuse the other, and the run must end without its pass line
+idcode-read-fails: $(GATESIM_SLICE_NETLIST) $(GATESIM_TOP_NETLIST) $(GATESIM_FLAVOURS)
+	@mkdir -p $(GATESIM_BAD)
+	$(call gatesim_fails,$(GATESIM_BAD)/idcode_read.log,$(GATESIM_IDCODE_REFUSED),\
+	  $(GATESIM_ENGINE_TAP) $(call gatesim_idcode,$(GATESIM_IDCODE_OTHER)) +idcode_only)
+	@if grep -q '^IDCODE PASS' $(GATESIM_BAD)/idcode_read.log; then echo "FAIL: pass line after a wrong code"; exit 1; fi
+	@test "$$(grep -c '^IDCODE read' $(GATESIM_BAD)/idcode_read.log)" = 2 || \
+	  { echo "FAIL: $(GATESIM_BAD)/idcode_read.log: not exactly two refused reads"; exit 1; }
