@@ -4,6 +4,8 @@ module bist_tap_tb;
 
   // ways of the netlist under test; the build gives it where the netlist predates the package
   parameter int WAYS = mapping_pkg::WAYS;
+  // identification code expected at the port; revision B's netlist reads 32'h2A5E_1001
+  parameter logic [31:0] IDCODE = 32'h1A5E_1001;
 
   localparam real CLK_NS = 1.176;
   localparam real RING_NS = 5.0;
@@ -22,7 +24,7 @@ module bist_tap_tb;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_BIST_CTRL = 4'b1000;
   localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
-  localparam logic [31:0] IDCODE = 32'h1A5E_1001;
+  localparam int IDCODE_TRAILER_BITS = 8;
 
   logic         clk;
   logic         rst_n;
@@ -87,6 +89,12 @@ module bist_tap_tb;
     return $sformatf("top %s", tops[flag - 4 * SLICE_MACROS]);
   endfunction
 
+  function automatic string hex32(logic [31:0] value);
+    string digits;
+    digits = $sformatf("%h", value);
+    return {"32'h", digits.toupper()};
+  endfunction
+
   // test port: tms and tdi change on the falling edge, tdo is read on the rising edge
   task automatic tap_step(logic mode, logic data_in, output logic data_out);
     @(negedge tck);
@@ -135,6 +143,21 @@ module bist_tap_tb;
     tap_step(1'b0, 1'b0, unused);
   endtask
 
+  // ones shifted in behind the identification register must come out exactly after its 32 bits
+  task automatic read_idcode(string where);
+    logic [SHIFT_BITS-1:0] value;
+    tap_data(32 + IDCODE_TRAILER_BITS, '1, value);
+    $display("%0.1f ns: IDCODE %s %s", $realtime, where, hex32(value[31:0]));
+    if (value[31:0] !== IDCODE) begin
+      $display("IDCODE read %s, expected %s", hex32(value[31:0]), hex32(IDCODE));
+      errors++;
+    end
+    if (value[32 +: IDCODE_TRAILER_BITS] !== '1) begin
+      $display("IDCODE is not 32 bits long: %b follows its bits", value[32 +: IDCODE_TRAILER_BITS]);
+      errors++;
+    end
+  endtask
+
   initial begin
     logic [SHIFT_BITS-1:0]  value;
     logic                   done;
@@ -169,10 +192,23 @@ module bist_tap_tb;
       tap_reset();
     join
 
+    // +idcode_only: the identification register after the reset and after its instruction, and no run
+    if ($test$plusargs("idcode_only")) begin
+      read_idcode("after the TAP reset");
+      tap_instruction(IR_IDCODE);
+      read_idcode("after loading IDCODE");
+      if (errors == 0) begin
+        $display("IDCODE PASS %s after the TAP reset and after loading IDCODE", hex32(IDCODE));
+      end else begin
+        $error("IDCODE FAIL: %0d errors", errors);
+      end
+      $finish;
+    end
+
     // the identification register shows the port working before the run
     tap_data(32, '0, value);
     if (value[31:0] !== IDCODE) begin
-      $display("IDCODE read %h, expected %h", value[31:0], IDCODE);
+      $display("IDCODE read %s, expected %s", hex32(value[31:0]), hex32(IDCODE));
       errors++;
     end
 
