@@ -323,10 +323,20 @@ marks a figure that the stage does not give.
      - `r27_spare_cells.rst`
    * - R28
      - top
-     - release run (--release) on the build of R27: SIGNOFF PASS (29 checks); the slice's release run not yet run
+     - release run (--release) on the build of R27: SIGNOFF PASS (29 checks)
      - top +0.165
      - 0
      - top +0.010
+     - \-
+     - 0 beyond stock rules
+     - as R27
+     - `r27_spare_cells.rst`
+   * - R29
+     - slice
+     - release run (--release) on the build of R27: SIGNOFF PASS (28 checks, 1,196 s); with R28, Release 1.1 is released at 57b0553; then gatesim-fails, measure-fails and handoff-fails on that build: every bad input failed as it must
+     - slice +0.074
+     - 0
+     - slice +0.010
      - \-
      - 0 beyond stock rules
      - as R27

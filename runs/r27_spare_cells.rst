@@ -432,7 +432,280 @@ build/signoff/release_engine`` on R27's build, started after R27 ended, in a
 folder of its own: **SIGNOFF PASS**, 29 checks, about 50 min
 (``runs/excerpts/mapping_engine_release_r28.txt``).
 
-The slice's release run on the same build was not run in this session: it
-needs about 22 min more, after which the session would have had no time to
-land. Until it passes, Release 1.1 is a candidate and Release 1.0.1 stays the
-released design.
+R29, ``signoff run signoff/mapping_slice.toml --release -j 14 --out
+build/signoff/release_slice`` on the same build (its final databases and GDS
+have the SHA-256 of R27's manifest, read before the run), in a folder of its
+own: **SIGNOFF PASS**, 28 checks, 1,196 s wall, 21 recorded figures compared
+(``runs/excerpts/mapping_slice_release_r29.txt``). Both levels' release runs on
+one build of Release 1.1 have passed, so Release 1.1 is released at 57b0553.
+
+Bad inputs on R27's build
+-------------------------
+
+With the release runs done, the three bad-input targets that R27's session had
+left unrun were run on R27's build, from a checkout of the current scripts
+(commit 0d40460, whose layout stages equal 57b0553's; it adds revision B's
+stages, the manifest's spare count and the gate-level checks' parameters and
+identification read), one after the other, 3 threads each:
+
+- ``make gatesim-fails`` (115 s, exit 0; the netlists written from the
+  placed databases, as the target's defaults read them): every bad input
+  failed with its line: ``chain 3: 2172 bits wrong at scan_out`` (a scan
+  enable tied low); ``chain 5: 0 continuations after 199 elements`` (an open
+  scan input, in the chain trace); ``scan protocol: scan_en changed 6.000 ns
+  into dead cycle 2, after its 5.0 ns window``, ``... 1.000 ns into cycle
+  8290, in which clk ring_clk tck pulsed`` and ``... 2.500 ns into cycle
+  8292, in which tck pulsed`` (the three protocol faults); ``chain 6 pattern
+  0: u_tap/tdo$_DFF_N_ holds 0 after the capture, expected 1`` (tdo's data
+  tied to 0); ``s_desc_tready is x after its reset`` (an open data input);
+  ``fail flag 31 (status bit 32, slice 2 reverse way 1) is 1`` (a stuck
+  macro bit, the only flag raised); and the new identification read with
+  the other revision's value, ``IDCODE read 32'h1A5E1001, expected
+  32'h2A5E1001``, twice, with no pass line.
+- ``make measure-fails`` (215 s, exit 0): ``125768 drivers without
+  parasitics`` (flat timing, a slice SPEF of one net); ``rise insertion 673.8
+  ps (at most 600)``; ``rise skew 205.0 ps (at most 100)``; ``worst slew 95.4
+  ps at clkbuf_0_u_log_arbiter_g_slice_3__u_landing__0198_/A, 36355 pins over
+  the limit`` (a 20 ps limit); ``clock slew func slow: FAIL (no limit
+  set)``; ``scan_en rise setup at the shift clock: WNS -550.6 ps``; the
+  falling-edge exception naming one of its two registers; ``capture, tck
+  pulsed alone, setup: WNS -395.1 ps at tdo_en`` (the test port's output
+  budget in capture); ``SLVT 78.00%`` of a slice made SLVT; ``starting
+  utilization 54.22%`` (the placement judged as the floorplan); ``top storm:
+  no sign-off report`` (the drop budget without its runs).
+- ``make handoff-fails`` (110 s, exit 0): the manifest check failed the bad
+  copy on every planted fault (the slice's SPEF missing, the top's typical
+  Liberty empty, the slice's func constraints sourcing the sign-off helper
+  and reading the environment, the top's shift constraints reading a file of
+  the build folder, a dated slice GDS, the slice's spare list replaced by the
+  top's), the clone with a modified file outside the run record failed on
+  that file, a manifest written outside a git checkout failed, and the
+  stream's date check failed the dated GDS against its reference.
+
+Readings after the release: hold buffers and clock slew of the top
+-------------------------------------------------------------------
+
+Two readings of the top (``mapping_engine``) compare R27, the clean build of Release 1.1 at
+57b0553 with spare cells, with R22, the build of Release 1.0.1. Both builds were read as they
+stand. Nothing in them was changed, and no layout was changed for these readings. The scripts
+named below were run with the place-and-route tool on the two final databases, and each figure
+names the run and the file or script that gave it.
+
+Hold buffers
+~~~~~~~~~~~~
+
+The hold repair (``repair_timing -hold`` in the clock tree stage with a 10 ps margin, and again
+in the global-route and post-route rounds of the routing stage with 10 ps and 5 ps) names every
+buffer it inserts ``hold<n>``. In ``final.v`` of each build, R22 has 2,142 such instances and R27
+has 2,627, so R27 has 485 more. The difference arises in the clock tree stage, whose log reports
+1,076 hold buffers inserted for 982 violating endpoints in R22 and 1,580 for 1,172 in R27
+(``logs/4_cts.log``).
+
+Each buffer was grouped by the worst minimum-delay path through its input pin at the fast
+corner. The top was loaded alone, with the slices and register files by their fast views and
+the sign-off command's extracted ``FF.spef``, as the sign-off timing session of each build reads
+it (``load_top.tcl`` and ``hold_buffers.tcl``, run by ``tools/readings_r27.sh``). It was read in each
+sign-off mode (func, bist, shift) and once as the layout flow reads it, with no mode set and the
+outputs' minimum delays 50 ps lower. The func reading reproduces the sign-off hold WNS of R27
+(10.2 ps, against 10.2 ps in ``timing/func/FF/hold.rpt``). Register-to-register paths are split
+by where the launch and capture clock paths part (``scan_links.tcl``, ``link_clocks.py``).
+
+======================================================================  =====  =====  =======
+Group (worst path through the buffer, fast corner), clock                R22    R27    R27-R22
+======================================================================  =====  =====  =======
+Top register to scan input (SI), registers on different root branches    270    804    +534
+Top register to scan input (SI), registers on one root branch           1,167  1,142   -25
+Top register to data pin (D), different root branches                     10     90     +80
+Top register to data pin (D), one root branch                             21     50     +29
+``m_desc`` outputs                                                        309    117    -192
+``m_log`` outputs                                                         103    201     +98
+``scan_out`` outputs                                                       31      5     -26
+``s_desc`` inputs to top registers                                         71     58     -13
+``scan_in`` ports to the slices' ``scan_in``                               34     41      +7
+Top registers to slice inputs                                              68     63      -5
+``m_desc_tready``, ``m_log_tready`` inputs                                  3      3       0
+Top registers to register file inputs                                       3      5      +2
+``ring_clk`` scan links, and ``tck`` to ``ring_clk`` lockup paths          50     46      -4
+``ring_in`` inputs                                                          2      2       0
+Total                                                                   2,142  2,627    +485
+======================================================================  =====  =====  =======
+
+Every group except the two ``ring_clk`` rows is on ``clk``. The scan-input groups count the same
+in func, bist, shift and the flow's reading, because the scan input's hold check of the scan
+flip-flop is timed in every mode. Between readings, only the scan ports, the outputs and three
+data-pin buffers change group. No hold buffer
+drives a spare cell.
+
+The increase sits in front of the scan inputs (SI) of the top's own ``clk`` registers, and a
+smaller part in front of their data pins. Both are on links whose two registers hang on
+different branches at the root of the register tree. The root net is the output of the
+register branch's last pad buffer. In R22 this net (``clock_registers_pad_net6903``) has two
+loads on 144.8 um of routed wire. In R27 (``clock_registers_pad_net7825``) it has four loads on
+151.6 um, and they reach from x = 283 um to x = 395 um (``clock_branch.tcl``). Of the 7,124
+``clk`` scan links of the top, 264 in R22 and 659 in R27 part at that net, and they carry 270 and
+804 hold buffers (``out/link_clocks.txt``). On such a link the whole tree below the pads is
+outside the common path, so the clock pessimism credit covers only the pads. The 5% early and
+late derates of the constraints then apply to about 200 ps of clock on the two sides. For the
+links that carry buffers, the derate left after the credit averages 13.3 ps in R22 and 16.0 ps
+in R27, and the clock latency below the parting cell (both sides summed) averages 160.7 ps and
+196.7 ps. The nominal skew of the buffered links did not grow (mean 5.1 ps in R22, 3.2 ps in
+R27). The extra buffers therefore come from more links crossing the root split and a deeper
+tree under it, not from a larger skew between neighbours.
+
+The tree below the pads is the builder's, made with the 102 spare registers as balanced sinks
+(flow ``cts.tcl``, ``release_spare_clocks``). At the fast corner it adds 124.3 ps (R22) and
+134.2 ps (R27) from the last pad to the mean register (``tree_points.tcl``). The top registers'
+arrivals (mid-way between early and late) spread over 243.0 to 278.7 ps in R22 and over 256.6
+to 311.1 ps in R27 (``out/scan_links.txt``). The change of pad cell from BUFx4f to BUFx12f (commit 57b0553) is on
+the common path and does not enter these links. It moves the top registers against the slices'
+pins at the fast corner. The chain costs 41.9 ps in R22 (four BUFx4f) and 47.4 ps in R27 (five
+BUFx12f) at the fast corner, against 75.1 ps and 72.0 ps at the slow corner, where the pads are
+set to their target. ``final_trunk.txt`` gives the top registers' mean clock at the fast corner
+as 273.9 ps (R22) and 291.6 ps (R27), while the slices' pins stay at 179.5 to 181.1 ps and
+180.1 to 183.3 ps. The slice-edge groups barely move (-5 and +7), so this shift does not
+explain the increase.
+
+The other candidates were checked against the groups:
+
+- The flow's output minimum delays, 50 ps below the constraints, do not cause the increase. The
+  output groups fell from 443 to 323 buffers. The ``m_desc`` and ``m_log`` groups moved in
+  opposite directions, and that was not analysed further.
+- The ``scan_in`` paths that the flow times at the functional clock add 7 buffers.
+- The input nets held under ``dont_touch`` since 527c345 do not cause it. The ``s_desc`` group
+  fell by 13, and the two ready inputs hold 3 buffers in each build.
+- The spare registers have no hold buffers of their own. They enter only through the shape of
+  the register tree. A tree built without them on the R27 placement was not tried. The link to
+  the spares rests on the root split and on the record of commit 57b0553, which says the builder
+  spread the root net 110 um wide once the spares came in.
+
+Area and leakage (``hold_summary.py``, ``out/hold_summary.txt``; areas from the kit's LEF sizes,
+leakage from each build's sign-off power report ``power/instances.tsv``, typical corner):
+
+=====  ========================  =========  =================
+Run    Cells                     Area um2   Leakage uW (TT)
+=====  ========================  =========  =================
+R22    1,874 BUFx2, 268 BUFx4      163.97     0.244
+R27    2,133 BUFx2, 494 BUFx4      205.91     0.307
+=====  ========================  =========  =================
+
+Recovery. Through each buffer the least hold slack was taken over the four readings (the flow's
+reading holds the outputs 50 ps tighter, which stands in for flat timing at the ports). Within
+each chain of buffers in series, buffers were then taken out, smallest delay first, while every
+path through the chain kept a margin (``hold_summary.py``, column ``removable_*`` of
+``out/hold_buffers_all.tsv``). In R27, 2,122 buffers sit on paths with more than 20 ps of hold
+slack in every reading, 467 on paths with more than 30 ps, and 10 on paths with more than 50 ps.
+With a 10 ps margin (the flow's own), 719 buffers could go (53.23 um2, 0.068 uW): 397 in front
+of scan inputs, 84 in front of data pins, 96 at outputs, 63 in front of slice inputs and 53
+behind ``s_desc``. With 20 ps the count is 155 (11.56 um2), and with 5 ps it is 1,650. For R22
+the counts are 607, 220 and 1,286. Judged by the three sign-off modes alone, with the outputs
+at their written minimum delay, the count at 10 ps is 946 in R27.
+
+These counts are estimates. They come from the top alone, with the slices by their views. They
+take no account of one removal moving another path's slack beyond its own chain. Setup was not
+rechecked, although taking out a buffer only shortens a path. Paths to slice inputs and ports
+would need flat timing before anything is removed, because the slices' views stand in for their
+registers here.
+
+A later release could keep the extra buffers from coming in at all. It would limit how many
+scan links cross the root split, either by ordering the top's chains within root branches or by
+hanging the spare registers outside the balanced tree at the top. That is the source of the 534
+buffers.
+
+Clock slew
+~~~~~~~~~~
+
+The project's measure (``scripts/clock_slew.tcl``, ``build/measure/slew/func_slow.txt``) gives
+R27's worst clock-path slew as 95.4 ps at
+``clkbuf_0_u_log_arbiter_g_slice_3__u_landing__0198_/A``, against R22's 88.2 ps at
+``clkbuf_0_u_request_crossbar_g_slice_2__g_stage_0__u_stage__001_/A``. ``clock_branch.tcl``
+reads the top alone at the slow corner in func with the flow's ``final.spef``, and gives 95.4 ps
+at the same pin of R27.
+
+The pin is the input of the root buffer of one gated branch of the log arbiter. The net is
+``u_log_arbiter/g_slice[3].u_landing/_0198_``, the output of the clock gate
+``u_log_arbiter/g_slice[3].u_landing/g_entry[2].u_entry_gate/u_icg`` (ICGx1). It has one load,
+the branch's root buffer ``clkbuf_0_u_log_arbiter_g_slice_3__u_landing__0198_`` (BUFx12f, SLVT).
+Its routed wire is 25.59 um long, because the gate stands at (336.37, 57.78) um and the root
+buffer at (329.08, 75.06) um. Below it, 5 leaf buffers clock 64 registers (10 to 15 each) within
+x 322.0 to 337.7 um and y 54.5 to 88.0 um, and no spare register is among them. The gate's own
+clock input has 39.5 ps of slew. It is one of 11 clock gates on the leaf net
+``clknet_leaf_4_clock_registers_net``, which has 74.9 um of wire.
+
+The same branch of R22 (``out/branch_R22_SS.txt``) reads 50.0 ps at that pin. There the gate
+stands at (326.59, 66.69) um and the root buffer 4.13 um of wire away at (325.30, 68.31) um. Its
+64 registers lie within y 55.4 to 78.8 um on 8 leaf buffers. The gate's clock input has 24.0 ps
+of slew, as one of 4 gates on a leaf net of 16.0 um.
+
+The slew rose because the placement and the tree changed around the gate, not because spares
+joined the branch. The gate moved about 13 um south-east, and its registers spread over 33.5 um
+north to south instead of 23.5 um. The builder put the branch's root buffer near the middle of
+its leaves and not near the gate, so the weak ICGx1 now drives a BUFx12f input over 25.6 um. Two
+spare groups stand 11.0 to 16.4 um from the gate in R27 (``spare_g43_*`` and ``spare_g58_*``, 28
+locked cells, ``slew_whatif.tcl``), and none in R22. The groups take row space that the branch's
+cells used in R22. This is a likely cause of the spread, but the reading does not prove it. The
+parent leaf net with 11 gates raised the gate's input slew by 15.5 ps, and this adds to the
+output slew.
+
+The following changes were tried in a scratch session on R27's routed parasitics at the slow
+corner, with nothing written (``slew_whatif.tcl``, ``out/tree_and_slew.txt``). The figures are
+the slew at the root buffer's input.
+
+==========================================  ==============  ==========================
+Change                                      Slew at ``/A``  Slew at the root's loads
+==========================================  ==============  ==========================
+As built (ICGx1, BUFx12f root)                 95.4 ps         up to 27.3 ps
+Gate as ICGx2                                  51.3 ps         up to 25.5 ps
+Gate as ICGx3                                  38.2 ps         up to 25.0 ps
+Root buffer as BUFx6f                          78.2 ps         up to 39.4 ps
+Root buffer as BUFx4f                          75.2 ps         up to 53.7 ps
+==========================================  ==============  ==========================
+
+For a later release, the wrapper's clock gate could be given two drive strengths, ICGx1 to ICGx2
+(0.262 to 0.277 um2 a gate from the LEF). That alone brings this net to 51.3 ps, well under 90
+ps. The 124 ICGx1 instances of the top's ``final.v`` would cost 1.8 um2 in all. Another fix would place each gated
+branch's root buffer beside its gate after the tree is built. R22's 4.1 um gave 50.0 ps with
+ICGx1, and this was not tried on R27. A smaller root buffer gets under 90 ps but raises the
+slew at its loads and the branch's delay. A smaller cluster size on the register branch's leaves
+would shorten the gate's parent net (11 gates on 75 um), but it was not tried, and it acts only
+on the gate's input slew. A buffer-distance setting does not reach this net, which has one
+buffer already.
+
+What the readings did not establish
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The recovery counts are per-chain estimates on the top alone (see above). No buffer was taken
+  out and timed again, and flat timing was not run for them.
+- The root split of four was not rebuilt without the spare registers, so the link to the spares
+  rests on the tree's structure and the record of commit 57b0553.
+- The opposite moves of the ``m_desc`` (-192) and ``m_log`` (+98) output groups were not traced
+  to a cause.
+- The ICGx2 and root-buffer figures keep the routed parasitics of the ICGx1 layout. The move of
+  the root buffer beside the gate was not timed.
+- Power other than leakage was not read.
+
+Scripts and outputs
+~~~~~~~~~~~~~~~~~~~
+
+The Tcl and Python scripts named above are in ``runs/readings_r27``, and
+``tools/readings_r27.sh`` runs them all on two builds (variables R22_BUILD,
+R22_CLONE, R27_BUILD, R27_CLONE), pinned to cores 12 to 14 with one thread a
+session; the summaries of the run quoted here are committed in
+``runs/readings_r27/out`` (``hold_summary.txt``, ``hold_groups.tsv``,
+``link_clocks.txt``, ``scan_links.txt``, ``tree_and_slew.txt`` and the two
+branch reports). The readings ran on 2026-12-26 on R22's and R27's builds as
+they stand; the per-buffer tables (about 20 MB) are not committed and are
+written again by the script.
+
+- ``load_top.tcl`` loads one build's routed top at one corner and in one mode,
+  as the sign-off timing session reads it.
+- ``hold_buffers.tcl`` describes every ``hold<n>`` instance with its chain and
+  the worst hold path through it.
+- ``scan_links.tcl`` gives the top registers' clock arrivals, their clock
+  ancestry and their scan links; ``scan_links.py`` and ``link_clocks.py`` turn
+  these into the skew, parting and derate figures.
+- ``tree_points.tcl`` gives the arrivals at the register branch's root and its
+  last pad.
+- ``hold_summary.py`` writes the group table, area, leakage and recovery
+  counts.
+- ``clock_branch.tcl`` and ``slew_whatif.tcl`` give the gated branch and the
+  what-if slews.

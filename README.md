@@ -15,27 +15,29 @@ The specification is [doc/plan.rst](doc/plan.rst), the port and register
 reference [doc/interface.rst](doc/interface.rst), and the integration notes
 [doc/integration.rst](doc/integration.rst).
 
-## Release 1.1 (candidate, not yet released)
+## Release 1.1
 
-Commits after Release 1.0.1 add groups of spare cells to both levels, for
-metal-only changes: 36 groups of 14 regular-threshold cells in each slice and
-102 in the top's band, each group with its own tie cells, placed from a query
-of the rows before placement, locked and protected, on no scan chain, and
-every spare register clocked by `clk` (design in *Mapping engine
-specification*, Spare cells; rules in the integration notes, Spare cells).
-The RTL is unchanged.
-
-Run R27, one `make signoff` from a clean checkout of commit 57b0553 with an
-empty build folder, unattended, passed end to end: slice SIGNOFF PASS (27
-checks), top SIGNOFF PASS (28 checks, DRC included), every own check passed
-("every step ran"). Its record is
+**Release 1.1** is the design of commit 57b0553 as run R27 built and judged
+it: one `make signoff` from a clean checkout with an empty build folder,
+unattended, passed end to end (slice SIGNOFF PASS with 27 checks, top SIGNOFF
+PASS with 28 checks, DRC included, every own check passing, "every step
+ran"). The release runs (`--release`) on R27's build passed at both levels:
+the top in run R28 (29 checks,
+`runs/excerpts/mapping_engine_release_r28.txt`), the slice in run R29 (28
+checks, `runs/excerpts/mapping_slice_release_r29.txt`). Its record is
 [runs/r27_spare_cells.rst](runs/r27_spare_cells.rst), with the before-and-after
-table against Release 1.0.1 and the pictures with the spare groups
-(`runs/pictures/*_spares.png`). The top's release run on R27's build
-(`--release`, run R28) ended in SIGNOFF PASS (29 checks;
-`runs/excerpts/mapping_engine_release_r28.txt`). **Open:** the slice's
-release run on the same build has not been run; until it passes, 1.1 is not
-released and Release 1.0.1 below stays the released design.
+table against Release 1.0.1, the pictures with the spare groups
+(`runs/pictures/*_spares.png`), the release runs, the bad inputs run on its
+build and the readings of the top's hold buffers and clock slew. Its final
+databases, DEFs and GDS have the SHA-256 in `eco/release_1.1.sha256`.
+
+Release 1.1 adds groups of spare cells to both levels, for metal-only
+changes: 36 groups of 14 regular-threshold cells in each slice and 102 in
+the top's band, each group with its own tie cells, placed from a query of
+the rows before placement, locked and protected, on no scan chain, and every
+spare register clocked by `clk` (design in *Mapping engine specification*,
+Spare cells; rules in the integration notes, Spare cells). The RTL is
+unchanged.
 
 Changes since 1.0.1:
 
@@ -160,12 +162,12 @@ Release 1.0.1).
   timing in every mode and in the scan capture cycle at both corners,
   `scan_en` included; clock, slew, SLVT, outline and drop budget; the
   hand-off check. `make signoff` ended with "every step ran".
-- The top's release run on R27's build passed (run R28, 29 checks).
-  **Open:** the slice's release run on that build. Until it passes, the
-  released design is Release 1.0.1 (commit 522e53e, runs R22 and R23), which
-  carries no spare cells.
-- Commits after 57b0553 change documents, run records and the hand-off
-  manifest's spare count (eb0818b); no layout step.
+- The release runs on R27's build passed at both levels: top run R28 (29
+  checks), slice run R29 (28 checks). Release 1.1 is released at 57b0553.
+- Commits after 57b0553 change documents, run records, the hand-off's spare
+  list and manifest (a used spare is marked; the manifest's spare count,
+  eb0818b), and the gate-level checks' parameters, and add revision B
+  (below); no layout step of the base.
 
 **RTL freeze.** The RTL is frozen at commit aded4cb, whose change held the
 `STATUS` busy bit in the cycle after the commit handshake, a fault found by
@@ -174,13 +176,16 @@ the bench's back-to-back `STATUS` reads. No RTL has changed since.
 Open or known weaknesses:
 
 - spare cells: the worst clock-path transition at the slow corner is 95.4 ps
-  of the 100 ps limit (R22: 88.2 ps), at a buffer of a gated branch of the
-  top's log arbiter, not analysed; the top's 102 spare registers are
-  balanced sinks of its tree (47 of them more than 40 um from any register),
-  and the top carries 485 more hold buffers than in R22, not analysed; the
-  slice's spare registers on leaf nets sit up to 28.5 um from their leaf's
-  nearest pin. Whether a metal change can use the spares as planned is
-  shown by no change yet;
+  of the 100 ps limit (R22: 88.2 ps), on the net from a log-arbiter clock
+  gate (ICGx1) to its branch's root buffer 25.6 um away; an ICGx2 there
+  reads 51.3 ps on R27's parasitics, not built (record R27, Readings after
+  the release). The top carries 485 more hold buffers than R22, in front of
+  scan inputs of registers on different branches of the register tree's
+  root, which R27's tree splits four ways (two in R22); about 719 of its
+  2,627 could go with 10 ps of margin, an estimate on the top alone, not
+  built. The top's 102 spare registers are balanced sinks of its tree (47
+  of them more than 40 um from any register); the slice's spare registers on
+  leaf nets sit up to 28.5 um from their leaf's nearest pin;
 
 - the test port's two falling-edge registers meet `scan_en` only under the
   scan protocol; a test program that changes `scan_en` outside a dead
