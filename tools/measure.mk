@@ -159,3 +159,22 @@ measure-fails:
 	@$(call measure_fails,$(MEASURE_BAD)/ir.txt,^FAIL: top storm: no sign-off report,\
 	  tclsh scripts/ir_budget.tcl $(MEASURE_BAD)/ir.txt $(MEASURE_TOP_DEF) $(MEASURE_SLICE_DEF) \
 	    $(call measure_ir_reports,$(MEASURE_BAD)/missing))
+
+# timing of the changed paths before and after, every mode and the capture cycle at both corners, on
+# the flat engine of the base and of revision B (scripts/changed_paths.tcl), one session each;
+# REVB_BUILD and REVB_CHANGED_BITS come from flow/revision_b.mk
+.PHONY: revision-b-paths
+revision-b-paths: $(REVB_BUILD)/final.odb
+	@mkdir -p $(REVB_BUILD)/paths; rm -f $(REVB_BUILD)/changed_paths.txt
+	@for design in base revision_b; do \
+	  if [ $$design = base ]; then top=$(TOP_BUILD); else top=$(REVB_BUILD); fi; \
+	  for mode in $(MEASURE_FLAT_MODES); do for corner in $(MEASURE_CORNERS); do \
+	    report=$(REVB_BUILD)/paths/$${design}_$${mode}_$${corner}.txt; \
+	    SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner THREADS=$(THREADS) TOP_NETLIST=$$top/final.v TOP_SPEF=$$top/final.spef \
+	      SLICE_NETLIST=$(SLICE_BUILD)/final.v SLICE_SPEF=$(SLICE_BUILD)/final.spef FLAT_SDC=$(TOP_SDC) \
+	      CHANGED_BITS='$(REVB_CHANGED_BITS)' CHANGED_REPORT=$$report \
+	      $(PINNED) $(LAYPNR) -exit scripts/changed_paths.tcl > $$report.log 2>&1 && test -s $$report \
+	      || { tail -5 $$report.log; echo "FAIL: $$report"; exit 1; }; \
+	    sed "s/^/$$design /" $$report >> $(REVB_BUILD)/changed_paths.txt; \
+	  done; done; done
+	@cat $(REVB_BUILD)/changed_paths.txt
