@@ -5,8 +5,8 @@ include tools/tools.mk
 include flow/mapping_slice.mk
 include flow/mapping_engine.mk
 include model/model.mk
-include tools/checks.mk
 include flow/revision_b.mk
+include tools/checks.mk
 include flow/handoff.mk
 
 SIGNOFF ?= signoff
@@ -38,7 +38,10 @@ ci:
 
 # Every level from its sources to GDS, then the sign-off command at each level, slice first since
 # the top's levels check reads the slice's report, the command's power and drop runs of the storm
-# and of scan shift, then the project's own checks on the final layouts and the hand-off views. A
+# and of scan shift, then the project's own checks on the final layouts and the hand-off views.
+# Then revision B (flow/revision_b.mk): the base checked against Release 1.1's checksums, the ECO
+# stage to its layout and mask-layer list, its top's whole sign-off run beside its drop runs, and
+# its own checks and hand-off. A
 # failed build stops it; after that every step runs, and the target fails at the end if any step
 # failed. Misses listed in signoff/pending leave the command's verdict open (exit 0).
 # Runs share the cores: the slice's whole run beside its drop runs and the gate-level checks, then
@@ -75,7 +78,16 @@ signoff:
 	step "hand-off views" $(MAKE) handoff HANDOFF_RUN=$(SIGNOFF_RUN) $(SIDE_LANE) > build/signoff/handoff.log 2>&1 \
 	  || failed="$$failed handoff"; \
 	wait $$top || failed="$$failed sign-off:mapping_engine"; \
-	for log in mapping_slice mapping_engine; do echo "$$log: $$(grep -m1 -o 'SIGNOFF [A-Z]*' build/signoff/$$log.log)"; done; \
+	if step "revision B layout" $(MAKE) revision-b-layout revision-b-masks > build/signoff/revision_b_layout.log 2>&1; then \
+	  step "sign-off mapping_engine_revb" $(SIGNOFF) run signoff/mapping_engine_revb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
+	    --out build/signoff/mapping_engine_revb > build/signoff/mapping_engine_revb.log 2>&1 & revb=$$!; \
+	  step "drop runs mapping_engine_revb" $(MAKE) revision-b-ir IR_JOBS=2 > build/signoff/ir_mapping_engine_revb.log 2>&1; \
+	  step "revision B checks" $(MAKE) revision-b-checks HANDOFF_RUN=$(SIGNOFF_RUN) $(SIDE_LANE) \
+	    > build/signoff/revision_b_checks.log 2>&1 || failed="$$failed revision-b-checks"; \
+	  wait $$revb || failed="$$failed sign-off:mapping_engine_revb"; \
+	else failed="$$failed revision-b-layout"; fi; \
+	for log in mapping_slice mapping_engine mapping_engine_revb; do \
+	  echo "$$log: $$(grep -m1 -o 'SIGNOFF [A-Z]*' build/signoff/$$log.log 2>/dev/null)"; done; \
 	cat $(SIGNOFF_STEPS); \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step ran; see each sign-off verdict above"
@@ -96,7 +108,7 @@ ir-$(1)-$(2):
 	-mkdir -p $$(IR_RUNS); $$(SIGNOFF) run signoff/$(1).toml --only power,ir -j $$(IR_JOBS) $$(ir_$(2)) \
 	  --out $$(IR_RUNS)/$(1)_$(2) > $$(IR_RUNS)/$(1)_$(2).log 2>&1; tail -3 $$(IR_RUNS)/$(1)_$(2).log
 endef
-$(foreach level,mapping_slice mapping_engine,$(foreach run,storm shift,$(eval $(call ir_run,$(level),$(run)))))
+$(foreach level,mapping_slice mapping_engine mapping_engine_revb,$(foreach run,storm shift,$(eval $(call ir_run,$(level),$(run)))))
 
 clean:
 	rm -rf build/*

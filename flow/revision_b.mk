@@ -119,3 +119,86 @@ $(REVB_BUILD)/final.gds: $(REVB_BUILD)/final.def $(SLICE_GDS)
 	$(call stream,$<,$@,mapping_engine,$(REVB_BUILD)/logs/stream.log)
 
 revision-b-layout: $(REVB_BUILD)/final.gds $(REVB_BUILD)/synth/synth.v
+
+# the mask-layer list: each GDS layer in which revision B differs from Release 1.1, by a per-layer
+# XOR of the two top GDS files, and the statement that no base layer differs
+REVB_MASKS := $(REVB_BUILD)/mask_layers.txt
+$(REVB_MASKS): $(REVB_BUILD)/base.ok $(TOP_BUILD)/final.gds $(REVB_BUILD)/final.gds scripts/gds_layer_xor.py
+	@mkdir -p $(REVB_BUILD)/logs
+	$(PINNED) $(PYTHON_EXE) scripts/gds_layer_xor.py $(TOP_BUILD)/final.gds $(REVB_BUILD)/final.gds mapping_engine \
+	  $(LAYER_TECH) $@.xor $(THREADS) > $(REVB_BUILD)/logs/mask_layers.log 2>&1 || { tail -20 $(REVB_BUILD)/logs/mask_layers.log; exit 1; }
+	{ echo "design mapping_engine mask layers of revision B against Release 1.1"; cat $@.xor; } > $@.new
+	rm $@.xor; mv $@.new $@; grep '^changed layers\|^no base layer differs' $@
+.PHONY: revision-b-masks
+revision-b-masks: $(REVB_MASKS)
+
+# revision B's own checks, on its final layout with Release 1.1's slice: flat timing of every mode and
+# of the capture cycle, clock insertion, skew and slew, SLVT share, the outline, and the drop budget
+# from the sign-off command's drop runs of revision B's top with the slice's; the gate-level scan
+# test, the four-state reset, the memory test through the test port and the identification read
+# (32'h2A5E1001) on revision B's netlist, and the read of the base's value on it as a bad input; the
+# base's read on the base's netlist is the bad input's counterpart (gatesim of the base).
+REVB_IDCODE := 32'h2A5E1001
+# the identification bits that differ, whose registers' paths tools/measure.mk times before and after
+REVB_CHANGED_BITS := 28 29
+BASE_IDCODE := 32'h1A5E1001
+REVB_IR := $(REVB_BUILD)/ir
+revb_measure_vars = MEASURE_BUILD=$(REVB_BUILD)/measure MEASURE_TOP_NETLIST=$(REVB_BUILD)/final.v \
+  MEASURE_TOP_SPEF=$(REVB_BUILD)/final.spef MEASURE_TOP_DEF=$(REVB_BUILD)/final.def MEASURE_TOP_DB=$(REVB_BUILD)/final.odb \
+  MEASURE_IR_RUNS=$(REVB_IR)
+revb_gatesim_vars = GATESIM_BUILD=$(REVB_BUILD)/gatesim GATESIM_SLICE_DB=$(SLICE_BUILD)/final.odb \
+  GATESIM_TOP_DB=$(REVB_BUILD)/final.odb GATESIM_RTL=$(REVB_SRC)/rtl GATESIM_IDCODE="$(REVB_IDCODE)" \
+  GATESIM_IDCODE_OTHER="$(BASE_IDCODE)"
+.PHONY: revision-b-measure revision-b-gatesim revision-b-ir revision-b-handoff revision-b-checks revision-b
+revision-b-measure: $(REVB_BUILD)/final.odb
+	@mkdir -p $(REVB_IR)
+	@for run in storm shift; do ln -sfn $(abspath $(IR_RUNS))/mapping_engine_revb_$$run $(REVB_IR)/mapping_engine_$$run; \
+	  ln -sfn $(abspath $(IR_RUNS))/mapping_slice_$$run $(REVB_IR)/mapping_slice_$$run; done
+	$(MAKE) --no-print-directory measure $(revb_measure_vars)
+
+revision-b-gatesim: $(REVB_BUILD)/final.odb $(REVB_SRC)/design.json
+	$(MAKE) --no-print-directory gatesim idcode-read-fails $(revb_gatesim_vars)
+
+# sign-off's drop runs of revision B's top, storm and scan shift, beside the slice's of the base
+revision-b-ir:
+	$(MAKE) -j2 ir-mapping_engine_revb-storm ir-mapping_engine_revb-shift
+
+# revision B's hand-off from its own folder: the top's views of revision B, Release 1.1's slice views,
+# the spare list with the used cells marked, and the mask-layer list
+revision-b-handoff: $(REVB_MASKS) $(REVB_BUILD)/final.odb
+	$(MAKE) --no-print-directory handoff HANDOFF=$(REVB_BUILD)/handoff HANDOFF_CHAINS=$(REVB_BUILD)/handoff_chains \
+	  HANDOFF_TOP_BUILD=$(REVB_BUILD) HANDOFF_EXTRA_VIEWS=mapping_engine/mapping_engine_mask_layers.txt \
+	  HANDOFF_RUN='$(HANDOFF_RUN)'
+
+$(REVB_BUILD)/handoff/mapping_engine/mapping_engine_mask_layers.txt: $(REVB_MASKS)
+	@mkdir -p $(@D); cp $< $@
+
+# every own check of revision B; goes on past a miss and fails at the end if any missed
+revision-b-checks:
+	@failed=""; \
+	  $(MAKE) --no-print-directory revision-b-measure || failed="$$failed measure"; \
+	  $(MAKE) --no-print-directory revision-b-gatesim || failed="$$failed gatesim"; \
+	  $(MAKE) --no-print-directory revision-b-handoff || failed="$$failed handoff"; \
+	  if [ -n "$$failed" ]; then echo "revision B's checks failed:$$failed"; exit 1; fi
+
+# revision B from a base build: its layout, the base check first, then its sign-off, drop runs and
+# own checks (the base's sign-off is make signoff's)
+revision-b: revision-b-layout $(REVB_MASKS)
+	@mkdir -p build/signoff
+	$(SIGNOFF) run signoff/mapping_engine_revb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/mapping_engine_revb \
+	  > build/signoff/mapping_engine_revb.log 2>&1; code=$$?; grep -m1 -o 'SIGNOFF [A-Z]*' build/signoff/mapping_engine_revb.log; \
+	  $(MAKE) --no-print-directory revision-b-ir && $(MAKE) --no-print-directory revision-b-checks && exit $$code
+
+# the derivation on the case that the plan suspects: the term 'Capture-DR with IDCODE selected' only
+# inside merged gates, shown by leaving the one net that carries it out of the search; bit 29 then
+# has no edit of one spare gate, and the derivation must stop and say so
+.PHONY: revision-b-derive-fails
+revision-b-derive-fails: $(REVB_ECO)/edits.txt
+	term=$$(sed -n "s/^nets carrying T: none; nets carrying not T: \['\([^']*\)'\]$$/\1/p" $(REVB_ECO)/derivation.txt); \
+	  test -n "$$term"; \
+	  if $(PINNED) python3 scripts/eco_derive.py --merged "$$term" $(TOP_BUILD)/final.v rtl/mapping_pkg.sv \
+	    $(REVB_SRC)/rtl/mapping_pkg.sv rtl/tap_port.sv rtl/tap_controller.sv $(REVB_ECO)/bad_edits.txt \
+	    $(REVB_ECO)/bad_derivation.txt $(TYPICAL_LIBS) > $(REVB_ECO)/derive_fails.log 2>&1; then \
+	    echo "FAIL: the derivation passed without the term's net"; exit 1; fi
+	grep 'FAIL: bit 29: no rewire and no single spare gate' $(REVB_ECO)/derive_fails.log
+

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Logic derivation of a metal-only change to the identification value of the test port.
 
-usage: eco_derive.py NETLIST BASE_PKG REVISED_PKG TAP_PORT TAP_CONTROLLER EDITS REPORT LIBERTY...
+usage: eco_derive.py [--merged NET] NETLIST BASE_PKG REVISED_PKG TAP_PORT TAP_CONTROLLER EDITS REPORT LIBERTY...
 
 NETLIST is the routed top's netlist of the base (the flow's final.v), BASE_PKG and REVISED_PKG the
 package of the base and of the revision, TAP_PORT and TAP_CONTROLLER the test port's RTL, from which
@@ -25,6 +25,9 @@ It then searches, bit by bit, for the smallest change that gives D':
 Every candidate is judged by its truth table over all leaf values, not by its form. A change that
 neither can make stops the script with the reason: the term may exist only inside merged gates, so
 that it must first be built from spares of more than one group, which this script does not do.
+
+--merged NET takes NET out of the search, as if synthesis had merged it into its loads: the bad input
+of the case in which the term exists only inside merged gates (make revision-b-derive-fails).
 
 EDITS is written as lines that the ECO stage reads (flow/revision_b/eco.tcl), each after a comment
 that says what it does; REPORT gives the derivation with the tables' figures. Exit 0 only when every
@@ -114,10 +117,17 @@ SEQUENTIAL_OUTPUTS = {"Q": False, "QN": True}
 
 
 def main():
-    if len(sys.argv) < 9:
+    arguments = sys.argv[1:]
+    merged = set()
+    while arguments and arguments[0] == "--merged":
+        if len(arguments) < 2:
+            fail("--merged needs a net")
+        merged.add(arguments[1])
+        arguments = arguments[2:]
+    if len(arguments) < 8:
         fail(__doc__.splitlines()[2])
-    netlist, base_pkg, revised_pkg, tap_port, tap_controller, edits_path, report_path = sys.argv[1:8]
-    libraries = sys.argv[8:]
+    netlist, base_pkg, revised_pkg, tap_port, tap_controller, edits_path, report_path = arguments[:7]
+    libraries = arguments[7:]
     base, revised = read_idcode(base_pkg), read_idcode(revised_pkg)
     changed = [bit for bit in range(32) if (base ^ revised) >> bit & 1]
     report = [f"identification value: base 32'h{base:08X}, revision 32'h{revised:08X}",
@@ -243,8 +253,12 @@ def main():
     for net in leaves:
         nets[net] = table[net]
 
-    term_nets = sorted(n for n, t in nets.items() if t == term)
-    term_n_nets = sorted(n for n, t in nets.items() if t == ~term & mask)
+    for net in merged:
+        if net not in nets:
+            fail(f"--merged {net}: no such net in the cones")
+        report.append(f"net {net} left out of the search (--merged)")
+    term_nets = sorted(n for n, t in nets.items() if t == term and n not in merged)
+    term_n_nets = sorted(n for n, t in nets.items() if t == ~term & mask and n not in merged)
     report.append(f"nets carrying T: {term_nets or 'none'}; nets carrying not T: {term_n_nets or 'none'}")
 
     # cells whose output reaches only one changed register's D (through cells of that cone alone)
