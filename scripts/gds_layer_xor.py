@@ -26,6 +26,8 @@ METAL_LAYERS = {f"m{index}" for index in range(1, 10)} | {f"v{index}" for index 
 # which a change in metal keeps, so a difference there fails as well.
 MARKER_LAYERS = {"boundary", "text", "comp", "die area", "diearea", "sramdrc", "regions"}
 
+STARTED = time.time()
+
 PURPOSES = {"drawing", "pin", "label", "net", "blockage"}
 
 
@@ -133,10 +135,12 @@ def read_layout(path):
     return layout
 
 
-def flat_texts(layout, top, layer_index):
+def flat_texts(layout, top, layer_index, depth):
     if layer_index is None:
         return collections.Counter()
     iterator = layout.begin_shapes(top, layer_index)
+    if depth is not None:
+        iterator.max_depth = depth
     iterator.shape_flags = db.Shapes.STexts
     texts = collections.Counter()
     while not iterator.at_end():
@@ -156,6 +160,107 @@ def layers_with_texts(layout):
     return found
 
 
+def placement_key(layout, instance):
+    array = instance.cell_inst
+    return f"{layout.cell(instance.cell_index).name} {instance.cplx_trans} {array.a} {array.b} {array.na} {array.nb}"
+
+
+class Hierarchy:
+    def __init__(self, layout, top):
+        self.layout = layout
+        self.top = top
+        self.reachable = {layout.cell(index).name: layout.cell(index)
+                          for index in list(top.called_cells()) + [top.cell_index()]}
+        self.pairs = {}
+        for index in layout.layer_indexes():
+            info = layout.get_info(index)
+            self.pairs[index] = (info.layer, info.datatype)
+        self.subtree = {}
+        for index in layout.each_cell_bottom_up():
+            cell = layout.cell(index)
+            found = {pair for layer_index, pair in self.pairs.items() if not cell.shapes(layer_index).is_empty()}
+            for child in cell.each_child_cell():
+                found |= self.subtree[child]
+            self.subtree[index] = found
+        self.instances = {}
+        self.shapes = {}
+
+    def placements(self, cell):
+        if cell.cell_index() not in self.instances:
+            by_child = collections.defaultdict(list)
+            for instance in cell.each_inst():
+                by_child[instance.cell_index].append(placement_key(self.layout, instance))
+            self.instances[cell.cell_index()] = {
+                child: (self.layout.cell(child).name, tuple(sorted(keys))) for child, keys in by_child.items()}
+        return self.instances[cell.cell_index()]
+
+    def signature(self, name, pair):
+        cell = self.reachable.get(name)
+        if cell is None or pair not in self.subtree[cell.cell_index()]:
+            return None
+        key = (cell.cell_index(), pair)
+        if key not in self.shapes:
+            layer_index = self.layout.find_layer(*pair)
+            self.shapes[key] = tuple(sorted(shape.to_s() for shape in cell.shapes(layer_index).each()))
+        children = sorted(value for child, value in self.placements(cell).items() if pair in self.subtree[child])
+        return self.shapes[key], tuple(children)
+
+
+# Where every cell below the top has the same shapes on a layer and the same placements of the
+# cells that reach that layer in both files, the flat layer is the same and needs no XOR.
+def differing_cells(base_hierarchy, revised_hierarchy, pair):
+    names = set(base_hierarchy.reachable) | set(revised_hierarchy.reachable)
+    return sorted(name for name in names
+                  if base_hierarchy.signature(name, pair) != revised_hierarchy.signature(name, pair))
+
+
+def placed_region(layout, instance, layer_index):
+    child = db.Region(layout.cell(instance.cell_index).begin_shapes_rec(layer_index))
+    region = db.Region()
+    for trans in instance.cell_inst.each_cplx_trans():
+        region += child.transformed(trans)
+    return region
+
+
+# Where every cell under the top is alike on a layer, each flat layer is the top's own shapes, the
+# placements found in one file only and the placements common to both. The XOR is then the XOR
+# of the first two less the shapes of the common placements that touch it.
+def top_xor(hierarchies, pair):
+    keys = []
+    layer_indexes = []
+    for hierarchy in hierarchies:
+        layout = hierarchy.layout
+        top = hierarchy.top
+        layer_index = layout.find_layer(*pair)
+        if layer_index is None:
+            layer_index = layout.layer(*pair)
+        layer_indexes.append(layer_index)
+        keys.append({placement_key(layout, instance): instance for instance in top.each_inst()
+                     if pair in hierarchy.subtree[instance.cell_index]})
+    sides = []
+    for side, hierarchy in enumerate(hierarchies):
+        region = db.Region(hierarchy.top.shapes(layer_indexes[side]))
+        for key, instance in keys[side].items():
+            if key not in keys[1 - side]:
+                region += placed_region(hierarchy.layout, instance, layer_indexes[side])
+        sides.append(region)
+    difference = sides[0] ^ sides[1]
+    if not difference.is_empty():
+        layout = hierarchies[0].layout
+        common = db.Region()
+        iterator = db.RecursiveShapeIterator(layout, hierarchies[0].top, layer_indexes[0], difference, False)
+        iterator.min_depth = 1
+        while not iterator.at_end():
+            shape = iterator.shape()
+            if shape.polygon is not None and placement_key(layout, iterator.path()[0].inst()) in keys[1]:
+                common.insert(shape.polygon.transformed(iterator.trans()))
+            iterator.next()
+        difference -= common
+    difference.merge()
+    dbu = hierarchies[0].layout.dbu
+    return difference.count(), difference.area() * dbu * dbu
+
+
 # The XOR runs in KLayout's deep mode on both hierarchies in one shape store, so each cell that
 # is alike in both files is compared once rather than in every placement. A flat tiled XOR of
 # this top took 23 minutes and 7 GB in 4 threads.
@@ -171,6 +276,7 @@ def deep_xor(base, revised, base_top, revised_top, pairs, threads):
                 layer_index = layout.layer(*pair)
             inputs.append(db.Region(top.begin_shapes_rec(layer_index), store))
         difference = (inputs[0] ^ inputs[1]).merged()
+        print(f"  {pair[0]}/{pair[1]}: {time.time() - STARTED:.1f} s", flush=True)
         results.append((difference.count(), difference.area() * base.dbu * base.dbu))
     return results
 
@@ -186,9 +292,13 @@ def compare(arguments, lines):
     lines.append(f"top cell: {top_name}")
     lines.append(f"layer map: {map_argument}")
     lines.append(
-        f"method: each layer of the top cell XORed as merged polygons in KLayout's deep "
-        f"(hierarchical) mode in {threads} threads, polygons counted and area summed flat; "
-        f"texts compared flat by string and position"
+        f"method: a layer on which every cell under the top cell holds the same shapes and the "
+        f"same placements of cells reaching that layer in both files is alike (compared: cells "
+        f"alike); where only the top cell differs, its own shapes and the placements found in one "
+        f"file only are XORed flat and the shapes of the common placements under the difference "
+        f"taken off (top xor); any other layer is XORed "
+        f"in KLayout's deep (hierarchical) mode in {threads} threads (deep xor); XOR results are "
+        f"merged, polygons counted and area summed flat, and texts compared by string and position"
     )
 
     try:
@@ -212,21 +322,43 @@ def compare(arguments, lines):
     revised_top = revised.cell(top_name)
     pairs = sorted({(info.layer, info.datatype) for layout in (base, revised)
                     for info in (layout.get_info(index) for index in layout.layer_indexes())})
-    results = deep_xor(base, revised, base_top, revised_top, pairs, threads)
+    print(f"read both files: {time.time() - STARTED:.1f} s", flush=True)
+    base_hierarchy = Hierarchy(base, base_top)
+    revised_hierarchy = Hierarchy(revised, revised_top)
+    methods = {}
+    for pair in pairs:
+        cells = differing_cells(base_hierarchy, revised_hierarchy, pair)
+        if not cells:
+            methods[pair] = "cells alike"
+        elif cells == [top_name]:
+            methods[pair] = "top xor"
+        else:
+            methods[pair] = "deep xor"
+    print(f"cells compared: {time.time() - STARTED:.1f} s", flush=True)
+    results = {}
+    for pair in pairs:
+        if methods[pair] == "top xor":
+            results[pair] = top_xor((base_hierarchy, revised_hierarchy), pair)
+            print(f"  {pair[0]}/{pair[1]}: {time.time() - STARTED:.1f} s", flush=True)
+    deep = [pair for pair in pairs if methods[pair] == "deep xor"]
+    results.update(zip(deep, deep_xor(base, revised, base_top, revised_top, deep, threads)))
+    print(f"XOR done: {time.time() - STARTED:.1f} s", flush=True)
     text_pairs = layers_with_texts(base) | layers_with_texts(revised)
 
-    lines += ["", f"{'class':<7} {'layer':<20} {'gds':>8} {'xor polygons':>13} {'xor area um2':>14} {'texts differing':>16}"]
+    lines += ["", f"{'class':<7} {'layer':<20} {'gds':>8} {'xor polygons':>13} {'xor area um2':>14} {'texts differing':>16}  compared"]
     changed = []
-    for pair, (polygons, area) in zip(pairs, results):
+    for pair in pairs:
+        polygons, area = results.get(pair, (0, 0.0))
         name = names.get(pair)
         kind = layer_class(name) if name else None
         texts = 0
-        if pair in text_pairs:
-            base_texts = flat_texts(base, base_top, base.find_layer(*pair))
-            revised_texts = flat_texts(revised, revised_top, revised.find_layer(*pair))
+        if methods[pair] != "cells alike" and pair in text_pairs:
+            depth = 0 if methods[pair] == "top xor" else None
+            base_texts = flat_texts(base, base_top, base.find_layer(*pair), depth)
+            revised_texts = flat_texts(revised, revised_top, revised.find_layer(*pair), depth)
             texts = sum(((base_texts - revised_texts) + (revised_texts - base_texts)).values())
         gds = f"{pair[0]}/{pair[1]}"
-        lines.append(f"{kind or 'unknown':<7} {name or 'unnamed':<20} {gds:>8} {polygons:>13} {area:>14.4f} {texts:>16}")
+        lines.append(f"{kind or 'unknown':<7} {name or 'unnamed':<20} {gds:>8} {polygons:>13} {area:>14.4f} {texts:>16}  {methods[pair]}")
         if name is None:
             failures.append(f"layer {gds} cannot be named from the layer map")
         elif kind is None:
@@ -257,7 +389,6 @@ def main():
     if len(sys.argv) not in (6, 7):
         print(USAGE, file=sys.stderr)
         return 2
-    started = time.time()
     out_path = sys.argv[5]
     lines = ["Mask layer difference of two GDS files, written by scripts/gds_layer_xor.py", ""]
     try:
@@ -271,7 +402,7 @@ def main():
         if line.startswith("FAIL") or line.startswith("changed layers") or line == "PASS":
             print(line)
     peak = resource.getrusage(resource.RUSAGE_SELF).ru_maxrss / 1024
-    print(f"wrote {out_path} in {time.time() - started:.1f} s, peak memory {peak:.0f} MB")
+    print(f"wrote {out_path} in {time.time() - STARTED:.1f} s, peak memory {peak:.0f} MB")
     return code
 
 
