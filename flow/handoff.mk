@@ -10,6 +10,9 @@
 
 HANDOFF ?= build/handoff
 HANDOFF_RUN ?=
+# the top's build folder (revision B's for its hand-off) and views that only such a hand-off has
+HANDOFF_TOP_BUILD ?= $(TOP_BUILD)
+HANDOFF_EXTRA_VIEWS ?=
 HANDOFF_CHAINS ?= $(HANDOFF)_chains
 HANDOFF_MODES := func bist shift capture
 HANDOFF_CORNERS := slow typical fast
@@ -21,12 +24,12 @@ handoff_top := $(HANDOFF)/mapping_engine
 # $(call handoff_files,LEVEL): the views of one level, relative to the hand-off folder
 handoff_files = $(addprefix $(1)/$(1),.gds .lef .v _physical.v .spef _scan_chains.txt _spares.txt \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
-handoff_views := $(call handoff_files,mapping_slice) $(call handoff_files,mapping_engine)
+handoff_views := $(call handoff_files,mapping_slice) $(call handoff_files,mapping_engine) $(HANDOFF_EXTRA_VIEWS)
 
 .PHONY: handoff handoff-fails
 handoff: $(addprefix $(HANDOFF)/,$(handoff_views))
 	$(PINNED) tclsh scripts/handoff_manifest.tcl write $(HANDOFF) '$(HANDOFF_RUN)' $(HANDOFF_RC_RULES) $(HANDOFF_CHAINS) \
-	  mapping_slice=$(SLICE_BUILD)/final.odb mapping_engine=$(TOP_BUILD)/final.odb -- $(handoff_views)
+	  mapping_slice=$(SLICE_BUILD)/final.odb mapping_engine=$(HANDOFF_TOP_BUILD)/final.odb -- $(handoff_views)
 	$(PINNED) tclsh scripts/handoff_manifest.tcl check $(HANDOFF) $(handoff_views)
 
 # the slice: its layout, parasitics, and the abstract and timing views that the top was built with
@@ -61,17 +64,17 @@ $(handoff_slice)/mapping_slice_%.sdc: $(handoff_slice)/logs/views.stamp
 
 # the top: its layout with the slices' merged, its parasitics, and its own views from its final
 # database, read with the slice's timing view of the same corner
-$(handoff_top)/mapping_engine.gds: $(TOP_BUILD)/final.gds
+$(handoff_top)/mapping_engine.gds: $(HANDOFF_TOP_BUILD)/final.gds
 	@mkdir -p $(@D); cp $< $@
-$(handoff_top)/mapping_engine.spef: $(TOP_BUILD)/final.spef
+$(handoff_top)/mapping_engine.spef: $(HANDOFF_TOP_BUILD)/final.spef
 	@mkdir -p $(@D); cp $< $@
 
-$(handoff_top)/logs/views.stamp: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(SLICE_SLOW_LIB) $(SLICE_TYPICAL_LIB) \
+$(handoff_top)/logs/views.stamp: $(HANDOFF_TOP_BUILD)/final.odb $(HANDOFF_TOP_BUILD)/final.spef $(SLICE_SLOW_LIB) $(SLICE_TYPICAL_LIB) \
   $(SLICE_FAST_LIB) FORCE
-	$(call content_stamp,$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(SLICE_SLOW_LIB) $(SLICE_TYPICAL_LIB) \
+	$(call content_stamp,$(HANDOFF_TOP_BUILD)/final.odb $(HANDOFF_TOP_BUILD)/final.spef $(SLICE_SLOW_LIB) $(SLICE_TYPICAL_LIB) \
 	  $(SLICE_FAST_LIB) $(TOP_SDC) flow/common/setup.tcl flow/common/handoff.tcl,$(HANDOFF_CORNERS) $(HANDOFF_MODES))
 
-handoff_top_env = $(top_corners_env) FLOW_DB=$(TOP_BUILD)/final.odb FLOW_SPEF=$(TOP_BUILD)/final.spef
+handoff_top_env = $(top_corners_env) FLOW_DB=$(HANDOFF_TOP_BUILD)/final.odb FLOW_SPEF=$(HANDOFF_TOP_BUILD)/final.spef
 
 $(handoff_top)/mapping_engine.v $(handoff_top)/mapping_engine_physical.v &: $(handoff_top)/logs/views.stamp
 	$(call layout,flow/common/handoff.tcl,$(handoff_top)/logs/netlist.log,\
@@ -132,7 +135,7 @@ handoff_bad := $(HANDOFF)_bad
 handoff_bad_checkout := $(HANDOFF)_bad_checkout
 handoff_write_bad = $(PINNED) tclsh $(abspath scripts/handoff_manifest.tcl) write $(abspath $(handoff_bad)) '$(HANDOFF_RUN)' \
   $(abspath $(HANDOFF_RC_RULES)) $(abspath $(HANDOFF_CHAINS)) mapping_slice=$(abspath $(SLICE_BUILD)/final.odb) \
-  mapping_engine=$(abspath $(TOP_BUILD)/final.odb) -- $(handoff_views)
+  mapping_engine=$(abspath $(HANDOFF_TOP_BUILD)/final.odb) -- $(handoff_views)
 handoff-fails: handoff
 	rm -rf $(handoff_bad) $(handoff_bad_checkout)
 	mkdir -p $(handoff_bad)/mapping_slice $(handoff_bad)/mapping_engine $(handoff_bad)/outside_git

@@ -54,6 +54,7 @@ proc describe {view} {
     "^${q}_(func|bist|shift|capture)\\.sdc\$" {return [list $level sdc [lindex $match 1] "SDC, mode [lindex $match 1]"]} \
     "^${q}_scan_chains\\.txt\$" {return [list $level chains "" "scan chain order"]} \
     "^${q}_spares\\.txt\$" {return [list $level spares "" "spare cells with their cell and location"]} \
+    "^${q}_mask_layers\\.txt\$" {return [list $level masks "" "mask layers changed from the base release (GDS XOR)"]} \
   ]
   fail "$view: no view of that name"
 }
@@ -69,6 +70,7 @@ proc signature {level kind variant} {
     sdc {return "\ncurrent_design $level\n"}
     chains {return "\ndesign $level chains "}
     spares {return "\ndesign $level spare cells "}
+    masks {return "\ndesign $level mask layers "}
   }
 }
 
@@ -325,8 +327,9 @@ if {$command eq "write"} {
   }
   puts $out ""
   puts $out "Spare cells for metal-only fixes stand in groups over the rows of each level, each group with"
-  puts $out "its own tie cells, which hold every spare input. Their outputs are open, their registers are"
-  puts $out "clocked by clk and on no scan chain. NAME_spares.txt lists each with its cell and location:"
+  puts $out "its own tie cells, which hold every spare input. Their outputs are open but where a metal-only"
+  puts $out "change used them (listed below), their registers are clocked by clk and on no scan chain."
+  puts $out "NAME_spares.txt lists each with its cell and location:"
   foreach view $views {
     lassign [describe $view] level kind
     if {$kind ne "spares"} continue
@@ -349,6 +352,26 @@ if {$command eq "write"} {
     }
     set near [expr {[lsearch -glob $lines "groups within*"] >= 0 ? "; then the groups nearest the test port" : ""}]
     puts $out "  $level: [llength $spare_lines] cells in $groups groups, [join [lmap {cell count} $counts {string cat "$count $cell"}] {, }]$near"
+    set used [lsearch -all -inline -regexp $spare_lines {\sused\M}]
+    if {[llength $used]} {
+      puts $out "  $level: [llength $used] of them used by a metal-only change, marked 'used' with the nets they drive:"
+      foreach line $used {
+        puts $out "    [string trim $line]"
+      }
+    }
+  }
+  foreach view $views {
+    lassign [describe $view] level kind
+    if {$kind ne "masks"} continue
+    set channel [open $folder/$view]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^changed layers: (.*)$} $text -> layers] || ![regexp -line {^no base layer differs} $text]} {
+      error "$view: no 'changed layers:' line, or no statement that no base layer differs"
+    }
+    puts $out ""
+    puts $out "[file tail $view] lists the mask layers in which $level's GDS differs from the base release's,"
+    puts $out "by a per-layer XOR of the two GDS files: changed layers: $layers; no base layer differs."
   }
   puts $out ""
   puts $out "The scan chain order was traced from scan_in to scan_out on NAME_physical.v, and the scan"
@@ -477,7 +500,7 @@ foreach view $present {
   }
   if {!$found} {
     set name [dict get {gds "GDS file" lef "LEF abstract" lib "Liberty view" netlist netlist spef SPEF
-      sdc "constraints" chains "chain order" spares "spare cell list"} $kind]
+      sdc "constraints" chains "chain order" spares "spare cell list" masks "mask layer list"} $kind]
     lappend failures "$view does not open as the $name of $level"
   }
   if {$kind eq "sdc"} {

@@ -8,7 +8,8 @@
 #     into every arc); at the slow corner the abstract LEF too
 #   FLOW_VIEW = netlist: the Verilog netlist without the physical-only cells, and beside it
 #     (NAME_physical.v) the netlist with them, with a list of those cells in FLOW_VIEW_CELLS
-#   FLOW_VIEW = spares: the spare cells, one a line with cell, location in um and orientation
+#   FLOW_VIEW = spares: the spare cells, one a line with cell, location in um and orientation, and
+#     'used, drives NET' where a metal-only change has connected the cell's output to another cell
 # variables: those of flow/common/setup.tcl (FLOW_DB is the final database), FLOW_SPEF (its
 # extracted parasitics), FLOW_VIEW and FLOW_VIEW_OUT (the file written; the LEF goes beside it)
 
@@ -28,8 +29,24 @@ if {$view eq "spares"} {
   set groups {}
   foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [spare_insts]] {
     lassign [$inst getLocation] x y
-    lappend lines [format "%-20s %-24s %9.3f %9.3f %s" [$inst getName] [[$inst getMaster] getName] \
+    # a spare whose output reaches a cell outside the spare groups was taken by a metal-only change:
+    # marked used, with the net it drives
+    set driven {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {![is_spare [$load getInst]]} {
+          lappend driven [[$iterm getNet] getName]
+          break
+        }
+      }
+    }
+    set line [format "%-20s %-24s %9.3f %9.3f %s" [$inst getName] [[$inst getMaster] getName] \
       [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient]]
+    if {[llength $driven]} {
+      append line " used, drives [join $driven {, }]"
+    }
+    lappend lines $line
     regexp "^(${spare_prefix}g\\d+)_" [$inst getName] -> group
     if {$group ni $groups} {
       lappend groups $group
