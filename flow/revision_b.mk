@@ -80,7 +80,7 @@ revb_eco_env = FLOW_DIR=flow FLOW_DESIGN=mapping_engine ECO_OUT=$(REVB_ECO) \
 $(REVB_ECO)/eco.stamp: $(REVB_ECO)/edits.txt FORCE
 	$(call content_stamp,$(REVB_ECO)/edits.txt $(TOP_BUILD)/final.odb flow/revision_b/eco.tcl flow/common/spares.tcl \
 	  flow/mapping_engine/config.tcl,)
-$(REVB_ECO)/patched.odb $(REVB_ECO)/patched.def $(REVB_ECO)/changed_nets.txt &: $(REVB_ECO)/eco.stamp
+$(REVB_ECO)/patched.odb $(REVB_ECO)/patched.def $(REVB_ECO)/changed_nets.txt $(REVB_ECO)/core_area.txt &: $(REVB_ECO)/eco.stamp
 	$(call layout,flow/revision_b/eco.tcl,$(REVB_ECO)/logs/eco.log,\
 	  $(revb_eco_env) FLOW_DB=$(TOP_BUILD)/final.odb ECO_EDITS=$(REVB_ECO)/edits.txt)
 
@@ -98,7 +98,7 @@ $(REVB_ECO)/spliced.def: $(REVB_ECO)/routed_changed.def scripts/def_splice.py
 	@cat $(REVB_ECO)/splice.log; mv $@.new $@
 
 $(REVB_ECO)/database.stamp: $(REVB_ECO)/spliced.def FORCE
-	$(call content_stamp,$(REVB_ECO)/spliced.def flow/revision_b/database.tcl $(SLICE_LEF),)
+	$(call content_stamp,$(REVB_ECO)/spliced.def $(REVB_ECO)/core_area.txt flow/revision_b/database.tcl $(SLICE_LEF),)
 $(REVB_ECO)/spliced.odb: $(REVB_ECO)/database.stamp
 	$(call layout,flow/revision_b/database.tcl,$(REVB_ECO)/logs/database.log,$(revb_eco_env))
 revision-b-eco: $(REVB_ECO)/spliced.odb
@@ -123,10 +123,10 @@ revision-b-layout: $(REVB_BUILD)/final.gds $(REVB_BUILD)/synth/synth.v
 # the mask-layer list: each GDS layer in which revision B differs from Release 1.1, by a per-layer
 # XOR of the two top GDS files, and the statement that no base layer differs
 REVB_MASKS := $(REVB_BUILD)/mask_layers.txt
-$(REVB_MASKS): $(REVB_BUILD)/base.ok $(TOP_BUILD)/final.gds $(REVB_BUILD)/final.gds scripts/gds_layer_xor.py
+$(REVB_MASKS): $(REVB_BUILD)/base.ok $(TOP_BUILD)/final.gds $(REVB_BUILD)/final.gds scripts/gds_layer_xor.py scripts/gds_flow_layers.map
 	@mkdir -p $(REVB_BUILD)/logs
 	$(PINNED) $(PYTHON_EXE) scripts/gds_layer_xor.py $(TOP_BUILD)/final.gds $(REVB_BUILD)/final.gds mapping_engine \
-	  $(LAYER_TECH) $@.xor $(THREADS) > $(REVB_BUILD)/logs/mask_layers.log 2>&1 || { tail -20 $(REVB_BUILD)/logs/mask_layers.log; exit 1; }
+	  $(LAYER_TECH),scripts/gds_flow_layers.map $@.xor $(THREADS) > $(REVB_BUILD)/logs/mask_layers.log 2>&1 || { tail -20 $(REVB_BUILD)/logs/mask_layers.log; exit 1; }
 	{ echo "design mapping_engine mask layers of revision B against Release 1.1"; cat $@.xor; } > $@.new
 	rm $@.xor; mv $@.new $@; grep '^changed layers\|^no base layer differs' $@
 .PHONY: revision-b-masks

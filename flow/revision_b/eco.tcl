@@ -3,7 +3,8 @@
 # variables: FLOW_DIR, FLOW_DESIGN, FLOW_DB (the base's final database, read only), ECO_EDITS (the
 # derivation's edits), ECO_OUT (folder of this stage)
 # writes: ECO_OUT/patched.odb and patched.def (the edited top, changed nets without wires),
-# ECO_OUT/changed_nets.txt (one net a line), ECO_OUT/eco.txt (the spares chosen and each edit)
+# ECO_OUT/changed_nets.txt (one net a line), ECO_OUT/eco.txt (the spares chosen and each edit),
+# ECO_OUT/core_area.txt (the base's core area in database units)
 #
 # Each edit's spare group is chosen by query: of the groups whose needed cells are free (every input
 # on the group's tie nets, the output open), the one nearest the instances that the edits touch, by
@@ -304,6 +305,12 @@ puts $handle [join $names "\n"]
 close $handle
 set handle [open $out/eco.txt w]
 puts $handle [join $::log "\n"]
+close $handle
+
+# the core area, which a database read from DEF takes from the rows (the band south of the slices)
+set core [$block getCoreArea]
+set handle [open $out/core_area.txt w]
+puts $handle "[$core xMin] [$core yMin] [$core xMax] [$core yMax]"
 close $handle
 
 write_db $out/patched.odb
