@@ -525,3 +525,96 @@ passed at both levels.
        0.21% of the core). Run R27. Counting the spares in would stay
        within the half-point tolerance, so no bad input shows this case
        failing; the check's two lines show the split.
+
+Review of revision B, a metal-only change
+-----------------------------------------
+
+A review of the plan for revision B (*Mapping engine specification*,
+Revision B: a metal-only change), made before the change was built, found
+five cases and suspected a sixth; the change was then built with the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - E1
+     - high
+     - The main line held Release 1.0.1, with no spare cells, while the spare
+       flow stood on an unreleased branch. A rebuild of the base then has no
+       spares, the ECO's query finds no group, and the gates that the change
+       needs could only be added, which the frozen check's base layers
+       report as new cells.
+     - Revision B starts from Release 1.1, released with its clean run (R27)
+       and release runs (R28, R29). Make compares the rebuilt base's final
+       database, DEF and GDS of both levels with Release 1.1's checksums
+       (``eco/release_1.1.sha256``) before any ECO stage runs, and stops on a
+       difference.
+     - ``make revision-b-base`` in revision B's runs; bad input
+       ``make revision-b-base-fails`` (the top's DEF with one line more
+       fails and is named).
+   * - E2
+     - medium
+     - Spares are placed ``dont_touch``; the first disconnect of a chosen
+       spare's input from its tie net stops the database with a
+       ``dont_touch`` error.
+     - The ECO stage lifts ``dont_touch`` on exactly the spare it edits,
+       keeps it LOCKED, edits, and sets it again; it stops if the spare was
+       not protected before or is not after, and if any instance changed
+       master, place, orientation or status.
+     - Revision B's ECO stage log (``eco.txt``): ``spare_g72_nand``
+       lifted and set again, LOCKED; 200,077 instances before and after.
+   * - E3
+     - medium
+     - An incremental detailed route on the routed top moves neighbours and
+       clock trunks (M6 and M7); the frozen check compares the clock tree by
+       cells and places and wires only on the layers it names, so a moved
+       trunk passes it, shifts skew and the top's 10 ps of hold, and adds
+       masks.
+     - The changed nets are routed in a scratch session read from the
+       patched DEF, with every other net's wires held as special wires, and
+       their wiring is spliced into the patched DEF, which must equal the
+       base line for line outside those nets. The frozen table names every
+       layer from V4 up.
+     - Revision B's sign-off, frozen (18 items, 0 cells added, removed,
+       resized or moved, 6 nets rerouted) and timing; flat timing and skew
+       of revision B; the mask-layer list.
+   * - E4
+     - medium
+     - The gate-level memory test bench fixed the expected identification
+       value and fails on revision B's netlist at its read; the gate-level
+       targets compiled the base package and simulated the base database.
+     - The expected value is a bench parameter (``GATESIM_IDCODE``); the
+       gate-level targets take the RTL folder and the database as
+       variables; ``idcode-read`` reads the register through the port on a
+       netlist, and ``idcode-read-fails`` reads the other revision's value
+       on the same netlist as its bad input.
+     - ``make gatesim`` and ``gatesim-fails`` on the base (1A5E1001 passes,
+       2A5E1001 fails), ``make revision-b-gatesim`` on revision B (2A5E1001
+       passes, 1A5E1001 fails); memory test on both netlists.
+   * - E5
+     - low
+     - The hand-off check accepted only known view names, so a mask-layer
+       list failed ``make handoff``; the top's views were built from the
+       base database, and an ECO that wrote there would have made the
+       frozen start the final layout itself.
+     - The ECO writes to ``build/revision_b`` alone; revision B's hand-off
+       is built from it into its own folder, with the mask-layer list as a
+       named view that the manifest check knows, and the spare list marks
+       the used cells.
+     - ``make revision-b-handoff`` and its manifest check.
+   * - E6
+     - medium
+     - Suspected: the term "Capture-DR with IDCODE selected" may exist only
+       inside merged gates, so that one spare group cannot build the change.
+     - The derivation searches the cones for a net that carries the term or
+       its complement by truth table; it found one (``u_tap/_175_``, the
+       complement, feeding the ten bits whose value is 1), so one group
+       sufficed. Where none exists the derivation stops and says that the
+       term must first be built from spares of more than one group.
+     - ``make revision-b-derive-fails``: with that net left out of the
+       search, the derivation stops at bit 29 with that message.

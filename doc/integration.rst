@@ -454,7 +454,9 @@ next. ``tdo_en`` is 1 while the port shifts and serves as the enable of the
 chip's test data output or of its chain selection. The block adds one device
 to the chain wherever the chip places it: 4 bits to the instruction chain,
 which capture ``4'b0001``, and 1 bit in bypass. Its identification register
-reads ``32'h1A5E_1001``. The port has no boundary-scan register. Its register
+reads ``32'h1A5E_1001`` in revision A (Releases 1.0 to 1.1) and
+``32'h2A5E_1001`` in revision B (Release 1.2, a metal-only change); a test
+program tells them apart by the version field, bits 31:28. The port has no boundary-scan register. Its register
 map is given in *Mapping engine interface*, Test access port.
 
 Memory test

@@ -670,7 +670,7 @@ is bit 0 of the shifting register, and in every other state both are 0.
 Every data register captures in Capture-DR and shifts in Shift-DR. Bypass
 and the memory test control capture 0.
 
-.. list-table:: Identification register, ``32'h1A5E_1001``
+.. list-table:: Identification register, ``32'h1A5E_1001`` (revision A) and ``32'h2A5E_1001`` (revision B)
    :header-rows: 1
    :widths: 16 24 60
 
@@ -678,7 +678,8 @@ and the memory test control capture 0.
      - Value
      - Field
    * - 31:28
-     - ``4'h1``
+     - ``4'h1`` in revision A (Releases 1.0 to 1.1), ``4'h2`` in revision B
+       (Release 1.2)
      - Version
    * - 27:12
      - ``16'hA5E1``
@@ -689,6 +690,13 @@ and the memory test control capture 0.
    * - 0
      - 1
      - Fixed 1, as IEEE 1149.1 requires
+
+A test program tells the revisions apart by the version field alone: after a
+TAP reset, which selects ``IDCODE``, it shifts 32 bits out of Data-Register
+scan and reads bits 31:28, 1 for revision A and 2 for revision B. Part number,
+manufacturer identity and bit 0 are the same in both, and no other register or
+function differs. Revision B is a metal-only change of revision A: its base
+layers are revision A's.
 
 .. list-table:: Memory test control register (``BIST_CTRL``)
    :header-rows: 1

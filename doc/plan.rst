@@ -1011,6 +1011,60 @@ within the reach. The spare registers there are on ``clk`` too: a change in
 the ``tck`` domain takes the spare gates, and a register of that domain
 would need a spare register's clock moved in metal, outside the frozen tree.
 
+Revision B: a metal-only change
+-------------------------------
+
+Revision B changes the identification value of the test port from
+``32'h1A5E_1001`` to ``32'h2A5E_1001`` (version 1 to 2), in metal only, with
+the spare cells of Release 1.1; no other function changes. It is built from
+Release 1.1's routed top and leaves the slices as they are.
+
+*Sources.* ``rtl/`` stays Release 1.1's RTL. The change is a patch to a copy
+of the RTL and of the top bench (``eco/``), applied by make in the build
+folder; the patched copy is synthesized only as the reference for
+equivalence. A rebuilt base is compared with Release 1.1's checksums of both
+levels' final database, DEF and GDS before any ECO stage runs.
+
+*Derivation.* In the netlist the value is folded into the capture logic of
+the test port's shared data shift register: bit 28 falls from 1 to 0 and bit
+29 rises from 0 to 1. The derivation reads the two registers' D cones in the
+base's routed netlist, computes every cone net's truth table over the cones'
+leaves (13 registers' outputs), and finds the term "Capture-DR with IDCODE
+selected" as the inverted net ``u_tap/_175_``, which feeds the capture logic
+of the ten bits whose value is 1. With T that term, bit 28 becomes D and not
+T, and bit 29 D or T. The smallest edits that give both, judged by truth
+table over all 8,192 leaf values:
+
+- bit 28: input C1 of the OA331 ``u_tap/_403_`` moves from ``u_tap/_175_``
+  to a spare group's tie-high, which takes the term out of that bit; no cell
+  is used;
+- bit 29: a spare NAND2 of ``u_tap/_235_`` (not D, the input of the D pin's
+  inverter) and ``u_tap/_175_`` (not T) drives the register's D pin; the
+  inverter that drove it stays in place, unloaded.
+
+Had the term existed only inside merged gates, one group would not have
+sufficed: the derivation then stops and says so (shown by a bad input that
+leaves the term's net out of the search), and the edit would need spares of
+more than one group within reach.
+
+*ECO stage.* On a copy of the routed top, the spare group nearest the touched
+instances with a free NAND2 is chosen by query (``spare_g72``, 9.1 um from
+the farther of ``u_tap/_403_`` and ``data_shift[29]``, within the 20 um
+reach); the NAND2 loses ``dont_touch`` for its edit only, stays LOCKED and
+gets it back. No cell is added, removed, moved or resized. Six nets change
+their pins: ``u_tap/_175_``, ``u_tap/_235_``, ``u_tap/_236_`` (left with its
+driver alone), the group's two tie nets and the new net to the D pin. They
+are routed in a scratch session read from the patched DEF, in which every
+other net's wires are held as special wires, on the lowest metal range that
+routes them without a violation (M2 to M3), and their wiring is spliced into
+the patched DEF, whose every other line equals the base's.
+
+*Masks.* The new wiring takes M1 to M3 and the vias V1 and V2; the wiring
+that the changed nets lost reached M4 and V3. Every layer from V4 up, and
+every base layer, is kept; revision B's sign-off names them in its frozen
+table, and the hand-off's mask-layer list gives the layers in which the two
+GDS files differ by a per-layer XOR.
+
 Power
 -----
 
