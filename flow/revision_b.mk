@@ -105,7 +105,7 @@ revision-b-eco: $(REVB_ECO)/spliced.odb
 
 # final database, DEF, netlist, parasitics and reports, as the base's finish stage writes them
 $(REVB_BUILD)/finish.stamp: $(REVB_ECO)/spliced.odb $(SLICE_TYPICAL_LIB) $(SLICE_FAST_LIB) FORCE
-	$(call content_stamp,$(REVB_ECO)/spliced.def $(TOP_SDC) $(TOP_CORNERS_SETUP) $(TOP_FLOW)/finish.tcl,$(TOP_FINAL_CORNERS))
+	$(call content_stamp,$(REVB_ECO)/spliced.odb $(TOP_SDC) $(TOP_CORNERS_SETUP) $(TOP_FLOW)/finish.tcl,$(TOP_FINAL_CORNERS))
 $(REVB_BUILD)/final.odb $(REVB_BUILD)/final.def $(REVB_BUILD)/final.v $(REVB_BUILD)/final.spef &: $(REVB_BUILD)/finish.stamp
 	@mkdir -p $(REVB_BUILD)/reports
 	$(call layout,$(TOP_FLOW)/finish.tcl,$(REVB_BUILD)/logs/6_finish.log,\
