@@ -117,7 +117,7 @@ clean:
 PICTURES := runs/pictures
 .PHONY: pictures
 pictures: $(PICTURES)/mapping_slice_routed.png $(PICTURES)/mapping_engine_routed.png \
-  $(PICTURES)/mapping_slice_spares.png $(PICTURES)/mapping_engine_spares.png
+  $(PICTURES)/mapping_slice_spares.png $(PICTURES)/mapping_engine_spares.png $(PICTURES)/mapping_engine_revision_b.png
 
 $(PICTURES)/mapping_slice_routed.png: $(SLICE_BUILD)/final.def flow/common/picture.tcl
 	$(call picture,flow/common/picture.tcl,build/pictures/mapping_slice.log,\
@@ -133,3 +133,9 @@ $(PICTURES)/mapping_slice_spares.png: $(SLICE_BUILD)/final.def scripts/spare_pic
 
 $(PICTURES)/mapping_engine_spares.png: $(TOP_BUILD)/final.def scripts/spare_picture.py
 	$(PINNED) $(PYTHON_EXE) scripts/spare_picture.py $< $@ 2400 $(CELL_LEFS) $(SRAM_LEFS) $(SLICE_LEF)
+
+# revision B's change: a window of its top GDS around the spare group used, with the wiring that
+# differs from Release 1.1 (added and removed, every layer) in red
+$(PICTURES)/mapping_engine_revision_b.png: $(TOP_BUILD)/final.gds $(REVB_BUILD)/final.gds scripts/eco_picture.py
+	$(PINNED) $(PYTHON_EXE) scripts/eco_picture.py $(TOP_BUILD)/final.gds $(REVB_BUILD)/final.gds mapping_engine \
+	  268 70 296 88 $@ 1400
