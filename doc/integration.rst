@@ -594,7 +594,17 @@ Rules for a change that uses them:
 - ``LEVEL_spares.txt`` of the hand-off lists every spare cell with its cell,
   lower-left location and orientation. The top's list then names the groups
   within 20 um of a register of the test access port, nearest first, with
-  the nearest register of its data shift register.
+  the nearest register of its data shift register. A spare cell whose output
+  reaches a cell outside the groups is marked ``used, drives NET``.
+
+Revision B (Release 1.2) used two spare cells of the top, both of group
+``spare_g72`` beside the test port: ``spare_g72_nand`` drives the D pin of
+``u_tap/data_shift[29]``, and ``spare_g72_tiehi`` ties input C1 of
+``u_tap/_403_`` high as well as its group's inputs. Every other spare cell of
+both levels is free. Revision B's hand-off adds
+``mapping_engine_mask_layers.txt``, the layers in which its GDS differs from
+Release 1.1's: M2, M3, M4 and the vias V1, V2 and V3; the base layers and the
+slices are Release 1.1's.
 
 Hand-off views
 --------------

@@ -341,3 +341,13 @@ marks a figure that the stage does not give.
      - 0 beyond stock rules
      - as R27
      - `r27_spare_cells.rst`
+   * - R30
+     - top
+     - revision B (metal-only change of the identification value) built on a base with R27's checksums, trial: whole run of its top, 30 checks passed, frozen included (0 cells added, removed, resized or moved; 6 nets rerouted); record failed (no row yet for the new configuration); own checks pass after the core-area fix (14e517b)
+     - top +0.165
+     - 0
+     - top +0.010
+     - \-
+     - 0 beyond stock rules
+     - as R27
+     - `r30_revision_b.rst`
