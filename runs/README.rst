@@ -351,3 +351,13 @@ marks a figure that the stage does not give.
      - 0 beyond stock rules
      - as R27
      - `r30_revision_b.rst`
+   * - R31
+     - both
+     - make signoff from a clean checkout of 359ec59, recorded: Release 1.1 rebuilt with R27's checksums and judged (slice SIGNOFF PASS 27 checks, top 28), then revision B built from it and judged (SIGNOFF PASS 29 checks, frozen included: 0 cells added, removed, resized or moved, 6 nets rerouted), every own check of both and both hand-offs pass; 167 min
+     - slice +0.074, top +0.165, revision B +0.165
+     - 0
+     - slice +0.010, top +0.010, revision B +0.010
+     - \-
+     - 0 beyond stock rules at both levels and revision B
+     - as R27
+     - `r30_revision_b.rst`

@@ -250,4 +250,63 @@ Run R31: make signoff from a clean checkout
 
 R31, ``make signoff SIGNOFF_RECORD=--record SIGNOFF_RUN=R31 THREADS=8
 CORES=0-7`` from a fresh clone of commit 359ec59 with an empty build folder,
-started at 09:25 on 2026-12-26; not ended when this section was written.
+unattended, 09:25 to 12:12 on 2026-12-26 (167 min 26 s), exit 0, "make
+signoff: every step ran". Its steps (``build/signoff/steps.txt``):
+
+.. code-block:: text
+
+  build both levels to GDS: 312 s, exit 0
+  gate-level checks: 80 s, exit 0
+  drop runs mapping_slice: 921 s, exit 0
+  sign-off mapping_slice: 1877 s, exit 0
+  drop runs mapping_engine: 1076 s, exit 0
+  measurements: 359 s, exit 0
+  hand-off views: 180 s, exit 0
+  sign-off mapping_engine: 3872 s, exit 0
+  revision B layout: 248 s, exit 0
+  drop runs mapping_engine_revb: 1054 s, exit 0
+  revision B checks: 566 s, exit 0
+  sign-off mapping_engine_revb: 3737 s, exit 0
+
+- Release 1.1 rebuilt: both levels' final databases, DEFs and GDS have the
+  SHA-256 of ``eco/release_1.1.sha256`` (R27's), as the base check of the
+  revision B layout step printed (``base check: all 6 files equal the
+  release``). Judged again: slice SIGNOFF PASS (27 checks), top SIGNOFF
+  PASS (28 checks, DRC included), its own checks and hand-off passing, with
+  R27's figures (``runs/excerpts/mapping_slice_whole_r31.txt``,
+  ``mapping_engine_whole_r31.txt``); the base's identification read
+  ``IDCODE PASS 32'h1A5E1001``. Its recorded rows equal R27's.
+- Revision B built from it in 248 s, with the derivation, edits, routing
+  and splice of the trial; its final DEF and GDS have the trial's SHA-256
+  (46e167d1... and e2f8bdb6...). Its top's whole run: **SIGNOFF PASS**, 29
+  checks (``runs/excerpts/mapping_engine_revb_whole_r31.txt``): frozen 18 of
+  18 items (cells added, removed, resized and moved 0; nets rerouted 6),
+  equiv and rtl against the revised RTL, bench, coverage and mutants of the
+  revised sources, slack (setup +0.1648 ns, hold +0.0102 ns), clocks,
+  electrical, power (265.34 mW), ir, LVS, DRC and levels. Recorded as
+  ``mapping_engine_revb`` in ``runs/signoff.csv``: R27's top figures but for
+  the reference netlist's cells (21,212) and the wire length (506,687 um,
+  25 um more).
+- Revision B's own checks: flat timing of every mode and of the capture
+  cycle at both corners, clock insertion and skew, clock slew (95.4 ps),
+  SLVT, outline and drop budget (2.198% VDD, 2.268% VSS) pass; gate-level
+  ``SCAN SHIFT PASS`` at both levels (chains of 931 to 932 and 1,174 to
+  1,176 cycles), ``XPROP PASS``, ``BIST PASS: done, and all 52 macros passed
+  March C-`` on the revised RTL and on revision B's netlist, ``IDCODE PASS
+  32'h2A5E1001 after the TAP reset and after loading IDCODE``, and the
+  base's value on revision B's netlist failed as its bad input (``IDCODE
+  read 32'h2A5E1001, expected 32'h1A5E1001``, twice). The base's value was
+  refused on revision B here, and revision B's value on the base's netlist
+  in the bad inputs of R29 (``IDCODE read 32'h1A5E1001, expected
+  32'h2A5E1001``).
+- Revision B's hand-off (``build/revision_b/handoff``): 29 views, the
+  mask-layer list among them (``runs/excerpts/mask_layers_revb_r31.txt``),
+  ``spare_g72_nand`` and ``spare_g72_tiehi`` marked used; the check passed
+  (``runs/excerpts/handoff_manifest_revb_r31.txt``).
+
+Run R32: release run of revision B's top
+----------------------------------------
+
+R32, ``signoff run signoff/mapping_engine_revb.toml --release -j 14 --out
+build/signoff/release_revb`` on R31's build, started at 12:13; not ended when
+this section was written.

@@ -19,6 +19,26 @@ mapping_engine,setup_slack_ns,0.164837
 mapping_engine,synth_cells,20813
 mapping_engine,timed_endpoints,52360
 mapping_engine,wire_length_um,506662
+mapping_engine_revb,bench_desc_per_cycle,1
+mapping_engine_revb,bench_fill_moves_per_insert,0.427
+mapping_engine_revb,bench_fill_sram_cycles_per_insert,2.635
+mapping_engine_revb,bench_hit_latency_cycles,15
+mapping_engine_revb,bench_hot_desc_per_cycle,1
+mapping_engine_revb,bench_hot_pair_desc_per_cycle,1
+mapping_engine_revb,bench_storm_desc_per_cycle,0.3116
+mapping_engine_revb,cell_area_um2,5113.18
+mapping_engine_revb,core_area_um2,49407.7
+mapping_engine_revb,die_area_um2,169023
+mapping_engine_revb,excepted_endpoints,2855
+mapping_engine_revb,exceptions,22
+mapping_engine_revb,hold_slack_ns,0.010206
+mapping_engine_revb,max_delays_ns,6.176
+mapping_engine_revb,period_ns,1.176
+mapping_engine_revb,power_mw,265.339
+mapping_engine_revb,setup_slack_ns,0.164837
+mapping_engine_revb,synth_cells,21212
+mapping_engine_revb,timed_endpoints,52360
+mapping_engine_revb,wire_length_um,506687
 mapping_slice,bench_desc_per_cycle,1
 mapping_slice,bench_fill_moves_per_insert,0.427
 mapping_slice,bench_fill_sram_cycles_per_insert,2.635

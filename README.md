@@ -15,6 +15,47 @@ The specification is [doc/plan.rst](doc/plan.rst), the port and register
 reference [doc/interface.rst](doc/interface.rst), and the integration notes
 [doc/integration.rst](doc/integration.rst).
 
+## Release 1.2 (revision B; release run in progress)
+
+**Release 1.2** is revision B of the top, a metal-only change of Release 1.1
+made with its spare cells, at commit 359ec59 as run R31 built and judged it:
+one `make signoff` from a clean checkout with an empty build folder,
+unattended, built Release 1.1, checked its final databases, DEFs and GDS
+against Release 1.1's checksums (`eco/release_1.1.sha256`), judged it (slice
+SIGNOFF PASS with 27 checks, top SIGNOFF PASS with 28), then built revision B
+from it and judged it (SIGNOFF PASS, 29 checks, the frozen check against
+Release 1.1's routed top included), with every own check of both, in 167
+min ("every step ran").
+The release run of revision B's top (`--release`, run R32) was started on
+R31's build at 12:13 on 2026-12-26 and had not ended when this was written;
+until it passes, Release 1.1 below stays the released design.
+The slice is Release 1.1's, unchanged (same files, same checksums), so its
+Release 1.1 verdicts (R27, R29) carry over. The record is
+[runs/r30_revision_b.rst](runs/r30_revision_b.rst).
+
+What changed since 1.1:
+
+- the identification register reads `32'h2A5E_1001` (version 2) instead of
+  `32'h1A5E_1001`; nothing else in the function changes. The RTL of `rtl/`
+  stays Release 1.1's; the change is `eco/revision_b.patch`, applied by make
+  to a copy in the build folder (*Mapping engine interface*, Test access
+  port);
+- two edits in metal, derived from the changed registers' input cones in
+  the routed netlist: input C1 of `u_tap/_403_` moves to the tie-high of
+  spare group `spare_g72` (bit 28 loses the term "Capture-DR with IDCODE
+  selected"), and the group's spare NAND2 drives `u_tap/data_shift[29]`'s D
+  pin (bit 29 gains it); no cell added, removed, moved or resized;
+- changed masks: **M2, M3, M4, V1, V2, V3** (per-layer XOR of the two GDS
+  files; 43, 37, 2, 68, 70 and 7 polygons of difference). No base layer
+  and no layer from V4 up differs; the slices' GDS is Release 1.1's.
+
+How to build it: `make revision-b` builds revision B from a build of
+Release 1.1 and judges it; `make signoff` builds and judges both. Revision B's
+sign-off configuration is `signoff/mapping_engine_revb.toml`, its layout and
+hand-off are in `build/revision_b`, and the picture of the change is
+`runs/pictures/mapping_engine_revision_b.png` (the differing wiring in red).
+
+
 ## Release 1.1
 
 **Release 1.1** is the design of commit 57b0553 as run R27 built and judged
@@ -112,8 +153,14 @@ record is [runs/r20_clean_signoff.rst](runs/r20_clean_signoff.rst).
 
 ## Targets and measured results
 
-All figures from run R27 (commit 57b0553, clean checkout, spare cells in
-both levels); Release 1.0.1's are in its record, run R22.
+Figures from run R27 (commit 57b0553, Release 1.1, clean checkout, spare
+cells in both levels). Run R31 (commit 359ec59, clean checkout) rebuilt
+Release 1.1 with the same checksums and gave the same figures, and revision B
+(Release 1.2) gave them too: its sign-off slack, power, drop and every own
+measurement's pass lines equal the base's; it differs in the wire length
+(506,687 um against 506,662) and in the changed paths of the test port
+(record R30 and R31, Timing of the changed paths: bit 29's setup 44.8 ps less,
+of 19.3 ns). Release 1.0.1's figures are in its record, run R22.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -145,29 +192,32 @@ both levels); Release 1.0.1's are in its record, run R22.
 
 ## Status
 
-Figures and verdicts below come from run R27: one `make signoff` from a clean
-checkout of commit 57b0553 (spare cells in both levels) with an empty build
-folder, unattended from start to end (about 1 h 41 min). Its record is
-[runs/r27_spare_cells.rst](runs/r27_spare_cells.rst); the run table is
+Figures and verdicts below come from run R31: one `make signoff` from a clean
+checkout of commit 359ec59 with an empty build folder, unattended from start
+to end (167 min), which built and judged Release 1.1 and then revision B
+(Release 1.2). Release 1.1's own figures are those of run R27, which R31
+reproduced with the same checksums. The records are
+[runs/r27_spare_cells.rst](runs/r27_spare_cells.rst) and
+[runs/r30_revision_b.rst](runs/r30_revision_b.rst); the run table is
 [runs/README.rst](runs/README.rst), and short excerpts of the sign-off reports
-are in `runs/excerpts/` (`*_whole.txt` are R27's, `*_release.txt` R23's for
-Release 1.0.1).
+are in `runs/excerpts/` (`*_whole_r31.txt` are R31's, `*_whole.txt` R27's,
+`*_release_r28.txt`, `*_release_r29.txt` and `*_revb_release_r32.txt` the
+release runs).
 
-- The slice is **signed off** at 57b0553: the sign-off command's whole run
-  ended in SIGNOFF PASS (27 checks).
-- The top is **signed off** at 57b0553: the sign-off command's whole run
-  ended in SIGNOFF PASS (28 checks), DRC included.
-- Every own check passes on the final layouts: gate-level scan, load,
-  capture and unload under the scan protocol, reset and memory test; flat
-  timing in every mode and in the scan capture cycle at both corners,
-  `scan_en` included; clock, slew, SLVT, outline and drop budget; the
-  hand-off check. `make signoff` ended with "every step ran".
-- The release runs on R27's build passed at both levels: top run R28 (29
-  checks), slice run R29 (28 checks). Release 1.1 is released at 57b0553.
-- Commits after 57b0553 change documents, run records, the hand-off's spare
-  list and manifest (a used spare is marked; the manifest's spare count,
-  eb0818b), and the gate-level checks' parameters, and add revision B
-  (below); no layout step of the base.
+- The slice (the same at both revisions) is **signed off**: SIGNOFF PASS
+  (27 checks) in R27 and again in R31; release run R29 passed (28 checks).
+- The top of Release 1.1 is **signed off**: SIGNOFF PASS (28 checks, DRC
+  included) in R27 and again in R31; release run R28 passed (29 checks).
+- The top of revision B is **signed off**: SIGNOFF PASS (29 checks, the
+  frozen check against Release 1.1's routed top and DRC included) in R31;
+  its release run R32 had not ended when this was written.
+- Every own check passes on the final layouts of both revisions: gate-level
+  scan, load, capture and unload under the scan protocol, reset, memory test
+  and the identification read (each revision's value refused on the other's
+  netlist); flat timing in every mode and in the scan capture cycle at both
+  corners, `scan_en` included; clock, slew, SLVT, outline and drop budget;
+  the hand-off check of each. `make signoff` ended with "every step ran".
+- Commits after 359ec59 change documents and run records only.
 
 **RTL freeze.** The RTL is frozen at commit aded4cb, whose change held the
 `STATUS` busy bit in the cycle after the commit handshake, a fault found by
@@ -186,6 +236,13 @@ Open or known weaknesses:
   built. The top's 102 spare registers are balanced sinks of its tree (47
   of them more than 40 um from any register); the slice's spare registers on
   leaf nets sit up to 28.5 um from their leaf's nearest pin;
+- revision B: the scratch session held every other net as special wires,
+  so the changed nets were routed at the LEF's spacing next to them; the
+  clock nets' double-spacing rule was not applied there, and whether a new
+  wire runs beside a clock wire was not checked (the sign-off command holds
+  such nets to the LEF's spacing, and passed). Revision B's reference netlist for equivalence, synthesized from
+  the revised RTL, has 21,212 cells against the base's 20,813; it is never
+  laid out, and the difference was not traced;
 
 - the test port's two falling-edge registers meet `scan_en` only under the
   scan protocol; a test program that changes `scan_en` outside a dead
