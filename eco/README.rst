@@ -39,3 +39,21 @@ How revision B is built
    with Release 1.1's slices.
 
 The base's databases are never written: they are the start of the sign-off's frozen check.
+
+Targets
+-------
+
+- ``make revision-b``: revision B from a build of Release 1.1, its top's
+  whole sign-off run, its drop runs and its own checks (``make signoff`` does
+  the same after building and judging Release 1.1).
+- ``make revision-b-layout``, ``revision-b-masks``, ``revision-b-handoff``,
+  ``revision-b-measure``, ``revision-b-gatesim``, ``revision-b-paths`` (the
+  changed paths' timing before and after, every mode and the capture cycle at
+  both corners): the parts one by one.
+- Bad inputs: ``make revision-b-base-fails`` (a base whose top DEF has one
+  line more must fail the base check and be named) and
+  ``make revision-b-derive-fails`` (with the term's only net left out of the
+  search, the derivation must stop at bit 29 and say that one group cannot
+  build the change). The identification read's bad input runs in
+  ``revision-b-gatesim`` (the base's value refused on revision B's netlist)
+  and in ``gatesim-fails`` (revision B's value refused on the base's).
