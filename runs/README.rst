@@ -361,3 +361,13 @@ marks a figure that the stage does not give.
      - 0 beyond stock rules at both levels and revision B
      - as R27
      - `r30_revision_b.rst`
+   * - R32
+     - top
+     - release run (--release) of revision B's top on the build of R31: SIGNOFF PASS (30 checks, 3,205 s); with R31, Release 1.2 is released at 359ec59
+     - revision B +0.165
+     - 0
+     - revision B +0.010
+     - \-
+     - 0 beyond stock rules
+     - as R27
+     - `r30_revision_b.rst`

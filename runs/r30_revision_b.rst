@@ -308,5 +308,9 @@ Run R32: release run of revision B's top
 ----------------------------------------
 
 R32, ``signoff run signoff/mapping_engine_revb.toml --release -j 14 --out
-build/signoff/release_revb`` on R31's build, started at 12:13; not ended when
-this section was written.
+build/signoff/release_revb`` on R31's build, after R31 ended, in a folder of
+its own: **SIGNOFF PASS**, 30 checks, 3,205 s wall, frozen included and the
+22 recorded figures of ``mapping_engine_revb`` compared
+(``runs/excerpts/mapping_engine_revb_release_r32.txt``). With R31 and R32,
+revision B is released as Release 1.2 at 359ec59. The slice is Release 1.1's
+(same files), whose release run is R29.

@@ -15,7 +15,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the port and register
 reference [doc/interface.rst](doc/interface.rst), and the integration notes
 [doc/integration.rst](doc/integration.rst).
 
-## Release 1.2 (revision B; release run in progress)
+## Release 1.2 (revision B)
 
 **Release 1.2** is revision B of the top, a metal-only change of Release 1.1
 made with its spare cells, at commit 359ec59 as run R31 built and judged it:
@@ -26,9 +26,8 @@ SIGNOFF PASS with 27 checks, top SIGNOFF PASS with 28), then built revision B
 from it and judged it (SIGNOFF PASS, 29 checks, the frozen check against
 Release 1.1's routed top included), with every own check of both, in 167
 min ("every step ran").
-The release run of revision B's top (`--release`, run R32) was started on
-R31's build at 12:13 on 2026-12-26 and had not ended when this was written;
-until it passes, Release 1.1 below stays the released design.
+The release run of revision B's top on R31's build (`--release`, run R32)
+ended in SIGNOFF PASS (30 checks; `runs/excerpts/mapping_engine_revb_release_r32.txt`).
 The slice is Release 1.1's, unchanged (same files, same checksums), so its
 Release 1.1 verdicts (R27, R29) carry over. The record is
 [runs/r30_revision_b.rst](runs/r30_revision_b.rst).
@@ -210,7 +209,8 @@ release runs).
   included) in R27 and again in R31; release run R28 passed (29 checks).
 - The top of revision B is **signed off**: SIGNOFF PASS (29 checks, the
   frozen check against Release 1.1's routed top and DRC included) in R31;
-  its release run R32 had not ended when this was written.
+  its release run R32 passed (30 checks). Release 1.2 is released at
+  359ec59.
 - Every own check passes on the final layouts of both revisions: gate-level
   scan, load, capture and unload under the scan protocol, reset, memory test
   and the identification read (each revision's value refused on the other's
