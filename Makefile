@@ -2,6 +2,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
+include flow/product.mk
 include flow/mapping_slice.mk
 include flow/mapping_engine.mk
 include model/model.mk

@@ -1,6 +1,7 @@
 {
   "top": "mapping_slice",
   "files": [
+    "rtl/sizing/mapping_sizing_w6.sv",
     "rtl/mapping_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/sync_2ff.sv",

@@ -7,7 +7,7 @@ include tools/top.mk
 TOP_BUILD ?= build/mapping_engine
 TOP_FLOW := flow/mapping_engine
 TOP_SDC := constraints/mapping_engine.sdc
-TOP_RTL := rtl/mapping_pkg.sv \
+TOP_RTL := $(SIZING_SV) rtl/mapping_pkg.sv \
   $(filter-out rtl/mapping_pkg.sv rtl/mapping_slice.sv rtl/slice_%.sv rtl/ram_256x64.sv,$(wildcard rtl/*.sv))
 
 # the slice's abstract and slow timing view, from the slice's flow

@@ -4,7 +4,7 @@
 # its inputs or its settings change, never for a date alone
 
 SLICE_BUILD ?= build/mapping_slice
-SLICE_RTL ?= rtl/mapping_pkg.sv rtl/clock_gate.sv rtl/ram_256x64.sv rtl/march_bist.sv \
+SLICE_RTL ?= $(SIZING_SV) rtl/mapping_pkg.sv rtl/clock_gate.sv rtl/ram_256x64.sv rtl/march_bist.sv \
   $(sort $(wildcard rtl/slice_*.sv)) rtl/mapping_slice.sv
 SLICE_SDC := constraints/mapping_slice.sdc
 SLICE_COMMON := flow/common/setup.tcl flow/common/floorplan.tcl flow/common/macros.tcl \

@@ -17,15 +17,20 @@ REVB_LAYER_TRIES := M2-M3 M2-M4 M2-M5
 
 # the revised sources: a copy of the RTL and of the top's bench with the patch applied, and a design
 # description that names them (every other file as the base's)
-REVB_COPIED := $(wildcard rtl/*.sv) tb/mapping_engine_tb.sv design.json
+# The revision is of the six-way engine: its patch edits the six-way sizing file, and the bench reads the
+# code from the package, so the copy of the bench is not patched.
+REVB_SIZING := rtl/sizing/mapping_sizing_w6.sv
+REVB_COPIED := $(wildcard rtl/*.sv) $(REVB_SIZING) tb/mapping_engine_tb.sv design.json
 $(REVB_BUILD)/src.stamp: FORCE
 	$(call content_stamp,$(REVB_COPIED) $(REVB_PATCH),)
 $(REVB_SRC)/design.json: $(REVB_BUILD)/src.stamp
-	rm -rf $(REVB_SRC); mkdir -p $(REVB_SRC)/rtl $(REVB_SRC)/tb
+	rm -rf $(REVB_SRC); mkdir -p $(REVB_SRC)/rtl/sizing $(REVB_SRC)/tb
 	cp rtl/*.sv $(REVB_SRC)/rtl/
+	cp $(REVB_SIZING) $(REVB_SRC)/rtl/sizing/
 	cp tb/mapping_engine_tb.sv $(REVB_SRC)/tb/
 	patch --no-backup-if-mismatch -d $(REVB_SRC) -p1 < $(REVB_PATCH)
-	grep -q "IDCODE = 32'h2A5E_1001" $(REVB_SRC)/rtl/mapping_pkg.sv
+	grep -q "IDCODE = 32'h2A5E_1001" $(REVB_SRC)/$(REVB_SIZING)
+	grep -q "IDCODE = mapping_sizing_pkg::IDCODE" $(REVB_SRC)/rtl/mapping_pkg.sv
 	sed -e 's|"rtl/|"$(REVB_SRC)/rtl/|' -e 's|"tb/mapping_engine_tb.sv"|"$(REVB_SRC)/tb/mapping_engine_tb.sv"|' \
 	  design.json > $@.new
 	grep -q '"$(REVB_SRC)/tb/mapping_engine_tb.sv"' $@.new
@@ -65,10 +70,10 @@ revision-b-synth: $(REVB_BUILD)/synth/synth.v
 
 # logic derivation: the registers whose captured value changes, read in the base's routed netlist
 $(REVB_ECO)/derive.stamp: $(REVB_BUILD)/base.ok $(REVB_SRC)/design.json FORCE
-	$(call content_stamp,$(TOP_BUILD)/final.v rtl/mapping_pkg.sv $(REVB_SRC)/rtl/mapping_pkg.sv rtl/tap_port.sv \
+	$(call content_stamp,$(TOP_BUILD)/final.v $(REVB_SIZING) $(REVB_SRC)/$(REVB_SIZING) rtl/tap_port.sv \
 	  rtl/tap_controller.sv scripts/eco_derive.py,$(TYPICAL_LIBS))
 $(REVB_ECO)/edits.txt: $(REVB_ECO)/derive.stamp
-	$(PINNED) python3 scripts/eco_derive.py $(TOP_BUILD)/final.v rtl/mapping_pkg.sv $(REVB_SRC)/rtl/mapping_pkg.sv \
+	$(PINNED) python3 scripts/eco_derive.py $(TOP_BUILD)/final.v $(REVB_SIZING) $(REVB_SRC)/$(REVB_SIZING) \
 	  rtl/tap_port.sv rtl/tap_controller.sv $@.new $(REVB_ECO)/derivation.txt $(TYPICAL_LIBS) > $(REVB_ECO)/derive.log 2>&1 \
 	  || { tail -5 $(REVB_ECO)/derive.log; exit 1; }
 	@tail -1 $(REVB_ECO)/derive.log; mv $@.new $@
@@ -196,8 +201,8 @@ revision-b: revision-b-layout $(REVB_MASKS)
 revision-b-derive-fails: $(REVB_ECO)/edits.txt
 	term=$$(sed -n "s/^nets carrying T: none; nets carrying not T: \['\([^']*\)'\]$$/\1/p" $(REVB_ECO)/derivation.txt); \
 	  test -n "$$term"; \
-	  if $(PINNED) python3 scripts/eco_derive.py --merged "$$term" $(TOP_BUILD)/final.v rtl/mapping_pkg.sv \
-	    $(REVB_SRC)/rtl/mapping_pkg.sv rtl/tap_port.sv rtl/tap_controller.sv $(REVB_ECO)/bad_edits.txt \
+	  if $(PINNED) python3 scripts/eco_derive.py --merged "$$term" $(TOP_BUILD)/final.v $(REVB_SIZING) \
+	    $(REVB_SRC)/$(REVB_SIZING) rtl/tap_port.sv rtl/tap_controller.sv $(REVB_ECO)/bad_edits.txt \
 	    $(REVB_ECO)/bad_derivation.txt $(TYPICAL_LIBS) > $(REVB_ECO)/derive_fails.log 2>&1; then \
 	    echo "FAIL: the derivation passed without the term's net"; exit 1; fi
 	grep 'FAIL: bit 29: no rewire and no single spare gate' $(REVB_ECO)/derive_fails.log

@@ -1,7 +1,8 @@
 package mapping_pkg;
 
   localparam int SLICES = 4;
-  localparam int WAYS = 6;
+  // ways a slice and the identification code come from the product's sizing file
+  localparam int WAYS = mapping_sizing_pkg::WAYS;
   localparam int ROWS = 256;
   localparam int FILL_CAP = WAYS * ROWS * 7 / 8;
 
@@ -13,7 +14,7 @@ package mapping_pkg;
   localparam int STASH_DEPTH = 16;
 
   localparam logic [7:0] NODE_ID = 8'hA7;
-  localparam logic [31:0] IDCODE = 32'h1A5E_1001;
+  localparam logic [31:0] IDCODE = mapping_sizing_pkg::IDCODE;
 
   function automatic logic [31:0] rotl32(input logic [31:0] value, input int amount);
     rotl32 = (value << amount) | (value >> (32 - amount));

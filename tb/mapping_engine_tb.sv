@@ -10,7 +10,7 @@ module mapping_engine_tb;
   import mapping_model_pkg::*;
 
   localparam bit [7:0] NODE = 8'hA7;
-  localparam bit [31:0] IDCODE_VALUE = 32'h1A5E_1001;
+  localparam bit [31:0] IDCODE_VALUE = mapping_pkg::IDCODE;
   localparam bit [31:0] ID_VALUE = 32'h4D41_5000 + WAYS;
   localparam int MACROS = 8 * WAYS + 4;
 
