@@ -29,10 +29,10 @@ GATESIM_RTL ?= rtl
 GATESIM_IDCODE ?= 32'h1A5E1001
 GATESIM_IDCODE_OTHER ?= 32'h2A5E1001
 
-GATESIM_SLICE_RTL := $(GATESIM_RTL)/mapping_pkg.sv $(GATESIM_RTL)/clock_gate.sv $(GATESIM_RTL)/sync_2ff.sv \
+GATESIM_SLICE_RTL := $(GATESIM_RTL)/sizing/$(notdir $(SIZING_SV)) $(GATESIM_RTL)/mapping_pkg.sv $(GATESIM_RTL)/clock_gate.sv $(GATESIM_RTL)/sync_2ff.sv \
   $(GATESIM_RTL)/ram_256x64.sv $(GATESIM_RTL)/march_bist.sv $(sort $(wildcard $(GATESIM_RTL)/slice_*.sv)) \
   $(GATESIM_RTL)/mapping_slice.sv
-GATESIM_ENGINE_RTL := $(GATESIM_RTL)/mapping_pkg.sv \
+GATESIM_ENGINE_RTL := $(GATESIM_RTL)/sizing/$(notdir $(SIZING_SV)) $(GATESIM_RTL)/mapping_pkg.sv \
   $(filter-out $(GATESIM_RTL)/mapping_pkg.sv,$(sort $(wildcard $(GATESIM_RTL)/*.sv)))
 
 # a code as eight upper-case hex digits, from 32'hXXXX_XXXX in either case; empty if it is not one
@@ -114,7 +114,7 @@ xprop-reset: $(GATESIM_SLICE_NETLIST) $(GATESIM_TOP_NETLIST) $(GATESIM_FLAVOURS)
 	$(call gatesim,$(GATESIM_BUILD)/xprop_slice_rtl.log,XPROP PASS,\
 	  $(GATESIM_SLICE_RTL) tests/slice_xprop_tb.sv $(GATESIM_MACROS) $(GATESIM_CELL_MODELS) --top slice_xprop_tb)
 	$(call gatesim,$(GATESIM_BUILD)/xprop_slice_netlist.log,XPROP PASS,\
-	  $(GATESIM_RTL)/mapping_pkg.sv tests/slice_xprop_tb.sv $(GATESIM_SLICE_NETLIST) $(GATESIM_CELLS) $(GATESIM_MACROS) \
+	  $(GATESIM_RTL)/sizing/$(notdir $(SIZING_SV)) $(GATESIM_RTL)/mapping_pkg.sv tests/slice_xprop_tb.sv $(GATESIM_SLICE_NETLIST) $(GATESIM_CELLS) $(GATESIM_MACROS) \
 	  --top slice_xprop_tb -G WAYS=$(gatesim_ways))
 	$(call gatesim,$(GATESIM_BUILD)/xprop_engine_rtl.log,XPROP PASS,\
 	  $(GATESIM_ENGINE_RTL) tests/xprop_tb.sv $(GATESIM_MACROS) $(GATESIM_CELL_MODELS) --top xprop_tb)
@@ -127,7 +127,7 @@ bist-rtl: $(GATESIM_CELL_MODELS)
 	  $(GATESIM_ENGINE_RTL) tests/bist_tap_tb.sv $(GATESIM_MACROS) $(GATESIM_CELL_MODELS) --top bist_tap_tb \
 	  $(call gatesim_idcode,$(GATESIM_IDCODE)))
 
-GATESIM_ENGINE_TAP = $(GATESIM_RTL)/mapping_pkg.sv tests/bist_tap_tb.sv $(GATESIM_TOP_NETLIST) $(GATESIM_SLICE_NETLIST) \
+GATESIM_ENGINE_TAP = $(GATESIM_RTL)/sizing/$(notdir $(SIZING_SV)) $(GATESIM_RTL)/mapping_pkg.sv tests/bist_tap_tb.sv $(GATESIM_TOP_NETLIST) $(GATESIM_SLICE_NETLIST) \
   $(GATESIM_CELLS) $(GATESIM_MACROS) --top bist_tap_tb -G WAYS=$(gatesim_ways)
 
 bist-netlist: $(GATESIM_SLICE_NETLIST) $(GATESIM_TOP_NETLIST) $(GATESIM_FLAVOURS)
@@ -200,7 +200,7 @@ bist-netlist-fails: $(GATESIM_SLICE_NETLIST) $(GATESIM_TOP_NETLIST) $(GATESIM_FL
 	grep -q 'written(wd_in, addr_in)' $(GATESIM_BAD)/fakeram_256x64.v
 	grep -q 'fault_macro_select.vh' $(GATESIM_BAD)/fakeram_256x64.v
 	$(call gatesim_fails,$(GATESIM_BAD)/bist_netlist.log,slice 2 reverse way 1. is 1,\
-	  $(GATESIM_RTL)/mapping_pkg.sv tests/bist_tap_tb.sv $(GATESIM_TOP_NETLIST) $(GATESIM_SLICE_NETLIST) $(GATESIM_CELLS) \
+	  $(GATESIM_RTL)/sizing/$(notdir $(SIZING_SV)) $(GATESIM_RTL)/mapping_pkg.sv tests/bist_tap_tb.sv $(GATESIM_TOP_NETLIST) $(GATESIM_SLICE_NETLIST) $(GATESIM_CELLS) \
 	  $(GATESIM_BAD)/fakeram_256x64.v models/fakeregfile_128x64.v --top bist_tap_tb -G WAYS=$(gatesim_ways) \
 	  $(call gatesim_idcode,$(GATESIM_IDCODE)) '+fault_macro=u_slice2.u_reverse_table/g_way[1].u_ram/u_macro')
 	test "$$(grep -c '^fail flag' $(GATESIM_BAD)/bist_netlist.log)" = 1
