@@ -39,7 +39,9 @@ slice comes nearest the planned 25,000 cells, and is not changed after RTL
 freeze. The first synthesis of the complete slice RTL (run R01) counted
 19,850, 20,852, 21,515 and 22,258 cells a slice at ``WAYS`` = 3, 4, 5 and 6.
 None reaches 25,000, so ``WAYS`` is 6. A slice then has 12 macros and the
-engine 8 x ``WAYS`` + 4 = 52. Every figure below is given for ``WAYS`` = 6.
+engine 8 x ``WAYS`` + 4 = 52. Every figure below is given for ``WAYS`` = 6,
+except in *Derivative W4: four ways a slice, 36 macros*, which specifies the
+four-way product built from the same sources.
 
 Figures marked *(estimate)* rest on the SRAMs' abstract views and
 typical-only timing models, or on planned cell counts. Every measured figure
@@ -1064,6 +1066,330 @@ that the changed nets lost reached M4 and V3. Every layer from V4 up, and
 every base layer, is kept; revision B's sign-off names them in its frozen
 table, and the hand-off's mask-layer list gives the layers in which the two
 GDS files differ by a per-layer XOR.
+
+Derivative W4: four ways a slice, 36 macros
+-------------------------------------------
+
+The four-way derivative is a second product built from the same sources at
+``WAYS`` = 4. A slice has eight ``fakeram_256x64`` macros and the engine 36,
+the count for which the requirements' scope, memory test and hand-off are
+written, for a chip that budgets 36 macros. The six-way engine of Releases
+1.1 and 1.2 stays the released design and builds and signs off as before.
+
+Function, modes, clocks, port prefixes and port lists are the six-way
+engine's, and so is every section of this specification unless the present
+section says otherwise. The derivative differs in the number of ways and
+macros, in the widths and sizes that follow from them, in its outlines and in
+its identification code. Modules and instances keep their names
+(``mapping_slice``, ``mapping_engine``, ``u_slice0`` to ``u_slice3``). Sign-off
+records and pending rows name the derivative's configurations
+(``mapping_slice_w4``, ``mapping_engine_w4``), and its hand-off manifest names
+the product.
+
+.. list-table:: What differs between the products
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Item
+     - Six-way engine
+     - Derivative
+   * - ``WAYS``
+     - 6
+     - 4
+   * - Macros a slice (2 x ``WAYS``)
+     - 12
+     - 8
+   * - Macros in the engine (8 x ``WAYS`` + 4)
+     - 52
+     - 36
+   * - Table entries a slice (``WAYS`` x 256)
+     - 1,536
+     - 1,024
+   * - Fill cap (7/8 of the entries)
+     - 1,344
+     - 896
+
+The ports and registers that differ are listed under Ports and registers
+below. All RTL files but the sizing file are shared, and so are the
+testbenches, the constraints and the flow's scripts. No file is copied or
+patched for the derivative, and the scripts find macros, pins and cells by
+query.
+
+Derivative size
+~~~~~~~~~~~~~~~
+
+.. list-table:: Size by level of the derivative (estimate)
+   :header-rows: 1
+   :widths: 20 28 32 20
+
+   * - Level
+     - Planned cells
+     - Cell area at floorplan
+     - SRAM macros
+   * - Slice, each
+     - 25,000
+     - 4,620 um2 *(estimate)*
+     - 8
+   * - Top, own
+     - 15,000
+     - 4,904 um2 or less *(estimate)*
+     - 4
+   * - Engine
+     - about 115,000 placed
+     -
+     - 36
+
+**Synthesized and placed counts: see the derivative's run record.**
+
+The planned cell counts are the plan's, which do not depend on ``WAYS``. The
+slice's cell area is that of R27's slice at floorplan, 4,831 um2 (53.32% of
+its core less its 12 macros), less the planned 105 um2 for each of the two
+ways that the derivative leaves out. The top's is the six-way top's cell area
+in R22. Its shadow hash keys, the hash keys sent to the slices and
+the memory test status shrink with ``WAYS``, so the derivative's top has
+somewhat fewer cells. The first synthesis of the slice RTL (run R01)
+counted 20,852 cells at ``WAYS`` = 4, before the request and response queues
+were raised to 24 entries. These figures are not limits, and the derivative
+is neither padded nor cut to meet them.
+
+The fill cap is 7/8 of ``WAYS`` x 256 as in the six-way engine, 896 entries.
+At one descriptor a cycle half the cycles of the ways are free whatever
+``WAYS`` is, so an insert may still cost 8 SRAM cycles on average. With four
+ways a bucket read finds no empty way with probability f^4, and the
+random-walk estimate of *Fill cap* gives 0.59 / 0.41 = 1.4 moves and about
+4.8 SRAM cycles an insert at the cap, with 3 moves reached only near 93%
+fill *(estimate)*. The workload run measures the cost over the last eighth
+of the fill, and the cap stands for the derivative if it is at most 8 cycles
+(see the derivative's run record).
+
+The pipeline, the queues, the credits and the hit latency are the six-way
+engine's. A hit still takes 14 cycles at an outer slice, or 15 when both
+addresses of a descriptor go to one slice, against the limit of 16. The
+workload run's measured rate and latency: see the derivative's run record.
+
+Slice floorplan
+~~~~~~~~~~~~~~~
+
+The slice is 1:1.4 (width to height) at 53% starting utilization, cells and
+macros over core, as the requirements set. With 4,620 um2 of cells and
+5,618 um2 of macros (8 x 16.72 x 42.0 um), the core is about 117.5 x
+164.4 um, and the same 1.08 um of space on each side gives an outline of
+about 119.6 x 166.6 um, 19,900 um2 *(estimate)*.
+
+The four forward macros stand along the north edge in two facing pairs. In
+each pair the first macro is mirrored so that its M4 pins face east, and the
+second is unrotated with its pins facing west, across the pair's channel. The
+four reverse macros stand two down the west edge and two down the east edge,
+mirrored or unrotated so that their pins face inward. This leaves about
+84 um between the two columns and about 30 um south of them for the queues
+and the port logic *(estimate)*. The hit stage sits at the centre of the
+forward row's pins.
+
+The slice's 462 signal pins and ``clk`` stay on the south edge, with ``clk``
+at its middle. At about 0.25 um of edge a pin they take about 116 um of the
+core's 117.5 um *(estimate)*. The floorplan script is the six-way's and finds
+macros and pins by query. The placement of the eight macros is designed and
+checked for the derivative, not scaled from the six-way's, and the floorplan
+and scan check holds it to its utilization, keep-outs, pin sides and macro
+orientation. Routing is on M1 to M6, with the supply pins on M6.
+
+Outline, utilization and macro places as built: see the derivative's run
+record.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The top is about 2:1, with the four slices in a row along the north edge,
+flush with the core. The channels are found by the six-way's rule, the
+smallest width of at least 8.64 um, in whole sites, that puts every slice's
+pins on the top's M5 tracks, and are at most 10 um. The shared logic fills the
+south band from west to east in data-flow order as in *Floorplan*, Top.
+Descriptors enter on the west edge and leave on the east edge, and the log,
+ring, test and scan ports are on the south edge. Signals are routed on M1 to
+M7, and M8 and M9 carry the supply mesh.
+
+From the estimated slice the top is about 518 x 259 um (134,000 um2). Its
+south band is then about 79 um high, and the six-way top's cells (4,904 um2
+for 22,956 cells, run R22) with the 4 register files (1,124 um2) fill about
+15% of it *(estimate)*.
+
+Outline, channels and band utilization as built: see the derivative's run
+record. The outline goals (``die_area_um2``) are fixed at the derivative's
+RTL freeze from these layouts.
+
+Clock plan
+~~~~~~~~~~
+
+``clk`` enters at the southwest corner as in the six-way engine. A trunk of
+placed buffers runs as an H-tree to the four slices' clock pins, with equal
+length to each, built by the six-way's clock scripts on the derivative's
+outline, and the top's registers hang on a branch that matches a slice's
+internal latency. The limits are the six-way's: insertion delay at most
+600 ps and skew at most 100 ps across the hierarchy on flat timing, and
+clock-path transition at most 100 ps in every mode and corner, with the trees
+built to meet it at the slow corner. ``ring_clk`` and ``tck`` have small trees
+near their pins on the south edge.
+
+Insertion, skew and clock-path transition as built: see the derivative's run
+record.
+
+Power plan
+~~~~~~~~~~
+
+The bumps stand on the same 50 um grid, ``VDD`` and ``VSS`` alternating as a
+checkerboard, centred over the derivative's outline. They are listed in a bump
+map of its own, ``signoff/mapping_engine_w4.bumps.toml``, which the
+derivative's targets write from its routed grid, and the M9 straps are placed
+on its bumps. A build of the derivative leaves the six-way's map,
+``signoff/mapping_engine.bumps.toml``, as it is.
+
+The limit and its shares are the six-way's. Static drop is at most 3% per
+rail at 1.25 times the worse of the insert storm and scan shift, with 2 mW
+for each active macro, so at most 2.4% at the measured power, shared as 2.0%
+at the top and 0.4% inside a slice. The slice's macros draw 16 mW over a core
+of about 19,300 um2, about 0.83 W/mm2 *(estimate)*. The first drop analysis is made on the top's floorplan.
+
+Bump count, feed points, power and drop: see the derivative's run record.
+
+Scan and memory test
+~~~~~~~~~~~~~~~~~~~~
+
+Every flop is on one of 32 chains across the derivative, ordered by
+placement, none longer than 1.05 times the mean. The number of chains a slice
+is chosen from its flop count. The slice's scan ports are part of the shared
+RTL (``scan_in[7:0]`` and ``scan_out[7:0]``), so a slice keeps 8 chains, every
+one of the 32 chains starts in a slice, and the top appends its segments to
+balance their lengths. The derivative's flop count must show that 8 chains
+a slice meet the length rule. Lockup latches, chain ends, clock gates and the
+scan protocol are those of *Test*, Scan. Flop count, chain lengths and the
+number of lockup latches: see the derivative's run record.
+
+Each partition's March C- controller runs all of its macros in parallel, so
+the memory test covers the 36 macros in one run started through the test
+access port. The memory test status register has 8 x ``WAYS`` + 5 = 37 bits,
+done and one fail flag for each macro, with the bit map given in *Mapping
+engine interface*, Test access port. The final-netlist simulation runs the
+whole sequence through the port, and every macro that a faulty-macro run of
+the testbenches names exists at four ways.
+
+Both levels carry spare cell groups by the rules of *Floorplan*, Spare cells,
+placed by query on the derivative's rows. Group counts: see the derivative's
+run record.
+
+Ports and registers
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Ports and registers of the derivative that differ from the six-way engine's
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Port or register
+     - Derivative
+     - Six-way engine
+   * - Identification register (``IDCODE``)
+     - ``32'h1A5E_2001``: version 1, part number ``A5E2``
+     - ``32'h1A5E_1001``, part ``A5E1``, and ``32'h2A5E_1001`` in revision B
+   * - Ring ``ID`` register (0x00), ``32'h4D41_5000 + WAYS``
+     - ``32'h4D41_5004``
+     - ``32'h4D41_5006``
+   * - Ring ``HASH_KEY_i`` registers
+     - i = 0 to 4 at 0x08 to 0x0C; 0x0D and 0x0E unused
+     - i = 0 to 6 at 0x08 to 0x0E
+   * - Memory test status register (``BIST_STATUS``)
+     - 37 bits
+     - 53 bits
+   * - Slice ``cfg_hash_keys`` (32 x ``WAYS``)
+     - 128 bits
+     - 192 bits
+   * - Slice ``bist_fail`` (2 x ``WAYS``)
+     - 8 bits
+     - 12 bits
+   * - Slice ports
+     - 41 ports, 463 bits: 462 signal pins and ``clk``
+     - 41 ports, 531 bits: 530 signal pins and ``clk``
+   * - Top ports
+     - 30 ports, 426 bits: 423 signal pins and 3 clocks
+     - the same
+
+The port counts are the widths of every port declared in
+``rtl/mapping_slice.sv`` and ``rtl/mapping_engine.sv``, summed over the ports
+as the RTL elaborates with each product's sizing file. In the slice only
+``cfg_hash_keys`` (32 x ``WAYS``) and ``bist_fail`` (2 x ``WAYS``) follow
+``WAYS``, so the slice has 327 + 34 x ``WAYS`` port bits. No port of the top
+follows ``WAYS``. The derivative's version field is 1 and its part number
+differs from the six-way's, so a test program tells the products apart by
+bits 27:12 and the six-way's revisions by bits 31:28.
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+``WAYS`` and ``IDCODE`` stand in the package ``mapping_sizing_pkg``, declared
+once for each product, in ``rtl/sizing/mapping_sizing_w6.sv`` and
+``rtl/sizing/mapping_sizing_w4.sv``, and ``rtl/mapping_pkg.sv`` reads both
+values from it. The sizing files are outside every wildcard of make's source
+lists. The make variable ``PRODUCT`` chooses the product, ``w6`` by default
+and ``w4`` for the derivative. It puts the product's sizing file first in
+every list that compiles the RTL (synthesis of both levels, the gate-level
+testbenches, the reference for equivalence and revision B's copy), and it
+chooses the build folder, the sign-off configurations and the bump map. Each
+product's design file lists the same sizing file, so that sign-off and layout
+read one size.
+
+.. list-table:: Build of each product
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - ``PRODUCT=w6`` (default)
+     - ``PRODUCT=w4``
+   * - Sizing file
+     - ``rtl/sizing/mapping_sizing_w6.sv``
+     - ``rtl/sizing/mapping_sizing_w4.sv``
+   * - Build folder
+     - ``build/``
+     - ``build/w4/``
+   * - Slice configuration and its locked limits
+     - ``signoff/mapping_slice.toml``, ``signoff/mapping_slice.limits.toml``
+     - ``signoff/mapping_slice_w4.toml``,
+       ``signoff/mapping_slice_w4.limits.toml``
+   * - Top configuration and its locked limits
+     - ``signoff/mapping_engine.toml``, ``signoff/mapping_engine.limits.toml``
+     - ``signoff/mapping_engine_w4.toml``,
+       ``signoff/mapping_engine_w4.limits.toml``
+   * - Bump map
+     - ``signoff/mapping_engine.bumps.toml``
+     - ``signoff/mapping_engine_w4.bumps.toml``
+   * - Revision B
+     - built and judged after the base
+     - none
+
+The derivative's locked limits are the six-way's without their outline goals.
+They keep the clocks and uncertainties, the port budgets, the routing layers,
+2 mW for each macro, the drop shares of 0.4% in the slice and 2.0% at the top,
+the cell ceilings of 50,000 and 30,000, and the top's goals of at least 1.0
+descriptors a cycle and at most 16 cycles of hit latency. The outline goals
+(``die_area_um2``) of the derivative stand in its configurations from its RTL
+freeze. The top's configuration names the derivative slice's views and
+sign-off report for its slice macro, and includes the derivative's bump map.
+
+The derivative builds in ``build/w4/`` with ``PRODUCT=w4``, and its whole
+sign-off runs alone from a clean checkout: both levels to GDS, the sign-off
+command at each level with its drop runs, the project's own checks and the
+hand-off. The own checks are those of the six-way engine: flat timing in every
+mode and of the capture cycle at both corners, clock insertion, skew and
+slew, the SLVT share, outlines and channels, the drop budget, and the
+gate-level scan shift, reset, memory test of 36 macros and identification
+read, in which the six-way's code ``32'h1A5E_1001`` is the bad input. The
+hand-off is built from the derivative's own folder, and its manifest names
+the product.
+
+The six-way engine's ``make signoff`` stays as it is and still builds and
+judges revision B. Revision B's patch, its check of the patched code and its
+derivation's package argument are written against the six-way sizing file.
+The six-way engine rebuilt from these sources must give Release 1.1's final
+databases, DEFs and GDS byte for byte (revision B's base check against
+``eco/release_1.1.sha256``), and revision B rebuilt from it must give the
+final DEF and GDS of run R31.
 
 Power
 -----
