@@ -7,6 +7,49 @@ address pseudonym mapping engine (``mapping_engine``) and of its slice
 model to be written from it. The internal structure, the sizes and the
 budgets are given in *Mapping engine specification*.
 
+Two products are built from the same RTL: the six-way engine of Releases 1.1
+and 1.2 (``WAYS`` = 6) and the four-way derivative (``WAYS`` = 4). Everything
+below holds for both. Where a value follows from ``WAYS`` or from the
+identification code, both are given, and the table lists every such value.
+
+.. list-table:: Values that differ between the products
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Six-way engine
+     - Four-way derivative
+   * - Cuckoo ways a slice (``WAYS``)
+     - 6
+     - 4
+   * - SRAM macros, 2 x ``WAYS`` a slice and 4 in the top
+     - 52
+     - 36
+   * - Table entries a slice, ``WAYS`` x 256
+     - 1,536
+     - 1,024
+   * - Fill cap a slice, ``WAYS`` x 256 x 7/8
+     - 1,344
+     - 896
+   * - Identification register (Test access port)
+     - ``32'h1A5E_1001``, and ``32'h2A5E_1001`` in revision B
+     - ``32'h1A5E_2001``
+   * - Ring ``ID`` register (Register map)
+     - ``32'h4D41_5006``
+     - ``32'h4D41_5004``
+   * - Ring ``HASH_KEY_i`` registers
+     - i = 0 to 6, addresses 0x08 to 0x0E
+     - i = 0 to 4, addresses 0x08 to 0x0C
+   * - Memory test status register (``BIST_STATUS``), 8 x ``WAYS`` + 5
+     - 53 bits
+     - 37 bits
+   * - Slice ports ``cfg_hash_keys`` and ``bist_fail``
+     - 192 and 12 bits
+     - 128 and 8 bits
+   * - Slice port bits, ``clk`` included
+     - 531
+     - 463
+
 Top ports
 ---------
 
@@ -14,6 +57,8 @@ Every output is driven by a flip-flop. ``tdo`` and ``tdo_en`` are driven by
 flip-flops on the falling edge of ``tck``, every other output by a flip-flop on
 the rising edge of its clock. The external delay is the share of the clock
 period used outside the engine, given to sign-off as input or output delay.
+The ports are the same in both products, 30 ports of 426 bits: 423 signal
+pins and the three clocks.
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +359,8 @@ All words are 32 bits, ``rotl(y, n)`` rotates ``y`` left by ``n`` bits and
 A mapping request for address ``x`` goes to slice ``slice(x)``. A
 re-identification request for pseudonym ``p`` goes to slice ``p[23:22]``. The
 row hashes place an address within its slice and are not seen at the ports,
-except through throughput and the table-full outcome.
+except through throughput and the table-full outcome. The four-way derivative
+uses ways 0 to 3 of the table above, with ``hash_key[1]`` to ``hash_key[4]``.
 
 Feistel permutation
 ~~~~~~~~~~~~~~~~~~~
@@ -394,7 +440,9 @@ the RTL against them. The hash keys are ``hash_key[0]`` = ``32'h0123_4567``,
 
 In keyed mode with this key, the first address that slice 1 maps after a
 commit with epoch 5 therefore gets pseudonym ``24'h7B_4526`` and leaves as
-``32'h0A7B_4526`` (10.123.69.38).
+``32'h0A7B_4526`` (10.123.69.38). The slice hash and the Feistel permutation
+do not depend on ``WAYS``, so these examples hold for both products, and the
+row hashes of ways 0 to 3 hold for the derivative.
 
 Re-identification
 ~~~~~~~~~~~~~~~~~
@@ -411,8 +459,9 @@ not assigned otherwise:
 
 A pseudonym allocated by an earlier request of the same slice is therefore
 always found, even while its forward table entry is still being inserted. An
-index at or above ``WAYS`` x 256 (1,536) lies beyond the reverse table and is
-always above the allocation index, which never exceeds the fill cap.
+index at or above ``WAYS`` x 256 (1,536 in the six-way engine, 1,024 in the
+four-way derivative) lies beyond the reverse table and is always above the
+allocation index, which never exceeds the fill cap (1,344 and 896).
 
 Table full
 ~~~~~~~~~~
@@ -512,7 +561,8 @@ alone. Their values reach the core only through a commit.
    * - 0x00
      - ``ID``
      - RO
-     - ``32'h4D41_5000 + WAYS``, which reads ``32'h4D41_5006``.
+     - ``32'h4D41_5000 + WAYS``, which reads ``32'h4D41_5006`` in the six-way
+       engine and ``32'h4D41_5004`` in the four-way derivative.
    * - 0x01
      - ``COMMIT``
      - WO
@@ -536,7 +586,9 @@ alone. Their values reach the core only through a commit.
    * - 0x08 + i
      - ``HASH_KEY_i``
      - RW shadow
-     - ``hash_key[i]`` for i = 0 to ``WAYS``, at addresses 0x08 to 0x0E.
+     - ``hash_key[i]`` for i = 0 to ``WAYS``, at addresses 0x08 to 0x0E in
+       the six-way engine and 0x08 to 0x0C in the four-way derivative, whose
+       addresses 0x0D and 0x0E are unused.
    * - 0x10
      - ``STATUS``
      - RO
@@ -660,7 +712,8 @@ is bit 0 of the shifting register, and in every other state both are 0.
      - Requests a memory test run.
    * - ``4'b1001``
      - ``BIST_STATUS``
-     - Memory test status, 8 x ``WAYS`` + 5 = 53 bits
+     - Memory test status, 8 x ``WAYS`` + 5 bits: 53 in the six-way engine,
+       37 in the four-way derivative
      - Reads the result of the last run.
    * - ``4'b1111`` and every other code, ``4'b0000`` included
      - ``BYPASS``
@@ -670,19 +723,20 @@ is bit 0 of the shifting register, and in every other state both are 0.
 Every data register captures in Capture-DR and shifts in Shift-DR. Bypass
 and the memory test control capture 0.
 
-.. list-table:: Identification register, ``32'h1A5E_1001`` (revision A) and ``32'h2A5E_1001`` (revision B)
+.. list-table:: Identification register: ``32'h1A5E_1001`` (six-way, revision A), ``32'h2A5E_1001`` (six-way, revision B) and ``32'h1A5E_2001`` (four-way derivative)
    :header-rows: 1
-   :widths: 16 24 60
+   :widths: 16 40 44
 
    * - Bits
      - Value
      - Field
    * - 31:28
-     - ``4'h1`` in revision A (Releases 1.0 to 1.1), ``4'h2`` in revision B
-       (Release 1.2)
+     - ``4'h1`` in revision A of the six-way engine (Releases 1.0 to 1.1)
+       and in the four-way derivative, ``4'h2`` in revision B (Release 1.2)
      - Version
    * - 27:12
-     - ``16'hA5E1``
+     - ``16'hA5E1`` in the six-way engine, ``16'hA5E2`` in the four-way
+       derivative
      - Part number
    * - 11:1
      - ``11'h000``
@@ -691,12 +745,14 @@ and the memory test control capture 0.
      - 1
      - Fixed 1, as IEEE 1149.1 requires
 
-A test program tells the revisions apart by the version field alone: after a
-TAP reset, which selects ``IDCODE``, it shifts 32 bits out of Data-Register
-scan and reads bits 31:28, 1 for revision A and 2 for revision B. Part number,
-manufacturer identity and bit 0 are the same in both, and no other register or
-function differs. Revision B is a metal-only change of revision A: its base
-layers are revision A's.
+A test program reads the register after a TAP reset, which selects
+``IDCODE``, by shifting 32 bits out of Data-Register scan. It tells the
+products apart by the part number, bits 27:12, and the six-way engine's
+revisions by the version field alone, bits 31:28, 1 for revision A and 2 for
+revision B. The two revisions have the same part number, manufacturer
+identity and bit 0, and no other register or function differs between them.
+Revision B is a metal-only change of revision A: its base layers are revision
+A's. The four-way derivative has no revision B.
 
 .. list-table:: Memory test control register (``BIST_CTRL``)
    :header-rows: 1
@@ -728,37 +784,75 @@ words, and sets a macro's fail flag when any word read differs from the
 expected one. A slice's run takes 2,562 ``clk`` cycles and the top's about
 half that.
 
-.. list-table:: Memory test status register (``BIST_STATUS``), 53 bits
+.. list-table:: Memory test status register (``BIST_STATUS``): 53 bits in the six-way engine, 37 in the four-way derivative
    :header-rows: 1
-   :widths: 20 80
+   :widths: 16 16 68
 
-   * - Bit
+   * - Bit, six-way
+     - Bit, four-way
      - Meaning when 1
    * - 0
+     - 0
      - Done. Every controller has finished the run.
    * - 1 + 12s + w
-     - Forward way w of slice s failed, w = 0 to 5
+     - 1 + 8s + w
+     - Forward way w of slice s failed, w = 0 to ``WAYS`` - 1
        (``u_slice<s>/u_forward_table/g_way[w].u_ram/u_macro``).
    * - 7 + 12s + w
-     - Reverse way w of slice s failed, w = 0 to 5
+     - 5 + 8s + w
+     - Reverse way w of slice s failed, w = 0 to ``WAYS`` - 1
        (``u_slice<s>/u_reverse_table/g_way[w].u_ram/u_macro``).
    * - 49
+     - 33
      - Reorder buffer, descriptor bits macro failed
        (``u_reorder_buffer/u_descriptor/u_macro``).
    * - 50
+     - 34
      - Reorder buffer, source results macro failed
        (``u_reorder_buffer/u_source/u_macro``).
    * - 51
+     - 35
      - Reorder buffer, destination results macro failed
        (``u_reorder_buffer/u_destination/u_macro``).
    * - 52
+     - 36
      - Log queue macro failed (``u_log_queue/u_queue/u_macro``).
 
 In general a slice's macro m, counted from 0 over its ``WAYS`` forward ways
 and then its ``WAYS`` reverse ways, is bit 1 + 2 x ``WAYS`` x s + m, and the
 top's macro j is bit 1 + 8 x ``WAYS`` + j.
 
-.. list-table:: Status bit of each slice macro
+.. list-table:: Status bit of each slice macro, four-way derivative
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Slice
+     - Way 0
+     - Way 1
+     - Way 2
+     - Way 3
+   * - 0, forward / reverse
+     - 1 / 5
+     - 2 / 6
+     - 3 / 7
+     - 4 / 8
+   * - 1, forward / reverse
+     - 9 / 13
+     - 10 / 14
+     - 11 / 15
+     - 12 / 16
+   * - 2, forward / reverse
+     - 17 / 21
+     - 18 / 22
+     - 19 / 23
+     - 20 / 24
+   * - 3, forward / reverse
+     - 25 / 29
+     - 26 / 30
+     - 27 / 31
+     - 28 / 32
+
+.. list-table:: Status bit of each slice macro, six-way engine
    :header-rows: 1
    :widths: 16 14 14 14 14 14 14
 
@@ -804,14 +898,19 @@ has dropped the done of its last run, and is raised one ``clk`` cycle after
 the fail flags that it qualifies. Each bit crosses to ``tck`` through its own
 two-flop synchronizer, which a TAP reset clears and which refills before any
 Capture-DR can follow. The fail flags are therefore valid once done reads 1.
-A run that passed every macro reads ``53'h1``.
+A run that passed every macro reads ``53'h1`` in the six-way engine and
+``37'h1`` in the four-way derivative.
 
 Slice ports
 -----------
 
 The slice has no parameters of its own and takes ``WAYS`` from the project's
-package. Every output is driven by a flip-flop at the slice edge, and the top
-registers every slice input and output on its side.
+package, which the product's sizing file sets. Every output is driven by a
+flip-flop at the slice edge, and the top registers every slice input and
+output on its side. Only ``cfg_hash_keys`` and ``bist_fail`` follow ``WAYS``,
+so the slice's 41 ports have 327 + 34 x ``WAYS`` bits: 531 in the six-way
+engine (530 signal pins and ``clk``) and 463 in the four-way derivative (462
+and ``clk``).
 
 .. list-table::
    :header-rows: 1
@@ -894,7 +993,7 @@ registers every slice input and output on its side.
        cycle after it rises.
    * - ``cfg_hash_keys``
      - in
-     - 32 x ``WAYS`` = 192
+     - 32 x ``WAYS``: 192, or 128 at four ways
      - Row hash key of way ``w`` (``hash_key[w + 1]``) in bits 32w+31:32w.
    * - ``cfg_feistel_key``
      - in
@@ -958,9 +1057,10 @@ registers every slice input and output on its side.
      - Memory test finished.
    * - ``bist_fail``
      - out
-     - 2 x ``WAYS`` = 12
-     - Fail flags, forward ways 0 to ``WAYS`` - 1 in bits 5:0, then reverse
-       ways in bits 11:6.
+     - 2 x ``WAYS``: 12, or 8 at four ways
+     - Fail flags, forward ways 0 to ``WAYS`` - 1 in bits ``WAYS`` - 1 to 0,
+       then reverse ways in bits 2 x ``WAYS`` - 1 to ``WAYS`` (5:0 and 11:6 in
+       the six-way engine, 3:0 and 7:4 in the four-way derivative).
    * - ``scan_en``
      - in
      - 1
