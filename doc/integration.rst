@@ -11,7 +11,10 @@ ports, formats and registers in *Mapping engine interface*.
 
 Figures in these notes come from run R22 at commit 522e53e, which built both
 levels from a clean checkout and passed sign-off and every own check at each,
-unless another run is named. Its layouts equal those of run R20.
+unless another run is named. Its layouts equal those of run R20. They are
+figures of the six-way engine of Releases 1.1 and 1.2. The four-way
+derivative, built from the same sources, is integrated in the same way, and
+what differs is given under Four-way derivative.
 
 .. list-table::
    :header-rows: 1
@@ -456,14 +459,16 @@ to the chain wherever the chip places it: 4 bits to the instruction chain,
 which capture ``4'b0001``, and 1 bit in bypass. Its identification register
 reads ``32'h1A5E_1001`` in revision A (Releases 1.0 to 1.1) and
 ``32'h2A5E_1001`` in revision B (Release 1.2, a metal-only change); a test
-program tells them apart by the version field, bits 31:28. The port has no boundary-scan register. Its register
-map is given in *Mapping engine interface*, Test access port.
+program tells them apart by the version field, bits 31:28. The four-way
+derivative reads ``32'h1A5E_2001``, whose part number, bits 27:12, is
+``A5E2`` in place of ``A5E1``. The port has no boundary-scan register. Its
+register map is given in *Mapping engine interface*, Test access port.
 
 Memory test
 ~~~~~~~~~~~
 
-All 52 macros are tested in parallel by March C- and read back through the
-test access port. ``clk`` runs at its functional period throughout.
+All 52 macros (36 in the four-way derivative) are tested in parallel by
+March C- and read back through the test access port. ``clk`` runs at its functional period throughout.
 
 1. Stop offering descriptors and let ``m_desc`` and ``m_log`` drain.
 2. Set ``test_mode`` to 1, which holds ``s_desc_tready`` at 0.
@@ -476,8 +481,9 @@ test access port. ``clk`` runs at its functional period throughout.
 4. Wait for the run to finish. A slice takes 2,562 ``clk`` cycles (3.0 us)
    and the top's macros half that, so 200 ``tck`` cycles in Run-Test/Idle at
    the 20 ns period cover it.
-5. Load instruction ``BIST_STATUS`` and shift out its 53 bits. Bit 0, done,
-   comes out first. If done is 0, capture and shift again.
+5. Load instruction ``BIST_STATUS`` and shift out its 53 bits (37 in the
+   four-way derivative). Bit 0, done, comes out first. If done is 0, capture
+   and shift again.
 6. The test passes when done is 1 and every fail flag is 0. A set flag names
    its macro by the bit map in *Mapping engine interface*, Test access port.
 7. Set ``test_mode`` to 0, apply a core reset and commit again before traffic,
@@ -486,25 +492,33 @@ test access port. ``clk`` runs at its functional period throughout.
 
 .. list-table:: ``BIST_STATUS`` words
    :header-rows: 1
-   :widths: 44 56
+   :widths: 30 36 34
 
    * - State
-     - Word (bit 52 to bit 0)
+     - Six-way engine (bit 52 to bit 0)
+     - Four-way derivative (bit 36 to bit 0)
    * - After a core reset, before any run
      - ``53'h0``
+     - ``37'h0``
    * - Run in progress
      - bit 0 at 0, fail flags not yet valid
+     - the same
    * - Run finished, every macro passed
      - ``53'h1``, shifted out as a 1 followed by 52 zeros
+     - ``37'h1``, a 1 followed by 36 zeros
    * - Run finished, slice 2 reverse way 1 failed
      - ``53'h1_0000_0001`` (bit 32 and done)
+     - ``37'h40_0001`` (bit 22 and done)
    * - Run finished, the log queue macro failed
      - ``53'h10_0000_0000_0001`` (bit 52 and done)
+     - ``37'h10_0000_0001`` (bit 36 and done)
 
 A TAP reset during the run does not stop it, and withdraws a request that the
 core has not yet acknowledged. A request made with ``test_mode`` at 0 is
 acknowledged and dropped. The final-netlist simulation of the block runs this
-procedure and read ``53'h1`` after its first status read (run R22).
+procedure and read ``53'h1`` after its first status read (run R22). The
+derivative's final-netlist run is open until its run (see the derivative's
+run record).
 
 Not signed off, and estimates
 -----------------------------
@@ -677,3 +691,92 @@ cells in the slice and 5,119 taps, 19,947 fill and 143,897 decap cells in
 the top. Its manifest counts 1,444 spare cells at the top, taking the 16
 lines of the test-port section for cells; the list holds 1,428, and the
 manifest script counts them so from commit eb0818b on.
+
+Four-way derivative
+-------------------
+
+The four-way derivative is built from the same sources with ``PRODUCT=w4``,
+at four ways a slice. It is integrated as the six-way engine is, with the
+same ports on the same edges, the same clocks, port budgets, resets and
+start-up, the same test modes, scan protocol and 32 scan chains, and its
+supply from bumps on a 50 um grid over its outline. It holds 36 SRAM macros,
+eight ``fakeram_256x64`` in each slice (four forward and four reverse ways)
+and the top's four ``fakeregfile_128x64``. A test program and the chip see
+the differences below, which *Mapping engine interface* gives in full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Four-way derivative
+     - Six-way engine
+   * - Identification register
+     - ``32'h1A5E_2001`` (version 1, part ``A5E2``)
+     - ``32'h1A5E_1001``, and ``32'h2A5E_1001`` in revision B
+   * - Ring ``ID`` register (0x00)
+     - ``32'h4D41_5004``
+     - ``32'h4D41_5006``
+   * - Hash keys written before the first commit
+     - ``HASH_KEY_0`` to ``HASH_KEY_4`` (0x08 to 0x0C)
+     - ``HASH_KEY_0`` to ``HASH_KEY_6`` (0x08 to 0x0E)
+   * - Memory test
+     - 36 macros, ``BIST_STATUS`` of 37 bits
+     - 52 macros, 53 bits
+   * - Table entries and fill cap a slice
+     - 1,024 and 896
+     - 1,536 and 1,344
+
+The derivative has no revision B. Its layout is not yet built, so every
+figure of its layout in the table below is open until the derivative's run,
+and is taken from its run record. The specification's estimates are given
+in *Mapping engine specification*, Derivative W4: four ways a slice, 36
+macros, and are not figures to integrate against.
+
+.. list-table:: Figures of the derivative, open until its run
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - ``mapping_engine``
+     - ``mapping_slice``
+   * - Outline
+     - Open: from the derivative's run record
+     - Open: from the derivative's run record, four instances in a row
+       along the north edge
+   * - Macros
+     - 36 in all, 4 ``fakeregfile_128x64`` of its own
+     - 8 ``fakeram_256x64``, 4 forward and 4 reverse ways
+   * - Routing layers
+     - Signals M1 to M7, supply mesh on M8 and M9
+     - M1 to M6, supply pins on M6
+   * - Placed cells
+     - Open: from the derivative's run record
+     - Open: from the derivative's run record
+   * - Clock pins, arrival at the port registers, insertion and skew
+     - Open: from the derivative's run record
+     - Open: from the derivative's run record
+   * - Port slacks by mode
+     - Open: from the derivative's run record
+     -
+   * - Bumps and supply pins
+     - Open: the bump count and places from
+       ``signoff/mapping_engine_w4.bumps.toml`` as its run writes it
+     - Open: from the derivative's run record
+   * - Power and static drop
+     - Open: from the derivative's run record
+     - Open: from the derivative's run record
+   * - Scan chain lengths and lockup latches
+     - Open: from the derivative's run record
+     - Open: from the derivative's run record
+   * - Spare cell groups
+     - Open: from the derivative's run record
+     - Open: from the derivative's run record
+
+The derivative's hand-off is built with ``PRODUCT=w4`` from its own build
+folder, ``build/w4/``, into a hand-off folder of its own under it, and never
+into the six-way engine's ``build/handoff/``. Its views are those of Hand-off
+views, with the same names, since the modules keep theirs, and its
+``MANIFEST.txt`` names the product (the four-way derivative, ``w4``) beside
+the commit and the run, so that the two products' hand-offs cannot be taken
+for one another. The hand-off of the derivative is open until its run.
