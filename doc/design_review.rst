@@ -618,3 +618,115 @@ five cases and suspected a sixth; the change was then built with the fixes.
        term must first be built from spares of more than one group.
      - ``make revision-b-derive-fails``: with that net left out of the
        search, the derivation stops at bit 29 with that message.
+
+Review of the four-way derivative
+---------------------------------
+
+A review of the plan for the four-way derivative (*Mapping engine
+specification*, Derivative W4: four ways a slice, 36 macros), made before the
+derivative was built, worked cases through the plan and the six-way design as
+built. It found five cases, and the plan was fixed as below. Each row stands
+open until a run passes its test, and that run is then named in its last
+column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - F1
+     - high
+     - ``WAYS`` and ``IDCODE`` move into a sizing package. Revision B's patch
+       edits the ``IDCODE`` line of the shared package and of the top bench,
+       so its hunks are rejected, the check of the patched code finds
+       nothing, and the derivation stops with no ``IDCODE`` found. Revision B
+       is no longer built, and the six-way engine's ``make signoff`` stops.
+     - The patch, the check of the patched code and the derivation's package
+       argument are written against the six-way sizing file, with no bench
+       hunk, since the bench reads the code from the package. The six-way
+       engine rebuilt from the refactored sources must give Release 1.1's
+       final databases, DEFs and GDS byte for byte.
+     - ``make revision-b`` on the refactored sources: the base check against
+       ``eco/release_1.1.sha256`` passes, the derivation makes the same two
+       edits with group ``spare_g72``, and revision B's final DEF and GDS
+       equal those of run R31. Open: not yet run.
+   * - F2
+     - medium
+     - The flow compiles from make's source lists and wildcards, not from the
+       design file. Two sizing files in ``rtl/`` give two declarations of one
+       package in the top's list, while a file outside ``rtl/`` is in no list
+       and slice synthesis stops at an undeclared ``WAYS``. Sign-off and
+       layout could also read different sizes.
+     - The sizing files stand in ``rtl/sizing/``, outside every wildcard. The
+       make variable ``PRODUCT`` puts its product's file first in every list
+       that compiles the RTL (synthesis of both levels, the gate-level
+       testbenches, the equivalence reference and revision B's copy), and
+       each product's design file names the same file.
+     - Each product's synthesis log names one sizing file, its own; the
+       six-way engine's base check of F1 passes. Open: not yet run.
+   * - F3
+     - medium
+     - The top bench's ``tap`` run injects its fault into
+       ``u_slice0.u_reverse_table.g_way[4].u_ram.u_macro``, which does not
+       exist at four ways. The bench reports that the flag names no macro,
+       the run fails, and the derivative's top cannot pass its bench check.
+     - Every macro that a bench run names exists in the product built. The
+       derivative's design file names existing ways, and the benches take
+       the identification code, ``WAYS`` and the macro count from the sizing
+       package.
+     - The sign-off command's design and bench checks of the derivative's
+       top (``signoff/mapping_engine_w4.toml``): every run passes, and the
+       ``tap`` run reads its faulty macro's fail flag and no other. Open: not
+       yet run.
+   * - F4
+     - medium
+     - One generated bump map serves both products. The six-way's 72 bumps
+       put 17 off the derivative's outline of about 518 x 259 um and its
+       feed points 3.1 um off the derivative's M9 straps, or the derivative's
+       flow overwrites the six-way's committed map with 55 bumps of its own.
+     - The derivative has a bump map of its own,
+       ``signoff/mapping_engine_w4.bumps.toml``, written by its targets and
+       included by its top's configuration, with its M9 straps placed on its
+       bumps. The six-way engine's map stays as committed.
+     - After a build of the derivative the six-way's map has no difference
+       from its commit, the derivative's map reports its bump count, and the
+       drop runs of both products pass. Open: not yet run.
+   * - F5
+     - low
+     - The plan called ``32'h4D41_5004`` the identification register, but
+       that is the ring's ``ID`` register at address 0x00. A test written
+       from the plan expects the wrong value through the test port, and the
+       value has bit 0 at 0, which IEEE 1149.1 forbids for an identification
+       code.
+     - The derivative's test port reads ``32'h1A5E_2001`` (version 1, part
+       ``A5E2``) as ``IDCODE``, and its ring ``ID`` register reads
+       ``32'h4D41_5000 + WAYS``, ``32'h4D41_5004``.
+     - Gate-level identification read (``idcode-read``) on the derivative's
+       final netlist with ``32'h1A5E_2001``, with the six-way's
+       ``32'h1A5E_1001`` as its bad input (``idcode-read-fails``); the
+       engine bench's read of the ring ``ID`` register. Open: not yet run.
+
+The review also suspected three faults that it could not show. Each stays
+open until a run shows whether it occurs.
+
+- A changed source list may renumber the net names that synthesis gives, so
+  that the six-way engine rebuilt from the refactored sources no longer
+  equals Release 1.1 and revision B's derivation no longer finds its nets.
+  Only the rebuild against Release 1.1's checksums shows it (the run of F1).
+- The top's check of its levels may look for the slice's sign-off report
+  under the macro's name, ``mapping_slice``, rather than under the
+  derivative's configuration name, ``mapping_slice_w4``. The whole sign-off
+  run of the derivative's top shows it.
+- The supply grid script's formula gives the derivative's M9 strap offset
+  as a negative value (-0.239 um), and how the script handles that is not
+  established. The derivative's floorplan stage and its drop runs show it.
+
+The review also corrected two figures of the plan. A slice has about 460
+signal pins at four ways, not 530, since the memory test ports and the hash
+key inputs follow ``WAYS`` (462 by the RTL, *Mapping engine specification*,
+Derivative W4: four ways a slice, 36 macros), and about 30 um, not 38, is left
+south of the reverse macro columns.
