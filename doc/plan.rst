@@ -1247,7 +1247,8 @@ The limit and its shares are the six-way's. Static drop is at most 3% per
 rail at 1.25 times the worse of the insert storm and scan shift, with 2 mW
 for each active macro, so at most 2.4% at the measured power, shared as 2.0%
 at the top and 0.4% inside a slice. The slice's macros draw 16 mW over a core
-of about 19,300 um2, about 0.83 W/mm2 *(estimate)*. The first drop analysis is made on the top's floorplan.
+of about 19,300 um2, about 0.83 W/mm2 *(estimate)*. The first drop analysis
+is made on the top's floorplan.
 
 Bump count, feed points, power and drop: see the derivative's run record.
 
@@ -1293,7 +1294,7 @@ Ports and registers
      - ``32'h4D41_5004``
      - ``32'h4D41_5006``
    * - Ring ``HASH_KEY_i`` registers
-     - i = 0 to 4 at 0x08 to 0x0C; 0x0D and 0x0E unused
+     - i = 0 to 4 at 0x08 to 0x0C, with 0x0D and 0x0E unused
      - i = 0 to 6 at 0x08 to 0x0E
    * - Memory test status register (``BIST_STATUS``)
      - 37 bits
