@@ -209,3 +209,42 @@ proc hang_macro_clocks {detached cell fanout strap_layer max_feed} {
     incr index
   }
 }
+
+# Clock gates that drive far get a stronger cell. The RTL's gates are ICGx1, and the tree builder
+# may put a gated tree's first buffer well away from its gate: in the six-way's top (run R27) one
+# ICGx1 drove its tree's BUFx12f root over 25.6 um, and that net's 95.4 ps was the design's worst
+# clock-path slew at the slow corner (limit 100 ps); an ICGx2 there read 51.3 ps in a what-if on the
+# same parasitics. Every gate whose output reaches a load further than REACH um away (Manhattan,
+# pin to pin) is swapped for CELL, which has the same pins, and the placement is legalized again.
+# Returns the number of gates swapped.
+proc size_far_clock_gates {reach cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set swapped {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match ICGx1_* $master]} continue
+    set output [$inst findITerm GCLK]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    lassign [iterm_center $output] x0 y0
+    set far 0.0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $output} continue
+      lassign [iterm_center $iterm] x y
+      set far [expr {max($far, double(abs($x - $x0) + abs($y - $y0)) / $dbu)}]
+    }
+    if {$far > $reach} {
+      lappend swapped [format "%s %s %.1f um" [$inst getName] $master $far]
+      replace_cell [$inst getName] $cell
+    }
+  }
+  foreach line $swapped {
+    puts "clock gate driving far, now $cell: $line"
+  }
+  puts "clock gates driving further than $reach um: [llength $swapped], swapped for $cell"
+  if {[llength $swapped]} {
+    detailed_placement
+  }
+  return [llength $swapped]
+}

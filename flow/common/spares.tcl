@@ -404,7 +404,20 @@ proc detach_spare_clocks {limit} {
 # stood up to 71 um away). A later metal change can then use the spare register at the full clock
 # rate without touching the tree. Leaves are the nets of the detached net's tree, reached through
 # buffers and inverters only (no clock gate), that drive register clock pins. Prints each choice.
-proc hang_spare_clocks {detached} {
+# A leaf net that already drives max_loads pins (the constraints' set_max_fanout) takes no spare
+# register: in the four-way slice the nearest leaf of two spares had 32 loads, and sign-off's fanout
+# check failed on 33.
+proc leaf_loads {net} {
+  set loads 0
+  foreach pin [$net getITerms] {
+    if {![$pin isOutputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+proc hang_spare_clocks {detached {max_loads 32}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set worst 0
   set trees [dict create]
@@ -420,6 +433,7 @@ proc hang_spare_clocks {detached} {
     lassign [iterm_center $iterm] x y
     set leaf ""
     foreach net [dict get $trees $root] {
+      if {[leaf_loads $net] >= $max_loads} continue
       foreach pin [$net getITerms] {
         lassign [iterm_center $pin] px py
         set d [expr {abs($px - $x) + abs($py - $y)}]
@@ -428,6 +442,9 @@ proc hang_spare_clocks {detached} {
           set distance $d
         }
       }
+    }
+    if {$leaf eq ""} {
+      error "spares: every leaf net of [$root getName] drives $max_loads pins already"
     }
     $iterm connect $leaf
     set distance [expr {double($distance) / $dbu}]

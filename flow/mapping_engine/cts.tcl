@@ -173,6 +173,9 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $gated_nets -max_slew 60 -max_skew 20
+if {[info exists clock_gate_reach]} {
+  size_far_clock_gates $clock_gate_reach $clock_gate_far_cell
+}
 clock_tree_synthesis -clk_nets [list clock_registers_net ring_clk tck] -max_slew 60 -max_skew 40
 protect_spares
 

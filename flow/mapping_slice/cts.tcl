@@ -26,6 +26,9 @@ set macro_clocks [detach_macro_clocks clk]
 release_spare_clocks
 set spare_clocks [detach_spare_clocks $spare_clock_limit]
 clock_tree_synthesis -max_skew 40 -max_slew 60 -buf_list $clock_buffers
+if {[info exists clock_gate_reach]} {
+  size_far_clock_gates $clock_gate_reach $clock_gate_far_cell
+}
 hang_spare_clocks $spare_clocks
 protect_spares
 
