@@ -27,6 +27,13 @@ set_keep_registers
 # modules stay as cell groups that the floorplan can find; logic is still optimised across them
 set_keep_hierarchy -all -across
 
+# the product's sizing file (flow/product.mk): exactly one among the sources, named in the log
+set sizing [lsearch -all -inline -glob $::env(SYNTH_SOURCES) */sizing/*]
+if {[llength $sizing] != 1} {
+  error "expected one sizing file among the sources, found [llength $sizing]: $sizing"
+}
+puts "sizing file: [lindex $sizing 0]"
+
 read_rtl -top $top {*}$::env(SYNTH_SOURCES)
 link_design $top
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
