@@ -2370,7 +2370,8 @@ module mapping_engine_tb;
     int waited;
     bit [31:0] hash_key [WAYS+1];
     bit [6:0] unused_addresses [6];
-    unused_addresses = '{REG_COMMIT, 7'h06, 7'h07, 7'h0f, 7'h15, 7'h7f};
+    // the first address past the hash keys follows WAYS (7'h0f at six ways, 7'h0d at four)
+    unused_addresses = '{REG_COMMIT, 7'h06, 7'h07, REG_HASH + 7'(WAYS + 1), 7'h15, 7'h7f};
     startup();
 
     // register map before any commit
