@@ -13,7 +13,7 @@ include flow/handoff.mk
 SIGNOFF ?= signoff
 CI_OUT := build/ci
 
-.PHONY: all signoff ci ci-slice-function ci-engine-function ci-layout ci-slice-early ci-engine-early clean
+.PHONY: all signoff ci ci-slice-function ci-engine-function ci-slice-w4-function ci-engine-w4-function ci-layout ci-slice-early ci-engine-early clean
 
 all: slice top-gds top-picture handoff
 
@@ -23,6 +23,15 @@ ci-slice-function:
 
 ci-engine-function:
 	$(SIGNOFF) run signoff/mapping_engine.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/engine_function
+
+# the four-way derivative's locked limits, design files and benches at both levels; the top's
+# configuration includes the derivative's bump map, signoff/mapping_engine_w4.bumps.toml, and cannot be
+# read without it
+ci-slice-w4-function:
+	$(SIGNOFF) run signoff/mapping_slice_w4.toml --only lock,design,bench --out $(CI_OUT)/slice_w4_function
+
+ci-engine-w4-function:
+	$(SIGNOFF) run signoff/mapping_engine_w4.toml --only lock,design,bench --out $(CI_OUT)/engine_w4_function
 
 # slice flow through placement, its floorplan and scan targets, and its equivalence to the RTL
 ci-layout: slice-place slice-check slice-equivalence
@@ -35,7 +44,7 @@ ci-engine-early: slice-views top-synth
 	$(SIGNOFF) run signoff/mapping_engine.toml --early $(TOP_NETLIST) --out $(CI_OUT)/engine_early
 
 ci:
-	$(MAKE) -j4 ci-slice-function ci-engine-function ci-layout ci-slice-early ci-engine-early
+	$(MAKE) -j4 ci-slice-function ci-engine-function ci-layout ci-slice-early ci-engine-early ci-slice-w4-function ci-engine-w4-function
 
 # Every level from its sources to GDS, then the sign-off command at each level, slice first since
 # the top's levels check reads the slice's report, the command's power and drop runs of the storm
