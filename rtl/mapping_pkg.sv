@@ -4,7 +4,8 @@ package mapping_pkg;
   // ways a slice and the identification code come from the product's sizing file
   localparam int WAYS = mapping_sizing_pkg::WAYS;
   localparam int ROWS = 256;
-  localparam int FILL_CAP = WAYS * ROWS * 7 / 8;
+  // the fill cap of a slice, set by the product's sizing file from its measured move counts
+  localparam int FILL_CAP = WAYS * ROWS * mapping_sizing_pkg::FILL_CAP_SIXTEENTHS / 16;
 
   localparam int ROB_DEPTH = 128;
   localparam int REQ_CREDITS = 24;
