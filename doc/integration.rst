@@ -724,7 +724,7 @@ the differences below, which *Mapping engine interface* gives in full.
      - 36 macros, ``BIST_STATUS`` of 37 bits
      - 52 macros, 53 bits
    * - Table entries and fill cap a slice
-     - 1,024 and 896
+     - 1,024 and 832
      - 1,536 and 1,344
 
 The derivative has no revision B. Its layout is not yet built, so every

@@ -583,8 +583,9 @@ Fill cap
 Beyond a certain fill the average move count of cuckoo inserts rises steeply,
 and above 3 moves inserts no longer fit the free SRAM cycles, the window
 fills and lookups stall. The fill cap keeps the tables below that point. It is
-7/8 of ``WAYS`` x 256 entries, 1,344 at ``WAYS`` = 6, and is computed from
-``WAYS`` in the package.
+set in sixteenths of ``WAYS`` x 256 entries by the product's sizing file:
+14 (7/8, 1,344 entries) for the six-way engine, 13 (832 entries) for the
+four-way derivative (Derivative W4).
 
 The cap rests on a random-walk estimate. If the ways of a bucket are taken
 independently at fill f, a bucket read finds no empty way with probability
@@ -1105,9 +1106,9 @@ the product.
    * - Table entries a slice (``WAYS`` x 256)
      - 1,536
      - 1,024
-   * - Fill cap (7/8 of the entries)
-     - 1,344
-     - 896
+   * - Fill cap (sixteenths of the entries, from the sizing file)
+     - 1,344 (14/16)
+     - 832 (13/16)
 
 The ports and registers that differ are listed under Ports and registers
 below. All RTL files but the sizing file are shared, and so are the
@@ -1152,15 +1153,30 @@ counted 20,852 cells at ``WAYS`` = 4, before the request and response queues
 were raised to 24 entries. These figures are not limits, and the derivative
 is neither padded nor cut to meet them.
 
-The fill cap is 7/8 of ``WAYS`` x 256 as in the six-way engine, 896 entries.
+The plan set the derivative's fill cap at 7/8 of ``WAYS`` x 256 as in the
+six-way engine, 896 entries, to be confirmed from the measured move counts.
 At one descriptor a cycle half the cycles of the ways are free whatever
 ``WAYS`` is, so an insert may still cost 8 SRAM cycles on average. With four
 ways a bucket read finds no empty way with probability f^4, and the
 random-walk estimate of *Fill cap* gives 0.59 / 0.41 = 1.4 moves and about
-4.8 SRAM cycles an insert at the cap, with 3 moves reached only near 93%
-fill *(estimate)*. The workload run measures the cost over the last eighth
-of the fill, and the cap stands for the derivative if it is at most 8 cycles
-(see the derivative's run record).
+4.8 SRAM cycles an insert at 7/8, with 3 moves reached only near 93%
+fill *(estimate)*.
+
+Measured at 7/8 (top bench, workload run, seed 1, in the derivative's
+function run before its layout): an insert over the last eighth of the fill
+made 1.498 moves and cost 4.891 SRAM cycles, within the limit of 8, but the
+run accepted 11,118 descriptors in 11,250 cycles, 0.9883 a cycle, under the
+requirement of one a cycle. The loss lay in the last 250 cycles before the
+first slice reached 896 entries: from about 870 entries on, that slice's
+in-flight window held 15 pending entries and its stash one or two parked
+ones, so new addresses waited for a reservation and credits were withheld.
+With four ways the window, not the SRAM cycles, binds first. The derivative's
+cap is therefore 13/16 of its entries, 832 a slice (``FILL_CAP_SIXTEENTHS`` =
+13 in ``rtl/sizing/mapping_sizing_w4.sv``): there the same run accepted
+10,118 descriptors in 10,118 cycles (1.0000), and an insert over the last
+eighth of the fill made 0.649 moves and cost 3.111 SRAM cycles. The cap was
+tried at this one value and on one seed; the table of 1,024 entries a slice
+and its macros are unchanged, and the six-way engine's cap stays 1,344.
 
 The pipeline, the queues, the credits and the hit latency are the six-way
 engine's. A hit still takes 14 cycles at an outer slice, or 15 when both
