@@ -5,7 +5,11 @@ include = "signoff/mapping_slice_w4.limits.toml"
 design = "designs/mapping_slice_w4.json"
 patience = 3
 
-# the outline goal (die_area_um2 at the derivative's RTL freeze) goes here once the outline is fixed
+# outline at the derivative's RTL freeze: the 1:1.4 core at 53% starting utilization with its ring,
+# 119.070 x 165.780 um (19,739 um2) in the first layout of the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+max = 19950
 
 [files]
 synth = "build/w4/mapping_slice/synth.v"
