@@ -1,15 +1,18 @@
 # gate-level simulations in Poppy: scan shift through every chain, reset from an all-unknown state in
 # four states, and the memory test through the test access port; included by the top-level Makefile
-# after tools/tools.mk, paths count from the repository's root
+# after tools/tools.mk and flow/product.mk, paths count from the repository's root
+# The netlists, the sizing file and the identification codes are the product's (flow/product.mk), so
+# PRODUCT=w4 runs every check on the four-way derivative in build/w4; the benches take the ways and
+# the macro count from the netlist under test.
 
 SHELL := /bin/bash
 
-GATESIM_BUILD ?= build/gatesim
+GATESIM_BUILD ?= $(PRODUCT_BUILD)/gatesim
 GATESIM_THREADS ?= $(THREADS)
 
 # the netlists under test; until the final netlists exist they are written from the placed databases
-GATESIM_SLICE_DB ?= build/mapping_slice/place.odb
-GATESIM_TOP_DB ?= build/mapping_engine/3_place.odb
+GATESIM_SLICE_DB ?= $(SLICE_BUILD)/place.odb
+GATESIM_TOP_DB ?= $(TOP_BUILD)/3_place.odb
 GATESIM_SLICE_NETLIST ?= $(GATESIM_BUILD)/netlist/mapping_slice.v
 GATESIM_TOP_NETLIST ?= $(GATESIM_BUILD)/netlist/mapping_engine.v
 GATESIM_SLICE_CHAINS := 8
@@ -24,10 +27,16 @@ GATESIM_CELLS := $(GATESIM_FLAVOURS) $(GATESIM_CELL_MODELS)
 GATESIM_MACROS := models/fakeram_256x64.v models/fakeregfile_128x64.v
 
 # The RTL folder and the identification code that the benches expect. A revision names its patched copy
-# of the RTL, its own code, and the other revision's code, which its netlist must refuse.
+# of the RTL, its own code, and the other revision's code, which its netlist must refuse. Each product
+# expects its own code, as the specification gives it, and refuses its nearest other: the six-way
+# engine refuses revision B's code, the four-way derivative (part A5E2) the six-way engine's.
+gatesim_idcode_w6 := 32'h1A5E1001
+gatesim_idcode_other_w6 := 32'h2A5E1001
+gatesim_idcode_w4 := 32'h1A5E2001
+gatesim_idcode_other_w4 := 32'h1A5E1001
 GATESIM_RTL ?= rtl
-GATESIM_IDCODE ?= 32'h1A5E1001
-GATESIM_IDCODE_OTHER ?= 32'h2A5E1001
+GATESIM_IDCODE ?= $(gatesim_idcode_$(PRODUCT))
+GATESIM_IDCODE_OTHER ?= $(gatesim_idcode_other_$(PRODUCT))
 
 GATESIM_SLICE_RTL := $(GATESIM_RTL)/sizing/$(notdir $(SIZING_SV)) $(GATESIM_RTL)/mapping_pkg.sv $(GATESIM_RTL)/clock_gate.sv $(GATESIM_RTL)/sync_2ff.sv \
   $(GATESIM_RTL)/ram_256x64.sv $(GATESIM_RTL)/march_bist.sv $(sort $(wildcard $(GATESIM_RTL)/slice_*.sv)) \
@@ -43,6 +52,11 @@ comma := ,
 
 # ways of the netlist under test, from its macros (two a way), read when a run starts
 gatesim_ways = $(shell echo $$(( $$(grep -c '^ *fakeram_256x64 ' $(GATESIM_SLICE_NETLIST)) / 2 )))
+# macros that the memory test must pass, from the product's sizing file: two a way in each of the four
+# slices and the top's four (36 at four ways, 52 at six); empty if the file gives no WAYS, and the
+# memory test's pass line then cannot match
+gatesim_sizing_ways = $(shell sed -n 's/^ *localparam int WAYS = \([0-9][0-9]*\);.*/\1/p' $(GATESIM_RTL)/sizing/$(notdir $(SIZING_SV)))
+gatesim_macros = $(if $(gatesim_sizing_ways),$(shell echo $$(( 8 * $(gatesim_sizing_ways) + 4 ))))
 
 # $(call gatesim,LOG,PASS_LINE,ARGUMENTS)
 # One run, four states, no specify blocks. It passes on exit 0 with its pass line in the log.
@@ -123,7 +137,7 @@ xprop-reset: $(GATESIM_SLICE_NETLIST) $(GATESIM_TOP_NETLIST) $(GATESIM_FLAVOURS)
 
 # March C- on every macro through the test access port
 bist-rtl: $(GATESIM_CELL_MODELS)
-	$(call gatesim,$(GATESIM_BUILD)/bist_rtl.log,BIST PASS,\
+	$(call gatesim,$(GATESIM_BUILD)/bist_rtl.log,BIST PASS: done$(comma) and all $(gatesim_macros) macros passed,\
 	  $(GATESIM_ENGINE_RTL) tests/bist_tap_tb.sv $(GATESIM_MACROS) $(GATESIM_CELL_MODELS) --top bist_tap_tb \
 	  $(call gatesim_idcode,$(GATESIM_IDCODE)))
 
@@ -131,7 +145,7 @@ GATESIM_ENGINE_TAP = $(GATESIM_RTL)/sizing/$(notdir $(SIZING_SV)) $(GATESIM_RTL)
   $(GATESIM_CELLS) $(GATESIM_MACROS) --top bist_tap_tb -G WAYS=$(gatesim_ways)
 
 bist-netlist: $(GATESIM_SLICE_NETLIST) $(GATESIM_TOP_NETLIST) $(GATESIM_FLAVOURS)
-	$(call gatesim,$(GATESIM_BUILD)/bist_netlist.log,BIST PASS,\
+	$(call gatesim,$(GATESIM_BUILD)/bist_netlist.log,BIST PASS: done$(comma) and all $(gatesim_macros) macros passed,\
 	  $(GATESIM_ENGINE_TAP) $(call gatesim_idcode,$(GATESIM_IDCODE)))
 
 # the identification register through the test access port, after the TAP reset and after its

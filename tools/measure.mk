@@ -1,30 +1,39 @@
 # the project's own measurements of the targets that sign-off does not judge, on the final layouts of
 # both levels: flat timing across the hierarchy, clock insertion delay and skew, clock-tree slew, SLVT
 # share, outline and utilization, and the static drop budget of both levels
-# included by the top-level Makefile after tools/tools.mk; paths count from the repository's root
+# included by the top-level Makefile after tools/tools.mk and flow/product.mk; paths count from the
+# repository's root
 # Each measurement writes a report ending in a verdict line under MEASURE_BUILD and fails on a miss;
 # `measure` runs them all and goes on past a miss, then fails if any missed.
+# The layouts, reports and drop runs are the product's (flow/product.mk: its build folder, its levels'
+# folders and its sign-off configurations), so PRODUCT=w4 measures the four-way derivative in build/w4
+# with the same rules and limits as the six-way engine in build.
 
-MEASURE_BUILD ?= build/measure
+MEASURE_BUILD ?= $(PRODUCT_BUILD)/measure
 MEASURE_MODES := func bist shift
 # flat timing also times the scan capture cycle (constraints, mode capture)
 MEASURE_FLAT_MODES := $(MEASURE_MODES) capture
 MEASURE_CORNERS := slow fast
 
-MEASURE_TOP_NETLIST ?= build/mapping_engine/final.v
-MEASURE_TOP_SPEF ?= build/mapping_engine/final.spef
-MEASURE_TOP_DEF ?= build/mapping_engine/final.def
-MEASURE_TOP_DB ?= build/mapping_engine/final.odb
-MEASURE_SLICE_NETLIST ?= build/mapping_slice/final.v
-MEASURE_SLICE_SPEF ?= build/mapping_slice/final.spef
-MEASURE_SLICE_DEF ?= build/mapping_slice/final.def
-MEASURE_SLICE_FLOORPLAN_DB ?= build/mapping_slice/floorplan.odb
+MEASURE_TOP_NETLIST ?= $(TOP_BUILD)/final.v
+MEASURE_TOP_SPEF ?= $(TOP_BUILD)/final.spef
+MEASURE_TOP_DEF ?= $(TOP_BUILD)/final.def
+MEASURE_TOP_DB ?= $(TOP_BUILD)/final.odb
+MEASURE_SLICE_NETLIST ?= $(SLICE_BUILD)/final.v
+MEASURE_SLICE_SPEF ?= $(SLICE_BUILD)/final.spef
+MEASURE_SLICE_DEF ?= $(SLICE_BUILD)/final.def
+MEASURE_SLICE_FLOORPLAN_DB ?= $(SLICE_BUILD)/floorplan.odb
+# the placed slice, the outline check's bad input
+MEASURE_SLICE_PLACE_DB ?= $(SLICE_BUILD)/place.odb
 MEASURE_TOP_SDC ?= constraints/mapping_engine.sdc
 MEASURE_SDCS ?= constraints/mapping_engine.sdc constraints/mapping_slice.sdc
 
-# sign-off's reports of a whole run of each level, and the scan shift power against the storm's
-MEASURE_IR_RUNS ?= build/signoff/ir
-measure_ir_reports = $(foreach level,mapping_engine mapping_slice,$(foreach run,storm shift,$(1)/$(level)_$(run)/report.json))
+# sign-off's reports of the drop runs of each level, the insert storm and scan shift (make ir-workloads),
+# in the product's folder, each run named by its level's configuration (mapping_engine_storm, or
+# mapping_engine_w4_storm for the derivative)
+MEASURE_IR_RUNS ?= $(PRODUCT_BUILD)/signoff/ir
+MEASURE_IR_LEVELS ?= $(basename $(notdir $(TOP_CONFIG) $(SLICE_CONFIG)))
+measure_ir_reports = $(foreach level,$(MEASURE_IR_LEVELS),$(foreach run,storm shift,$(1)/$(level)_$(run)/report.json))
 
 measure_flat_env = THREADS=$(THREADS) TOP_NETLIST=$(MEASURE_TOP_NETLIST) TOP_SPEF=$(MEASURE_TOP_SPEF) \
   SLICE_NETLIST=$(MEASURE_SLICE_NETLIST) SLICE_SPEF=$(MEASURE_SLICE_SPEF) FLAT_SDC=$(MEASURE_TOP_SDC)
@@ -154,7 +163,7 @@ measure-fails:
 	@$(call measure_fails,$(MEASURE_BAD)/slvt.txt,^FAIL: SLVT,\
 	  tclsh scripts/slvt_share.tcl $(MEASURE_BAD)/slvt.txt $(MEASURE_TOP_NETLIST) $(MEASURE_BAD)/slice_slvt.v)
 	@$(call measure_fails,$(MEASURE_BAD)/outline_slice.txt,^FAIL: starting utilization,\
-	  OUTLINE_LEVEL=slice OUTLINE_DB=build/mapping_slice/place.odb OUTLINE_REPORT=$(MEASURE_BAD)/outline_slice.txt \
+	  OUTLINE_LEVEL=slice OUTLINE_DB=$(MEASURE_SLICE_PLACE_DB) OUTLINE_REPORT=$(MEASURE_BAD)/outline_slice.txt \
 	  $(PINNED) $(LAYPNR) -exit scripts/outline.tcl)
 	@$(call measure_fails,$(MEASURE_BAD)/ir.txt,^FAIL: top storm: no sign-off report,\
 	  tclsh scripts/ir_budget.tcl $(MEASURE_BAD)/ir.txt $(MEASURE_TOP_DEF) $(MEASURE_SLICE_DEF) \
