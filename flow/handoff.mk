@@ -7,9 +7,16 @@
 # included by the top-level Makefile after the levels' stage rules and tools/checks.mk; each timing
 # view and each mode's constraints come from a session of their own, and each session is redone when
 # the content of its inputs changes
+# The views are the product's (flow/product.mk): PRODUCT=w4 hands off the four-way derivative from
+# its own folder, build/w4/handoff, with a manifest that names the product.
 
-HANDOFF ?= build/handoff
+HANDOFF ?= $(PRODUCT_BUILD)/handoff
 HANDOFF_RUN ?=
+# the product that the manifest names; the six-way engine's manifest names none, as in its releases
+handoff_product_w6 :=
+handoff_product_w4 := mapping engine, four-way derivative W4
+HANDOFF_PRODUCT ?= $(handoff_product_$(PRODUCT))
+handoff_product_option = $(if $(HANDOFF_PRODUCT),--product '$(HANDOFF_PRODUCT)')
 # the top's build folder (revision B's for its hand-off) and views that only such a hand-off has
 HANDOFF_TOP_BUILD ?= $(TOP_BUILD)
 HANDOFF_EXTRA_VIEWS ?=
@@ -28,9 +35,9 @@ handoff_views := $(call handoff_files,mapping_slice) $(call handoff_files,mappin
 
 .PHONY: handoff handoff-fails
 handoff: $(addprefix $(HANDOFF)/,$(handoff_views))
-	$(PINNED) tclsh scripts/handoff_manifest.tcl write $(HANDOFF) '$(HANDOFF_RUN)' $(HANDOFF_RC_RULES) $(HANDOFF_CHAINS) \
-	  mapping_slice=$(SLICE_BUILD)/final.odb mapping_engine=$(HANDOFF_TOP_BUILD)/final.odb -- $(handoff_views)
-	$(PINNED) tclsh scripts/handoff_manifest.tcl check $(HANDOFF) $(handoff_views)
+	$(PINNED) tclsh scripts/handoff_manifest.tcl write $(HANDOFF) $(handoff_product_option) '$(HANDOFF_RUN)' $(HANDOFF_RC_RULES) \
+	  $(HANDOFF_CHAINS) mapping_slice=$(SLICE_BUILD)/final.odb mapping_engine=$(HANDOFF_TOP_BUILD)/final.odb -- $(handoff_views)
+	$(PINNED) tclsh scripts/handoff_manifest.tcl check $(HANDOFF) $(handoff_product_option) $(handoff_views)
 
 # the slice: its layout, parasitics, and the abstract and timing views that the top was built with
 $(handoff_slice)/mapping_slice.gds: $(SLICE_BUILD)/final.gds
@@ -108,7 +115,7 @@ $(HANDOFF_CHAINS)/handoff.stamp: $(handoff_slice)/mapping_slice_physical.v $(han
 
 $(HANDOFF_CHAINS)/scan_shift.pass: $(HANDOFF_CHAINS)/handoff.stamp
 	rm -f $@ $(HANDOFF_CHAINS)/slice_chains.table $(HANDOFF_CHAINS)/engine_chains.table
-	$(MAKE) --no-print-directory -f tools/tools.mk -f tools/gatesim.mk GATESIM_BUILD=$(HANDOFF_CHAINS) \
+	$(MAKE) --no-print-directory -f tools/tools.mk -f flow/product.mk -f tools/gatesim.mk GATESIM_BUILD=$(HANDOFF_CHAINS) \
 	  GATESIM_SLICE_NETLIST=$(handoff_slice)/mapping_slice_physical.v \
 	  GATESIM_TOP_NETLIST=$(handoff_top)/mapping_engine_physical.v scan-shift
 	grep -h '^chain lengths\|^SCAN SHIFT PASS' $(HANDOFF_CHAINS)/scan_shift_slice.log | sed 's/^/mapping_slice: /' > $@.new
@@ -133,9 +140,15 @@ $(handoff_top)/mapping_engine_scan_chains.txt: $(HANDOFF_CHAINS)/scan_shift.pass
 # (scripts/gds_no_dates.py) on the dated slice GDS, given the top's as its reference.
 handoff_bad := $(HANDOFF)_bad
 handoff_bad_checkout := $(HANDOFF)_bad_checkout
-handoff_write_bad = $(PINNED) tclsh $(abspath scripts/handoff_manifest.tcl) write $(abspath $(handoff_bad)) '$(HANDOFF_RUN)' \
+handoff_write_bad = $(PINNED) tclsh $(abspath scripts/handoff_manifest.tcl) write $(abspath $(handoff_bad)) $(handoff_product_option) '$(HANDOFF_RUN)' \
   $(abspath $(HANDOFF_RC_RULES)) $(abspath $(HANDOFF_CHAINS)) mapping_slice=$(abspath $(SLICE_BUILD)/final.odb) \
   mapping_engine=$(abspath $(HANDOFF_TOP_BUILD)/final.odb) -- $(handoff_views)
+# A product's manifest, which names it, must also fail the check that expects none, as the six-way
+# engine's does (product.log).
+handoff_other_product = if $(PINNED) tclsh scripts/handoff_manifest.tcl check $(HANDOFF) $(handoff_views) \
+  > $(handoff_bad)/product.log 2>&1; then cat $(handoff_bad)/product.log; \
+  echo "FAIL: the hand-off check passed the manifest of $(HANDOFF_PRODUCT) where it expected none"; exit 1; fi; \
+  grep "^FAIL: the manifest names the product '$(HANDOFF_PRODUCT)', where none was expected$$" $(handoff_bad)/product.log
 handoff-fails: handoff
 	rm -rf $(handoff_bad) $(handoff_bad_checkout)
 	mkdir -p $(handoff_bad)/mapping_slice $(handoff_bad)/mapping_engine $(handoff_bad)/outside_git
@@ -164,7 +177,7 @@ handoff-fails: handoff
 	  | dd of=$(handoff_bad)/mapping_slice/mapping_slice.gds bs=1 seek=10 conv=notrunc status=none
 	rm $(handoff_bad)/mapping_slice/mapping_slice_spares.txt
 	cp $(handoff_top)/mapping_engine_spares.txt $(handoff_bad)/mapping_slice/mapping_slice_spares.txt
-	if $(PINNED) tclsh scripts/handoff_manifest.tcl check $(handoff_bad) $(handoff_views) > $(handoff_bad)/check.log 2>&1; \
+	if $(PINNED) tclsh scripts/handoff_manifest.tcl check $(handoff_bad) $(handoff_product_option) $(handoff_views) > $(handoff_bad)/check.log 2>&1; \
 	  then cat $(handoff_bad)/check.log; echo "FAIL: the hand-off check passed a bad copy"; exit 1; fi
 	grep -q '^FAIL: mapping_slice/mapping_slice.spef is missing$$' $(handoff_bad)/check.log
 	grep -q '^FAIL: mapping_engine/mapping_engine_typical.lib is empty$$' $(handoff_bad)/check.log
@@ -184,6 +197,7 @@ handoff-fails: handoff
 	grep -q '^gds_no_dates: FAIL: .*/mapping_slice.gds: 1 of its [0-9]* library and structure headers carry a date$$' \
 	  $(handoff_bad)/gds_check.log
 	rm -rf $(handoff_bad_checkout)
+	$(if $(HANDOFF_PRODUCT),$(handoff_other_product))
 	@grep '^FAIL' $(handoff_bad)/check.log
 	@grep '^handoff_manifest' $(handoff_bad)/outside_git.log
 	@grep '^gds_no_dates' $(handoff_bad)/gds_check.log

@@ -3,9 +3,12 @@
 # that the checkout the views were built from is its commit, but for the files that the manifest
 # explains.
 #
-# usage: tclsh scripts/handoff_manifest.tcl write FOLDER RUN RULES CHAINS LEVEL=DATABASE... -- VIEW...
-#        tclsh scripts/handoff_manifest.tcl check FOLDER VIEW...
+# usage: tclsh scripts/handoff_manifest.tcl write FOLDER [--product NAME] RUN RULES CHAINS LEVEL=DATABASE... -- VIEW...
+#        tclsh scripts/handoff_manifest.tcl check FOLDER [--product NAME] VIEW...
 #
+# NAME is the product that the views are of (the four-way derivative's hand-off names it; the six-way
+# engine's names none): write puts it on the manifest's product line, and check fails on a manifest
+# that names another product, or a product where none is expected, or none where one is.
 # VIEW is a path inside FOLDER (LEVEL/FILE), RULES the extraction rules and CHAINS the folder of the
 # chain trace and its scan shift result. Write also needs LEVEL/logs/physical_only.txt of each level,
 # and runs in the top folder of the git checkout that the views were built from: it names the commit
@@ -172,12 +175,21 @@ proc gds_date {text} {
 set command [lindex $argv 0]
 set folder [lindex $argv 1]
 if {$command ni {write check} || $folder eq ""} {
-  fail "usage: handoff_manifest.tcl write FOLDER RUN RULES CHAINS LEVEL=DATABASE... -- VIEW... | check FOLDER VIEW..."
+  fail "usage: handoff_manifest.tcl write FOLDER \[--product NAME\] RUN RULES CHAINS LEVEL=DATABASE... -- VIEW... | check FOLDER \[--product NAME\] VIEW..."
+}
+set argv [lrange $argv 2 end]
+set product ""
+if {[lindex $argv 0] eq "--product"} {
+  set product [lindex $argv 1]
+  if {$product eq "" || [string first "\n" $product] >= 0} {
+    fail "--product takes a name of one line"
+  }
+  set argv [lrange $argv 2 end]
 }
 
 if {$command eq "write"} {
-  lassign [lrange $argv 2 4] run rules chains
-  set rest [lrange $argv 5 end]
+  lassign [lrange $argv 0 2] run rules chains
+  set rest [lrange $argv 3 end]
   set split [lsearch -exact $rest --]
   if {$split < 0} {
     fail "no -- before the views"
@@ -241,6 +253,9 @@ if {$command eq "write"} {
 
   set out [open $folder/MANIFEST.txt.new w]
   puts $out "Hand-off views of [join $levels { and }]"
+  if {$product ne ""} {
+    puts $out "product: $product"
+  }
   puts $out ""
   puts $out "run: $run"
   puts $out "commit: $commit"
@@ -389,12 +404,12 @@ if {$command eq "write"} {
   foreach file {MANIFEST.txt SHA256SUMS} {
     file rename -force $folder/$file.new $folder/$file
   }
-  puts "handoff_manifest: [llength $views] views of [join $levels {, }] listed in $folder/MANIFEST.txt (run $run, commit $commit; checkout differs in $differing [expr {$differing == 1 ? {file} : {files}}], $unexplained of them not explained)"
+  puts "handoff_manifest: [llength $views] views of [join $levels {, }][expr {$product ne "" ? " ($product)" : ""}] listed in $folder/MANIFEST.txt (run $run, commit $commit; checkout differs in $differing [expr {$differing == 1 ? {file} : {files}}], $unexplained of them not explained)"
   exit 0
 }
 
 # check
-set views [lrange $argv 2 end]
+set views $argv
 set failures {}
 if {![file exists $folder/MANIFEST.txt]} {
   fail "no $folder/MANIFEST.txt"
@@ -402,6 +417,22 @@ if {![file exists $folder/MANIFEST.txt]} {
 set channel [open $folder/MANIFEST.txt]
 set lines [split [read $channel] "\n"]
 close $channel
+# the product, on the line after the heading if the manifest names one
+set product_lines [lsearch -all -inline -glob $lines "product: *"]
+set named [expr {[llength $product_lines] == 1 ? [string range [lindex $product_lines 0] 9 end] : ""}]
+if {[llength $product_lines] > 1} {
+  lappend failures "the manifest names a product more than once"
+} elseif {[llength $product_lines] == 1 && [lsearch -exact $lines [lindex $product_lines 0]] != 1} {
+  lappend failures "the manifest's product line is not the one after its heading"
+} elseif {$named ne $product} {
+  if {$product eq ""} {
+    lappend failures "the manifest names the product '$named', where none was expected"
+  } elseif {$named eq ""} {
+    lappend failures "the manifest names no product, where '$product' was expected"
+  } else {
+    lappend failures "the manifest names the product '$named', not '$product'"
+  }
+}
 # the commit and the checkout's differences from it
 set commit_lines [lsearch -all -inline -glob $lines "commit: *"]
 if {[llength $commit_lines] != 1 || ![regexp {^commit: ([0-9a-f]{40})$} [lindex $commit_lines 0] -> commit]} {
@@ -523,4 +554,4 @@ if {[llength $failures] > 0} {
   puts "hand-off check: [llength $failures] failures in $folder"
   exit 1
 }
-puts "hand-off check: [dict size $listed] views in $folder present, as listed, and free of outside files and dates; commit [string range $commit 0 11], the checkout's differences from it explained"
+puts "hand-off check: [dict size $listed] views in $folder[expr {$product ne "" ? " of $product" : ""}] present, as listed, and free of outside files and dates; commit [string range $commit 0 11], the checkout's differences from it explained"
