@@ -122,7 +122,8 @@ slice-check: $(SLICE_BUILD)/place.odb
 
 # the check must fail on a placement whose last reverse way is turned so that its pins face the east edge,
 # on one whose first spare cell is placed but not locked, on one whose first spare register is swapped
-# for its scan twin, and on one whose first spare register has lost its clock
+# for its scan twin (the count of spare registers in the failing line is the placement's, one a group),
+# and on one whose first spare register has lost its clock
 slice-check-fails: $(SLICE_BUILD)/place.odb
 	awk '/^ *- u_reverse_table.* fakeram_256x64 .* N ;$$/ {last = NR} {lines[NR] = $$0} \
 	  END {for (i = 1; i <= NR; i++) {if (i == last) sub(/ N ;$$/, " FN ;", lines[i]); print lines[i]}}' \
@@ -142,7 +143,8 @@ slice-check-fails: $(SLICE_BUILD)/place.odb
 	grep -q '^ *- spare_g00_flop SDFHx1_ASAP7_75t_R ' $(SLICE_BUILD)/check_bad_spare_scan.def
 	if CHECK_DEF=$(SLICE_BUILD)/check_bad_spare_scan.def $(PINNED) $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl > $(SLICE_BUILD)/check_bad_spare_scan.txt 2>&1; \
 	  then echo "check passed a spare register swapped for its scan twin"; exit 1; fi
-	grep -q '^FAIL: 36 spare registers, one a group, plain and on no chain' $(SLICE_BUILD)/check_bad_spare_scan.txt
+	groups=$$(grep -c '^ *- spare_g[0-9]*_flop ' $(SLICE_BUILD)/place.def); test "$$groups" -gt 0 && \
+	  grep -q "^FAIL: $$groups spare registers, one a group, plain and on no chain" $(SLICE_BUILD)/check_bad_spare_scan.txt
 	@grep '^FAIL' $(SLICE_BUILD)/check_bad_spare_scan.txt
 	sed 's/ ( spare_g00_flop CLK )//' $(SLICE_BUILD)/place.def > $(SLICE_BUILD)/check_bad_spare_clock.def
 	! grep -q 'spare_g00_flop CLK' $(SLICE_BUILD)/check_bad_spare_clock.def
