@@ -50,35 +50,67 @@ ci:
 # hand-off views. Each step's wall time goes to build/signoff/steps.txt.
 # SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv; SIGNOFF_RUN names the run in
 # the hand-off manifest.
+# make signoff-w4 does the same for the four-way derivative (PRODUCT=w4), without revision B: its
+# levels built to GDS in build/w4, the whole runs of its configurations beside their drop runs, its
+# gate-level checks, measurements and hand-off, each step's wall time to build/w4/signoff/steps.txt.
+# Both share the recipe below, which takes the product's folders and configurations from
+# flow/product.mk; make signoff signs off the six-way engine alone.
 SIGNOFF_JOBS ?= 10
 SIGNOFF_RECORD ?=
-SIGNOFF_STEPS := build/signoff/steps.txt
+signoff_dir := $(PRODUCT_BUILD)/signoff
+signoff_slice := $(basename $(notdir $(SLICE_CONFIG)))
+signoff_top := $(basename $(notdir $(TOP_CONFIG)))
+SIGNOFF_STEPS := $(signoff_dir)/steps.txt
 SIGNOFF_RUN ?= unnamed
 SIDE_LANE := THREADS=4 CORES=11-14
+
+# both levels to GDS, its wall time to the steps
+define signoff_build
+start=$$(date +%s); $(MAKE) slice-gds slice-views top-final top-gds; code=$$?; \
+  echo "build both levels to GDS: $$(( $$(date +%s) - start )) s, exit $$code" >> $(SIGNOFF_STEPS); exit $$code
+endef
+# a step's wall time and exit status to the steps
+define signoff_step
+step() { local name=$$1 start=$$(date +%s) code; shift; "$$@"; code=$$?; \
+  echo "$$name: $$(( $$(date +%s) - start )) s, exit $$code" >> $(SIGNOFF_STEPS); return $$code; }; \
+failed="";
+endef
+# the product's two levels: whole runs, drop runs, gate-level checks, measurements and hand-off
+define signoff_levels
+step "sign-off $(signoff_slice)" $(SIGNOFF) run $(SLICE_CONFIG) -j 7 $(SIGNOFF_RECORD) \
+  --out $(signoff_dir)/$(signoff_slice) > $(signoff_dir)/$(signoff_slice).log 2>&1 & slice=$$!; \
+step "drop runs $(signoff_slice)" $(MAKE) -j2 ir-$(signoff_slice)-storm ir-$(signoff_slice)-shift IR_JOBS=2 \
+  > $(signoff_dir)/ir_$(signoff_slice).log 2>&1 & slice_drop=$$!; \
+step "gate-level checks" $(MAKE) gatesim GATESIM_SLICE_DB=$(SLICE_BUILD)/final.odb GATESIM_TOP_DB=$(TOP_BUILD)/final.odb \
+  GATESIM_BUILD=$(PRODUCT_BUILD)/gatesim_final $(SIDE_LANE) > $(signoff_dir)/gatesim.log 2>&1 & gatesim=$$!; \
+wait $$slice || failed="$$failed sign-off:$(signoff_slice)"; \
+wait $$slice_drop || failed="$$failed drop-runs:$(signoff_slice)"; \
+wait $$gatesim || failed="$$failed gatesim"; \
+step "sign-off $(signoff_top)" $(SIGNOFF) run $(TOP_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
+  --out $(signoff_dir)/$(signoff_top) > $(signoff_dir)/$(signoff_top).log 2>&1 & top=$$!; \
+step "drop runs $(signoff_top)" $(MAKE) -j2 ir-$(signoff_top)-storm ir-$(signoff_top)-shift IR_JOBS=2 \
+  > $(signoff_dir)/ir_$(signoff_top).log 2>&1; \
+step "measurements" $(MAKE) measure $(SIDE_LANE) > $(signoff_dir)/measure.log 2>&1 || failed="$$failed measure"; \
+step "hand-off views" $(MAKE) handoff HANDOFF_RUN=$(SIGNOFF_RUN) $(SIDE_LANE) > $(signoff_dir)/handoff.log 2>&1 \
+  || failed="$$failed handoff"; \
+wait $$top || failed="$$failed sign-off:$(signoff_top)";
+endef
+# $(call signoff_verdicts,RUNS): each whole run's verdict, the steps, and the target's exit status
+define signoff_verdicts
+for log in $(1); do \
+  echo "$$log: $$(grep -m1 -o 'SIGNOFF [A-Z]*' $(signoff_dir)/$$log.log 2>/dev/null)"; done; \
+cat $(SIGNOFF_STEPS); \
+if [ -n "$$failed" ]; then echo "make $@: failed:$$failed"; exit 1; fi; \
+echo "make $@: every step ran; see each sign-off verdict above"
+endef
+
+.PHONY: signoff-w4
+ifeq ($(PRODUCT),w6)
 signoff:
-	@mkdir -p build/signoff; : > $(SIGNOFF_STEPS)
-	@start=$$(date +%s); $(MAKE) slice-gds slice-views top-final top-gds; code=$$?; \
-	  echo "build both levels to GDS: $$(( $$(date +%s) - start )) s, exit $$code" >> $(SIGNOFF_STEPS); exit $$code
-	@step() { local name=$$1 start=$$(date +%s) code; shift; "$$@"; code=$$?; \
-	  echo "$$name: $$(( $$(date +%s) - start )) s, exit $$code" >> $(SIGNOFF_STEPS); return $$code; }; \
-	failed=""; \
-	step "sign-off mapping_slice" $(SIGNOFF) run signoff/mapping_slice.toml -j 7 $(SIGNOFF_RECORD) \
-	  --out build/signoff/mapping_slice > build/signoff/mapping_slice.log 2>&1 & slice=$$!; \
-	step "drop runs mapping_slice" $(MAKE) -j2 ir-mapping_slice-storm ir-mapping_slice-shift IR_JOBS=2 \
-	  > build/signoff/ir_mapping_slice.log 2>&1 & slice_drop=$$!; \
-	step "gate-level checks" $(MAKE) gatesim GATESIM_SLICE_DB=$(SLICE_BUILD)/final.odb GATESIM_TOP_DB=$(TOP_BUILD)/final.odb \
-	  GATESIM_BUILD=build/gatesim_final $(SIDE_LANE) > build/signoff/gatesim.log 2>&1 & gatesim=$$!; \
-	wait $$slice || failed="$$failed sign-off:mapping_slice"; \
-	wait $$slice_drop || failed="$$failed drop-runs:mapping_slice"; \
-	wait $$gatesim || failed="$$failed gatesim"; \
-	step "sign-off mapping_engine" $(SIGNOFF) run signoff/mapping_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
-	  --out build/signoff/mapping_engine > build/signoff/mapping_engine.log 2>&1 & top=$$!; \
-	step "drop runs mapping_engine" $(MAKE) -j2 ir-mapping_engine-storm ir-mapping_engine-shift IR_JOBS=2 \
-	  > build/signoff/ir_mapping_engine.log 2>&1; \
-	step "measurements" $(MAKE) measure $(SIDE_LANE) > build/signoff/measure.log 2>&1 || failed="$$failed measure"; \
-	step "hand-off views" $(MAKE) handoff HANDOFF_RUN=$(SIGNOFF_RUN) $(SIDE_LANE) > build/signoff/handoff.log 2>&1 \
-	  || failed="$$failed handoff"; \
-	wait $$top || failed="$$failed sign-off:mapping_engine"; \
+	@mkdir -p $(signoff_dir); : > $(SIGNOFF_STEPS)
+	@$(signoff_build)
+	@$(signoff_step) \
+	$(signoff_levels) \
 	if step "revision B layout" $(MAKE) revision-b-layout revision-b-masks > build/signoff/revision_b_layout.log 2>&1; then \
 	  step "sign-off mapping_engine_revb" $(SIGNOFF) run signoff/mapping_engine_revb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
 	    --out build/signoff/mapping_engine_revb > build/signoff/mapping_engine_revb.log 2>&1 & revb=$$!; \
@@ -87,29 +119,48 @@ signoff:
 	    > build/signoff/revision_b_checks.log 2>&1 || failed="$$failed revision-b-checks"; \
 	  wait $$revb || failed="$$failed sign-off:mapping_engine_revb"; \
 	else failed="$$failed revision-b-layout"; fi; \
-	for log in mapping_slice mapping_engine mapping_engine_revb; do \
-	  echo "$$log: $$(grep -m1 -o 'SIGNOFF [A-Z]*' build/signoff/$$log.log 2>/dev/null)"; done; \
-	cat $(SIGNOFF_STEPS); \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every step ran; see each sign-off verdict above"
+	$(call signoff_verdicts,mapping_slice mapping_engine mapping_engine_revb)
+else
+signoff:
+	@echo "make signoff signs off the six-way engine (PRODUCT=w6); the derivative's is make signoff-w4"; exit 1
+endif
+
+ifeq ($(PRODUCT),w4)
+signoff-w4:
+	@mkdir -p $(signoff_dir); : > $(SIGNOFF_STEPS)
+	@$(signoff_build)
+	@$(signoff_step) \
+	$(signoff_levels) \
+	$(call signoff_verdicts,$(signoff_slice) $(signoff_top))
+else
+signoff-w4:
+	@$(MAKE) --no-print-directory PRODUCT=w4 signoff-w4
+endif
 
 # Sign-off's power and drop at each level for the insert storm and for scan shift, the inputs of the
 # drop budget (make measure-ir). A run whose drop exceeds its level's own limit still reports it, and
 # the budget judges the sum, so a failing verdict does not stop the others. Scan shift runs at the
 # tester's 10 ns period of mode shift. The four runs go side by side, IR_JOBS threads each.
+# The six-way engine's runs (and revision B's) go to IR_RUNS, the four-way derivative's to its own
+# folder, IR_RUNS_W4 (flow/product.mk's build/w4), which measure-ir of PRODUCT=w4 reads;
+# ir-workloads runs the four of the product that make builds.
 IR_RUNS := build/signoff/ir
+IR_RUNS_W4 := build/w4/signoff/ir
 IR_JOBS ?= 3
 ir_storm = -D workload=test=storm
 ir_shift = -D "workload=test=shift +period_ns=10" -D power_mode=shift
-.PHONY: ir-workloads ir-mapping_slice-storm ir-mapping_slice-shift ir-mapping_engine-storm ir-mapping_engine-shift
+.PHONY: ir-workloads ir-mapping_slice-storm ir-mapping_slice-shift ir-mapping_engine-storm ir-mapping_engine-shift \
+  ir-mapping_slice_w4-storm ir-mapping_slice_w4-shift ir-mapping_engine_w4-storm ir-mapping_engine_w4-shift
 ir-workloads:
-	$(MAKE) -j4 ir-mapping_slice-storm ir-mapping_slice-shift ir-mapping_engine-storm ir-mapping_engine-shift
+	$(MAKE) -j4 ir-$(signoff_slice)-storm ir-$(signoff_slice)-shift ir-$(signoff_top)-storm ir-$(signoff_top)-shift
+# $(call ir_run,CONFIGURATION,RUN,FOLDER)
 define ir_run
 ir-$(1)-$(2):
-	-mkdir -p $$(IR_RUNS); $$(SIGNOFF) run signoff/$(1).toml --only power,ir -j $$(IR_JOBS) $$(ir_$(2)) \
-	  --out $$(IR_RUNS)/$(1)_$(2) > $$(IR_RUNS)/$(1)_$(2).log 2>&1; tail -3 $$(IR_RUNS)/$(1)_$(2).log
+	-mkdir -p $(3); $$(SIGNOFF) run signoff/$(1).toml --only power,ir -j $$(IR_JOBS) $$(ir_$(2)) \
+	  --out $(3)/$(1)_$(2) > $(3)/$(1)_$(2).log 2>&1; tail -3 $(3)/$(1)_$(2).log
 endef
-$(foreach level,mapping_slice mapping_engine mapping_engine_revb,$(foreach run,storm shift,$(eval $(call ir_run,$(level),$(run)))))
+$(foreach level,mapping_slice mapping_engine mapping_engine_revb,$(foreach run,storm shift,$(eval $(call ir_run,$(level),$(run),$$(IR_RUNS)))))
+$(foreach level,mapping_slice_w4 mapping_engine_w4,$(foreach run,storm shift,$(eval $(call ir_run,$(level),$(run),$$(IR_RUNS_W4)))))
 
 clean:
 	rm -rf build/*
