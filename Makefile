@@ -174,25 +174,41 @@ $(foreach level,mapping_slice_w4 mapping_engine_w4,$(foreach run,storm shift,$(e
 clean:
 	rm -rf build/*
 
-# small pictures of the routed levels for the README and the run records
+# small pictures of the routed levels for the README and the run records, named by product (the
+# four-way derivative's with _w4), and of the derivative's placed top with its floorplan
 PICTURES := runs/pictures
+P := $(PRODUCT_SUFFIX)
 .PHONY: pictures
+ifeq ($(PRODUCT),w6)
 pictures: $(PICTURES)/mapping_slice_routed.png $(PICTURES)/mapping_engine_routed.png \
   $(PICTURES)/mapping_slice_spares.png $(PICTURES)/mapping_engine_spares.png $(PICTURES)/mapping_engine_revision_b.png
+else
+pictures: $(PICTURES)/mapping_slice$(P)_routed.png $(PICTURES)/mapping_engine$(P)_routed.png \
+  $(PICTURES)/mapping_slice$(P)_spares.png $(PICTURES)/mapping_engine$(P)_spares.png \
+  $(PICTURES)/mapping_slice$(P)_placed.png $(PICTURES)/mapping_engine$(P)_placed.png
+endif
 
-$(PICTURES)/mapping_slice_routed.png: $(SLICE_BUILD)/final.def flow/common/picture.tcl
-	$(call picture,flow/common/picture.tcl,build/pictures/mapping_slice.log,\
+$(PICTURES)/mapping_slice$(P)_routed.png: $(SLICE_BUILD)/final.def flow/common/picture.tcl
+	$(call picture,flow/common/picture.tcl,$(PRODUCT_BUILD)/pictures/mapping_slice.log,\
 	  FLOW_DEF=$(SLICE_BUILD)/final.def FLOW_IMAGE=$@ FLOW_SHOW_WIRES=1 FLOW_RESOLUTION=0.3)
 
-$(PICTURES)/mapping_engine_routed.png: $(TOP_BUILD)/final.def flow/mapping_engine/picture.tcl
-	$(call picture,flow/mapping_engine/picture.tcl,build/pictures/mapping_engine.log,\
+$(PICTURES)/mapping_engine$(P)_routed.png: $(TOP_BUILD)/final.def flow/mapping_engine/picture.tcl
+	$(call picture,flow/mapping_engine/picture.tcl,$(PRODUCT_BUILD)/pictures/mapping_engine.log,\
 	  $(TOP_VARIABLES) PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_FILE=$@ PICTURE_RESOLUTION=0.8)
 
+$(PICTURES)/mapping_slice$(P)_placed.png: $(SLICE_BUILD)/place.def flow/common/picture.tcl
+	$(call picture,flow/common/picture.tcl,$(PRODUCT_BUILD)/pictures/mapping_slice_placed.log,\
+	  FLOW_DEF=$(SLICE_BUILD)/place.def FLOW_IMAGE=$@ FLOW_RESOLUTION=0.3)
+
+$(PICTURES)/mapping_engine$(P)_placed.png: $(TOP_BUILD)/3_place.def flow/mapping_engine/picture.tcl
+	$(call picture,flow/mapping_engine/picture.tcl,$(PRODUCT_BUILD)/pictures/mapping_engine_placed.log,\
+	  $(TOP_VARIABLES) PICTURE_DEF=$(TOP_BUILD)/3_place.def PICTURE_FILE=$@ PICTURE_RESOLUTION=0.8)
+
 # the placed cells of each level with the spare cell groups in red, drawn by KLayout
-$(PICTURES)/mapping_slice_spares.png: $(SLICE_BUILD)/final.def scripts/spare_picture.py
+$(PICTURES)/mapping_slice$(P)_spares.png: $(SLICE_BUILD)/final.def scripts/spare_picture.py
 	$(PINNED) $(PYTHON_EXE) scripts/spare_picture.py $< $@ 1400 $(CELL_LEFS) $(SRAM_LEFS)
 
-$(PICTURES)/mapping_engine_spares.png: $(TOP_BUILD)/final.def scripts/spare_picture.py
+$(PICTURES)/mapping_engine$(P)_spares.png: $(TOP_BUILD)/final.def scripts/spare_picture.py
 	$(PINNED) $(PYTHON_EXE) scripts/spare_picture.py $< $@ 2400 $(CELL_LEFS) $(SRAM_LEFS) $(SLICE_LEF)
 
 # revision B's change: a window of its top GDS around the spare group used, with the wiring that
