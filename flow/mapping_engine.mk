@@ -115,12 +115,30 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.stamp
 	$(call layout,$(TOP_FLOW)/route.tcl,$(TOP_BUILD)/logs/5_route.log,\
 	  $(top_corners_env) FLOW_CORNERS='$(TOP_REPAIR_CORNERS)' FLOW_DB=$(TOP_BUILD)/4_cts.odb)
 
+# ECO on the routed top for the last violations that routing leaves (flow/mapping_engine/eco.tcl):
+# supply strap ends too close to a slice's edge are cut back, and the router checks the whole top
+# again. The four-way derivative's top needs it; the six-way's routed top has no marker left and its
+# released layout is built without the stage.
+ifeq ($(PRODUCT),w6)
+TOP_ROUTED := 5_route
+else
+TOP_ROUTED := 5_eco
+.PHONY: top-eco
+top-eco: $(TOP_BUILD)/5_eco.odb
+$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/5_route.odb FORCE
+	$(call content_stamp,$(TOP_BUILD)/5_route.def $(TOP_CORNERS_SETUP) $(TOP_FLOW)/eco.tcl,$(TOP_REPAIR_CORNERS))
+$(TOP_BUILD)/5_eco.odb: $(TOP_BUILD)/eco.stamp
+	$(call layout,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/logs/5_eco.log,\
+	  $(top_corners_env) FLOW_CORNERS='$(TOP_REPAIR_CORNERS)' FLOW_DB=$(TOP_BUILD)/5_route.odb)
+
+endif
+
 # final database, DEF, netlist and parasitics, and the final reports
-$(TOP_BUILD)/finish.stamp: $(TOP_BUILD)/5_route.odb $(SLICE_TYPICAL_LIB) $(SLICE_FAST_LIB) FORCE
-	$(call content_stamp,$(TOP_BUILD)/5_route.def $(TOP_SDC) $(TOP_CORNERS_SETUP) $(TOP_FLOW)/finish.tcl,$(TOP_FINAL_CORNERS))
+$(TOP_BUILD)/finish.stamp: $(TOP_BUILD)/$(TOP_ROUTED).odb $(SLICE_TYPICAL_LIB) $(SLICE_FAST_LIB) FORCE
+	$(call content_stamp,$(TOP_BUILD)/$(TOP_ROUTED).def $(TOP_SDC) $(TOP_CORNERS_SETUP) $(TOP_FLOW)/finish.tcl,$(TOP_FINAL_CORNERS))
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef &: $(TOP_BUILD)/finish.stamp
 	$(call layout,$(TOP_FLOW)/finish.tcl,$(TOP_BUILD)/logs/6_finish.log,\
-	  $(top_corners_env) FLOW_CORNERS='$(TOP_FINAL_CORNERS)' FLOW_DB=$(TOP_BUILD)/5_route.odb)
+	  $(top_corners_env) FLOW_CORNERS='$(TOP_FINAL_CORNERS)' FLOW_DB=$(TOP_BUILD)/$(TOP_ROUTED).odb)
 
 # GDS with the slices' layout, once the routed slice has one, and the kit's cells
 $(TOP_BUILD)/final.gds: SRAM_LEFS += $(SLICE_LEF)
