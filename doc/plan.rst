@@ -1140,7 +1140,12 @@ Derivative size
      -
      - 36
 
-**Synthesized and placed counts: see the derivative's run record.**
+Synthesized and placed counts (run R37, the clean run of the frozen RTL;
+record *R33 to R39: the four-way derivative*): a slice synthesizes to 22,954
+cells (7,205 registers) and places 24,944 standard cells besides its 8
+macros; the top synthesizes to 20,437 cells of its own (7,518 registers).
+The slice's core at the floorplan holds 53.41% of cells (scan registers
+counted) and macros, its 420 spare cells left out.
 
 The planned cell counts are the plan's, which do not depend on ``WAYS``. The
 slice's cell area is that of R27's slice at floorplan, 4,831 um2 (53.32% of
@@ -1181,7 +1186,9 @@ and its macros are unchanged, and the six-way engine's cap stays 1,344.
 The pipeline, the queues, the credits and the hit latency are the six-way
 engine's. A hit still takes 14 cycles at an outer slice, or 15 when both
 addresses of a descriptor go to one slice, against the limit of 16. The
-workload run's measured rate and latency: see the derivative's run record.
+workload run at the cap of 13/16 accepted 1.0000 descriptor a cycle, and the
+longest uncontended hit took 15 cycles (the derivative's function runs,
+record *R33 to R39: the four-way derivative*, Function at four ways).
 
 Slice floorplan
 ~~~~~~~~~~~~~~~
@@ -1190,7 +1197,9 @@ The slice is 1:1.4 (width to height) at 53% starting utilization, cells and
 macros over core, as the requirements set. With 4,620 um2 of cells and
 5,618 um2 of macros (8 x 16.72 x 42.0 um), the core is about 117.5 x
 164.4 um, and the same 1.08 um of space on each side gives an outline of
-about 119.6 x 166.6 um, 19,900 um2 *(estimate)*.
+about 119.6 x 166.6 um, 19,900 um2 *(estimate)*. As built from the frozen
+RTL (run R37) the core is 116.910 x 163.620 um (1:1.3995) at 53.41%, and the
+outline 119.070 x 165.780 um, 19,739 um2.
 
 The four forward macros stand along the north edge in two facing pairs. In
 each pair the first macro is mirrored so that its M4 pins face east, and the
@@ -1229,9 +1238,15 @@ south band is then about 79 um high, and the six-way top's cells (4,904 um2
 for 22,956 cells, run R22) with the 4 register files (1,124 um2) fill about
 15% of it *(estimate)*.
 
-Outline, channels and band utilization as built: see the derivative's run
-record. The outline goals (``die_area_um2``) are fixed at the derivative's
-RTL freeze from these layouts.
+As built (run R37) the top is 515.646 x 257.850 um (1.9998:1, 132,959 um2),
+with channels of 8.802 um and a south band of 79.11 um whose shared cells and
+register files take about 13% at the floorplan. The outline goals
+(``die_area_um2``) of the derivative's configurations are fixed at its RTL
+freeze from these layouts: 19,950 um2 for the slice and 134,300 um2 for the
+top. The top's routing needs one ECO stage on the routed database: its
+channel straps west of ``u_slice1`` end 0.050 um from the slice's edge, and
+the stage cuts them back to the layer's spacing (record *R33 to R39: the
+four-way derivative*).
 
 Clock plan
 ~~~~~~~~~~
@@ -1266,7 +1281,13 @@ at the top and 0.4% inside a slice. The slice's macros draw 16 mW over a core
 of about 19,300 um2, about 0.83 W/mm2 *(estimate)*. The first drop analysis
 is made on the top's floorplan.
 
-Bump count, feed points, power and drop: see the derivative's run record.
+The derivative's map holds 50 bumps (10 columns by 5 rows), each fed over
+its 16 um pad at 250 points a rail; the M9 straps' offsets come out at
+3.843 um (x) and 9.945 um (y) from the core, so the grid script's formula
+stays positive at this outline. The first drop analysis, on the floorplan at
+estimated power, read 1.63% (VDD) and 1.47% (VSS) of the supply against the
+top's share of 2.0% (run R36's layout, the frozen RTL's). The measured
+power and drop of the clean run are in the run record (R37).
 
 Scan and memory test
 ~~~~~~~~~~~~~~~~~~~~
@@ -1276,10 +1297,11 @@ placement, none longer than 1.05 times the mean. The number of chains a slice
 is chosen from its flop count. The slice's scan ports are part of the shared
 RTL (``scan_in[7:0]`` and ``scan_out[7:0]``), so a slice keeps 8 chains, every
 one of the 32 chains starts in a slice, and the top appends its segments to
-balance their lengths. The derivative's flop count must show that 8 chains
-a slice meet the length rule. Lockup latches, chain ends, clock gates and the
-scan protocol are those of *Test*, Scan. Flop count, chain lengths and the
-number of lockup latches: see the derivative's run record.
+balance their lengths. Lockup latches, chain ends, clock gates and the scan
+protocol are those of *Test*, Scan. In run R37 a slice's 7,205 registers
+form 8 chains of 900 and 901, and the derivative's 36,338 registers 32
+chains of 1,134 to 1,136 shift cycles, the longest 1.0004 times the mean,
+through 46 lockup latches (8 a slice, 14 in the top).
 
 Each partition's March C- controller runs all of its macros in parallel, so
 the memory test covers the 36 macros in one run started through the test
@@ -1290,8 +1312,8 @@ whole sequence through the port, and every macro that a faulty-macro run of
 the testbenches names exists at four ways.
 
 Both levels carry spare cell groups by the rules of *Floorplan*, Spare cells,
-placed by query on the derivative's rows. Group counts: see the derivative's
-run record.
+placed by query on the derivative's rows: 30 groups (420 cells) a slice and
+78 groups (1,092 cells) in the top (run R37).
 
 Ports and registers
 ~~~~~~~~~~~~~~~~~~~
