@@ -3,17 +3,69 @@
 The engine replaces the source and destination IPv4 addresses of each 128-bit
 AXI4-Stream descriptor with 24-bit pseudonyms, one a cycle at 850 MHz, and
 gives an address the same pseudonym for as long as its table entry lives. Four
-identical slices, each a hardened partition with six ways of forward and
-reverse cuckoo tables (twelve 256x64 SRAMs), sit under a top that holds the
-slice hash, the crossbars, a 128-entry reorder buffer, the mapping log, a
+identical slices, each a hardened partition of forward and reverse cuckoo
+tables (one 256x64 SRAM a way and side), sit under a top that holds the slice
+hash, the crossbars, a 128-entry reorder buffer, the mapping log, a
 configuration ring and an IEEE 1149.1 test port. It is built in ASAP7 with
-full scan and March C- memory test on all 52 macros.
+full scan and March C- memory test on every macro.
+
+One RTL gives two products, chosen by `PRODUCT`: the **six-way engine**
+(`w6`, six ways a slice, 52 macros; Releases 1.1 and 1.2) and the **four-way
+derivative** (`w4`, four ways a slice, 36 macros; Release 1.3). Only the
+sizing file (`rtl/sizing/`: ways, identification code, fill cap), the
+outlines and the bump map differ.
 
 ![routed top: four slices along the north, shared logic in the south band](runs/pictures/mapping_engine_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the port and register
 reference [doc/interface.rst](doc/interface.rst), and the integration notes
 [doc/integration.rst](doc/integration.rst).
+
+## Release 1.3 (four-way derivative)
+
+**Release 1.3** is the four-way derivative at commit a0960c1 as run R37 built
+and judged it: one `make signoff-w4` from a clean checkout with an empty
+build folder, unattended, built both levels (the top with its ECO stage) and
+judged them: slice SIGNOFF PASS (27 checks), top SIGNOFF PASS (28 checks,
+DRC, levels and the outline and bench goals included), with every own check
+and the hand-off passing, in 91 min ("every step ran"). The release runs on
+R37's build (`--release`): slice run R38 and top run R39, below. The record is
+[runs/r33_derivative_w4.rst](runs/r33_derivative_w4.rst).
+
+![the four-way derivative's routed top](runs/pictures/mapping_engine_w4_routed.png)
+
+What differs from the six-way engine:
+
+- `WAYS` = 4: eight `fakeram_256x64` a slice, 36 macros, 1,024 entries a
+  slice; the test port's identification code `32'h1A5E_2001` (part `A5E2`),
+  the ring's `ID` register `32'h4D41_5004`, a memory test status of 37 bits
+  (*Mapping engine interface*); 462 signal pins a slice;
+- the fill cap is 832 entries a slice (13/16). At the plan's 7/8 the
+  workload accepted 0.9883 descriptors a cycle: with four ways the in-flight
+  window, not the SRAM cycles, filled first near the cap. At 13/16 it accepts
+  1.0000 (record R33 to R39, Function at four ways; one seed);
+- outlines: slice 119.070 x 165.780 um (core 1:1.3995 at 53.41%), top
+  515.646 x 257.850 um (1.9998:1, channels 8.802 um), 50 bumps in a map of its
+  own (`signoff/mapping_engine_w4.bumps.toml`);
+- two clock-tree rules of the shared scripts that the six-way's released
+  layout predates: clock gates that drive further than 10 um become ICGx2
+  (58 at the top), and no spare register joins a full leaf net;
+- an ECO stage on the routed top (`flow/mapping_engine/eco.tcl`): 31 M6
+  supply strap ends west of `u_slice1` stopped 0.050 um from the slice's
+  abstract (0.072 um due); the stage cuts them and their via arrays back, and
+  the router's check then leaves no marker.
+
+The six-way engine is unchanged: run R33 rebuilt it from the refactored
+sources in a build folder of its own, with revision B's base check equal to
+Release 1.1's checksums and revision B's final DEF, GDS and database equal to
+run R31's (`runs/excerpts/sixway_rebuild_r33.txt`).
+
+How to build each product: `make signoff` judges the six-way engine and
+revision B as before (build folder `build/`); `make signoff-w4` (or any
+target with `PRODUCT=w4`) builds and judges the derivative in `build/w4/`,
+with the configurations `signoff/mapping_slice_w4.toml` and
+`signoff/mapping_engine_w4.toml`; `make PRODUCT=w4 handoff` writes its
+hand-off views to `build/w4/handoff/`, whose manifest names the product.
 
 ## Release 1.2 (revision B)
 
@@ -38,7 +90,9 @@ What changed since 1.1:
   `32'h1A5E_1001`; nothing else in the function changes. The RTL of `rtl/`
   stays Release 1.1's; the change is `eco/revision_b.patch`, applied by make
   to a copy in the build folder (*Mapping engine interface*, Test access
-  port);
+  port). Since Release 1.3's sources the patch edits the six-way sizing file,
+  `rtl/sizing/mapping_sizing_w6.sv`, and revision B rebuilds from them with
+  R31's final DEF and GDS (run R33);
 - two edits in metal, derived from the changed registers' input cones in
   the routed netlist: input C1 of `u_tap/_403_` moves to the tie-high of
   spare group `spare_g72` (bit 28 loses the term "Capture-DR with IDCODE
@@ -184,18 +238,75 @@ of 19.3 ns). Release 1.0.1's figures are in its record, run R22.
 | hit latency | at most 16 cycles | 15 | sign-off bench |
 | fill cap: insert cost over the last eighth of the fill | at most 8 SRAM cycles | 2.635 (0.427 moves an insert) | sign-off bench |
 | coverage | 90% of lines and branches | slice 99.3% / 99.1%, top 99.2% / 96.2% | sign-off |
-| mutants | 85% of all, 70% of control | slice 100% / 100%, top 90% / 90% (27 of 30, 18 of 20) | sign-off |
+| mutants | 85% of all, 70% of control | slice 96.7% over all modules and 100% in control logic (runs R27 and R31, by the design's own bench, which binds at a release; 100% / 100% with the slice's unit bench added), top 90% / 90% (27 of 30, 18 of 20) | sign-off |
 | scan chains | 32, at most 1.05 of the mean | 32 of 1,174 to 1,176 cycles, longest 1.001 of the mean; shifted, and at the engine loaded, captured and unloaded, under the scan protocol | own |
 | memory test through the test port, final netlist | every macro passes | 52 of 52 | own and sign-off gatesim |
 | DRC and LVS | no error beyond a stock block's | slice and top: no marker beyond the rules that stock blocks break; LVS clean at both levels | sign-off |
 
+### Four-way derivative (Release 1.3)
+
+Figures from run R37 (commit a0960c1, clean checkout, `make signoff-w4`),
+against the same targets; the release runs R38 and R39 judged the same build.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C, OCV | 1.176 ns | slice setup +0.054 ns, top +0.173 ns, every mode | sign-off |
+| hold, also at FF | 0 ns | slice +0.013 ns, top +0.011 ns | sign-off |
+| placed timing before routing, SS, scan, clock gates, OCV and uncertainty | within 5% of the period | slice setup +41 ps, top +126 ps (met) | flow reports |
+| flat timing across the hierarchy, every mode, SS and FF | 0 ps | setup +108.0 ps, hold +10.9 ps | own |
+| `scan_en` to every scan enable pin in shift, both edges, under the scan protocol | 0 ps | setup +4,045.8 ps (the test port's two falling-edge registers +9,592.6 ps at their edge under the protocol), hold +59.6 ps, all 36,980 pins | own |
+| scan capture cycle, each clock domain alone, SS and FF | 0 ps | setup +419.4 ps, hold +10.9 ps | own |
+| clock-path transition, every mode and corner | 100 ps | 70.3 ps (slow), 62.0 ps (fast) | own |
+| core insertion delay | at most 600 ps | 457.5 / 483.3 ps (slow, rise / fall) | own |
+| core skew across the hierarchy | at most 100 ps | 69.4 / 70.7 ps slow, 50.9 / 56.2 ps fast | own |
+| SLVT share | at most 28% | 3.10% | own |
+| slice outline | 1:1.4, 53% | 1:1.3995, 53.41% (spare cells 0.23% of the core, apart) | own |
+| spare cells | a small share of each level's rows | slice 420 in 30 groups, top 1,092 in 78 groups | own |
+| die area at RTL freeze | slice 19,950 um2, top 134,300 um2 | 19,739 and 132,959 um2 | sign-off goals |
+| top outline and channels | about 2:1, at most 10 um | 1.9998:1, 8.802 um | own |
+| static drop, slice share | 0.4% | 0.26% VDD, 0.25% VSS (workload) | sign-off |
+| static drop, top share | 2.0% | 1.42% VDD, 1.48% VSS (workload, slices included) | sign-off |
+| static drop, both levels at 1.25x the worse of storm and shift | 3% | 2.10% VDD, 2.15% VSS | own, from sign-off's drop runs |
+| throughput | at least 1.0 descriptor a cycle | 1.0 (workload), 1.0 (busy server), 1.0 (busy pair) | sign-off bench |
+| hit latency | at most 16 cycles | 15 | sign-off bench |
+| fill cap: insert cost over the last eighth of the fill | at most 8 SRAM cycles | 3.111 (0.649 moves an insert), cap 832 a slice | sign-off bench |
+| coverage | 90% of lines and branches | slice 99.3% / 99.1%, top 99.2% / 96.2% | sign-off |
+| mutants | 85% of all, 70% of control | slice 96.7% over all modules and 100% in control logic by the design's own bench (100% / 100% with the unit bench), top 86.7% / 90% (26 of 30, 18 of 20) | sign-off |
+| scan chains | 32, at most 1.05 of the mean | 32 of 1,134 to 1,136 cycles (36,338 registers, 46 lockup latches), longest 1.0004 of the mean; shifted under the scan protocol | own |
+| memory test through the test port, final netlist | every macro passes | 36 of 36 | own and sign-off gatesim |
+| identification read through the test port, final netlist | `32'h1A5E_2001` | read; the six-way's `32'h1A5E_1001` refused | own |
+| routing | no marker left | slice 0; top 31 after routing, 0 after the ECO stage | router |
+| DRC and LVS | no error beyond a stock block's | slice and top: no marker beyond the rules that stock blocks break; LVS clean at both levels | sign-off |
+
 ## Status
 
-Figures and verdicts below come from run R31: one `make signoff` from a clean
-checkout of commit 359ec59 with an empty build folder, unattended from start
-to end (167 min), which built and judged Release 1.1 and then revision B
-(Release 1.2). Release 1.1's own figures are those of run R27, which R31
-reproduced with the same checksums. The records are
+**Four-way derivative (Release 1.3).** Figures and verdicts come from run
+R37: one `make signoff-w4` from a clean checkout of commit a0960c1 with an
+empty build folder, unattended (91 min). The record is
+[runs/r33_derivative_w4.rst](runs/r33_derivative_w4.rst); excerpts are
+`runs/excerpts/*_w4_whole_r37.txt`, `measure_w4_r37.txt`,
+`handoff_manifest_w4_r37.txt` and the release runs' `*_w4_release_r38.txt`
+and `*_w4_release_r39.txt`.
+
+- The derivative's slice is **signed off**: SIGNOFF PASS (27 checks) in R37.
+- The derivative's top is **signed off**: SIGNOFF PASS (28 checks, DRC, the
+  slice's level and the outline and bench goals included) in R37.
+- Every own check passes on its final layouts: gate-level scan under the
+  protocol, reset, March C- on all 36 macros through the test port, the
+  identification read (`32'h1A5E_2001`, the six-way's code refused); flat
+  timing in every mode and the capture cycle at both corners; clock, slew,
+  SLVT, outlines and channels, drop budget; the hand-off check, whose
+  manifest names the product.
+- Review rows F1 to F5 of the derivative's plan are closed by runs R33 and
+  R37 (*Design review*, Review of the four-way derivative).
+
+**Six-way engine (Releases 1.1 and 1.2).** Figures and verdicts come from
+run R31: one `make signoff` from a clean checkout of commit 359ec59 with an
+empty build folder, unattended from start to end (167 min), which built and
+judged Release 1.1 and then revision B (Release 1.2). Release 1.1's own
+figures are those of run R27, which R31 reproduced with the same checksums.
+Run R33 rebuilt both from the sources of Release 1.3 with the same
+checksums. The records are
 [runs/r27_spare_cells.rst](runs/r27_spare_cells.rst) and
 [runs/r30_revision_b.rst](runs/r30_revision_b.rst); the run table is
 [runs/README.rst](runs/README.rst), and short excerpts of the sign-off reports
@@ -217,14 +328,26 @@ release runs).
   netlist); flat timing in every mode and in the scan capture cycle at both
   corners, `scan_en` included; clock, slew, SLVT, outline and drop budget;
   the hand-off check of each. `make signoff` ended with "every step ran".
-- Commits after 359ec59 change documents and run records only.
+  After R31 the six-way's `make signoff` was not run again whole; R33 rebuilt
+  its layouts and revision B's, byte for byte.
 
-**RTL freeze.** The RTL is frozen at commit aded4cb, whose change held the
-`STATUS` busy bit in the cycle after the commit handshake, a fault found by
-the bench's back-to-back `STATUS` reads. No RTL has changed since.
+**RTL freeze.** The six-way engine's RTL is frozen at commit aded4cb, whose
+change held the `STATUS` busy bit in the cycle after the commit handshake.
+Since then the RTL has changed only by moving `WAYS`, `IDCODE` and the fill
+cap into the sizing files (the six-way's netlists and layouts are unchanged,
+run R33); the derivative's RTL is frozen at commit 5dc02fe (its fill cap).
 
 Open or known weaknesses:
 
+- the derivative: its fill cap of 13/16 was tried at that one value and on
+  one seed of the workload; top mutant 17 (slice 3's memory test done flag
+  without its reset) survives, read as masked by the top's own done flag,
+  with no test added and no proof; the ECO stage cuts supply wires that the
+  grid script ends at an M7 strap right at a slice's edge, and the grid
+  script itself was not changed; the clock-gate rule is off for the
+  six-way, whose released layout keeps its ICGx1 gates (its 95.4 ps clock
+  slew below stands), and the spare-leaf rule, on for both, changed no choice
+  of the six-way's (run R33);
 - spare cells: the worst clock-path transition at the slow corner is 95.4 ps
   of the 100 ps limit (R22: 88.2 ps), on the net from a log-arbiter clock
   gate (ICGx1) to its branch's root buffer 25.6 um away; an ICGx2 there
@@ -294,9 +417,11 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks at both levels, the slice's flow through placement with its floorplan
-and scan check and an equivalence proof of the placed netlist against the RTL,
-and the sign-off command's early constraint checks at both levels.
+checks at both levels of the six-way engine and its lock, design and bench
+checks at both levels of the four-way derivative, the slice's flow through
+placement with its floorplan and scan check and an equivalence proof of the
+placed netlist against the RTL, and the sign-off command's early constraint
+checks at both levels.
 
 Other targets:
 
@@ -308,6 +433,9 @@ Other targets:
 | `make gatesim` | own gate-level checks: scan shift through every chain under the scan protocol, with a monitor of `scan_en` and, at the engine, seven load, capture and unload patterns of the test port, four-state reset, March C- through the test port |
 | `make measure` | own measurements: flat timing of both levels in every mode and in the scan capture cycle at both corners (with `scan_en` timed to every scan enable pin in shift), clock insertion and skew across the hierarchy, clock-tree slew against the constraints' clock-path limit, SLVT share, outlines and channels, and the drop budget |
 | `make measure-fails`, `make gatesim-fails`, `make slice-check-fails` | each own check on a bad input, which it must fail (the last: the floorplan and scan check on a turned way, an unlocked spare cell, a spare register swapped for its scan twin and one without its clock) |
+| `make signoff-w4` | the same for the four-way derivative (`PRODUCT=w4`, build folder `build/w4/`, configurations `signoff/*_w4.toml`), without revision B; each step's wall time in `build/w4/signoff/steps.txt` |
+| `PRODUCT=w4` | any target above for the derivative: `make PRODUCT=w4 handoff` writes `build/w4/handoff/`, `make PRODUCT=w4 measure`, `gatesim` and their `-fails` judge its layouts; `PRODUCT=w6` (the default) is the six-way engine |
+| `make PRODUCT=w4 top-eco-fails`, `make synth-sizing-fails` | the derivative top's ECO stage run without cutting (it must stop with the router's 31 markers), and synthesis given both products' sizing files (it must stop) |
 | `make model` | the protocol models (outside CI) |
 
 The project needs the installed design tools listed, with the step that each
@@ -322,7 +450,7 @@ a scratch disk. The committed pictures in `runs/pictures/` are generated by
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; `mapping_pkg.sv` holds the sizes and the hash and Feistel functions |
+| `rtl/` | SystemVerilog, one module per file; `mapping_pkg.sv` holds the sizes and the hash and Feistel functions; `rtl/sizing/` one sizing file a product (ways, identification code, fill cap) |
 | `models/` | behavioural models of the two SRAM macros, with the pins of the kit's LEFs |
 | `tb/` | reference model, engine bench and slice unit bench |
 | `tests/` | own gate-level benches (scan shift, load, capture and unload under the scan protocol, four-state reset, memory test through the test port) |
