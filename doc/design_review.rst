@@ -653,7 +653,10 @@ column.
      - ``make revision-b`` on the refactored sources: the base check against
        ``eco/release_1.1.sha256`` passes, the derivation makes the same two
        edits with group ``spare_g72``, and revision B's final DEF and GDS
-       equal those of run R31. Open: not yet run.
+       equal those of run R31. Closed by run R33: on the refactored sources
+       (8e53a4e, and again at ce0c6c7) the base check found all six files
+       equal, the derivation chose ``spare_g72`` with the same two edits, and
+       revision B's final DEF, GDS and database equalled R31's.
    * - F2
      - medium
      - The flow compiles from make's source lists and wildcards, not from the
@@ -667,7 +670,11 @@ column.
        testbenches, the equivalence reference and revision B's copy), and
        each product's design file names the same file.
      - Each product's synthesis log names one sizing file, its own; the
-       six-way engine's base check of F1 passes. Open: not yet run.
+       six-way engine's base check of F1 passes. Closed by runs R33 and R37:
+       the six-way's logs name ``rtl/sizing/mapping_sizing_w6.sv`` (revision
+       B's reference its patched copy), the derivative's
+       ``rtl/sizing/mapping_sizing_w4.sv``; synthesis stops when given both
+       (``make synth-sizing-fails``).
    * - F3
      - medium
      - The top bench's ``tap`` run injects its fault into
@@ -680,8 +687,11 @@ column.
        package.
      - The sign-off command's design and bench checks of the derivative's
        top (``signoff/mapping_engine_w4.toml``): every run passes, and the
-       ``tap`` run reads its faulty macro's fail flag and no other. Open: not
-       yet run.
+       ``tap`` run reads its faulty macro's fail flag and no other. Closed by
+       run R37 (and the derivative's function runs): the top's bench passed
+       17 of 17 items, the ``tap`` run faulting
+       ``u_slice0.u_reverse_table.g_way[3]`` and reading flag 7 alone; the
+       six-way's ``g_way[4]`` at four ways fails with "names no macro".
    * - F4
      - medium
      - One generated bump map serves both products. The six-way's 72 bumps
@@ -694,7 +704,12 @@ column.
        bumps. The six-way engine's map stays as committed.
      - After a build of the derivative the six-way's map has no difference
        from its commit, the derivative's map reports its bump count, and the
-       drop runs of both products pass. Open: not yet run.
+       drop runs of both products pass. Closed by run R37: the
+       derivative's map holds 50 bumps (250 feed points a rail) on its M9
+       straps, its drop runs passed (top 1.42% VDD and 1.48% VSS, budget
+       2.10% and 2.15%), and ``signoff/mapping_engine.bumps.toml`` has no
+       difference from its commit; the six-way's drop runs are R31's, on the
+       same map.
    * - F5
      - low
      - The plan called ``32'h4D41_5004`` the identification register, but
@@ -708,22 +723,33 @@ column.
      - Gate-level identification read (``idcode-read``) on the derivative's
        final netlist with ``32'h1A5E_2001``, with the six-way's
        ``32'h1A5E_1001`` as its bad input (``idcode-read-fails``); the
-       engine bench's read of the ring ``ID`` register. Open: not yet run.
+       engine bench's read of the ring ``ID`` register. Closed by run R37:
+       the final netlist read ``32'h1A5E2001`` and the check refused the
+       six-way's code; the bench read the ring ``ID`` as ``32'h4D41_5004``.
 
-The review also suspected three faults that it could not show. Each stays
-open until a run shows whether it occurs.
+The review also suspected three faults that it could not show. Runs R33,
+R36 and R37 showed whether each occurs.
 
 - A changed source list may renumber the net names that synthesis gives, so
   that the six-way engine rebuilt from the refactored sources no longer
   equals Release 1.1 and revision B's derivation no longer finds its nets.
   Only the rebuild against Release 1.1's checksums shows it (the run of F1).
+  It does not occur: R33's netlists equal R31's and the derivation found its
+  nets.
 - The top's check of its levels may look for the slice's sign-off report
   under the macro's name, ``mapping_slice``, rather than under the
   derivative's configuration name, ``mapping_slice_w4``. The whole sign-off
-  run of the derivative's top shows it.
+  run of the derivative's top shows it. The derivative's top configuration
+  names the report of the slice's run (``report`` of its ``mapping_slice``
+  macro, in ``build/w4/signoff/mapping_slice_w4``), and R37's levels check
+  passed on it.
 - The supply grid script's formula gives the derivative's M9 strap offset
   as a negative value (-0.239 um), and how the script handles that is not
   established. The derivative's floorplan stage and its drop runs show it.
+  It does not occur at the built outline (515.646 x 257.850 um): the offsets
+  come out at 3.843 um (x) and 9.945 um (y), and R37's drop runs passed with
+  every feed point on a strap. The formula's handling of a negative value
+  stays untested.
 
 The review also corrected two figures of the plan. A slice has about 460
 signal pins at four ways, not 530, since the memory test ports and the hash
