@@ -371,3 +371,53 @@ marks a figure that the stage does not give.
      - 0 beyond stock rules
      - as R27
      - `r30_revision_b.rst`
+   * - R33
+     - both
+     - the six-way engine rebuilt from the sources of the sizing package (8e53a4e, then ce0c6c7), each in a build folder of its own: revision B's base check equal to Release 1.1's checksums, the same two edits on spare_g72, revision B's final DEF, GDS and database equal to R31's
+     - as R31
+     - 0
+     - as R31
+     - \-
+     - as R31
+     - as R27
+     - `r33_derivative_w4.rst`
+   * - R34
+     - both
+     - four-way derivative, first layout (fill cap 7/8): to GDS at both levels; slice trial whole run: 26 checks passed, electrical failed (two clock leaf nets at 33 pins, each with a spare register), record failed (no row yet); function runs at both levels passed, the workload at 0.9883 descriptors a cycle
+     - slice +0.068, top +0.135
+     - 0
+     - slice +0.013, top +0.011
+     - 0
+     - slice 0; top 31 router markers
+     - slice 119.18 x 166.05 um, top 515.754 x 258.120 um
+     - `r33_derivative_w4.rst`
+   * - R35
+     - top
+     - four-way derivative, second layout (far clock gates ICGx2, no spare on a full leaf): trial whole run of its top, 26 checks passed, DRC included; mutants (forward faulty run as first drawn), goals (0.9883 descriptors a cycle), levels (slice changed) and record failed; at the fill cap of 13/16 the workload gives 1.0000
+     - top +0.181
+     - 0
+     - top +0.010
+     - 0
+     - 31 router markers
+     - as R34
+     - `r33_derivative_w4.rst`
+   * - R36
+     - both
+     - make signoff-w4 from a clean checkout of c3a4808 (frozen RTL, fill cap 13/16), stopped nine minutes in once the top's 31 router markers (M6 strap ends 0.050 um from u_slice1's abstract) were read; both levels built in 386 s, gate-level checks passed
+     - slice +0.050, top +0.173
+     - 0
+     - slice +0.013, top +0.011
+     - 0
+     - slice 0; top 31 router markers
+     - slice 119.070 x 165.780 um, top 515.646 x 257.850 um
+     - `r33_derivative_w4.rst`
+   * - R37
+     - both
+     - make signoff-w4 from a clean checkout of a0960c1 (with the top's ECO stage), recorded: slice SIGNOFF PASS (27 checks), top SIGNOFF PASS (28 checks), every own check and the hand-off pass; 91 min
+     - slice +0.054, top +0.173
+     - 0
+     - slice +0.013, top +0.011
+     - 0
+     - 0 beyond stock rules at both levels; router markers 0 after the ECO stage
+     - as R36
+     - `r33_derivative_w4.rst`
