@@ -517,8 +517,8 @@ A TAP reset during the run does not stop it, and withdraws a request that the
 core has not yet acknowledged. A request made with ``test_mode`` at 0 is
 acknowledged and dropped. The final-netlist simulation of the block runs this
 procedure and read ``53'h1`` after its first status read (run R22). The
-derivative's final-netlist run is open until its run (see the derivative's
-run record).
+derivative's final-netlist run passed in run R37 ("all 36 macros passed
+March C-").
 
 Not signed off, and estimates
 -----------------------------
@@ -727,13 +727,7 @@ the differences below, which *Mapping engine interface* gives in full.
      - 1,024 and 832
      - 1,536 and 1,344
 
-The derivative has no revision B. Its layout is not yet built, so every
-figure of its layout in the table below is open until the derivative's run,
-and is taken from its run record. The specification's estimates are given
-in *Mapping engine specification*, Derivative W4: four ways a slice, 36
-macros, and are not figures to integrate against.
-
-.. list-table:: Figures of the derivative, open until its run
+.. list-table:: Figures of the derivative (run R37, the clean run of Release 1.3)
    :header-rows: 1
    :widths: 30 35 35
 
@@ -741,37 +735,55 @@ macros, and are not figures to integrate against.
      - ``mapping_engine``
      - ``mapping_slice``
    * - Outline
-     - Open: from the derivative's run record
-     - Open: from the derivative's run record, four instances in a row
-       along the north edge
+     - 515.646 x 257.850 um (1.9998:1), core 502.686 x 244.890 um at
+       (6.480, 6.480)
+     - 119.070 x 165.780 um, core 116.910 x 163.620 um at (1.080, 1.080);
+       four instances in a row along the north edge at y = 85.590 um,
+       8.802 um apart
    * - Macros
      - 36 in all, 4 ``fakeregfile_128x64`` of its own
      - 8 ``fakeram_256x64``, 4 forward and 4 reverse ways
    * - Routing layers
      - Signals M1 to M7, supply mesh on M8 and M9
      - M1 to M6, supply pins on M6
-   * - Placed cells
-     - Open: from the derivative's run record
-     - Open: from the derivative's run record
-   * - Clock pins, arrival at the port registers, insertion and skew
-     - Open: from the derivative's run record
-     - Open: from the derivative's run record
-   * - Port slacks by mode
-     - Open: from the derivative's run record
-     -
+   * - Cells
+     - 20,437 after synthesis (7,518 registers); 110,435 logic cells over
+       both levels
+     - 22,954 after synthesis (7,205 registers), 24,944 standard cells
+       placed
+   * - Clock
+     - ``clk`` at the top's registers by 383.1 ps at the slow corner
+       (``tck`` 171.8 ps, ``ring_clk`` 174.7 ps); flat insertion 457.5 /
+       483.3 ps and skew 69.4 / 70.7 ps (slow, rise / fall); clock-path slew
+       70.3 ps slow
+     - ``clk`` at the port registers by 201.4 ps at the slow corner, port
+       skew 13.4 ps
+   * - Timing at sign-off, worst over the modes
+     - setup +0.173 ns, hold +0.011 ns; flat +108.0 / +10.9 ps
+     - setup +0.054 ns, hold +0.013 ns
    * - Bumps and supply pins
-     - Open: the bump count and places from
-       ``signoff/mapping_engine_w4.bumps.toml`` as its run writes it
-     - Open: from the derivative's run record
+     - 50 bumps, 10 columns by 5 rows on the 50 um grid, VDD and VSS as a
+       checkerboard, 250 feed points a rail
+       (``signoff/mapping_engine_w4.bumps.toml``)
+     - ``VDD`` and ``VSS`` on M6, 31 straps each
    * - Power and static drop
-     - Open: from the derivative's run record
-     - Open: from the derivative's run record
-   * - Scan chain lengths and lockup latches
-     - Open: from the derivative's run record
-     - Open: from the derivative's run record
+     - 191.1 mW on the workload (189.8 mW insert storm, 171 mW scan shift,
+       typical corner); drop 1.42% (VDD) and 1.48% (VSS)
+     - 39.5 mW on the workload (38.7 mW storm, 22.2 mW shift); drop 0.26%
+       (VDD) and 0.25% (VSS); both levels at 1.25 times the worse run
+       2.10% and 2.15% of 3%
+   * - Scan chains and lockup latches
+     - 32 chains of 1,134 to 1,136 shift cycles, 36,338 registers, 14
+       lockup latches of its own
+     - 8 chains of 900 and 901, 7,205 registers, 8 lockup latches
    * - Spare cell groups
-     - Open: from the derivative's run record
-     - Open: from the derivative's run record
+     - 78 groups, 1,092 cells
+     - 30 groups, 420 cells
+
+The derivative's figures are those of run R37 (record *R33 to R39: the
+four-way derivative*). Its top's routed database passes through an ECO stage
+that cuts 31 supply strap ends back from ``u_slice1``'s edge; nothing of it is
+seen at the ports.
 
 The derivative's hand-off is built with ``PRODUCT=w4`` from its own build
 folder, ``build/w4/``, into a hand-off folder of its own under it, and never
@@ -779,4 +791,5 @@ into the six-way engine's ``build/handoff/``. Its views are those of Hand-off
 views, with the same names, since the modules keep theirs, and its
 ``MANIFEST.txt`` names the product (the four-way derivative, ``w4``) beside
 the commit and the run, so that the two products' hand-offs cannot be taken
-for one another. The hand-off of the derivative is open until its run.
+for one another. Run R37 wrote it (28 views, manifest ``product: mapping
+engine, four-way derivative W4``).
