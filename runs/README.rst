@@ -421,3 +421,13 @@ marks a figure that the stage does not give.
      - 0 beyond stock rules at both levels; router markers 0 after the ECO stage
      - as R36
      - `r33_derivative_w4.rst`
+   * - R38
+     - slice
+     - release run (--release) of the derivative's slice on the build of R37: SIGNOFF PASS (28 checks, record compared, 1,015 s)
+     - slice +0.054
+     - 0
+     - slice +0.013
+     - \-
+     - 0 beyond stock rules
+     - as R36
+     - `r33_derivative_w4.rst`

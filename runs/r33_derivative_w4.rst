@@ -243,7 +243,22 @@ same 31 ends. Steps (``runs/excerpts/measure_w4_r37.txt``):
 Release runs (R38, R39)
 -----------------------
 
-To be filled from the runs.
+On R37's build, in its checkout, one at a time, with ``--release`` (the
+release bars, nothing open, the figures compared with R37's record):
+
+- R38, ``signoff run signoff/mapping_slice_w4.toml --release -j 14``:
+  SIGNOFF PASS, 28 checks, the record's 21 items compared, 16 min 55 s
+  (``runs/excerpts/mapping_slice_w4_release_r38.txt``).
+- R39, ``signoff run signoff/mapping_engine_w4.toml --release -j 14``: in
+  progress when this was written.
+
+While R38 ran, every own check's bad inputs ran on R37's build (``make -k
+PRODUCT=w4 gatesim-fails measure-fails handoff-fails slice-check-fails
+top-eco-fails synth-sizing-fails``, two threads), each failing as it must,
+exit 0 (``runs/excerpts/fails_w4_r37.txt``); among them the identification
+read, which refused the six-way's ``32'h1A5E1001`` on the derivative's final
+netlist (``IDCODE read 32'h1A5E2001, expected 32'h1A5E1001``), and the hand-off
+check of the derivative's manifest read as the six-way's.
 
 Open
 ----
