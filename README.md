@@ -32,7 +32,8 @@ and the hand-off passing, in 91 min ("every step ran"). The release runs on
 R37's build (`--release`): slice run R38 and top run R39, below. The record is
 [runs/r33_derivative_w4.rst](runs/r33_derivative_w4.rst).
 
-![the four-way derivative's routed top](runs/pictures/mapping_engine_w4_routed.png)
+Pictures of its placed and routed levels and spare groups are
+`runs/pictures/*_w4_*.png`.
 
 What differs from the six-way engine:
 
