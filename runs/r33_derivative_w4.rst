@@ -32,10 +32,11 @@ the code from the package, so its copy is not patched. The check of the
 patched code and the derivation read the sizing file.
 
 Run R33 rebuilt the six-way engine from clean checkouts, each in a build folder
-of its own, first of 8e53a4e (the refactored sources) and then of ce0c6c7
-(with the fill cap by product and the derivative's clock-tree rules, the last
-commit that changes a file the six-way's layout reads): ``make slice-gds
-slice-views top-final top-gds``, then revision B's layout. Both times
+of its own, first of 8e53a4e (the refactored sources), then of ce0c6c7
+(with the fill cap by product and the derivative's clock-tree rules) and
+last of 39fb0a5 (with the derivative top's ECO stage, after which only
+documents and run records change): ``make slice-gds slice-views top-final
+top-gds``, then revision B's layout. Each time
 revision B's base check found all six files of Release 1.1 equal to
 ``eco/release_1.1.sha256``, the derivation chose ``spare_g72`` and made the
 same two edits, and revision B's final DEF, GDS and database equalled run
@@ -44,8 +45,8 @@ M2, M3, M4, V1, V2 and V3 as before (``runs/excerpts/sixway_rebuild_r33.txt``).
 The first time, ``make revision-b`` was run, which ends in revision B's
 whole sign-off run; that run was stopped after six minutes, so as not to run
 two whole sign-off runs at once, and the second time only its layout and
-mask targets were run. Revision B's verdicts of R31 and R32 stand for the
-same files. Each synthesis log names one sizing file (F2).
+mask targets were run, the third time on one thread beside the release run
+R39. Revision B's verdicts of R31 and R32 stand for the same files. Each synthesis log names one sizing file (F2).
 
 Function at four ways (R34)
 ---------------------------

@@ -57,7 +57,8 @@ What differs from the six-way engine:
   the router's check then leaves no marker.
 
 The six-way engine is unchanged: run R33 rebuilt it from the refactored
-sources in a build folder of its own, with revision B's base check equal to
+sources, last from 39fb0a5 (after which only documents and run records
+change), in a build folder of its own, with revision B's base check equal to
 Release 1.1's checksums and revision B's final DEF, GDS and database equal to
 run R31's (`runs/excerpts/sixway_rebuild_r33.txt`).
 
