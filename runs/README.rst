@@ -431,3 +431,13 @@ marks a figure that the stage does not give.
      - 0 beyond stock rules
      - as R36
      - `r33_derivative_w4.rst`
+   * - R39
+     - top
+     - release run (--release) of the derivative's top on the build of R37: SIGNOFF PASS (29 checks, record compared, 2,380 s); with R37 and R38, Release 1.3 is released at a0960c1
+     - top +0.173
+     - 0
+     - top +0.011
+     - \-
+     - 0 beyond stock rules
+     - as R36
+     - `r33_derivative_w4.rst`

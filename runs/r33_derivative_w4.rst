@@ -250,8 +250,12 @@ release bars, nothing open, the figures compared with R37's record):
 - R38, ``signoff run signoff/mapping_slice_w4.toml --release -j 14``:
   SIGNOFF PASS, 28 checks, the record's 21 items compared, 16 min 55 s
   (``runs/excerpts/mapping_slice_w4_release_r38.txt``).
-- R39, ``signoff run signoff/mapping_engine_w4.toml --release -j 14``: in
-  progress when this was written.
+- R39, ``signoff run signoff/mapping_engine_w4.toml --release -j 14``:
+  SIGNOFF PASS, 29 checks (DRC, levels, goals and the record's 22 items
+  included), 39 min 40 s (``runs/excerpts/mapping_engine_w4_release_r39.txt``).
+
+With R37, R38 and R39, Release 1.3 is released at a0960c1. Commits after it
+change documents, run records and test notes only.
 
 While R38 ran, every own check's bad inputs ran on R37's build (``make -k
 PRODUCT=w4 gatesim-fails measure-fails handoff-fails slice-check-fails

@@ -29,7 +29,9 @@ build folder, unattended, built both levels (the top with its ECO stage) and
 judged them: slice SIGNOFF PASS (27 checks), top SIGNOFF PASS (28 checks,
 DRC, levels and the outline and bench goals included), with every own check
 and the hand-off passing, in 91 min ("every step ran"). The release runs on
-R37's build (`--release`): slice run R38 and top run R39, below. The record is
+R37's build (`--release`) passed: slice run R38 (SIGNOFF PASS, 28 checks) and
+top run R39 (SIGNOFF PASS, 29 checks). Commits after a0960c1 change
+documents, run records and test notes only. The record is
 [runs/r33_derivative_w4.rst](runs/r33_derivative_w4.rst).
 
 Pictures of its placed and routed levels and spare groups are
@@ -290,9 +292,11 @@ empty build folder, unattended (91 min). The record is
 `handoff_manifest_w4_r37.txt` and the release runs' `*_w4_release_r38.txt`
 and `*_w4_release_r39.txt`.
 
-- The derivative's slice is **signed off**: SIGNOFF PASS (27 checks) in R37.
+- The derivative's slice is **signed off**: SIGNOFF PASS (27 checks) in R37;
+  release run R38 passed (28 checks).
 - The derivative's top is **signed off**: SIGNOFF PASS (28 checks, DRC, the
-  slice's level and the outline and bench goals included) in R37.
+  slice's level and the outline and bench goals included) in R37; release
+  run R39 passed (29 checks). Release 1.3 is released at a0960c1.
 - Every own check passes on its final layouts: gate-level scan under the
   protocol, reset, March C- on all 36 macros through the test port, the
   identification read (`32'h1A5E_2001`, the six-way's code refused); flat
