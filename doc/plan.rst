@@ -1412,15 +1412,17 @@ freeze. The top's configuration names the derivative slice's views and
 sign-off report for its slice macro, and includes the derivative's bump map.
 
 The derivative builds in ``build/w4/`` with ``PRODUCT=w4``, and its whole
-sign-off runs alone from a clean checkout: both levels to GDS, the sign-off
+sign-off, ``make signoff-w4``, runs alone from a clean checkout (run R37):
+both levels to GDS, with the top's ECO stage between routing and the final
+stage, the sign-off
 command at each level with its drop runs, the project's own checks and the
 hand-off. The own checks are those of the six-way engine: flat timing in every
 mode and of the capture cycle at both corners, clock insertion, skew and
 slew, the SLVT share, outlines and channels, the drop budget, and the
 gate-level scan shift, reset, memory test of 36 macros and identification
 read, in which the six-way's code ``32'h1A5E_1001`` is the bad input. The
-hand-off is built from the derivative's own folder, and its manifest names
-the product.
+hand-off is built from the derivative's own folder, ``build/w4/handoff/``,
+and its manifest names the product.
 
 The six-way engine's ``make signoff`` stays as it is and still builds and
 judges revision B. Revision B's patch, its check of the patched code and its
@@ -1428,7 +1430,7 @@ derivation's package argument are written against the six-way sizing file.
 The six-way engine rebuilt from these sources must give Release 1.1's final
 databases, DEFs and GDS byte for byte (revision B's base check against
 ``eco/release_1.1.sha256``), and revision B rebuilt from it must give the
-final DEF and GDS of run R31.
+final DEF and GDS of run R31; run R33 showed both.
 
 Power
 -----
