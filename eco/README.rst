@@ -8,11 +8,15 @@ Files
 -----
 
 ``revision_b.patch``
-   The change, as a patch to a copy of the sources: the package's ``IDCODE`` and the top bench's
-   expected value ``IDCODE_VALUE``, the only bench line that must know the value (the gate-level
-   benches take it as a parameter). ``make revision-b-src`` copies ``rtl/`` and the top bench to
-   ``build/revision_b/src``, applies the patch there and writes a design description naming the copy,
-   which revision B's sign-off configuration reads (``signoff/mapping_engine_revb.toml``).
+   The change, as a patch to a copy of the sources: the ``IDCODE`` line of the six-way sizing file,
+   ``rtl/sizing/mapping_sizing_w6.sv`` (Release 1.1 and 1.2 patched the package's line and the top
+   bench's expected value; since the sizing package, the top bench reads the code from the package
+   and the gate-level benches take it as a parameter). ``make revision-b-src`` copies ``rtl/``, the
+   six-way sizing file and the top bench to ``build/revision_b/src``, applies the patch there, checks
+   the patched line and that the package still reads the code from the sizing file, and writes a
+   design description naming the copy, which revision B's sign-off configuration reads
+   (``signoff/mapping_engine_revb.toml``). Run R33 rebuilt revision B from these sources with run
+   R31's final DEF and GDS.
 
 ``release_1.1.sha256``
    The SHA-256 of both levels' final database, DEF and GDS of Release 1.1 (run R27). Before the ECO
