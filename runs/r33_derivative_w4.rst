@@ -67,7 +67,8 @@ address after the last hash key follows ``WAYS`` (``7'h0d`` at four ways,
 ``7'h0f`` at six as before).
 
 The function runs (lock, design, bench, coverage and mutants at both levels,
-on four cores) passed: slice coverage 99.3% of lines and 99.1% of branches,
+on four cores) passed once the forward run named flag 10's macro (the top's
+first run, with the first draw, failed mutants at 25 of 30): slice coverage 99.3% of lines and 99.1% of branches,
 mutants 96.7% of all and 100% of control; top mutants 26 of 30 and 18 of
 20. All runs print ``WAYS 4``; the ring ``ID`` register reads
 ``32'h4D41_5004`` and the test port's code ``32'h1A5E_2001`` (F5); a bench
