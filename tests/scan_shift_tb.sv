@@ -8,6 +8,10 @@ module scan_shift_tb;
   parameter bit CAPTURE = 0;
   // identification code of the netlist under test
   parameter logic [31:0] IDCODE = 32'h1A5E_1001;
+  // clock pins of the level (bit 0 clk, 1 ring_clk, 2 tck); the slice has clk alone
+  parameter logic [2:0] LEVEL_PINS = 3'b111;
+
+  import scan_protocol_pkg::*;
 
   // The tester's cycle is 10 ns and starts with the rising edge of shift_clock. A clock pin that
   // pulses in a cycle rises at its start and falls at its middle. In a shift cycle every clock pin
@@ -65,7 +69,18 @@ module scan_shift_tb;
   logic [CHAINS-1:0] scan_in;
   logic [CHAINS-1:0] scan_out;
 
+  logic [1:0]        cycle_kind;
+  int                protocol_errors;
+
   scan_harness #(.CHAINS(CHAINS)) harness (.*);
+
+  scan_protocol_monitor #(.LEVEL_PINS(LEVEL_PINS)) monitor (
+    .shift_clock(shift_clock),
+    .clock_pins (clock_pins),
+    .scan_en    (scan_en),
+    .cycle_kind (cycle_kind),
+    .errors     (protocol_errors)
+  );
 
   initial begin
     shift_clock = 1'b0;
@@ -113,91 +128,10 @@ module scan_shift_tb;
   logic     predicted_tdo [PATTERNS];
   logic     predicted_tdo_en [PATTERNS];
 
-  // the shift cycles run so far, the tester cycles, the scan_en changes so far
+  // the shift cycles run so far, the scan_en changes so far
   int       shift_index;
   int       scan_en_changes;
   string    protocol_fault;
-
-  // ---------------------------------------------------------------------------------------------
-  // protocol monitor: a change of scan_en is accepted only in a cycle in which no clock pin has an
-  // edge, at most 5 ns after the cycle's start; the verdict on a cycle is given once it has ended
-
-  int       monitor_cycle = -1;
-  bit [2:0] monitor_pulsed;
-  longint   monitor_changes [$];
-  logic [2:0] monitor_pins;
-  int       protocol_errors;
-
-  function automatic int cycle_of(longint ps);
-    longint offset;
-    offset = ps - FIRST_EDGE_PS;
-    if (offset < 0) begin
-      return -1 - int'((-offset - 1) / PERIOD_PS);
-    end
-    return int'(offset / PERIOD_PS);
-  endfunction
-
-  function automatic longint now_ps();
-    return longint'($realtime * 1000.0);  // the conversion rounds to the nearest ps
-  endfunction
-
-  function automatic string pulsed_names(bit [2:0] pulsed);
-    string names;
-    names = "";
-    if (pulsed[CLOCK_CLK]) names = {names, " clk"};
-    if (pulsed[CLOCK_RING]) names = {names, " ring_clk"};
-    if (pulsed[CLOCK_TCK]) names = {names, " tck"};
-    return names;
-  endfunction
-
-  function automatic void monitor_close();
-    foreach (monitor_changes[i]) begin
-      if (monitor_pulsed != 3'b000) begin
-        $error("scan protocol: scan_en changed %0.3f ns into cycle %0d, in which%s pulsed",
-               real'(monitor_changes[i]) / 1000.0, monitor_cycle, pulsed_names(monitor_pulsed));
-        protocol_errors++;
-      end else if (monitor_changes[i] > WINDOW_PS) begin
-        $error("scan protocol: scan_en changed %0.3f ns into dead cycle %0d, after its %0.1f ns window",
-               real'(monitor_changes[i]) / 1000.0, monitor_cycle, real'(WINDOW_PS) / 1000.0);
-        protocol_errors++;
-      end
-    end
-    monitor_changes.delete();
-    monitor_pulsed = 3'b000;
-  endfunction
-
-  function automatic void monitor_advance(longint ps);
-    int cycle;
-    cycle = cycle_of(ps);
-    if (cycle != monitor_cycle) begin
-      monitor_close();
-      monitor_cycle = cycle;
-    end
-  endfunction
-
-  // the values at time 0 are the tester's starting levels, not changes
-  always @(posedge shift_clock) begin
-    monitor_advance(now_ps());
-  end
-
-  always @(clock_pins) begin
-    if (now_ps() > 0) begin
-      monitor_advance(now_ps());
-      for (int i = 0; i < 3; i++) begin
-        if (clock_pins[i] !== monitor_pins[i]) begin
-          monitor_pulsed[i] = 1'b1;
-        end
-      end
-    end
-    monitor_pins = clock_pins;
-  end
-
-  always @(scan_en) begin
-    if (now_ps() > 0) begin
-      monitor_advance(now_ps());
-      monitor_changes.push_back(now_ps() - (FIRST_EDGE_PS + longint'(monitor_cycle) * PERIOD_PS));
-    end
-  end
 
   // ---------------------------------------------------------------------------------------------
   // the traced chains
@@ -643,6 +577,7 @@ module scan_shift_tb;
   task automatic dead_cycle(bit change, logic value, bit check);
     real offset;
     clock_enable = PULSE_NONE;
+    cycle_kind = CYCLE_DEAD;
     @(posedge shift_clock);
     offset = offsets[scan_en_changes % 5];
     if (change && scan_en_changes == 0 && protocol_fault == "late") begin
@@ -663,6 +598,7 @@ module scan_shift_tb;
 
   task automatic shift_cycle(logic [CHAINS-1:0] bits, bit lower_early);
     clock_enable = PULSE_ALL;
+    cycle_kind = CYCLE_SHIFT;
     @(posedge shift_clock);
     if (lower_early) begin
       #1.0;
@@ -682,6 +618,7 @@ module scan_shift_tb;
 
   task automatic capture_cycle(int i, bit raise_early);
     clock_enable = PULSE_TCK;
+    cycle_kind = CYCLE_CAPTURE;
     @(posedge shift_clock);
     capture_at = shift_index;
     capture_pattern = i;
@@ -720,8 +657,8 @@ module scan_shift_tb;
 
     if (!$value$plusargs("protocol_fault=%s", protocol_fault)) begin
       protocol_fault = "";
-    end else if (protocol_fault != "late" && protocol_fault != "shift" && protocol_fault != "capture") begin
-      $error("+protocol_fault=%s: late, shift or capture", protocol_fault);
+    end else if (!(protocol_fault inside {"late", "shift", "capture", "capture_level", "shift_level"})) begin
+      $error("+protocol_fault=%s: late, shift, capture, capture_level or shift_level", protocol_fault);
       $finish;
     end
     if (protocol_fault != "") begin
@@ -763,6 +700,7 @@ module scan_shift_tb;
     tms = 1'b0;
     tdi = 1'b0;
     clock_enable = PULSE_NONE;
+    cycle_kind = CYCLE_NONE;
     capture_at = 0;
     capture_pattern = 0;
 
@@ -834,9 +772,11 @@ module scan_shift_tb;
         tms = patterns[pattern].tms;
         tdi = patterns[pattern].tdi;
         predict(pattern, shift_index - 1);
-        dead_cycle(!(protocol_fault == "shift" && pattern == 0), 1'b0, 1'b1);
+        // The level faults leave out a change that the protocol needs, with no change in a clocked
+        // cycle: scan_en stays at 1 through the first capture, or at 0 through the first unload.
+        dead_cycle(!(protocol_fault inside {"shift", "capture_level"} && pattern == 0), 1'b0, 1'b1);
         capture_cycle(pattern, protocol_fault == "capture" && pattern == 0);
-        dead_cycle(!(protocol_fault == "capture" && pattern == 0), 1'b1, 1'b1);
+        dead_cycle(!(protocol_fault inside {"capture", "shift_level"} && pattern == 0), 1'b1, 1'b1);
       end
     end
 
@@ -846,6 +786,7 @@ module scan_shift_tb;
     dead_cycle(1'b0, 1'b0, 1'b1);
     @(posedge shift_clock);
     #1;
+    monitor.finish();
 
     // one line a chain, then the balance of the measured lengths
     mean = 0.0;
@@ -893,7 +834,7 @@ module scan_shift_tb;
         errors++;
       end
     end
-    $display("scan protocol: %0d scan_en changes driven, %0d refused", scan_en_changes, protocol_errors);
+    $display("scan protocol: %0d scan_en changes driven, %0d faults", scan_en_changes, protocol_errors);
     errors += protocol_errors;
 
     if (errors == 0) begin
