@@ -111,10 +111,10 @@ $(GATESIM_BUILD)/engine_chains.table: $(GATESIM_TOP_NETLIST) $(GATESIM_SLICE_NET
 
 # scan shift through every chain of the slice, then of the top with the slices' netlists; at the top,
 # load, capture (tck alone) and unload of the test port's patterns; scan_en under the scan protocol
-GATESIM_SLICE_SCAN := tests/scan_shift_tb.sv tests/scan_harness_slice.sv $(GATESIM_SLICE_NETLIST) $(GATESIM_CELLS) \
-  $(GATESIM_MACROS) --top scan_shift_tb -G CHAINS=$(GATESIM_SLICE_CHAINS) -G CAPTURE=0 \
+GATESIM_SLICE_SCAN := tests/scan_protocol_monitor.sv tests/scan_shift_tb.sv tests/scan_harness_slice.sv $(GATESIM_SLICE_NETLIST) \
+  $(GATESIM_CELLS) $(GATESIM_MACROS) --top scan_shift_tb -G CHAINS=$(GATESIM_SLICE_CHAINS) -G CAPTURE=0 -G LEVEL_PINS=1 \
   +chains=$(GATESIM_BUILD)/slice_chains.table +elements=$(GATESIM_BUILD)/slice_chains.elements
-GATESIM_ENGINE_SCAN := tests/scan_shift_tb.sv tests/scan_harness_engine.sv $(GATESIM_TOP_NETLIST) $(GATESIM_SLICE_NETLIST) \
+GATESIM_ENGINE_SCAN := tests/scan_protocol_monitor.sv tests/scan_shift_tb.sv tests/scan_harness_engine.sv $(GATESIM_TOP_NETLIST) $(GATESIM_SLICE_NETLIST) \
   $(GATESIM_CELLS) $(GATESIM_MACROS) --top scan_shift_tb -G CHAINS=$(GATESIM_TOP_CHAINS) -G CAPTURE=1 \
   $(call gatesim_idcode,$(GATESIM_IDCODE)) +chains=$(GATESIM_BUILD)/engine_chains.table \
   +elements=$(GATESIM_BUILD)/engine_chains.elements
@@ -174,7 +174,9 @@ scan-shift-fails: $(GATESIM_BUILD)/slice_chains.table $(GATESIM_FLAVOURS)
 	grep 'chain 5: 0 continuations after 199 elements' $(GATESIM_BAD)/slice_open_chain.log
 
 # a tester that breaks the scan protocol, on the engine's good netlist: scan_en rising 6 ns into its dead
-# cycle, falling 1 ns into the last shift cycle of a load, rising in the capture cycle while tck is high
+# cycle, falling 1 ns into the last shift cycle of a load, rising in the capture cycle while tck is high;
+# then two that change scan_en only in dead cycles but leave out a change, so that it stays at 1
+# through the first capture or at 0 through the first unload
 scan-protocol-fails: $(GATESIM_BUILD)/slice_chains.table $(GATESIM_BUILD)/engine_chains.table $(GATESIM_FLAVOURS)
 	@mkdir -p $(GATESIM_BAD)
 	$(call gatesim_fails,$(GATESIM_BAD)/scan_protocol_late.log,scan protocol: scan_en changed 6.000 ns into dead cycle,\
@@ -183,10 +185,20 @@ scan-protocol-fails: $(GATESIM_BUILD)/slice_chains.table $(GATESIM_BUILD)/engine
 	  $(GATESIM_ENGINE_SCAN) +protocol_fault=shift)
 	$(call gatesim_fails,$(GATESIM_BAD)/scan_protocol_capture.log,scan protocol: scan_en changed 2.500 ns into cycle [0-9]*. in which tck pulsed,\
 	  $(GATESIM_ENGINE_SCAN) +protocol_fault=capture)
+	$(call gatesim_fails,$(GATESIM_BAD)/scan_protocol_capture_level.log,scan protocol: scan_en at 1 in capture cycle [0-9]*. in which tck pulsed,\
+	  $(GATESIM_ENGINE_SCAN) +protocol_fault=capture_level)
+	$(call gatesim_fails,$(GATESIM_BAD)/scan_protocol_shift_level.log,scan protocol: scan_en at 0 in shift cycle [0-9]*$$,\
+	  $(GATESIM_ENGINE_SCAN) +protocol_fault=shift_level)
+	@for log in late shift capture capture_level shift_level; do \
+	  if grep -q '^SCAN SHIFT PASS' $(GATESIM_BAD)/scan_protocol_$$log.log; then echo "FAIL: pass line after a protocol fault"; exit 1; fi; done
 	@for log in late shift capture; do \
-	  if grep -q '^SCAN SHIFT PASS' $(GATESIM_BAD)/scan_protocol_$$log.log; then echo "FAIL: pass line after a protocol fault"; exit 1; fi; \
 	  test "$$(grep -c 'scan protocol: scan_en changed' $(GATESIM_BAD)/scan_protocol_$$log.log)" = 1 || \
 	    { echo "FAIL: $(GATESIM_BAD)/scan_protocol_$$log.log: not exactly one refused change"; exit 1; }; done
+	@for log in capture_level shift_level; do \
+	  test "$$(grep -c 'scan protocol: scan_en changed' $(GATESIM_BAD)/scan_protocol_$$log.log)" = 0 || \
+	    { echo "FAIL: $(GATESIM_BAD)/scan_protocol_$$log.log: a refused change, where only the level is wrong"; exit 1; }; done
+	@test "$$(grep -c 'scan protocol: scan_en at 1 in capture cycle' $(GATESIM_BAD)/scan_protocol_capture_level.log)" = 1 || \
+	  { echo "FAIL: $(GATESIM_BAD)/scan_protocol_capture_level.log: not exactly one capture cycle at the wrong level"; exit 1; }
 
 # an engine netlist whose tdo register has its data input tied to 0: the first pattern predicts 1
 scan-capture-fails: $(GATESIM_BUILD)/slice_chains.table $(GATESIM_BUILD)/engine_chains.table $(GATESIM_FLAVOURS)
