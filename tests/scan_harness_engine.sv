@@ -1,3 +1,7 @@
+`ifndef SCAN_HARNESS_ENGINE
+`define SCAN_HARNESS_ENGINE mapping_engine
+`endif
+
 module scan_harness #(
   parameter int CHAINS = 32
 ) (
@@ -32,7 +36,8 @@ module scan_harness #(
 
   // test mode at 1, scan enable from the bench, the resets released, tms and tdi held by the bench,
   // every other input at 0
-  mapping_engine dut (
+  // the capture bench renames the netlist's module, to compile the RTL beside it
+  `SCAN_HARNESS_ENGINE dut (
     .clk           (clk),
     .rst_n         (1'b1),
     .ring_clk      (ring_clk),

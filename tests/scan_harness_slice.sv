@@ -1,3 +1,7 @@
+`ifndef SCAN_HARNESS_SLICE
+`define SCAN_HARNESS_SLICE mapping_slice
+`endif
+
 module scan_harness #(
   parameter int CHAINS = 8
 ) (
@@ -29,7 +33,8 @@ module scan_harness #(
   assign tdo_en = 1'b0;
 
   // scan enable from the bench, the registered test mode (bist_mode) at 1, every other input at 0
-  mapping_slice dut (
+  // the capture bench renames the netlist's module, to compile the RTL beside it
+  `SCAN_HARNESS_SLICE dut (
     .clk            (clk),
     .rst_n          (1'b1),
     .req_valid      ('0),
