@@ -1,6 +1,7 @@
-# gate-level simulations in Poppy: scan shift through every chain, reset from an all-unknown state in
-# four states, and the memory test through the test access port; included by the top-level Makefile
-# after tools/tools.mk and flow/product.mk, paths count from the repository's root
+# gate-level simulations in Poppy: scan shift through every chain, capture of every clock domain
+# against the RTL, reset from an all-unknown state in four states, and the memory test through the
+# test access port; included by the top-level Makefile after tools/tools.mk and flow/product.mk,
+# paths count from the repository's root
 # The netlists, the sizing file and the identification codes are the product's (flow/product.mk), so
 # PRODUCT=w4 runs every check on the four-way derivative in build/w4; the benches take the ways and
 # the macro count from the netlist under test.
@@ -83,9 +84,9 @@ endef
 
 .PHONY: gatesim gatesim-fails scan-shift xprop-reset bist-rtl bist-netlist scan-shift-fails xprop-reset-fails \
   bist-netlist-fails scan-protocol-fails scan-capture-fails idcode-read idcode-read-fails
-gatesim: scan-shift xprop-reset bist-rtl bist-netlist idcode-read
-gatesim-fails: scan-shift-fails scan-protocol-fails scan-capture-fails xprop-reset-fails bist-netlist-fails \
-  idcode-read-fails
+gatesim: scan-shift scan-capture xprop-reset bist-rtl bist-netlist idcode-read
+gatesim-fails: scan-shift-fails scan-protocol-fails scan-capture-fails scan-capture-rtl-fails xprop-reset-fails \
+  bist-netlist-fails idcode-read-fails
 
 # netlists of the placed databases
 $(GATESIM_BUILD)/netlist/mapping_slice.v: $(GATESIM_SLICE_DB) flow/common/netlist.tcl
@@ -243,3 +244,100 @@ idcode-read-fails: $(GATESIM_SLICE_NETLIST) $(GATESIM_TOP_NETLIST) $(GATESIM_FLA
 	@if grep -q '^IDCODE PASS' $(GATESIM_BAD)/idcode_read.log; then echo "FAIL: pass line after a wrong code"; exit 1; fi
 	@test "$$(grep -c '^IDCODE read' $(GATESIM_BAD)/idcode_read.log)" = 2 || \
 	  { echo "FAIL: $(GATESIM_BAD)/idcode_read.log: not exactly two refused reads"; exit 1; }
+
+# Capture of every clock domain of each level (the slice: clk; the engine: clk, ring_clk and tck),
+# predicted by the RTL into which the loaded state is deposited by the names of the chain order view.
+# The view is written here from the chain trace of the netlists under test, by the script and
+# arguments with which the hand-off writes its own, so that on the hand-off's netlists it is the same
+# file; GATESIM_SLICE_VIEW and GATESIM_TOP_VIEW name another view, such as the hand-off's.
+GATESIM_CAPTURE := $(GATESIM_BUILD)/capture
+GATESIM_SLICE_VIEW ?= $(GATESIM_BUILD)/mapping_slice_scan_chains.txt
+GATESIM_TOP_VIEW ?= $(GATESIM_BUILD)/mapping_engine_scan_chains.txt
+GATESIM_CAPTURE_STATES := 16
+
+$(GATESIM_BUILD)/mapping_slice_scan_chains.txt: $(GATESIM_BUILD)/slice_chains.table scripts/chain_order.tcl
+	$(PINNED) tclsh scripts/chain_order.tcl $(GATESIM_BUILD)/slice_chains.txt mapping_slice $(GATESIM_SLICE_CHAINS) $@
+
+$(GATESIM_BUILD)/mapping_engine_scan_chains.txt: $(GATESIM_BUILD)/engine_chains.table scripts/chain_order.tcl
+	$(PINNED) tclsh scripts/chain_order.tcl $(GATESIM_BUILD)/engine_chains.txt mapping_engine $(GATESIM_TOP_CHAINS) $@
+
+# The RTL and the netlists are compiled together, so the netlists' two modules are renamed in a copy.
+# The copy must rename exactly one module of the slice, and one module and four instances at the top.
+$(GATESIM_CAPTURE)/mapping_slice.v: $(GATESIM_SLICE_NETLIST)
+	@mkdir -p $(@D)
+	awk '/^module mapping_slice[ (]/ {sub(/^module mapping_slice/, "module gate_mapping_slice"); renamed++} {print} \
+	  END {exit renamed != 1}' $< > $@.new
+	mv $@.new $@
+
+$(GATESIM_CAPTURE)/mapping_engine.v: $(GATESIM_TOP_NETLIST)
+	@mkdir -p $(@D)
+	awk '/^module mapping_engine[ (]/ {sub(/^module mapping_engine/, "module gate_mapping_engine"); modules++} \
+	  /^ *mapping_slice [^ ]+ \(/ {sub(/mapping_slice/, "gate_mapping_slice"); instances++} {print} \
+	  END {exit modules != 1 || instances != 4}' $< > $@.new
+	mv $@.new $@
+
+# deposit and readback code of each view, generated into a folder of its own
+$(GATESIM_CAPTURE)/slice/capture_deposit.svh: $(GATESIM_SLICE_VIEW) $(GATESIM_SLICE_NETLIST) scripts/capture_deposit.tcl
+	@mkdir -p $(@D)
+	$(PINNED) tclsh scripts/capture_deposit.tcl $@ $< mapping_slice $(GATESIM_SLICE_NETLIST)
+
+$(GATESIM_CAPTURE)/engine/capture_deposit.svh: $(GATESIM_TOP_VIEW) $(GATESIM_TOP_NETLIST) $(GATESIM_SLICE_NETLIST) \
+  scripts/capture_deposit.tcl
+	@mkdir -p $(@D)
+	$(PINNED) tclsh scripts/capture_deposit.tcl $@ $< mapping_engine $(GATESIM_TOP_NETLIST) $(GATESIM_SLICE_NETLIST)
+
+# $(call gatesim_slice_capture,DEPOSIT_FOLDER) and $(call gatesim_engine_capture,DEPOSIT_FOLDER)
+gatesim_slice_capture = $(GATESIM_SLICE_RTL) tests/capture_reference_slice.sv tests/scan_protocol_monitor.sv \
+  tests/scan_capture_tb.sv tests/scan_harness_slice.sv $(GATESIM_CAPTURE)/mapping_slice.v $(GATESIM_CELLS) $(GATESIM_MACROS) \
+  --top scan_capture_tb -G CHAINS=$(GATESIM_SLICE_CHAINS) -G LEVEL_PINS=1 -G STATES=$(GATESIM_CAPTURE_STATES) \
+  +define+SCAN_HARNESS_SLICE=gate_mapping_slice +incdir+$(1) +chains=$(GATESIM_BUILD)/slice_chains.table \
+  +elements=$(GATESIM_BUILD)/slice_chains.elements
+gatesim_engine_capture = $(GATESIM_ENGINE_RTL) tests/capture_reference_engine.sv tests/scan_protocol_monitor.sv \
+  tests/scan_capture_tb.sv tests/scan_harness_engine.sv $(GATESIM_CAPTURE)/mapping_engine.v $(GATESIM_CAPTURE)/mapping_slice.v \
+  $(GATESIM_CELLS) $(GATESIM_MACROS) --top scan_capture_tb -G CHAINS=$(GATESIM_TOP_CHAINS) -G LEVEL_PINS=7 \
+  -G STATES=$(GATESIM_CAPTURE_STATES) +define+SCAN_HARNESS_ENGINE=gate_mapping_engine +incdir+$(1) \
+  +chains=$(GATESIM_BUILD)/engine_chains.table +elements=$(GATESIM_BUILD)/engine_chains.elements
+
+GATESIM_CAPTURE_INPUTS := $(GATESIM_BUILD)/slice_chains.table $(GATESIM_BUILD)/engine_chains.table $(GATESIM_FLAVOURS) \
+  $(GATESIM_CAPTURE)/mapping_slice.v $(GATESIM_CAPTURE)/mapping_engine.v
+
+.PHONY: scan-capture scan-capture-rtl-fails
+scan-capture: $(GATESIM_CAPTURE_INPUTS) $(GATESIM_CAPTURE)/slice/capture_deposit.svh $(GATESIM_CAPTURE)/engine/capture_deposit.svh
+	$(call gatesim,$(GATESIM_BUILD)/scan_capture_slice.log,SCAN CAPTURE PASS,$(call gatesim_slice_capture,$(GATESIM_CAPTURE)/slice))
+	@grep -h '^domain\|^view:' $(GATESIM_BUILD)/scan_capture_slice.log
+	$(call gatesim,$(GATESIM_BUILD)/scan_capture_engine.log,SCAN CAPTURE PASS,$(call gatesim_engine_capture,$(GATESIM_CAPTURE)/engine))
+	@grep -h '^domain\|^view:' $(GATESIM_BUILD)/scan_capture_engine.log
+
+# bad inputs of the capture check: the slice's view with chain 3's register names in reverse order,
+# and with two registers' names exchanged; the engine with every capture on another domain than the
+# one that the RTL is clocked on. Each must give wrong bits in every domain that it touches.
+GATESIM_CAPTURE_WRONG = ^domain $(1): [0-9]* states, [0-9]* register bits compared, [1-9][0-9]* wrong
+GATESIM_SWAPPED_PAIR := u_hit/result_key[0]$$_DFF_P_ u_hit/result_key[1]$$_DFF_P_
+
+$(GATESIM_BAD)/capture_reversed/mapping_slice_scan_chains.txt: $(GATESIM_SLICE_VIEW)
+	@mkdir -p $(@D)
+	awk 'NR == FNR {if (/^chain /) chain = $$2; else if (chain == 3 && $$2 == "register") names[++count] = $$4 " " $$5; next} \
+	  /^chain / {chain = $$2} chain == 3 && $$2 == "register" {$$4 = ""; $$5 = ""; sub(/  *$$/, ""); \
+	  $$0 = "  " $$1 " " $$2 " " $$3 " " names[count--]; done++} {print} END {exit done < 2}' $< $< > $@
+
+$(GATESIM_BAD)/capture_swapped/mapping_slice_scan_chains.txt: $(GATESIM_SLICE_VIEW)
+	@mkdir -p $(@D)
+	awk -v first='$(word 1,$(GATESIM_SWAPPED_PAIR))' -v second='$(word 2,$(GATESIM_SWAPPED_PAIR))' \
+	  '$$4 == first {$$4 = second; $$0 = "  " $$0; done++; print; next} $$4 == second {$$4 = first; $$0 = "  " $$0; done++} \
+	  {print} END {exit done != 2}' $< > $@
+
+$(GATESIM_BAD)/capture_%/capture_deposit.svh: $(GATESIM_BAD)/capture_%/mapping_slice_scan_chains.txt scripts/capture_deposit.tcl
+	$(PINNED) tclsh scripts/capture_deposit.tcl $@ $< mapping_slice $(GATESIM_SLICE_NETLIST)
+
+scan-capture-rtl-fails: $(GATESIM_CAPTURE_INPUTS) $(GATESIM_BAD)/capture_reversed/capture_deposit.svh \
+  $(GATESIM_BAD)/capture_swapped/capture_deposit.svh $(GATESIM_CAPTURE)/engine/capture_deposit.svh
+	$(call gatesim_fails,$(GATESIM_BAD)/scan_capture_reversed.log,$(call GATESIM_CAPTURE_WRONG,clk),\
+	  $(call gatesim_slice_capture,$(GATESIM_BAD)/capture_reversed))
+	$(call gatesim_fails,$(GATESIM_BAD)/scan_capture_swapped.log,$(call GATESIM_CAPTURE_WRONG,clk),\
+	  $(call gatesim_slice_capture,$(GATESIM_BAD)/capture_swapped))
+	$(call gatesim_fails,$(GATESIM_BAD)/scan_capture_domain.log,$(call GATESIM_CAPTURE_WRONG,clk),\
+	  $(call gatesim_engine_capture,$(GATESIM_CAPTURE)/engine) +capture_fault=domain)
+	@for domain in ring_clk tck; do grep -q "$(call GATESIM_CAPTURE_WRONG,$$domain)" $(GATESIM_BAD)/scan_capture_domain.log || \
+	  { echo "FAIL: $(GATESIM_BAD)/scan_capture_domain.log: no wrong bit in the $$domain captures"; exit 1; }; done
+	@for log in reversed swapped domain; do \
+	  if grep -q '^SCAN CAPTURE PASS' $(GATESIM_BAD)/scan_capture_$$log.log; then echo "FAIL: pass line on a bad input"; exit 1; fi; done
