@@ -8,11 +8,20 @@
 # counterpart and get no code. The macros' read registers are named from the netlists under test, in
 # the netlist (harness.dut) and in the reference alike.
 #
-# usage: tclsh scripts/capture_deposit.tcl OUTPUT VIEW DESIGN NETLIST [SLICE_NETLIST]
+# With -registers, every register variable of the RTL in FILE (one a line, as the synthesis
+# frontend's flattened hierarchy names it) must have a bit in the view, and every variable of the
+# view must be in FILE.
+#
+# usage: tclsh scripts/capture_deposit.tcl [-registers FILE] OUTPUT VIEW DESIGN NETLIST [SLICE_NETLIST]
 
+set registers_file ""
+if {[lindex $argv 0] eq "-registers"} {
+  set registers_file [lindex $argv 1]
+  set argv [lrange $argv 2 end]
+}
 lassign $argv output view design netlist slice_netlist
 if {[llength $argv] < 4 || [llength $argv] > 5} {
-  puts stderr "usage: capture_deposit.tcl OUTPUT VIEW DESIGN NETLIST \[SLICE_NETLIST\]"
+  puts stderr "usage: capture_deposit.tcl \[-registers FILE\] OUTPUT VIEW DESIGN NETLIST \[SLICE_NETLIST\]"
   exit 1
 }
 
@@ -121,6 +130,40 @@ foreach path $variables {
   if {$top($path) + 1 > $widest} {
     set widest [expr {$top($path) + 1}]
   }
+}
+
+# the RTL's register variables against the view's
+if {$registers_file ne ""} {
+  set source [open $registers_file]
+  set listed {}
+  foreach line [split [read $source] "\n"] {
+    set name [string map {\\ ""} [string trim $line]]
+    if {$name eq ""} {
+      continue
+    }
+    if {![regexp {^[^/]+/(.+)$} $name -> name]} {
+      fail "$registers_file: $name is not a register of a module"
+    }
+    dict set listed "reference.rtl.$name" 1
+  }
+  close $source
+  if {[dict size $listed] == 0} {
+    fail "$registers_file lists no register"
+  }
+  set missing {}
+  dict for {path unused} $listed {
+    if {![info exists bits($path)]} {
+      lappend missing [string range $path 14 end]
+    }
+  }
+  set extra [lmap path $variables {expr {[dict exists $listed $path] ? [continue] : [string range $path 14 end]}}]
+  if {[llength $missing] > 0} {
+    fail "[llength $missing] registers of the RTL have no bit in the view: [lrange [lsort $missing] 0 9]"
+  }
+  if {[llength $extra] > 0} {
+    fail "[llength $extra] variables of the view are no register of the RTL: [lrange [lsort $extra] 0 9]"
+  }
+  puts "capture_deposit: every one of the RTL's [dict size $listed] register variables has a bit in the view"
 }
 
 # macros of the netlists under test
