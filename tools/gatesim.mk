@@ -276,15 +276,34 @@ $(GATESIM_CAPTURE)/mapping_engine.v: $(GATESIM_TOP_NETLIST)
 	  END {exit modules != 1 || instances != 4}' $< > $@.new
 	mv $@.new $@
 
-# deposit and readback code of each view, generated into a folder of its own
-$(GATESIM_CAPTURE)/slice/capture_deposit.svh: $(GATESIM_SLICE_VIEW) $(GATESIM_SLICE_NETLIST) scripts/capture_deposit.tcl
-	@mkdir -p $(@D)
-	$(PINNED) tclsh scripts/capture_deposit.tcl $@ $< mapping_slice $(GATESIM_SLICE_NETLIST)
+# The register variables of each level's RTL, as Yosys's SystemVerilog frontend elaborates and
+# flattens it, with the cells and macros as black boxes. Every one of them must have a bit in the
+# view, and the view must name no other variable.
+GATESIM_YOSYS ?= yosys
+gatesim_registers = $(PINNED) $(GATESIM_YOSYS) -q -p "read_slang tests/capture_blackboxes.sv $(2) --top $(3) --ignore-assertions; \
+  proc; memory; flatten; tee -q -o $(1).new select -list t:\$$*dff* %x:+[Q] t:\$$*dff* %d" > $(1).log 2>&1 || \
+  { tail -20 $(1).log; echo "FAIL: the RTL's registers of $(3) were not listed"; exit 1; }; mv $(1).new $(1)
 
-$(GATESIM_CAPTURE)/engine/capture_deposit.svh: $(GATESIM_TOP_VIEW) $(GATESIM_TOP_NETLIST) $(GATESIM_SLICE_NETLIST) \
+$(GATESIM_CAPTURE)/slice_registers.txt: $(GATESIM_SLICE_RTL) tests/capture_blackboxes.sv
+	@mkdir -p $(@D)
+	$(call gatesim_registers,$@,$(GATESIM_SLICE_RTL),mapping_slice)
+
+$(GATESIM_CAPTURE)/engine_registers.txt: $(GATESIM_ENGINE_RTL) tests/capture_blackboxes.sv
+	@mkdir -p $(@D)
+	$(call gatesim_registers,$@,$(GATESIM_ENGINE_RTL),mapping_engine)
+
+# deposit and readback code of each view, generated into a folder of its own
+$(GATESIM_CAPTURE)/slice/capture_deposit.svh: $(GATESIM_SLICE_VIEW) $(GATESIM_SLICE_NETLIST) $(GATESIM_CAPTURE)/slice_registers.txt \
   scripts/capture_deposit.tcl
 	@mkdir -p $(@D)
-	$(PINNED) tclsh scripts/capture_deposit.tcl $@ $< mapping_engine $(GATESIM_TOP_NETLIST) $(GATESIM_SLICE_NETLIST)
+	$(PINNED) tclsh scripts/capture_deposit.tcl -registers $(GATESIM_CAPTURE)/slice_registers.txt $@ $< mapping_slice \
+	  $(GATESIM_SLICE_NETLIST)
+
+$(GATESIM_CAPTURE)/engine/capture_deposit.svh: $(GATESIM_TOP_VIEW) $(GATESIM_TOP_NETLIST) $(GATESIM_SLICE_NETLIST) \
+  $(GATESIM_CAPTURE)/engine_registers.txt scripts/capture_deposit.tcl
+	@mkdir -p $(@D)
+	$(PINNED) tclsh scripts/capture_deposit.tcl -registers $(GATESIM_CAPTURE)/engine_registers.txt $@ $< mapping_engine \
+	  $(GATESIM_TOP_NETLIST) $(GATESIM_SLICE_NETLIST)
 
 # $(call gatesim_slice_capture,DEPOSIT_FOLDER) and $(call gatesim_engine_capture,DEPOSIT_FOLDER)
 gatesim_slice_capture = $(GATESIM_SLICE_RTL) tests/capture_reference_slice.sv tests/scan_protocol_monitor.sv \
@@ -326,8 +345,10 @@ $(GATESIM_BAD)/capture_swapped/mapping_slice_scan_chains.txt: $(GATESIM_SLICE_VI
 	  '$$4 == first {$$4 = second; $$0 = "  " $$0; done++; print; next} $$4 == second {$$4 = first; $$0 = "  " $$0; done++} \
 	  {print} END {exit done != 2}' $< > $@
 
-$(GATESIM_BAD)/capture_%/capture_deposit.svh: $(GATESIM_BAD)/capture_%/mapping_slice_scan_chains.txt scripts/capture_deposit.tcl
-	$(PINNED) tclsh scripts/capture_deposit.tcl $@ $< mapping_slice $(GATESIM_SLICE_NETLIST)
+$(GATESIM_BAD)/capture_%/capture_deposit.svh: $(GATESIM_BAD)/capture_%/mapping_slice_scan_chains.txt \
+  $(GATESIM_CAPTURE)/slice_registers.txt scripts/capture_deposit.tcl
+	$(PINNED) tclsh scripts/capture_deposit.tcl -registers $(GATESIM_CAPTURE)/slice_registers.txt $@ $< mapping_slice \
+	  $(GATESIM_SLICE_NETLIST)
 
 scan-capture-rtl-fails: $(GATESIM_CAPTURE_INPUTS) $(GATESIM_BAD)/capture_reversed/capture_deposit.svh \
   $(GATESIM_BAD)/capture_swapped/capture_deposit.svh $(GATESIM_CAPTURE)/engine/capture_deposit.svh
