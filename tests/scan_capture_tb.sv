@@ -268,9 +268,6 @@ module scan_capture_tb;
     return e;
   endfunction
 
-  // ---------------------------------------------------------------------------------------------
-  // patterns
-
   // one domain a pattern: STATES patterns of each clock pin of the level, in the order clk, ring_clk,
   // tck
   int    domains [$];
@@ -288,7 +285,8 @@ module scan_capture_tb;
   bit    unloaded [];
   int    scan_en_changes;
 
-  // per domain: loaded states, register bits compared, wrong, predicted unknown, unknown in the netlist
+  // per domain: loaded states, register bits compared, bits wrong, bits unknown in the netlist, port
+  // mismatches
   int    domain_states [3];
   int    domain_compared [3];
   int    domain_wrong [3];
@@ -394,7 +392,6 @@ module scan_capture_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // the unload: after shift cycle last, scan_out shows the element at position p of each chain, whose
   // capture is compared, or a bit of the next load, which is compared with what was shifted in
 
@@ -442,7 +439,6 @@ module scan_capture_tb;
     end
   endfunction
 
-  // ---------------------------------------------------------------------------------------------
   // tester cycles; each task starts three quarters into the cycle before, while every clock is low
 
   real offsets [5] = '{0.0, 2.5, 5.0, 1.25, 3.75};
@@ -495,8 +491,8 @@ module scan_capture_tb;
     view_deposit_macros();
   endtask
 
-  // the capture: the netlist's clock pins and the reference's clock pulse together, the netlist's on
-  // another domain under +capture_fault=domain; the reference's outputs then stand for the ports
+  // the capture: the netlist's clock pin and the reference's pulse together, the netlist's on another
+  // domain under +capture_fault=domain; then the ports tdo and tdo_en against the reference's
   task automatic capture_cycle(int i);
     int domain;
     int pulsed;
@@ -527,7 +523,7 @@ module scan_capture_tb;
       expected_bit[e] = view_predicted[e];
       unloaded[e] = element_kind[e] == KIND_LATCH_LOW;
       if (element_kind[e] != KIND_LATCH_LOW && view_predicted[e] !== 1'b0 && view_predicted[e] !== 1'b1) begin
-        if (unknown < 100000) begin
+        if (unknown < REPORTED_MISMATCHES) begin
           $display("pattern %0d (%s): the RTL predicts %b for %s", i, domain_names[pattern_domain[i]], view_predicted[e],
                    element_name[e]);
         end
@@ -555,7 +551,6 @@ module scan_capture_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------------------------
 
   initial begin
     bit [31:0] seed;
@@ -609,7 +604,7 @@ module scan_capture_tb;
       $display("scan capture fault driven: %s", capture_fault);
     end
 
-    // the reference's reset: both resets low for 16 cycles of every clock, tms at 1 for the test
+    // the reference's reset: both resets low for 20 cycles of every clock, tms at 1 for the test
     // port's reset
     scan_en = 1'b0;
     scan_in = '0;
