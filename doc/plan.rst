@@ -1607,7 +1607,16 @@ period to every rising-edge scan enable pin, and to the two falling-edge
 registers' scan enable pins at the falling edge one period later (a setup
 multicycle of 2, hold at its default edge), an exception named pin by pin.
 The gate-level scan test drives ``scan_en`` by the protocol, and its monitor
-fails a run in which ``scan_en`` changes outside a dead cycle's first 5 ns.
+fails a run in which ``scan_en`` changes outside a dead cycle's first 5 ns,
+is not at 1 through a whole shift cycle or not at 0 through a whole capture
+cycle, or in which a capture cycle does not pulse exactly one domain.
+
+The gate-level capture test loads random states through the chains and
+captures each domain alone under this protocol: ``clk`` at the slice, and
+``clk``, ``ring_clk`` and ``tck`` at the engine, where a ``tck`` capture is
+the rising edge followed by the falling edge. Every scan register's captured
+bit must equal the RTL's next value from the same state, with the registers
+named by the hand-off's chain order file.
 
 The capture cycle is timed as its own mode, ``capture``, by flat timing only:
 ``test_mode`` 1, ``scan_en`` 0, the 10 ns tester clock on each domain alone,
