@@ -27,11 +27,61 @@ if {![llength $changed]} {
   error "route: no changed nets"
 }
 
+# The router holds a special wire to its layer's own spacing only. A net with a non-default rule (the
+# clock nets' double spacing) therefore gets a routing blockage around each of its wire and via
+# shapes, wider on each side by the rule's spacing less the layer's, so that the changed nets keep
+# the rule's spacing from it.
+proc keep_out_ruled_wire {block net wire} {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || $rule eq ""} {
+    return
+  }
+  set itr [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $itr begin $wire
+  while {[$itr next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL" || $via eq ""} {
+        set via [$shape getVia]
+      }
+      set outline [$via getBBox]
+      set x [expr {[$shape xMin] - [$outline xMin]}]
+      set y [expr {[$shape yMin] - [$outline yMin]}]
+      set boxes {}
+      foreach box [$via getBoxes] {
+        lappend boxes [list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      }
+    } else {
+      set boxes [list [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+    }
+    foreach box $boxes {
+      lassign $box layer x_min y_min x_max y_max
+      if {[$layer getType] ne "ROUTING"} {
+        continue
+      }
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule eq "NULL" || $layer_rule eq ""} {
+        continue
+      }
+      set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+      if {$extra <= 0} {
+        continue
+      }
+      odb::dbObstruction_create $block $layer [expr {$x_min - $extra}] [expr {$y_min - $extra}] \
+        [expr {$x_max + $extra}] [expr {$y_max + $extra}]
+      incr ::keepouts
+    }
+  }
+}
+
 # every other net keeps its wiring as special wires
 set shape [odb::dbShape]
 set itr [odb::dbWireShapeItr]
 set held 0
 set boxes 0
+set keepouts 0
 foreach net [$block getNets] {
   if {[$net getName] in $changed} {
     if {[$net isSpecial]} {
@@ -44,6 +94,7 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL" && $wire ne ""} {
+    keep_out_ruled_wire $block $net $wire
     set swire [odb::dbSWire_create $net ROUTED]
     $itr begin $wire
     while {[$itr next $shape]} {
@@ -70,6 +121,7 @@ foreach net [$block getNets] {
   incr held
 }
 puts "route: $held nets held as special wires ($boxes shapes), [llength $changed] nets to route"
+puts "route: $keepouts routing blockages beside wires of nets with a non-default rule"
 
 set report {}
 set routed ""
@@ -86,11 +138,31 @@ foreach range $::env(ECO_LAYER_TRIES) {
   global_route -verbose
   set drc $out/route_drc_$range.rpt
   detailed_route -output_drc $drc -bottom_routing_layer $low -top_routing_layer $high -verbose 1
+  # only a violation with a changed net among its sources counts: the blockages touch held wires of
+  # other nets, which are not routed here and keep their released shapes
+  if {![file exists $drc]} {
+    error "route: the router wrote no violation report $drc"
+  }
+  set handle [open $drc]
+  set text [read $handle]
+  close $handle
   set violations 0
-  if {[file exists $drc]} {
-    set handle [open $drc]
-    set violations [regexp -all -line {^\s*violation type} [read $handle]]
-    close $handle
+  set held_violations 0
+  foreach entry [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+    if {![regexp -line {^\s*srcs:(.*)$} $entry -> sources]} {
+      error "route: a violation without sources in $drc"
+    }
+    set mine 0
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+      if {[string range $source 4 end] in $changed} {
+        set mine 1
+      }
+    }
+    if {$mine} {
+      incr violations
+    } else {
+      incr held_violations
+    }
   }
   set open {}
   foreach name $changed {
@@ -101,7 +173,8 @@ foreach range $::env(ECO_LAYER_TRIES) {
       lappend open $name
     }
   }
-  lappend report "range $range: $violations violations, [llength $open] changed nets without wires [join $open]"
+  lappend report "range $range: $violations violations on changed nets ($held_violations between held wires and\
+    blockages, not counted), [llength $open] changed nets without wires [join $open]"
   puts "route: [lindex $report end]"
   if {$violations == 0 && ![llength $open]} {
     set routed $range
