@@ -110,7 +110,8 @@ $(handoff_top)/mapping_engine_%.sdc: $(handoff_top)/logs/views.stamp
 # run alone, so that they take these netlists as plain files and do not walk the layout stages again.
 $(HANDOFF_CHAINS)/handoff.stamp: $(handoff_slice)/mapping_slice_physical.v $(handoff_top)/mapping_engine_physical.v FORCE
 	$(call content_stamp,$(handoff_slice)/mapping_slice_physical.v $(handoff_top)/mapping_engine_physical.v \
-	  scripts/scan_chains.tcl tests/scan_shift_tb.sv tests/scan_harness_slice.sv tests/scan_harness_engine.sv \
+	  scripts/scan_chains.tcl tests/scan_shift_tb.sv tests/scan_protocol_monitor.sv tests/scan_harness_slice.sv \
+	  tests/scan_harness_engine.sv \
 	  tools/gatesim.mk flow/handoff.mk,$(GATESIM_SLICE_CHAINS) $(GATESIM_TOP_CHAINS))
 
 $(HANDOFF_CHAINS)/scan_shift.pass: $(HANDOFF_CHAINS)/handoff.stamp
