@@ -207,3 +207,41 @@ revision-b-derive-fails: $(REVB_ECO)/edits.txt
 	    echo "FAIL: the derivation passed without the term's net"; exit 1; fi
 	grep 'FAIL: bit 29: no rewire and no single spare gate' $(REVB_ECO)/derive_fails.log
 
+
+# The changed nets' spacing to clock wires, against the spacing that each clock net's non-default
+# rule sets (the scratch route held the changed nets to the LEF's spacing only). The nets come from
+# the list that the ECO stage writes and the scratch route and the splice read. A run on another
+# build's layout names its DEF, list and slice abstract, for example
+# make revision-b-clock-spacing REVB_SPACING_DEF=OTHER/final.def REVB_SPACING_NETS=OTHER/eco/changed_nets.txt SLICE_LEF=...
+REVB_SPACING ?= $(REVB_BUILD)/clock_spacing
+REVB_SPACING_DEF ?= $(REVB_BUILD)/final.def
+REVB_SPACING_NETS ?= $(REVB_ECO)/changed_nets.txt
+# centre to centre on M2 for the bad input: two 18 nm wires at the LEF's 18 nm spacing
+REVB_SPACING_BAD_OFFSET := 36
+# $(call revb_clock_spacing,DEF,REPORT)
+define revb_clock_spacing
+KIT_SRAM_LEFS='$(SRAM_LEFS) $(SLICE_LEF)' SPACING_DEF=$(1) SPACING_NETS=$(REVB_SPACING_NETS) SPACING_REPORT=$(2) \
+  $(PINNED) $(OPENROAD) -no_init -exit scripts/clock_spacing.tcl > $(basename $(2)).log 2>&1
+endef
+.PHONY: revision-b-clock-spacing revision-b-clock-spacing-fails
+revision-b-clock-spacing: $(REVB_SPACING_DEF) $(REVB_SPACING_NETS) $(SLICE_LEF) scripts/clock_spacing.tcl
+	@mkdir -p $(REVB_SPACING); rm -f $(REVB_SPACING)/clock_spacing.txt
+	@$(call revb_clock_spacing,$(REVB_SPACING_DEF),$(REVB_SPACING)/clock_spacing.txt); code=$$?; \
+	  if [ -s $(REVB_SPACING)/clock_spacing.txt ]; then cat $(REVB_SPACING)/clock_spacing.txt; \
+	  else tail -5 $(REVB_SPACING)/clock_spacing.log; fi; \
+	  [ $$code -eq 0 ] && tail -1 $(REVB_SPACING)/clock_spacing.txt | grep -q '^clock spacing: PASS'
+
+# the bad input: a copy of the DEF with one changed net's M2 segment moved beside a clock wire that
+# carries the rule, at the LEF's spacing; the check must fail and name that pair
+revision-b-clock-spacing-fails: $(REVB_SPACING_DEF) $(REVB_SPACING_NETS) $(SLICE_LEF) scripts/clock_spacing.tcl \
+  scripts/clock_spacing_bad_def.py
+	rm -rf $(REVB_SPACING)/bad; mkdir -p $(REVB_SPACING)/bad
+	$(PINNED) python3 scripts/clock_spacing_bad_def.py $(REVB_SPACING_DEF) $(REVB_SPACING_NETS) $(REVB_SPACING_BAD_OFFSET) \
+	  $(REVB_SPACING)/bad/final.def > $(REVB_SPACING)/bad/moved.txt
+	@cat $(REVB_SPACING)/bad/moved.txt
+	if $(call revb_clock_spacing,$(REVB_SPACING)/bad/final.def,$(REVB_SPACING)/bad/clock_spacing.txt); then \
+	  echo "FAIL: the clock spacing check passed a segment moved beside a clock wire"; exit 1; fi
+	read net clock <<< "$$(sed -n 's/^moved net \(.*\) beside clock net \(.*\)$$/\1 \2/p' $(REVB_SPACING)/bad/moved.txt)"; \
+	  test -n "$$clock" && grep -m1 "^TOO CLOSE: M2 $$net (.*) to clock net $$clock, rule .*: 0.0180 um" \
+	  $(REVB_SPACING)/bad/clock_spacing.txt
+	@echo "revision-b-clock-spacing-fails: the moved segment failed the check as it must"
