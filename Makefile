@@ -8,6 +8,7 @@ include flow/mapping_engine.mk
 include model/model.mk
 include flow/revision_b.mk
 include tools/checks.mk
+include tests/fill_cap.mk
 include flow/handoff.mk
 
 SIGNOFF ?= signoff
