@@ -9,7 +9,7 @@
 FILL_CAP_BUILD ?= build/fill_cap
 FILL_CAP_SEEDS ?= default 1 2 3 4 5 6 7 8 9 10
 # product:sixteenths
-FILL_CAP_CASES ?= w6:14 w4:13 w4:14 w4:12
+FILL_CAP_CASES ?= w6:14 w6:13 w4:13 w4:14 w4:12
 FILL_CAP_PERIOD_NS := 1.176
 VERILATOR ?= verilator
 
