@@ -44,6 +44,24 @@ How revision B is built
 
 The base's databases are never written: they are the start of the sign-off's frozen check.
 
+Clock spacing of the changed nets
+---------------------------------
+
+The scratch route holds every other net as special wires, so it keeps the changed nets at the LEF's
+spacing from clock wires and not at the spacing of the clock tree's non-default rules (``CTS_NDR_0``
+and ``CTS_NDR_1``: 0.036 um on M1 to M3, 0.048 um on M4 and M5, 0.064 um on M6 and M7). Sign-off
+holds these nets to the LEF's spacing only. ``make revision-b-clock-spacing`` runs
+``scripts/clock_spacing.tcl`` on revision B's final DEF. It measures every wire, patch and via
+enclosure of the nets in ``build/revision_b/eco/changed_nets.txt`` (the list that the ECO stage writes
+and the route and splice read) edge to edge against every clock wire on the same layer. A clock wire
+whose net's rule sets a spacing on that layer must keep it. Pairs closer than that spacing to clock
+nets without a rule (leaf nets) are listed, but do not fail the check, since the base's router also
+keeps its own wires at the LEF's spacing from them. On run R31's revision B the check fails: 12 pairs
+of ``u_tap/_175_`` on M2 and M3 near (275.15, 75.8) um lie 0.018 um from ``clknet_3_1__f_tck``
+(``CTS_NDR_1``, 0.036 um). ``make revision-b-clock-spacing-fails`` moves one M2 segment of a changed
+net beside a clock wire that carries the rule, at the LEF's spacing, and the check must name that
+pair.
+
 Targets
 -------
 
@@ -53,11 +71,14 @@ Targets
 - ``make revision-b-layout``, ``revision-b-masks``, ``revision-b-handoff``,
   ``revision-b-measure``, ``revision-b-gatesim``, ``revision-b-paths`` (the
   changed paths' timing before and after, every mode and the capture cycle at
-  both corners): the parts one by one.
+  both corners), ``revision-b-clock-spacing`` (the changed nets' spacing to
+  clock wires): the parts one by one.
 - Bad inputs: ``make revision-b-base-fails`` (a base whose top DEF has one
   line more must fail the base check and be named) and
   ``make revision-b-derive-fails`` (with the term's only net left out of the
   search, the derivation must stop at bit 29 and say that one group cannot
-  build the change). The identification read's bad input runs in
+  build the change) and ``make revision-b-clock-spacing-fails`` (a changed
+  net's segment moved beside a clock wire must fail the clock spacing
+  check). The identification read's bad input runs in
   ``revision-b-gatesim`` (the base's value refused on revision B's netlist)
   and in ``gatesim-fails`` (revision B's value refused on the base's).
