@@ -55,12 +55,15 @@ holds these nets to the LEF's spacing only. ``make revision-b-clock-spacing`` ru
 enclosure of the nets in ``build/revision_b/eco/changed_nets.txt`` (the list that the ECO stage writes
 and the route and splice read) edge to edge against every clock wire on the same layer. A clock wire
 whose net's rule sets a spacing on that layer must keep it. Pairs closer than that spacing to clock
-nets without a rule (leaf nets) are listed, but do not fail the check, since the base's router also
-keeps its own wires at the LEF's spacing from them. On run R31's revision B the check fails: 12 pairs
+nets without a rule (leaf nets) are listed, but do not fail the check, since the base's own routing
+has wires at the LEF's spacing from them too (three pairs of these nets in R31's base). On run R31's revision B the check fails: 12 pairs
 of ``u_tap/_175_`` on M2 and M3 near (275.15, 75.8) um lie 0.018 um from ``clknet_3_1__f_tck``
-(``CTS_NDR_1``, 0.036 um). ``make revision-b-clock-spacing-fails`` moves one M2 segment of a changed
-net beside a clock wire that carries the rule, at the LEF's spacing, and the check must name that
-pair.
+(``CTS_NDR_1``, 0.036 um). Run by hand on R31's base top DEF with the same list less the new net
+``eco_revb_data_shift_29_d``, the check passes: there those nets keep 0.521 um on M2 and 0.322 um
+on M3 from ruled clock wires, so the close pairs come from the scratch route. Revision B must be
+routed again in metal before the check passes. ``make revision-b-clock-spacing-fails`` moves one M2
+segment of a changed net beside a clock wire that carries the rule, at the LEF's spacing, and the
+check must name that pair.
 
 Targets
 -------
