@@ -602,9 +602,69 @@ first slice reached the cap, so inserts kept pace with lookups up to it.
 The workload run measures the cost (run R19): over entries 1,176 to 1,343 of
 every slice, 672 inserts with all four slices at the cap, an insert made 0.427
 moves and cost 2.635 SRAM cycles on average (2.36 to 2.95 by slice; 2.570 to
-2.885 over eleven more seeds), a third of the limit of 8. The cap of 1,344
-stands. The bench fails the run above 8 cycles. The random-walk estimate above
-was pessimistic: most inserts (525 of 672) re-read their bucket, but few move.
+2.885 over eleven more seeds), a third of the limit of 8. By its cost the cap
+of 1,344 stands. The bench fails the run above 8 cycles. The random-walk
+estimate above was pessimistic: most inserts (525 of 672) re-read their
+bucket, but few move.
+
+Run R40 (``make fill-cap`` at commit 2953d9f) repeated the workload run on
+sign-off's random stream and on ``+seed=1`` to ``10``, eleven streams in all,
+for each product at several caps. Each cap was built from a copy of the
+product's sizing file with only the cap changed. A stream passes when every
+cycle of the bench's steady window and of the last eighth of the fill accepts
+a descriptor, and an insert over that eighth costs at most 8 SRAM cycles on
+average. The last eighth runs from the first entry at 7/8 of the cap in any
+slice to the first slice's last entry, which also ends the steady window.
+
+.. list-table:: The workload run over eleven streams, minimum / mean / maximum (run R40)
+   :header-rows: 1
+   :widths: 18 16 17 17 16 16
+
+   * - Product, cap
+     - Streams that pass
+     - Descriptors a cycle, steady window
+     - Descriptors a cycle, last eighth
+     - Moves an insert
+     - SRAM cycles an insert
+   * - Six-way, 14/16 (1,344)
+     - 10 (seed 3 misses)
+     - 0.9999 / 1.0000 / 1.0000
+     - 0.9996 / 1.0000 / 1.0000
+     - 0.427 / 0.462 / 0.530
+     - 2.626 / 2.690 / 2.885
+   * - Six-way, 13/16 (1,248)
+     - 11
+     - 1.0000 / 1.0000 / 1.0000
+     - 1.0000 / 1.0000 / 1.0000
+     - 0.152 / 0.181 / 0.205
+     - 1.928 / 1.999 / 2.079
+   * - Derivative, 14/16 (896)
+     - 1 (seed 3 passes)
+     - 0.9746 / 0.9874 / 1.0000
+     - 0.8562 / 0.9232 / 1.0000
+     - 1.165 / 1.398 / 1.547
+     - 4.250 / 4.709 / 4.989
+   * - Derivative, 13/16 (832)
+     - 9 (seeds 2 and 6 miss)
+     - 0.9957 / 0.9995 / 1.0000
+     - 0.9692 / 0.9966 / 1.0000
+     - 0.642 / 0.741 / 0.873
+     - 3.067 / 3.333 / 3.642
+   * - Derivative, 12/16 (768)
+     - 11
+     - 1.0000 / 1.0000 / 1.0000
+     - 1.0000 / 1.0000 / 1.0000
+     - 0.328 / 0.391 / 0.443
+     - 2.372 / 2.532 / 2.682
+
+The cost stays under 5 SRAM cycles at every cap, so the rate decides. On
+sign-off's stream every figure equals the function runs' (six-way 2.635,
+derivative 3.111 at 13/16 and 0.9883 at 14/16). At 14/16 the six-way engine
+lost one cycle on seed 3, 18,464 descriptors in 18,465 cycles, 68 cycles
+before the first slice reached 1,344 entries. By rate, the cap of 1,344
+misses on one stream of eleven, and the highest fill at which every stream
+passes is 13/16, 1,248 entries. The released six-way engine keeps 14/16, and
+``make fill-cap`` fails on it. The derivative is given under Derivative W4.
 
 Other margins
 ~~~~~~~~~~~~~
@@ -1179,14 +1239,24 @@ With four ways the window, not the SRAM cycles, binds first. The derivative's
 cap is therefore 13/16 of its entries, 832 a slice (``FILL_CAP_SIXTEENTHS`` =
 13 in ``rtl/sizing/mapping_sizing_w4.sv``): there the same run accepted
 10,118 descriptors in 10,118 cycles (1.0000), and an insert over the last
-eighth of the fill made 0.649 moves and cost 3.111 SRAM cycles. The cap was
-tried at this one value and on one seed; the table of 1,024 entries a slice
-and its macros are unchanged, and the six-way engine's cap stays 1,344.
+eighth of the fill made 0.649 moves and cost 3.111 SRAM cycles. The table of
+1,024 entries a slice and its macros are unchanged, and the six-way engine's
+cap stays 1,344.
+
+Over eleven streams (run R40, *Fill cap*) the cap of 13/16 misses on two.
+Seeds 2 and 6 accepted 0.9991 and 0.9957 descriptor a cycle over the steady
+window (10,638 in 10,648 and 10,771 in 10,818 cycles), and every lost cycle
+lies in the last eighth of the fill (0.9936 and 0.9692 there). At 14/16 ten
+of the eleven streams miss. At 12/16, 768 entries a slice, every stream
+accepts every cycle, at 2.372 to 2.682 SRAM cycles an insert. The highest
+fill at which every stream passes is therefore 12/16. The sizing file still
+gives 13, and ``make fill-cap`` fails on it.
 
 The pipeline, the queues, the credits and the hit latency are the six-way
 engine's. A hit still takes 14 cycles at an outer slice, or 15 when both
 addresses of a descriptor go to one slice, against the limit of 16. The
-workload run at the cap of 13/16 accepted 1.0000 descriptor a cycle, and the
+workload run at the cap of 13/16 accepted 1.0000 descriptor a cycle on
+sign-off's stream, and the
 longest uncontended hit took 15 cycles (the derivative's function runs,
 record *R33 to R39: the four-way derivative*, Function at four ways).
 
