@@ -724,7 +724,7 @@ the differences below, which *Mapping engine interface* gives in full.
      - 36 macros, ``BIST_STATUS`` of 37 bits
      - 52 macros, 53 bits
    * - Table entries and fill cap a slice
-     - 1,024 and 832
+     - 1,024 and 768
      - 1,536 and 1,344
 
 .. list-table:: Figures of the derivative (run R37, the clean run of Release 1.3)

@@ -584,7 +584,7 @@ Beyond a certain fill the average move count of cuckoo inserts rises steeply,
 and above 3 moves inserts no longer fit the free SRAM cycles, the window
 fills and lookups stall. The fill cap keeps the tables below that point. It is
 set in sixteenths of ``WAYS`` x 256 entries by the product's sizing file:
-14 (7/8, 1,344 entries) for the six-way engine, 13 (832 entries) for the
+14 (7/8, 1,344 entries) for the six-way engine, 12 (768 entries) for the
 four-way derivative (Derivative W4).
 
 The cap rests on a random-walk estimate. If the ways of a bucket are taken
@@ -664,7 +664,10 @@ lost one cycle on seed 3, 18,464 descriptors in 18,465 cycles, 68 cycles
 before the first slice reached 1,344 entries. By rate, the cap of 1,344
 misses on one stream of eleven, and the highest fill at which every stream
 passes is 13/16, 1,248 entries. The released six-way engine keeps 14/16, and
-``make fill-cap`` fails on it. The derivative is given under Derivative W4.
+``make fill-cap`` fails on it. Moving its cap changes the six-way netlist, and
+with it the base on which revision B is a metal-only change, so the miss stands
+as an open item of the six-way engine (``fill_cap_w6`` in the pending list).
+The derivative's cap moved to 12/16 (Derivative W4).
 
 Other margins
 ~~~~~~~~~~~~~
@@ -1168,7 +1171,7 @@ the product.
      - 1,024
    * - Fill cap (sixteenths of the entries, from the sizing file)
      - 1,344 (14/16)
-     - 832 (13/16)
+     - 768 (12/16)
 
 The ports and registers that differ are listed under Ports and registers
 below. All RTL files but the sizing file are shared, and so are the
@@ -1235,13 +1238,11 @@ requirement of one a cycle. The loss lay in the last 250 cycles before the
 first slice reached 896 entries: from about 870 entries on, that slice's
 in-flight window held 15 pending entries and its stash one or two parked
 ones, so new addresses waited for a reservation and credits were withheld.
-With four ways the window, not the SRAM cycles, binds first. The derivative's
-cap is therefore 13/16 of its entries, 832 a slice (``FILL_CAP_SIXTEENTHS`` =
-13 in ``rtl/sizing/mapping_sizing_w4.sv``): there the same run accepted
-10,118 descriptors in 10,118 cycles (1.0000), and an insert over the last
-eighth of the fill made 0.649 moves and cost 3.111 SRAM cycles. The table of
-1,024 entries a slice and its macros are unchanged, and the six-way engine's
-cap stays 1,344.
+With four ways the window, not the SRAM cycles, binds first. Release 1.3 set
+the derivative's cap to 13/16 of its entries, 832 a slice, on sign-off's
+stream alone: there the same run accepted 10,118 descriptors in 10,118 cycles
+(1.0000), and an insert over the last eighth of the fill made 0.649 moves and
+cost 3.111 SRAM cycles.
 
 Over eleven streams (run R40, *Fill cap*) the cap of 13/16 misses on two.
 Seeds 2 and 6 accepted 0.9991 and 0.9957 descriptor a cycle over the steady
@@ -1249,14 +1250,19 @@ window (10,638 in 10,648 and 10,771 in 10,818 cycles), and every lost cycle
 lies in the last eighth of the fill (0.9936 and 0.9692 there). At 14/16 ten
 of the eleven streams miss. At 12/16, 768 entries a slice, every stream
 accepts every cycle, at 2.372 to 2.682 SRAM cycles an insert. The highest
-fill at which every stream passes is therefore 12/16. The sizing file still
-gives 13, and ``make fill-cap`` fails on it.
+fill at which every stream passes is therefore 12/16, and the derivative's
+cap is 12/16 of its entries, 768 a slice (``FILL_CAP_SIXTEENTHS`` = 12 in
+``rtl/sizing/mapping_sizing_w4.sv``). On sign-off's stream an insert over the
+last eighth of the fill then makes 0.328 moves and costs 2.435 SRAM cycles.
+The table of 1,024 entries a slice and its macros are unchanged, and the
+six-way engine's cap stays 1,344. The derivative was laid out and signed off
+again with this cap.
 
 The pipeline, the queues, the credits and the hit latency are the six-way
 engine's. A hit still takes 14 cycles at an outer slice, or 15 when both
 addresses of a descriptor go to one slice, against the limit of 16. The
-workload run at the cap of 13/16 accepted 1.0000 descriptor a cycle on
-sign-off's stream, and the
+workload run at the cap of 12/16 accepted 1.0000 descriptor a cycle on
+every stream, and the
 longest uncontended hit took 15 cycles (the derivative's function runs,
 record *R33 to R39: the four-way derivative*, Function at four ways).
 
