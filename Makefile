@@ -56,8 +56,9 @@ ci:
 # failed build stops it; after that every step runs, and the target fails at the end if any step
 # failed. Misses listed in signoff/pending leave the command's verdict open (exit 0).
 # Runs share the cores: the slice's whole run beside its drop runs and the gate-level checks, then
-# the top's whole run beside its drop runs (which read the slice's report), the measurements and the
-# hand-off views. Each step's wall time goes to build/signoff/steps.txt.
+# the top's whole run beside its drop runs (which read the slice's report), the measurements, the
+# hand-off views, the product's fill cap across seeds (tests/fill_cap.mk) and the mutant proofs
+# (formal/formal.mk). Each step's wall time goes to build/signoff/steps.txt.
 # SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv; SIGNOFF_RUN names the run in
 # the hand-off manifest.
 # make signoff-w4 does the same for the four-way derivative (PRODUCT=w4), without revision B: its
@@ -103,6 +104,9 @@ step "drop runs $(signoff_top)" $(MAKE) -j2 ir-$(signoff_top)-storm ir-$(signoff
 step "measurements" $(MAKE) measure $(SIDE_LANE) > $(signoff_dir)/measure.log 2>&1 || failed="$$failed measure"; \
 step "hand-off views" $(MAKE) handoff HANDOFF_RUN=$(SIGNOFF_RUN) $(SIDE_LANE) > $(signoff_dir)/handoff.log 2>&1 \
   || failed="$$failed handoff"; \
+step "fill cap" $(MAKE) fill-cap FILL_CAP_BUILD=$(PRODUCT_BUILD)/fill_cap FILL_CAP_CASES= \
+  FILL_CAP_JUDGED=$(PRODUCT):$(call fill_cap_of,$(PRODUCT)) $(SIDE_LANE) > $(signoff_dir)/fill_cap.log 2>&1 \
+  || failed="$$failed fill-cap"; \
 wait $$top || failed="$$failed sign-off:$(signoff_top)";
 endef
 # $(call signoff_verdicts,RUNS): each whole run's verdict, the steps, and the target's exit status

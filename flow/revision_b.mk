@@ -178,12 +178,14 @@ revision-b-handoff: $(REVB_MASKS) $(REVB_BUILD)/final.odb
 $(REVB_BUILD)/handoff/mapping_engine/mapping_engine_mask_layers.txt: $(REVB_MASKS)
 	@mkdir -p $(@D); cp $< $@
 
-# every own check of revision B; goes on past a miss and fails at the end if any missed
+# every own check of revision B, the changed nets' spacing to clock wires with its bad input too; goes
+# on past a miss and fails at the end if any missed
 revision-b-checks:
 	@failed=""; \
 	  $(MAKE) --no-print-directory revision-b-measure || failed="$$failed measure"; \
 	  $(MAKE) --no-print-directory revision-b-gatesim || failed="$$failed gatesim"; \
 	  $(MAKE) --no-print-directory revision-b-handoff || failed="$$failed handoff"; \
+	  $(MAKE) --no-print-directory revision-b-clock-spacing revision-b-clock-spacing-fails || failed="$$failed clock-spacing"; \
 	  if [ -n "$$failed" ]; then echo "revision B's checks failed:$$failed"; exit 1; fi
 
 # revision B from a base build: its layout, the base check first, then its sign-off, drop runs and
