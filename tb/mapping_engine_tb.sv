@@ -1956,6 +1956,26 @@ module mapping_engine_tb;
       drain("lookups of moving entries");
       expect_counts("after lookups of moving entries", 1'b1);
     end
+
+    // A commit clears the stash but not the entries' contents, which still hold the parks of the last
+    // full stash. Three parks in a new epoch, then every address of the set looked up before the fourth,
+    // must give the new epoch's mappings and never an entry of the old stash.
+    ring_write(REG_EPOCH, {21'd0, epoch + 11'd6});
+    ring_commit();
+    wait_until_applied("commit before three parks");
+    other = new_address_in(1);
+    for (int b = 1; b <= WAYS + 3; b++)
+      send(stash_address(b), other);
+    send_directed("three parks");
+    wait_clk(600);
+    expect_counts("after three parks", 1'b1);
+    if (model.stash_count[0] != 3)
+      fail("bench fault: the first addresses of the stash set did not park three entries");
+    for (int b = 1; b <= WAYS + STASH_DEPTH; b++)
+      send(stash_address(b), other);
+    send_directed("stash set after three parks");
+    wait_clk(600);
+    expect_counts("after the stash set in a new epoch", 1'b1);
   endtask
 
   // commits in mid-traffic and mid-storm, rejected commits
