@@ -2295,6 +2295,7 @@ module mapping_engine_tb;
   task automatic test_reset_core();
     bit [10:0] epoch;
     bit [31:0] source;
+    bit [31:0] recent [SLICES][$];
     bit had_commit;
     int applied;
     int waited;
@@ -2311,11 +2312,24 @@ module mapping_engine_tb;
       wait_clk($urandom_range(150, 400));
       // the offer stays up through the reset and from the first cycle after it
       core_reset_pulse(RESET_LENGTH);
+      recent = recent_by_slice;
       desc_ready_percent = 100;
       log_ready_percent = 100;
       wait_clk(400);
+
+      // The first descriptors after the commit, offered from its first open cycle, repeat the pairs that
+      // each slice looked up last before the reset, twice, so that the second lookups can be answered by
+      // the recent-mapping store. They are new addresses of the new epoch.
+      for (int s = 0; s < SLICES; s++)
+        for (int i = 0; i < 2; i++)
+          send(recent[s].size() > 0 ? recent[s][0] : new_address_in(s),
+               recent[s].size() > 1 ? recent[s][1] : new_address_in(s));
+      generator = GEN_DIRECTED;
+      offer_percent = 100;
       epoch = epoch + 1'b1;
       new_epoch_commit(epoch, "commit after a core reset");
+      while (directed_data.size() > 0 || offer_valid)
+        @(posedge clk);
       traffic(GEN_WORKLOAD, 500);
       drain("after a core reset in traffic");
       expect_status("after a core reset in traffic");
@@ -2649,6 +2663,19 @@ module mapping_engine_tb;
       fail($sformatf("BIST status %b/%h after a core reset", done, failed));
     request_bist();
     await_bist("again after a core reset");
+
+    // a core reset in the middle of a run ends it, and no status shows from the first read after the reset
+    request_bist();
+    wait_clk(1000);
+    core_reset_pulse(RESET_LENGTH);
+    wait_clk(40);
+    read_bist_status(done, failed);
+    if (done || failed != 0)
+      fail($sformatf("BIST status %b/%h right after a core reset in the middle of a run", done, failed));
+    wait_clk(4000);
+    read_bist_status(done, failed);
+    if (done || failed != 0)
+      fail($sformatf("BIST status %b/%h long after a core reset in the middle of a run", done, failed));
 
     // test_mode lowered while a core reset is held, then a commit
     fork
