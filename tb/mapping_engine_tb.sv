@@ -45,6 +45,9 @@ module mapping_engine_tb;
   localparam int MAX_MOVES = 8;
   localparam real INSERT_CYCLES_LIMIT = 8.0;
   localparam int LAST_EIGHTH = FILL_CAP - FILL_CAP / 8;
+  // a commit record follows the last mapping record by the 4-cycle drain hold, the pulse a cycle later and
+  // the 259 cycles to active
+  localparam int COMMIT_RECORD_GAP = 4 + 1 + 259;
 
   // ports
   logic         clk;
@@ -212,6 +215,10 @@ module mapping_engine_tb;
   int           commits_rejected;
   bit [23:0]    previous_epoch_pseudonyms [$];
   bit [31:0]    recent_by_slice [SLICES][$];
+  longint       last_mapping_record_cycle;
+  longint       log_flow_start;
+  int           drains_checked;
+  longint       smallest_record_gap;
 
   // ring shadow registers as the bench knows them
   bit [31:0]    shadow_value [128];
@@ -299,6 +306,9 @@ module mapping_engine_tb;
 
   task automatic finish_run();
     finished = 1'b1;
+    if (drains_checked > 0)
+      $display("commit drains: %0d commit records checked, the nearest %0d cycles after the last mapping record",
+               drains_checked, smallest_record_gap);
     $display("summary: %0d cycles, %0d descriptors accepted, %0d delivered, %0d log records, %0d commits, %0d rejected, %0d errors",
              cycle, accepted_total, delivered_total, records_total, commits_applied, commits_rejected, errors);
     if (errors == 0)
@@ -721,8 +731,27 @@ module mapping_engine_tb;
     end
   endtask
 
+  // With m_log_tready high whenever a record was due since the log was last empty, every record takes
+  // the same number of cycles from the log queue to m_log, so the gap at the port is the gap at the queue.
+  task automatic check_commit_drain();
+    longint gap;
+    if (log_flow_start < 0 || last_mapping_record_cycle <= log_flow_start)
+      return;
+    gap = cycle - last_mapping_record_cycle;
+    drains_checked++;
+    if (smallest_record_gap < 0 || gap < smallest_record_gap)
+      smallest_record_gap = gap;
+    if (gap < COMMIT_RECORD_GAP)
+      fail($sformatf("commit record %0d cycles after the last mapping record of its epoch, at least %0d expected",
+                     gap, COMMIT_RECORD_GAP));
+  endtask
+
   task automatic check_record(bit [63:0] data);
     records_total++;
+    if (data[63:62] == 2'b00)
+      last_mapping_record_cycle = cycle;
+    if (data[63:62] == 2'b01)
+      check_commit_drain();
     if (data[63:62] == 2'b01 && commit_pending && core_grace == 0)
       apply_commit("its commit record");
     if (data[63:62] == 2'b01 && forbid_commit)
@@ -807,6 +836,8 @@ module mapping_engine_tb;
 
   task automatic end_core_reset();
     expected.delete();
+    last_mapping_record_cycle = -1;
+    log_flow_start = -1;
     model.core_reset();
     outputs_undefined = 1'b0;
     desc_was_held = 1'b0;
@@ -849,6 +880,12 @@ module mapping_engine_tb;
       desc_held_user = m_desc_tuser;
       log_was_held = m_log_tvalid && !m_log_tready && rst_n;
       log_held_data = m_log_tdata;
+
+      // log path free of back-pressure since it was last empty
+      if (outputs_undefined || (!m_log_tready && model.log_expected.size() != 0))
+        log_flow_start = -1;
+      else if (log_flow_start < 0 && model.log_expected.size() == 0)
+        log_flow_start = cycle;
 
       // results; after a memory test run they are undefined until a core reset
       if (outputs_undefined) begin
@@ -2726,6 +2763,10 @@ module mapping_engine_tb;
     window_cycles = 0;
     window_accepted = 0;
     max_outstanding = 0;
+    last_mapping_record_cycle = -1;
+    log_flow_start = -1;
+    drains_checked = 0;
+    smallest_record_gap = -1;
     cost_on = 1'b0;
     cost_pending_address.delete();
     for (int s = 0; s < SLICES; s++) begin
