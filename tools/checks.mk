@@ -2,3 +2,4 @@
 include tools/equivalence.mk
 include tools/gatesim.mk
 include tools/measure.mk
+include tools/bench.mk
