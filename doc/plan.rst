@@ -1644,8 +1644,9 @@ every pseudonym and outcome against the model. Its runs are these:
 - storm, the all-new-address insert storm, which also gives the activity for
   power, followed by the re-identification of every pseudonym,
 - tables, with re-identification at the edges of the allocated range and just
-  after allocation, repeated new addresses, a full stash, and a commit and a
-  core reset over it,
+  after allocation, repeated new addresses, a full stash, a commit and a core
+  reset over it, and three parks after a commit followed by lookups of every
+  address of the last full stash,
 - commit, with commits in mid-traffic and in mid-storm, rejected commits and
   a commit requested while another runs,
 - backpressure, with log and output back-pressure, forced same-slice pairs and
@@ -1659,6 +1660,25 @@ every pseudonym and outcome against the model. Its runs are these:
 - tap, with ``IDCODE``, ``BYPASS``, a memory test run through the test access
   port, a run requested with ``test_mode`` at 0, and TAP and core resets
   around runs.
+
+Every run also checks that a commit record follows the last mapping record of
+its epoch by at least 264 cycles while ``m_log_tready`` is high. *Mapping engine
+interface*, Commit, gives only the order of the two records, and the bound
+follows from the steps under Configuration and commit: a drain that holds for
+4 cycles after the log landing buffers are empty, the commit pulse a cycle
+after the swap, and active slices 259 cycles after the pulse.
+
+Sign-off's mutant check counts at a release only these runs. Each mutant that
+survived them in runs R31 and R37 and is not left to a proof of equivalence
+has a better test or a written reason why no port can show it, as listed in
+*Gate-level checks*, Mutant survivors. The slice's stash entry made valid
+without a park, caught before only by the slice's own testbench, is now caught
+by run tables at both products. Three survivors of the top remain. The forward
+table's read flag and slice 3's memory test done flag without their resets
+change no port value in any reachable state by the reasoning given there,
+which no tool has proved. The log arbiter's idle flag held at 1 can move only
+the cycle in which a drain ends. In the derivative's commit run, probed drain
+by drain, no drain waited for that flag.
 
 The slice has a testbench of its own with the runs smoke, latency, window,
 reident, stash, fill, commit, reset, bist, random, storm and hot. A stash can
