@@ -45,6 +45,9 @@ module mapping_engine_tb;
   localparam int MAX_MOVES = 8;
   localparam real INSERT_CYCLES_LIMIT = 8.0;
   localparam int LAST_EIGHTH = FILL_CAP - FILL_CAP / 8;
+  // a commit record follows the last mapping record by the 4-cycle drain hold, the pulse a cycle later and
+  // the 259 cycles to active
+  localparam int COMMIT_RECORD_GAP = 4 + 1 + 259;
 
   // ports
   logic         clk;
@@ -212,6 +215,10 @@ module mapping_engine_tb;
   int           commits_rejected;
   bit [23:0]    previous_epoch_pseudonyms [$];
   bit [31:0]    recent_by_slice [SLICES][$];
+  longint       last_mapping_record_cycle;
+  longint       log_flow_start;
+  int           drains_checked;
+  longint       smallest_record_gap;
 
   // ring shadow registers as the bench knows them
   bit [31:0]    shadow_value [128];
@@ -299,6 +306,9 @@ module mapping_engine_tb;
 
   task automatic finish_run();
     finished = 1'b1;
+    if (drains_checked > 0)
+      $display("commit drains: %0d commit records checked, the nearest %0d cycles after the last mapping record",
+               drains_checked, smallest_record_gap);
     $display("summary: %0d cycles, %0d descriptors accepted, %0d delivered, %0d log records, %0d commits, %0d rejected, %0d errors",
              cycle, accepted_total, delivered_total, records_total, commits_applied, commits_rejected, errors);
     if (errors == 0)
@@ -721,8 +731,27 @@ module mapping_engine_tb;
     end
   endtask
 
+  // With m_log_tready high whenever a record was due since the log was last empty, every record takes
+  // the same number of cycles from the log queue to m_log, so the gap at the port is the gap at the queue.
+  task automatic check_commit_drain();
+    longint gap;
+    if (log_flow_start < 0 || last_mapping_record_cycle <= log_flow_start)
+      return;
+    gap = cycle - last_mapping_record_cycle;
+    drains_checked++;
+    if (smallest_record_gap < 0 || gap < smallest_record_gap)
+      smallest_record_gap = gap;
+    if (gap < COMMIT_RECORD_GAP)
+      fail($sformatf("commit record %0d cycles after the last mapping record of its epoch, at least %0d expected",
+                     gap, COMMIT_RECORD_GAP));
+  endtask
+
   task automatic check_record(bit [63:0] data);
     records_total++;
+    if (data[63:62] == 2'b00)
+      last_mapping_record_cycle = cycle;
+    if (data[63:62] == 2'b01)
+      check_commit_drain();
     if (data[63:62] == 2'b01 && commit_pending && core_grace == 0)
       apply_commit("its commit record");
     if (data[63:62] == 2'b01 && forbid_commit)
@@ -807,6 +836,8 @@ module mapping_engine_tb;
 
   task automatic end_core_reset();
     expected.delete();
+    last_mapping_record_cycle = -1;
+    log_flow_start = -1;
     model.core_reset();
     outputs_undefined = 1'b0;
     desc_was_held = 1'b0;
@@ -849,6 +880,12 @@ module mapping_engine_tb;
       desc_held_user = m_desc_tuser;
       log_was_held = m_log_tvalid && !m_log_tready && rst_n;
       log_held_data = m_log_tdata;
+
+      // log path free of back-pressure since it was last empty
+      if (outputs_undefined || (!m_log_tready && model.log_expected.size() != 0))
+        log_flow_start = -1;
+      else if (log_flow_start < 0 && model.log_expected.size() == 0)
+        log_flow_start = cycle;
 
       // results; after a memory test run they are undefined until a core reset
       if (outputs_undefined) begin
@@ -1956,6 +1993,26 @@ module mapping_engine_tb;
       drain("lookups of moving entries");
       expect_counts("after lookups of moving entries", 1'b1);
     end
+
+    // A commit clears the stash but not the entries' contents, which still hold the parks of the last
+    // full stash. Three parks in a new epoch, then every address of the set looked up before the fourth,
+    // must give the new epoch's mappings and never an entry of the old stash.
+    ring_write(REG_EPOCH, {21'd0, epoch + 11'd6});
+    ring_commit();
+    wait_until_applied("commit before three parks");
+    other = new_address_in(1);
+    for (int b = 1; b <= WAYS + 3; b++)
+      send(stash_address(b), other);
+    send_directed("three parks");
+    wait_clk(600);
+    expect_counts("after three parks", 1'b1);
+    if (model.stash_count[0] != 3)
+      fail("bench fault: the first addresses of the stash set did not park three entries");
+    for (int b = 1; b <= WAYS + STASH_DEPTH; b++)
+      send(stash_address(b), other);
+    send_directed("stash set after three parks");
+    wait_clk(600);
+    expect_counts("after the stash set in a new epoch", 1'b1);
   endtask
 
   // commits in mid-traffic and mid-storm, rejected commits
@@ -2275,6 +2332,7 @@ module mapping_engine_tb;
   task automatic test_reset_core();
     bit [10:0] epoch;
     bit [31:0] source;
+    bit [31:0] recent [SLICES][$];
     bit had_commit;
     int applied;
     int waited;
@@ -2291,11 +2349,24 @@ module mapping_engine_tb;
       wait_clk($urandom_range(150, 400));
       // the offer stays up through the reset and from the first cycle after it
       core_reset_pulse(RESET_LENGTH);
+      recent = recent_by_slice;
       desc_ready_percent = 100;
       log_ready_percent = 100;
       wait_clk(400);
+
+      // The first descriptors after the commit, offered from its first open cycle, repeat the pairs that
+      // each slice looked up last before the reset, twice, so that the second lookups can be answered by
+      // the recent-mapping store. They are new addresses of the new epoch.
+      for (int s = 0; s < SLICES; s++)
+        for (int i = 0; i < 2; i++)
+          send(recent[s].size() > 0 ? recent[s][0] : new_address_in(s),
+               recent[s].size() > 1 ? recent[s][1] : new_address_in(s));
+      generator = GEN_DIRECTED;
+      offer_percent = 100;
       epoch = epoch + 1'b1;
       new_epoch_commit(epoch, "commit after a core reset");
+      while (directed_data.size() > 0 || offer_valid)
+        @(posedge clk);
       traffic(GEN_WORKLOAD, 500);
       drain("after a core reset in traffic");
       expect_status("after a core reset in traffic");
@@ -2630,6 +2701,19 @@ module mapping_engine_tb;
     request_bist();
     await_bist("again after a core reset");
 
+    // a core reset in the middle of a run ends it, and no status shows from the first read after the reset
+    request_bist();
+    wait_clk(1000);
+    core_reset_pulse(RESET_LENGTH);
+    wait_clk(40);
+    read_bist_status(done, failed);
+    if (done || failed != 0)
+      fail($sformatf("BIST status %b/%h right after a core reset in the middle of a run", done, failed));
+    wait_clk(4000);
+    read_bist_status(done, failed);
+    if (done || failed != 0)
+      fail($sformatf("BIST status %b/%h long after a core reset in the middle of a run", done, failed));
+
     // test_mode lowered while a core reset is held, then a commit
     fork
       core_reset_pulse(RESET_LENGTH);
@@ -2679,6 +2763,10 @@ module mapping_engine_tb;
     window_cycles = 0;
     window_accepted = 0;
     max_outstanding = 0;
+    last_mapping_record_cycle = -1;
+    log_flow_start = -1;
+    drains_checked = 0;
+    smallest_record_gap = -1;
     cost_on = 1'b0;
     cost_pending_address.delete();
     for (int s = 0; s < SLICES; s++) begin
