@@ -9,6 +9,7 @@ include model/model.mk
 include flow/revision_b.mk
 include tools/checks.mk
 include flow/handoff.mk
+include formal/formal.mk
 
 SIGNOFF ?= signoff
 CI_OUT := build/ci

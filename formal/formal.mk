@@ -1,0 +1,104 @@
+# miters of surviving mutants against their original modules, from a start of zeros with every input
+# free in every step; make proofs fails unless every one is proved, and make proofs-fails unless every
+# bad input ends with a counterexample on an output
+FORMAL_BUILD := build/formal
+FORMAL_MUTANTS := $(FORMAL_BUILD)/mutants
+FORMAL_BAD := $(FORMAL_BUILD)/bad
+FORMAL_RESULTS := $(FORMAL_BUILD)/proofs.txt
+FORMAL_LIMIT ?= 900
+FORMAL_PROOFS := recent-mutant tap-w6 tap-w4 bist-w6 bist-w4 forward-w6 forward-w4
+FORMAL_BAD_PROOFS := recent-bad tap-bad
+
+.PHONY: proofs proofs-fails $(addprefix proof-,$(FORMAL_PROOFS) $(FORMAL_BAD_PROOFS))
+
+# mutated copies
+$(FORMAL_MUTANTS)/slice_recent_mutant.sv: rtl/slice_recent.sv formal/mutate.tcl
+	@mkdir -p $(@D)
+	tclsh formal/mutate.tcl $< $@ slice_recent "replace <= replace + 2'd1;" "replace <= (replace + 2'd1) ^ 2'b10;"
+
+# the sign-off's netlist gives each iteration of the loop its own subtraction, and the one that it
+# mutates is compared with 4, so the copy changes that iteration alone
+$(FORMAL_MUTANTS)/tap_port_mutant.sv: rtl/tap_port.sv formal/mutate.tcl
+	@mkdir -p $(@D)
+	tclsh formal/mutate.tcl $< $@ tap_port "if (i == int'(data_length) - 1) begin" \
+	  "if (i == int'((i == 4) ? {data_length[5:1], ~data_length[0]} : data_length) - 1) begin"
+
+$(FORMAL_MUTANTS)/engine_bist_mutant.sv: rtl/engine_bist.sv formal/mutate.tcl
+	@mkdir -p $(@D)
+	tclsh formal/mutate.tcl $< $@ engine_bist "settle_count <= 4'd8;" "settle_count <= 4'd0;"
+
+$(FORMAL_MUTANTS)/slice_forward_table_mutant.sv: rtl/slice_forward_table.sv formal/mutate.tcl
+	@mkdir -p $(@D)
+	tclsh formal/mutate.tcl $< $@ slice_forward_table "if (!rst_n) begin" "if (!1'b1) begin"
+
+$(FORMAL_MUTANTS)/mapping_slice_mutant.sv: rtl/mapping_slice.sv formal/mutate.tcl
+	@mkdir -p $(@D)
+	tclsh formal/mutate.tcl $< $@ mapping_slice "slice_forward_table u_forward_table (" \
+	  "slice_forward_table_mutant u_forward_table ("
+
+# bad inputs: the other bit of the same sum, and the tap's edit in every iteration of the loop
+$(FORMAL_BAD)/slice_recent_mutant.sv: rtl/slice_recent.sv formal/mutate.tcl
+	@mkdir -p $(@D)
+	tclsh formal/mutate.tcl $< $@ slice_recent "replace <= replace + 2'd1;" "replace <= (replace + 2'd1) ^ 2'b01;"
+
+$(FORMAL_BAD)/tap_port_mutant.sv: rtl/tap_port.sv formal/mutate.tcl
+	@mkdir -p $(@D)
+	tclsh formal/mutate.tcl $< $@ tap_port "if (i == int'(data_length) - 1) begin" \
+	  "if (i == int'({data_length[5:1], ~data_length[0]}) - 1) begin"
+
+# $(call formal_run,SBY FILE,TASK): the task's status and the sby exit code, which must be PASS and 0
+# for a proof; a time-out (exit 124) or an undecided run has neither
+define formal_run
+@mkdir -p $(FORMAL_BUILD); start=$$(date +%s); \
+$(PINNED) timeout $(FORMAL_LIMIT) sby -f --prefix $(FORMAL_BUILD)/$(1) formal/$(1).sby $(2) \
+  > $(FORMAL_BUILD)/$(1)_$(2).log 2>&1; code=$$?; \
+status=$$(awk '{print $$1; exit}' $(FORMAL_BUILD)/$(1)_$(2)/status 2>/dev/null); \
+echo "$(1) $(2): $${status:-no status}, exit $$code, $$(( $$(date +%s) - start )) s" | tee -a $(FORMAL_RESULTS)
+endef
+
+define formal_prove
+$(call formal_run,$(1),$(2)); \
+if [ "$$code" != 0 ] || [ "$$status" != PASS ]; then \
+  echo "proof $(1) $(2): not proved; see $(FORMAL_BUILD)/$(1)_$(2).log"; exit 1; fi
+endef
+
+# a bad input passes only with a counterexample on one of the miter's output assertions
+define formal_refute
+$(call formal_run,$(1),$(2)); \
+if [ "$$code" != 2 ] || [ "$$status" != FAIL ]; then \
+  echo "FAIL: $(1) $(2) ended without a counterexample"; exit 1; fi; \
+grep -m1 -E '(failed assertion [a-z_]+\.|Assert failed in [a-z_]+: )output_' $(FORMAL_BUILD)/$(1)_$(2).log \
+  $(FORMAL_BUILD)/$(1)_$(2)/logfile.txt || { echo "FAIL: $(1) $(2) failed on no output"; exit 1; }
+endef
+
+proof-recent-mutant: $(FORMAL_MUTANTS)/slice_recent_mutant.sv
+	$(call formal_prove,recent,mutant)
+
+proof-tap-w6 proof-tap-w4: proof-tap-%: $(FORMAL_MUTANTS)/tap_port_mutant.sv
+	$(call formal_prove,tap,$*)
+
+proof-bist-w6 proof-bist-w4: proof-bist-%: $(FORMAL_MUTANTS)/engine_bist_mutant.sv
+	$(call formal_prove,bist,$*)
+
+proof-forward-w6 proof-forward-w4: proof-forward-%: $(FORMAL_MUTANTS)/slice_forward_table_mutant.sv \
+  $(FORMAL_MUTANTS)/mapping_slice_mutant.sv
+	$(call formal_prove,forward,$*)
+
+proof-recent-bad: $(FORMAL_BAD)/slice_recent_mutant.sv
+	$(call formal_refute,recent,bad)
+
+proof-tap-bad: $(FORMAL_BAD)/tap_port_mutant.sv
+	$(call formal_refute,tap,bad)
+
+# every proof runs, and the target fails at the end if any was not proved
+proofs:
+	@mkdir -p $(FORMAL_BUILD); rm -f $(FORMAL_RESULTS); failed=""; \
+	for proof in $(FORMAL_PROOFS); do $(MAKE) --no-print-directory proof-$$proof || failed="$$failed $$proof"; done; \
+	if [ -n "$$failed" ]; then echo "make proofs: not proved:$$failed"; exit 1; fi; \
+	echo "make proofs: every proof passed"
+
+proofs-fails:
+	@mkdir -p $(FORMAL_BUILD); failed=""; \
+	for proof in $(FORMAL_BAD_PROOFS); do $(MAKE) --no-print-directory proof-$$proof || failed="$$failed $$proof"; done; \
+	if [ -n "$$failed" ]; then echo "make proofs-fails: proved or undecided:$$failed"; exit 1; fi; \
+	echo "make proofs-fails: every bad input ended with a counterexample"

@@ -1,0 +1,20 @@
+// the kit's integrated clock gate by its Liberty function: a latch open while CLK is low holds
+// ENA or SE, and GCLK is CLK and the latch
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
