@@ -5,7 +5,7 @@ FORMAL_BUILD := build/formal
 FORMAL_MUTANTS := $(FORMAL_BUILD)/mutants
 FORMAL_BAD := $(FORMAL_BUILD)/bad
 FORMAL_RESULTS := $(FORMAL_BUILD)/proofs.txt
-FORMAL_LIMIT ?= 900
+FORMAL_LIMIT ?= 600
 FORMAL_PROOFS := recent-mutant tap-w6 tap-w4 bist-w6 bist-w4 forward-w6 forward-w4
 FORMAL_BAD_PROOFS := recent-bad tap-bad
 
