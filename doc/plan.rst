@@ -1671,3 +1671,15 @@ slice pipeline cycle by cycle (ways, window, stash, insert engine, moves,
 stale reads and reservations), the other the request, response, credit and
 log messages. They check one pseudonym per address, no lost entry, order and
 deadlock at the smallest size at which requests collide.
+
+Four mutants of the sign-off's mutant check survive the engine's own bench in
+both products. Three are proved equivalent to their original modules in every
+state reachable from reset (``make proofs``, *Gate-level checks*, Mutant
+proofs). Mutant 109 only reverses the order in which the recent-mapping store
+fills its entries. Mutant 11 (6 in the derivative) changes one comparison of
+the test access port's shift loop that matches no register length either way.
+Mutant 22, which lets the memory test done rise without the settling count,
+is equivalent while the host makes no request during a run, as the interface
+requires. Mutant 99, the forward table's read flag without its reset, changes
+the table's read data after a reset in the middle of a read. Whether any slice
+output then differs was not decided, so it remains a survivor for a bench test.
