@@ -10,6 +10,7 @@ include flow/revision_b.mk
 include tools/checks.mk
 include tests/fill_cap.mk
 include flow/handoff.mk
+include formal/formal.mk
 
 SIGNOFF ?= signoff
 CI_OUT := build/ci
