@@ -58,8 +58,9 @@ ci:
 # failed. Misses listed in signoff/pending leave the command's verdict open (exit 0).
 # Runs share the cores: the slice's whole run beside its drop runs and the gate-level checks, then
 # the top's whole run beside its drop runs (which read the slice's report), the measurements, the
-# hand-off views, the product's fill cap across seeds (tests/fill_cap.mk) and the mutant proofs
-# (formal/formal.mk). Each step's wall time goes to build/signoff/steps.txt.
+# hand-off views and the product's fill cap across seeds (tests/fill_cap.mk). The mutant proofs
+# (formal/formal.mk, make proofs) read the RTL alone and run on their own. Each step's wall time goes
+# to build/signoff/steps.txt.
 # SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv; SIGNOFF_RUN names the run in
 # the hand-off manifest.
 # make signoff-w4 does the same for the four-way derivative (PRODUCT=w4), without revision B: its
