@@ -35,8 +35,10 @@ How revision B is built
    that gives each revised function, written as named edits (``build/revision_b/eco/edits.txt``);
 3. the ECO stage (``flow/revision_b/eco.tcl``) on a copy of the base's routed top: the spare group is
    chosen by query, the edits are made, and no cell is added, removed, moved or resized;
-4. the changed nets routed in a scratch session with every other wire held as special wires
-   (``flow/revision_b/route.tcl``), on the lowest metal range that routes them cleanly, and their
+4. the changed nets routed in a scratch session with every other wire held as special wires and a
+   routing blockage around every wire of a net with a non-default rule, wider by the rule's spacing
+   less the layer's (``flow/revision_b/route.tcl``), on the lowest metal range that routes them
+   without a violation on a changed net, and their
    wiring spliced into the patched DEF (``scripts/def_splice.py``, which checks that nothing else
    differs from the base);
 5. the database, parasitics, netlist and reports as the base's finish stage writes them, and the GDS
@@ -47,10 +49,10 @@ The base's databases are never written: they are the start of the sign-off's fro
 Clock spacing of the changed nets
 ---------------------------------
 
-The scratch route holds every other net as special wires, so it keeps the changed nets at the LEF's
-spacing from clock wires and not at the spacing of the clock tree's non-default rules (``CTS_NDR_0``
-and ``CTS_NDR_1``: 0.036 um on M1 to M3, 0.048 um on M4 and M5, 0.064 um on M6 and M7). Sign-off
-holds these nets to the LEF's spacing only. ``make revision-b-clock-spacing`` runs
+The scratch route holds every other net as special wires, which the router keeps at the layer's
+spacing only, and not at the spacing of the clock tree's non-default rules (``CTS_NDR_0`` and
+``CTS_NDR_1``: 0.036 um on M1 to M3, 0.048 um on M4 and M5, 0.064 um on M6 and M7). Sign-off holds
+these nets to the LEF's spacing only. ``make revision-b-clock-spacing`` runs
 ``scripts/clock_spacing.tcl`` on revision B's final DEF. It measures every wire, patch and via
 enclosure of the nets in ``build/revision_b/eco/changed_nets.txt`` (the list that the ECO stage writes
 and the route and splice read) edge to edge against every clock wire on the same layer. A clock wire
@@ -60,8 +62,12 @@ has wires at the LEF's spacing from them too (three pairs of these nets in R31's
 of ``u_tap/_175_`` on M2 and M3 near (275.15, 75.8) um lie 0.018 um from ``clknet_3_1__f_tck``
 (``CTS_NDR_1``, 0.036 um). Run by hand on R31's base top DEF with the same list less the new net
 ``eco_revb_data_shift_29_d``, the check passes: there those nets keep 0.521 um on M2 and 0.322 um
-on M3 from ruled clock wires, so the close pairs come from the scratch route. Revision B must be
-routed again in metal before the check passes. ``make revision-b-clock-spacing-fails`` moves one M2
+on M3 from ruled clock wires, so the close pairs came from the scratch route. The route therefore
+puts a blockage around every wire of a ruled net, wider by the rule's spacing less the layer's, so
+that the changed nets keep the rule's spacing from it, and counts only the violations that name a
+changed net (the blockages also touch held wires of other nets, which are not routed there). Routed
+again so on R31's base (run R44), the changed nets take M2 and M3 without a violation, and the check
+passes, with 0.054 um on M2 and 0.044 um on M3 to the nearest ruled clock wire. ``make revision-b-clock-spacing-fails`` moves one M2
 segment of a changed net beside a clock wire that carries the rule, at the LEF's spacing, and the
 check must name that pair.
 

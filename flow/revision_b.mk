@@ -117,9 +117,11 @@ $(REVB_BUILD)/final.odb $(REVB_BUILD)/final.def $(REVB_BUILD)/final.v $(REVB_BUI
 	  $(top_corners_env) FLOW_CORNERS='$(TOP_FINAL_CORNERS)' FLOW_DB=$(REVB_ECO)/spliced.odb \
 	  RESULTS_DIR=$(REVB_BUILD) REPORTS_DIR=$(REVB_BUILD)/reports)
 
-# GDS with Release 1.1's slices, which the change does not touch
-$(REVB_BUILD)/final.gds: SRAM_LEFS += $(SLICE_LEF)
-$(REVB_BUILD)/final.gds: CELL_GDS += $(SLICE_GDS)
+# GDS with Release 1.1's slices, which the change does not touch; the two additions are private, since
+# a base built as this target's prerequisite (an empty build folder) would otherwise merge the
+# slice's GDS into the base's top as well and fail the base check
+$(REVB_BUILD)/final.gds: private SRAM_LEFS += $(SLICE_LEF)
+$(REVB_BUILD)/final.gds: private CELL_GDS += $(SLICE_GDS)
 $(REVB_BUILD)/final.gds: $(REVB_BUILD)/final.def $(SLICE_GDS)
 	$(call stream,$<,$@,mapping_engine,$(REVB_BUILD)/logs/stream.log)
 
