@@ -6,8 +6,8 @@ FORMAL_MUTANTS := $(FORMAL_BUILD)/mutants
 FORMAL_BAD := $(FORMAL_BUILD)/bad
 FORMAL_RESULTS := $(FORMAL_BUILD)/proofs.txt
 FORMAL_LIMIT ?= 600
-FORMAL_PROOFS := recent-mutant tap-w6 tap-w4 bist-w6 bist-w4 forward-w6 forward-w4
-FORMAL_BAD_PROOFS := recent-bad tap-bad
+FORMAL_PROOFS := recent-mutant tap-w6 tap-w4 bist-w6 bist-w4 forward-w6 forward-w4 done-w4
+FORMAL_BAD_PROOFS := recent-bad tap-bad done-bad
 
 .PHONY: proofs proofs-fails $(addprefix proof-,$(FORMAL_PROOFS) $(FORMAL_BAD_PROOFS))
 
@@ -36,6 +36,21 @@ $(FORMAL_MUTANTS)/mapping_slice_mutant.sv: rtl/mapping_slice.sv formal/mutate.tc
 	tclsh formal/mutate.tcl $< $@ mapping_slice "slice_forward_table u_forward_table (" \
 	  "slice_forward_table_mutant u_forward_table ("
 
+# slice 3's done without its reset, in the derivative's engine; the reset branch gives done what the
+# other branches would
+$(FORMAL_MUTANTS)/done/march_bist_mutant.sv: rtl/march_bist.sv formal/mutate.tcl formal/formal.mk
+	@mkdir -p $(@D)
+	tclsh formal/mutate.tcl $< $@ march_bist "      done <= 1'b0;\n      fail <= '0;\n    end else if" \
+	  "      done <= (start && !active && enable) ? 1'b0 : (check_last ? 1'b1 : done);\n      fail <= '0;\n    end else if"
+
+$(FORMAL_MUTANTS)/done/mapping_slice_mutant.sv $(FORMAL_BAD)/done/mapping_slice_mutant.sv: rtl/mapping_slice.sv formal/mutate.tcl
+	@mkdir -p $(@D)
+	tclsh formal/mutate.tcl $< $@ mapping_slice "  march_bist #(" "  march_bist_mutant #("
+
+$(FORMAL_MUTANTS)/done/mapping_engine_mutant.sv $(FORMAL_BAD)/done/mapping_engine_mutant.sv: rtl/mapping_engine.sv formal/mutate.tcl
+	@mkdir -p $(@D)
+	tclsh formal/mutate.tcl $< $@ mapping_engine "  mapping_slice u_slice3 (" "  mapping_slice_mutant u_slice3 ("
+
 # bad inputs: the other bit of the same sum, and the tap's edit in every iteration of the loop
 $(FORMAL_BAD)/slice_recent_mutant.sv: rtl/slice_recent.sv formal/mutate.tcl
 	@mkdir -p $(@D)
@@ -45,6 +60,12 @@ $(FORMAL_BAD)/tap_port_mutant.sv: rtl/tap_port.sv formal/mutate.tcl
 	@mkdir -p $(@D)
 	tclsh formal/mutate.tcl $< $@ tap_port "if (i == int'(data_length) - 1) begin" \
 	  "if (i == int'({data_length[5:1], ~data_length[0]}) - 1) begin"
+
+# slice 3's fail flags set instead of cleared by a reset
+$(FORMAL_BAD)/done/march_bist_mutant.sv: rtl/march_bist.sv formal/mutate.tcl formal/formal.mk
+	@mkdir -p $(@D)
+	tclsh formal/mutate.tcl $< $@ march_bist "      done <= 1'b0;\n      fail <= '0;\n    end else if" \
+	  "      done <= 1'b0;\n      fail <= '1;\n    end else if"
 
 # $(call formal_run,SBY FILE,TASK): the task's status and the sby exit code, which must be PASS and 0
 # for a proof; a time-out (exit 124) or an undecided run has neither
@@ -60,6 +81,23 @@ define formal_prove
 $(call formal_run,$(1),$(2)); \
 if [ "$$code" != 0 ] || [ "$$status" != PASS ]; then \
   echo "proof $(1) $(2): not proved; see $(FORMAL_BUILD)/$(1)_$(2).log"; exit 1; fi
+endef
+
+# $(call formal_interpolate,SBY FILE,TASK): the task's one step of bounded model checking writes the
+# miter's model, which ABC then proves with signal correspondence and interpolation; a proof needs that
+# step to pass and ABC to print that the property is proved
+define formal_interpolate
+$(call formal_run,$(1),$(2)); \
+if [ "$$code" != 0 ] || [ "$$status" != PASS ]; then \
+  echo "proof $(1) $(2): the model step did not pass; see $(FORMAL_BUILD)/$(1)_$(2).log"; exit 1; fi; \
+start=$$(date +%s); \
+TMPDIR=/tmp $(PINNED) timeout $(FORMAL_LIMIT) yosys-abc -c "read_aiger $(FORMAL_BUILD)/$(1)_$(2)/model/design_aiger.aig; \
+  fold; strash; print_stats; scorr; print_stats; int -v" > $(FORMAL_BUILD)/$(1)_$(2)_interpolation.log 2>&1; code=$$?; \
+if [ "$$code" = 0 ] && grep -q '^Property proved' $(FORMAL_BUILD)/$(1)_$(2)_interpolation.log; then status=PASS; \
+else status=UNDECIDED; fi; \
+echo "$(1) $(2) interpolation: $$status, exit $$code, $$(( $$(date +%s) - start )) s" | tee -a $(FORMAL_RESULTS); \
+if [ "$$status" != PASS ]; then \
+  echo "proof $(1) $(2): not proved; see $(FORMAL_BUILD)/$(1)_$(2)_interpolation.log"; exit 1; fi
 endef
 
 # a bad input passes only with a counterexample on one of the miter's output assertions
@@ -83,6 +121,12 @@ proof-bist-w6 proof-bist-w4: proof-bist-%: $(FORMAL_MUTANTS)/engine_bist_mutant.
 proof-forward-w6 proof-forward-w4: proof-forward-%: $(FORMAL_MUTANTS)/slice_forward_table_mutant.sv \
   $(FORMAL_MUTANTS)/mapping_slice_mutant.sv
 	$(call formal_prove,forward,$*)
+
+proof-done-w4: $(addprefix $(FORMAL_MUTANTS)/done/,march_bist_mutant.sv mapping_slice_mutant.sv mapping_engine_mutant.sv)
+	$(call formal_interpolate,done,w4)
+
+proof-done-bad: $(addprefix $(FORMAL_BAD)/done/,march_bist_mutant.sv mapping_slice_mutant.sv mapping_engine_mutant.sv)
+	$(call formal_refute,done,bad)
 
 proof-recent-bad: $(FORMAL_BAD)/slice_recent_mutant.sv
 	$(call formal_refute,recent,bad)

@@ -16,8 +16,12 @@ proc count {text pattern} {
   return $found
 }
 
-# the mutated line and the module name must each occur exactly once
+# the mutated line and the module name must each occur exactly once; a header with parameters
+# names its module before " #("
 set header "module $module\n"
+if {[count $text $header] == 0} {
+  set header "module $module #("
+}
 foreach pattern [list $original $header] {
   set found [count $text $pattern]
   if {$found != 1} {
@@ -27,7 +31,7 @@ foreach pattern [list $original $header] {
 }
 
 set text [string map [list $original $mutated] $text]
-set text [string map [list $header "module ${module}_mutant\n"] $text]
+set text [string map [list $header [string map [list "module $module" "module ${module}_mutant"] $header]] $text]
 
 set channel [open $output w]
 puts -nonewline $channel $text
