@@ -1759,9 +1759,10 @@ has a better test or a written reason why no port can show it, as listed in
 *Gate-level checks*, Mutant survivors. The slice's stash entry made valid
 without a park, caught before only by the slice's own testbench, is now caught
 by run tables at both products. Three survivors of the top remain. The forward
-table's read flag and slice 3's memory test done flag without their resets
-change no port value in any reachable state by the reasoning given there,
-which no tool has proved. The log arbiter's idle flag held at 1 can move only
+table's read flag without its reset changes no port value in any reachable
+state by the reasoning given there, which no tool has proved. Slice 3's memory
+test done flag without its reset is proved equivalent at the derivative's
+engine (``make proofs``). The log arbiter's idle flag held at 1 can move only
 the cycle in which a drain ends. In the derivative's commit run, probed drain
 by drain, no drain waited for that flag.
 
@@ -1778,13 +1779,16 @@ log messages. They check one pseudonym per address, no lost entry, order and
 deadlock at the smallest size at which requests collide.
 
 Four mutants of the sign-off's mutant check survive the engine's own bench in
-both products. Three are proved equivalent to their original modules in every
+both products, and a fifth in the derivative only. Four are proved equivalent to their original modules in every
 state reachable from reset (``make proofs``, *Gate-level checks*, Mutant
 proofs). Mutant 109 only reverses the order in which the recent-mapping store
 fills its entries. Mutant 11 (6 in the derivative) changes one comparison of
 the test access port's shift loop that matches no register length either way.
 Mutant 22, which lets the memory test done rise without the settling count,
 is equivalent while the host makes no request during a run, as the interface
-requires. Mutant 99, the forward table's read flag without its reset, changes
+requires. Mutant 17, slice 3's memory test done flag without its reset, is
+equivalent at the derivative's engine with no assumption, on the part that
+holds the path from the flag to the test access port. Mutant 99, the forward
+table's read flag without its reset, changes
 the table's read data after a reset in the middle of a read. Whether any slice
 output then differs was not decided, so it remains a survivor for a bench test.
