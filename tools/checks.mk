@@ -3,3 +3,4 @@ include tools/equivalence.mk
 include tools/gatesim.mk
 include tools/measure.mk
 include tools/bench.mk
+include tools/trace.mk
