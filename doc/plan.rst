@@ -1789,6 +1789,11 @@ is equivalent while the host makes no request during a run, as the interface
 requires. Mutant 17, slice 3's memory test done flag without its reset, is
 equivalent at the derivative's engine with no assumption, on the part that
 holds the path from the flag to the test access port. Mutant 99, the forward
-table's read flag without its reset, changes
-the table's read data after a reset in the middle of a read. Whether any slice
-output then differs was not decided, so it remains a survivor for a bench test.
+table's read flag without its reset, changes the table's read data after a
+reset in the middle of a read. A directed trace at the slice's ports shows a
+different response at both products (``make forward-trace``). A commit pulsed
+while a lookup waits in the request queue lets that lookup read its ways in
+the first cycle of the sweep, and it then compares stale read data. The
+commit steps above exclude that input at the engine, since the core pulses
+``cfg_commit`` only after every slice has been idle for 4 cycles. Equivalence
+under that rule was not proved, so mutant 99 remains a survivor.
