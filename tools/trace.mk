@@ -16,7 +16,9 @@ $(TRACE_BUILD)/same/mapping_slice_mutant.sv: build/formal/mutants/mapping_slice_
 	@mkdir -p $(@D)
 	cp $< $@
 
-# $(call forward_trace,SIZING,MUTANT FOLDER,LOG): the trace's result line, DIFFERENT or EQUAL
+# $(call forward_trace,SIZING,MUTANT FOLDER,LOG): the trace's result line, DIFFERENT or EQUAL. Poppy's
+# exit code is not used: the original's own assertion in slice_pseudonym fails in this trace, and a
+# run that stops early has no result line.
 define forward_trace
 @mkdir -p $(TRACE_BUILD); \
 $(PINNED) $(POPPY) sim -nospecify --threads 1 --seed 1 rtl/sizing/mapping_sizing_$(1).sv $(TRACE_RTL) \
