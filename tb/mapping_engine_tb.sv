@@ -1847,6 +1847,22 @@ module mapping_engine_tb;
     return STASH_KEY ^ {4{8'(b)}};
   endfunction
 
+  // an address of slice 0 that shares row 0 of ways 0 and 1 with the stash set and has room in every other way
+  function automatic bit [31:0] rotation_address();
+    bit [31:0] address;
+    bit good;
+    for (int v = 1; v < (1 << 24); v++) begin
+      address = STASH_KEY ^ 32'(v);
+      good = !periodic(address) && model.slice_of(address) == 0;
+      for (int w = 0; w < WAYS && good; w++)
+        good = (hash_row(address, STASH_KEY, w) == 0) == (w < 2);
+      if (good)
+        return address;
+    end
+    fail("bench fault: no address found for the rotating victim");
+    return address;
+  endfunction
+
   task automatic fill_stash(bit [31:0] helper, output bit [23:0] given [$]);
     given.delete();
     for (int b = 1; b <= WAYS + STASH_DEPTH + 2; b++)
@@ -2013,6 +2029,24 @@ module mapping_engine_tb;
     send_directed("stash set after three parks");
     wait_clk(600);
     expect_counts("after the stash set in a new epoch", 1'b1);
+
+    // Row 0 of every way full, with way 1 held by the one entry that has room elsewhere, then one more
+    // entry of the stash set. The rotating victim pointer reaches way 1 within WAYS evictions from any
+    // start, so the insert ends without a park. A victim that stays in one way parks it after 8 moves.
+    ring_write(REG_EPOCH, {21'd0, epoch + 11'd7});
+    ring_commit();
+    wait_until_applied("commit before the rotating victim");
+    address = rotation_address();
+    other = new_address_in(1);
+    send(stash_address(1), other);
+    send(address, other);
+    for (int b = 2; b <= WAYS; b++)
+      send(stash_address(b), other);
+    send_directed("rotating victim");
+    wait_clk(600);
+    if (model.stash_count[0] != 0)
+      fail("bench fault: the model parked an entry of the rotating victim set");
+    expect_counts("after the rotating victim", 1'b1);
   endtask
 
   // commits in mid-traffic and mid-storm, rejected commits
