@@ -24,9 +24,9 @@ define bench_fails
 	@grep -m 1 '$(4)' $(BENCH_BAD)/$(1).log
 endef
 
-.PHONY: bench-fails bench-commit-record-fails bench-stash-fails bench-bist-reset-fails
+.PHONY: bench-fails bench-commit-record-fails bench-stash-fails bench-bist-reset-fails bench-victim-fails
 
-bench-fails: bench-commit-record-fails bench-stash-fails bench-bist-reset-fails
+bench-fails: bench-commit-record-fails bench-stash-fails bench-bist-reset-fails bench-victim-fails
 
 # a second commit record written as the sweep starts, long before the slices are active
 bench-commit-record-fails: $(GATESIM_CELL_MODELS)
@@ -46,3 +46,9 @@ bench-bist-reset-fails: $(GATESIM_CELL_MODELS)
 	  0$(comma)/fail <= .0;/{/fail <= .0;/d},\
 	  BIST status 0/[0-9a-f]* right after a core reset in the middle of a run,\
 	  +test=bist_fault +fault_macro=u_reorder_buffer.u_source.u_macro)
+
+# the insert engine's victim pointer held at its reset value
+bench-victim-fails: $(GATESIM_CELL_MODELS)
+	$(call bench_fails,victim,slice_insert.sv,\
+	  s/: victim_pointer + 1'"'"'b1;/: victim_pointer + 1'"'"'b0;/,\
+	  after the rotating victim: SLICE_COUNT_0 reads [0-9a-f]*$(comma) expected [0-9]* live and *0 stash entries,+test=tables)
