@@ -1730,8 +1730,9 @@ every pseudonym and outcome against the model. Its runs are these:
   power, followed by the re-identification of every pseudonym,
 - tables, with re-identification at the edges of the allocated range and just
   after allocation, repeated new addresses, a full stash, a commit and a core
-  reset over it, and three parks after a commit followed by lookups of every
-  address of the last full stash,
+  reset over it, three parks after a commit followed by lookups of every
+  address of the last full stash, and a full bucket that the rotating victim
+  pointer empties without a park,
 - commit, with commits in mid-traffic and in mid-storm, rejected commits and
   a commit requested while another runs,
 - backpressure, with log and output back-pressure, forced same-slice pairs and
@@ -1758,12 +1759,15 @@ survived them in runs R31 and R37 and is not left to a proof of equivalence
 has a better test or a written reason why no port can show it, as listed in
 *Gate-level checks*, Mutant survivors. The slice's stash entry made valid
 without a park, caught before only by the slice's own testbench, is now caught
-by run tables at both products. Three survivors of the top remain. The forward
-table's read flag and slice 3's memory test done flag without their resets
-change no port value in any reachable state by the reasoning given there,
-which no tool has proved. The log arbiter's idle flag held at 1 can move only
-the cycle in which a drain ends. In the derivative's commit run, probed drain
-by drain, no drain waited for that flag.
+by run tables at both products. So is the insert engine's victim pointer that
+never advances, which survived the derivative's bench at its fill cap of 12/16
+(run R41), because there the fill parks too few entries to fill a stash.
+Three survivors of the top remain. The forward table's read flag and slice 3's
+memory test done flag without their resets change no port value in any
+reachable state by the reasoning given there, which no tool has proved. The
+log arbiter's idle flag held at 1 can move only the cycle in which a drain
+ends. In the derivative's commit run, probed drain by drain, no drain waited
+for that flag.
 
 The slice has a testbench of its own with the runs smoke, latency, window,
 reident, stash, fill, commit, reset, bist, random, storm and hot. A stash can
