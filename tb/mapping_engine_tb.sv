@@ -2032,7 +2032,7 @@ module mapping_engine_tb;
 
     // Row 0 of every way full, with way 1 held by the one entry that has room elsewhere, then one more
     // entry of the stash set. The rotating victim pointer reaches way 1 within WAYS evictions from any
-    // start, so the insert ends without a park. A victim that stays in one way parks it after 8 moves.
+    // start, so the insert ends without a park. A pointer that never leaves way 0 parks it after 8 moves.
     ring_write(REG_EPOCH, {21'd0, epoch + 11'd7});
     ring_commit();
     wait_until_applied("commit before the rotating victim");
