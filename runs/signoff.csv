@@ -40,25 +40,25 @@ mapping_engine_revb,synth_cells,21212
 mapping_engine_revb,timed_endpoints,52360
 mapping_engine_revb,wire_length_um,506687
 mapping_engine_w4,bench_desc_per_cycle,1
-mapping_engine_w4,bench_fill_moves_per_insert,0.649
-mapping_engine_w4,bench_fill_sram_cycles_per_insert,3.111
+mapping_engine_w4,bench_fill_moves_per_insert,0.328
+mapping_engine_w4,bench_fill_sram_cycles_per_insert,2.435
 mapping_engine_w4,bench_hit_latency_cycles,15
 mapping_engine_w4,bench_hot_desc_per_cycle,1
 mapping_engine_w4,bench_hot_pair_desc_per_cycle,1
-mapping_engine_w4,bench_storm_desc_per_cycle,0.3049
-mapping_engine_w4,cell_area_um2,4857.75
+mapping_engine_w4,bench_storm_desc_per_cycle,0.3181
+mapping_engine_w4,cell_area_um2,4893.46
 mapping_engine_w4,core_area_um2,38681.7
 mapping_engine_w4,die_area_um2,132959
-mapping_engine_w4,excepted_endpoints,2453
+mapping_engine_w4,excepted_endpoints,2421
 mapping_engine_w4,exceptions,22
-mapping_engine_w4,hold_slack_ns,0.010607
+mapping_engine_w4,hold_slack_ns,0.009096
 mapping_engine_w4,max_delays_ns,6.176
 mapping_engine_w4,period_ns,1.176
-mapping_engine_w4,power_mw,191.055
-mapping_engine_w4,setup_slack_ns,0.172551
-mapping_engine_w4,synth_cells,20429
-mapping_engine_w4,timed_endpoints,49976
-mapping_engine_w4,wire_length_um,424867
+mapping_engine_w4,power_mw,190.756
+mapping_engine_w4,setup_slack_ns,0.144624
+mapping_engine_w4,synth_cells,22263
+mapping_engine_w4,timed_endpoints,49958
+mapping_engine_w4,wire_length_um,423523
 mapping_slice,bench_desc_per_cycle,1
 mapping_slice,bench_fill_moves_per_insert,0.427
 mapping_slice,bench_fill_sram_cycles_per_insert,2.635
@@ -79,21 +79,21 @@ mapping_slice,synth_cells,24317
 mapping_slice,timed_endpoints,48332
 mapping_slice,wire_length_um,305806
 mapping_slice_w4,bench_desc_per_cycle,1
-mapping_slice_w4,bench_fill_moves_per_insert,0.649
-mapping_slice_w4,bench_fill_sram_cycles_per_insert,3.111
+mapping_slice_w4,bench_fill_moves_per_insert,0.328
+mapping_slice_w4,bench_fill_sram_cycles_per_insert,2.435
 mapping_slice_w4,bench_hit_latency_cycles,15
 mapping_slice_w4,bench_hot_desc_per_cycle,1
 mapping_slice_w4,bench_hot_pair_desc_per_cycle,1
-mapping_slice_w4,bench_storm_desc_per_cycle,0.3049
-mapping_slice_w4,cell_area_um2,5086.32
+mapping_slice_w4,bench_storm_desc_per_cycle,0.3181
+mapping_slice_w4,cell_area_um2,5030.71
 mapping_slice_w4,core_area_um2,19128.8
 mapping_slice_w4,die_area_um2,19739.4
 mapping_slice_w4,excepted_endpoints,0
 mapping_slice_w4,exceptions,5
-mapping_slice_w4,hold_slack_ns,0.012956
+mapping_slice_w4,hold_slack_ns,0.008362
 mapping_slice_w4,period_ns,1.176
-mapping_slice_w4,power_mw,39.4982
-mapping_slice_w4,setup_slack_ns,0.054385
-mapping_slice_w4,synth_cells,22946
+mapping_slice_w4,power_mw,39.4199
+mapping_slice_w4,setup_slack_ns,0.049119
+mapping_slice_w4,synth_cells,22938
 mapping_slice_w4,timed_endpoints,45956
-mapping_slice_w4,wire_length_um,255057
+mapping_slice_w4,wire_length_um,247052
