@@ -1,0 +1,204 @@
+R40 to R44: test closure, Release 1.4
+=====================================
+
+Release 1.4 changes the tests of both products: the answers to the mutant
+survivors, a gate-level capture of every clock domain against the RTL, the
+scan protocol monitor's judgement of ``scan_en`` in every cycle, the fill cap
+across seeds and a check of revision B's changed wires beside clock wires.
+R40 is the set of these checks on the released builds (R31 for the six-way
+engine and revision B, R37 for the derivative). Two of them found misses in
+released layouts: the derivative's fill cap and revision B's spacing to one
+clock net. The derivative was laid out again at its new cap and judged by a
+clean run (R41) and release runs (R42, R43); revision B was routed again under
+the clock rule (R44).
+
+Mutant survivors (R40)
+----------------------
+
+The design's own benches left these survivors in runs R31 and R37. The slice's
+design bench is the engine's, with ``u_slice0`` as the slice under test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Mutant
+     - Change
+     - Answer
+   * - slice 20
+     - stash entry valid set without a park
+     - Killed by run tables at both products: three parks in a new epoch after
+       a full stash, then every address of the stash set looked up.
+   * - top 11 (six-way), 6 (derivative)
+     - test port shift loop, one comparison of ``data_length - 1``
+     - Proved equivalent (``make proofs``, PDR, 27 s and 17 s).
+   * - top 22
+     - top memory test controller's settle count loads 0
+     - Proved equivalent under *Mapping engine interface*, Test access port:
+       "The host makes no request during a run" (PDR, 2 s a product).
+   * - top 109
+     - recent-mapping store fills its entries in another order
+     - Proved equivalent (k-induction, 3 s).
+   * - top 28
+     - log arbiter's idle flag held at 1
+     - Bounded by an assertion in every run: a commit record follows the last
+       mapping record of its epoch by at least 264 cycles. The order alone is
+       given by *Mapping engine interface*, Commit. Not caught: nearest gaps 271
+       (six-way) and 273 cycles (derivative), with and without the mutant.
+   * - top 99
+     - forward table's read flag without its reset
+     - A core reset in the middle of a read with lookups in the first cycle
+       after it (run reset_core) does not catch it. The slice miter was
+       undecided after 600 s.
+   * - top 17 (derivative)
+     - slice 3's memory test done flag without its reset
+     - A core reset in the middle of a memory test run with status reads
+       after it (run bist_fault) does not catch it.
+
+Mutant runs of the design's benches on the new bench (sign-off's mutant check
+alone, four cores, outside a whole run): both slices 100% of all and 100% of
+control; six-way top 27 of 30 and 18 of 20, survivors 11, 22, 28, 99 and 109;
+derivative top 26 of 30 and 18 of 20, survivors 6, 17, 22, 28, 99 and 109. The
+top's counts equal R31's and R37's. ``make bench-fails`` runs the bench on
+three patched copies of the RTL (the stash park, the memory test reset and the
+commit record's timing) and each fails as it must.
+
+Capture against the RTL (R40)
+-----------------------------
+
+``make gatesim`` now loads 16 states a domain through the chains, pulses one
+capture edge of one domain, unloads, and compares every scan register with
+the RTL into which the loaded state was deposited by the names of the chain
+order view (*Gate-level checks*, Capture against the RTL). On R31's final
+netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Domain
+     - Bits compared
+     - Wrong
+   * - six-way slice
+     - ``clk``
+     - 119,216
+     - 0
+   * - six-way engine
+     - ``clk``, ``ring_clk``, ``tck``
+     - 601,504 each
+     - 0
+   * - derivative slice (R37)
+     - ``clk``
+     - 115,280
+     - 0
+   * - derivative engine (R37)
+     - ``clk``, ``ring_clk``, ``tck``
+     - 581,408 each
+     - 0
+
+The bad inputs fail: a reversed chain in the view (2,846 wrong bits), two
+names exchanged (12 wrong bits), a capture on another domain (56,093, 1,759
+and 57,041 wrong bits), ``scan_en`` held at 1 through a capture cycle and at 0
+through shift cycles (``runs/excerpts/capture_w6_r40.txt``).
+
+Fill cap across seeds (R40)
+---------------------------
+
+``make fill-cap`` at 2953d9f ran the workload on sign-off's stream and on
+``+seed=1`` to ``10`` for each product at several caps
+(``runs/excerpts/fill_cap_r40.txt``; the minimum, mean and maximum are in
+*Mapping engine specification*, Fill cap). The derivative's cap of 13/16
+missed on seeds 2 and 6 (0.9991 and 0.9957 descriptor a cycle), and every
+stream passed at 12/16. The six-way engine's cap of 14/16 missed on seed 3
+by one cycle (18,464 descriptors in 18,465 cycles, 68 cycles before the first
+slice reached its cap), and every stream passed at 13/16. The cost stayed
+under 5 SRAM cycles an insert at every cap. The derivative's cap moved to
+12/16. The six-way engine's stays 14/16 and stands in the pending list
+(``fill_cap_w6``), since moving it changes the six-way netlist and the base of
+revision B.
+
+Revision B beside clock wires (R40, R44)
+----------------------------------------
+
+``make revision-b-clock-spacing`` measures every wire, patch and via enclosure
+of revision B's six changed nets against every clock wire within 5 um on the
+same layer, held to the spacing of the clock net's non-default rule (CTS_NDR_0
+and CTS_NDR_1: 0.036 um on M1 to M3). On R31's revision B it found 12 pairs
+of ``u_tap/_175_`` on M2 and M3 at 0.018 um from ``clknet_3_1__f_tck``. The
+scratch route held the changed nets to the layer's spacing only, since every
+other net is a special wire there.
+
+The scratch route now puts a routing blockage around every wire of a net
+with a non-default rule, wider by the rule's spacing less the layer's, and
+counts only violations on the changed nets (the blockages touch held wires of
+other nets, 47,973 such markers that nothing routes). On R31's base the
+changed nets routed on M2 and M3 with no violation, and the check found no
+pair closer than a clock net's rule: smallest 0.054 um on M2 and 0.044 um on
+M3 to ruled clock nets. Leaf clock nets carry no rule in the base's clock
+tree, and the changed nets keep the layer's 0.018 um from them, as the base's
+own nets do.
+
+The derivative at 12/16 (R41)
+-----------------------------
+
+``FILL_CAP_SIXTEENTHS`` became 12 in the derivative's sizing file, which
+changes a constant of the slice's fill check and so both levels' netlists. A
+first build of both levels and the sign-off command's slack and electrical
+checks on it (before the clean run) gave slice setup +0.049 ns and hold
++0.008 ns, top +0.145 ns and +0.009 ns. R41 was then one ``make signoff-w4
+SIGNOFF_RECORD=--record SIGNOFF_RUN=R41 THREADS=8 CORES=0-7`` from a clean
+checkout of 289a3a9 with an empty build folder, unattended, 88 min 13 s, exit
+0 (``runs/excerpts/measure_w4_r41.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R37 (13/16)
+     - R41 (12/16)
+   * - slice setup, hold (ns)
+     - +0.054, +0.013
+     - +0.049, +0.008
+   * - top setup, hold (ns)
+     - +0.173, +0.011
+     - +0.145, +0.009
+   * - flat setup, hold (ps)
+     - +108.0, +10.9
+     - +83.9, +9.4
+   * - clock-path slew, slow (ps)
+     - 70.3
+     - 81.5
+   * - insertion, skew, slow (ps)
+     - 483.3, 70.7
+     - 481.8, 55.9
+   * - SLVT share
+     - 3.10%
+     - 2.78%
+   * - drop budget, VDD and VSS
+     - 2.10%, 2.15%
+     - 2.10%, 2.20%
+   * - slice synthesis cells
+     - 22,946
+     - 22,938
+   * - insert cost, moves and SRAM cycles
+     - 0.649, 3.111
+     - 0.328, 2.435
+   * - top mutants, all and control
+     - 26 of 30, 18 of 20
+     - 26 of 30, 18 of 20
+   * - slice mutants, all and control
+     - 100%, 100%
+     - 100%, 95% (97 survived)
+
+The outlines, the die areas (19,739 and 132,959 um2) and the channels are
+R37's. The ECO stage cut the same supply strap ends and left 0 router
+markers. The gate-level step (173 s, against 93 s in R37) now holds the
+capture of every domain: 115,280 bits at the slice and 581,408 a domain at the
+engine, 0 wrong. The fill cap step judged the derivative at 12/16 on eleven
+streams (435 s). The slice's mutant 97, the victim pointer that never
+advances, survived: at 12/16 the fill parks 2 to 10 entries a slice with the
+mutant, which never fills a stash, and no workload seed fails on it. A step of
+run tables now fills row 0 of every way but one and inserts once more, which
+a rotating pointer places without a park and the mutant parks
+(``SLICE_COUNT_0`` reads one stash entry). R41 ran the bench of 289a3a9,
+without that step.
