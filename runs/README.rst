@@ -441,3 +441,23 @@ marks a figure that the stage does not give.
      - 0 beyond stock rules
      - as R36
      - `r33_derivative_w4.rst`
+   * - R40
+     - both
+     - the checks of Release 1.4 on the released builds of R31 and R37: the bench's answers to the mutant survivors, ``make proofs``, the capture of every domain against the RTL (0 wrong bits), the fill cap on eleven streams (the derivative misses at 13/16, the six-way at 14/16 on one stream), revision B's clock spacing (12 pairs too close)
+     - as R31 and R37
+     - 0
+     - as R31 and R37
+     - \-
+     - as R31 and R37
+     - as R31 and R37
+     - `r40_test_closure.rst`
+   * - R41
+     - both
+     - make signoff-w4 from a clean checkout of 289a3a9, the derivative at its fill cap of 12/16, recorded: slice SIGNOFF PASS (27 checks), top SIGNOFF PASS (28 checks), every own check and the hand-off pass; 88 min
+     - slice +0.049, top +0.145
+     - 0
+     - slice +0.008, top +0.009
+     - 0
+     - 0 beyond stock rules at both levels; router markers 0 after the ECO stage
+     - as R36
+     - `r40_test_closure.rst`
