@@ -781,7 +781,11 @@ the differences below, which *Mapping engine interface* gives in full.
      - 30 groups, 420 cells
 
 The derivative's figures are those of run R37 (record *R33 to R39: the
-four-way derivative*). Its top's routed database passes through an ECO stage
+four-way derivative*). Release 1.4 moved its fill cap to 12/16, which changes
+a constant of the slice's fill check, and run R41 laid it out and signed it
+off again. The outline, macros, layers, bumps, chain lengths and spare groups
+above are unchanged there, and its timing, clock, cell and drop figures are in
+the record *R40 to R44: test closure, Release 1.4*. Its top's routed database passes through an ECO stage
 that cuts 31 supply strap ends back from ``u_slice1``'s edge; nothing of it is
 seen at the ports.
 

@@ -8,8 +8,6 @@ a slice and 36 macros. Only the sizing file, the outlines and the bump map
 differ. Each release is the design of one commit as named runs built and
 judged it, and the run records hold their reports and readings.
 
-.. to be filled from runs R40 onward: the row of Release 1.4
-
 .. list-table:: Releases
    :header-rows: 1
    :widths: 10 30 12 14 34
@@ -19,6 +17,11 @@ judged it, and the run records hold their reports and readings.
      - Commit
      - Build run
      - Release runs (``--release``)
+   * - 1.4
+     - four-way derivative at its fill cap of 12/16
+     - @COMMIT@
+     - R41
+     - @RELEASE_RUNS@
    * - 1.3
      - four-way derivative
      - a0960c1
@@ -48,17 +51,49 @@ judged it, and the run records hold their reports and readings.
 Release 1.4
 -----------
 
-Release 1.4 closes the tests of both products and leaves the RTL and the
-layouts of both as released. Every surviving mutant is answered by a bench
-run, a proof or an assertion under a named sentence of the specification, and
-the scan capture of every clock domain is simulated at gate level against the
-hand-off's chain order. The scan protocol monitor judges ``scan_en`` in every
-shift cycle, the derivative's fill cap is tried across seeds of the workload,
-and an own check looks for revision B's changed wires beside clock wires.
+Release 1.4 closes the tests of both products. Its checks were first run on
+the released builds (R40: R31's for the six-way engine and revision B, R37's
+for the derivative), and two of them found misses in released layouts: the
+derivative's fill cap and revision B's spacing to a clock net. The derivative
+was laid out again at its new cap and judged by run R41, one ``make
+signoff-w4`` from a clean checkout of 289a3a9, which passed end to end in
+88 min (slice SIGNOFF PASS with 27 checks, top SIGNOFF PASS with 28, every own
+check, the capture of every domain, the fill cap across eleven seeds and the
+hand-off). @RELEASE_SENTENCE@
 
-.. to be filled from runs R40 onward: the commit, and the runs that built and judged it
+The bench and its checks:
 
-.. to be filled from runs R40 onward: a table of results with one row a check (check, product, run, figure or verdict)
+- The slice's last survivors of the design's own bench are caught: the stash
+  entry made valid without a park (slice mutant 20) and the insert engine's
+  victim pointer that never advances (slice mutant 97, which survived at the
+  new cap in R41), both by run tables.
+- Top mutants 11 (6 in the derivative), 22, 109 and 17 are proved equivalent
+  by ``make proofs`` (22 under the interface's rule that the host makes no
+  request during a run). Mutant 28 is bounded by an assertion in every run: a
+  commit record follows the last mapping record of its epoch by at least 264
+  cycles. Mutant 99 changes a slice output only after a commit that breaks the
+  drain rule (``make forward-trace``) and remains a survivor.
+- ``make gatesim`` captures 16 loaded states in every clock domain of both
+  levels on the final netlists and compares every scan register with the RTL,
+  into which the loaded state is deposited by the names of the hand-off's
+  chain order view. A wrong chain order, two exchanged names and a capture on
+  another domain fail.
+- The scan protocol monitor judges the level of ``scan_en`` in every shift and
+  capture cycle.
+- ``make fill-cap`` runs the workload on eleven streams at each product's cap.
+
+The derivative's fill cap moved from 13/16 to 12/16 (768 entries a slice): at
+13/16 seeds 2 and 6 accepted 0.9991 and 0.9957 descriptor a cycle, and at
+12/16 every stream accepts one a cycle. The six-way engine's cap of 14/16
+missed on one stream by one cycle; it stands in the pending list, since moving
+it changes the six-way netlist and the base of revision B.
+
+Revision B's scratch route kept its changed nets at the layer's spacing from
+clock wires, and ``make revision-b-clock-spacing`` found 12 pairs of
+``u_tap/_175_`` at 0.018 um from ``clknet_3_1__f_tck``, whose rule asks for
+0.036 um. The route now keeps a blockage around every ruled clock wire, and
+revision B routed again on Release 1.1's base passes the check (run R44).
+@REVB_SENTENCE@
 
 Release 1.3
 -----------
