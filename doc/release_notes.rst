@@ -19,9 +19,9 @@ judged it, and the run records hold their reports and readings.
      - Release runs (``--release``)
    * - 1.4
      - four-way derivative at its fill cap of 12/16
-     - @COMMIT@
+     - a51d39e
      - R41
-     - @RELEASE_RUNS@
+     - R42 (slice), R43 (top)
    * - 1.3
      - four-way derivative
      - a0960c1
@@ -59,7 +59,12 @@ was laid out again at its new cap and judged by run R41, one ``make
 signoff-w4`` from a clean checkout of 289a3a9, which passed end to end in
 88 min (slice SIGNOFF PASS with 27 checks, top SIGNOFF PASS with 28, every own
 check, the capture of every domain, the fill cap across eleven seeds and the
-hand-off). @RELEASE_SENTENCE@
+hand-off). The release runs on R41's build, from a checkout of a51d39e with the
+bench of Release 1.4, passed: the slice's in run R42 (SIGNOFF PASS, 28
+checks, mutants 30 of 30 and 20 of 20) and the top's in run R43 (SIGNOFF
+PASS, 29 checks). Release 1.4 is the derivative at a51d39e; a51d39e changes no
+file that the derivative's layout reads after 289a3a9. The six-way engine stays
+at Release 1.2, with the open items below.
 
 The bench and its checks:
 

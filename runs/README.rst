@@ -461,3 +461,23 @@ marks a figure that the stage does not give.
      - 0 beyond stock rules at both levels; router markers 0 after the ECO stage
      - as R36
      - `r40_test_closure.rst`
+   * - R42
+     - slice
+     - release run (--release) of the derivative's slice on the build of R41, bench of a51d39e: SIGNOFF PASS (28 checks, record compared, mutants 30 of 30 and 20 of 20, 1,187 s)
+     - slice +0.049
+     - 0
+     - slice +0.008
+     - \-
+     - 0 beyond stock rules
+     - as R36
+     - `r40_test_closure.rst`
+   * - R43
+     - top
+     - release run (--release) of the derivative's top on the build of R41, bench of a51d39e: SIGNOFF PASS (29 checks, record compared, 2,886 s); with R41 and R42, Release 1.4 is released at a51d39e
+     - top +0.145
+     - 0
+     - top +0.009
+     - \-
+     - 0 beyond stock rules
+     - as R36
+     - `r40_test_closure.rst`

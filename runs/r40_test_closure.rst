@@ -202,3 +202,33 @@ run tables now fills row 0 of every way but one and inserts once more, which
 a rotating pointer places without a park and the mutant parks
 (``SLICE_COUNT_0`` reads one stash entry). R41 ran the bench of 289a3a9,
 without that step.
+
+Release runs (R42, R43)
+-----------------------
+
+The release runs judged R41's build from a checkout of a51d39e, which holds
+R41's recorded figures and the bench of Release 1.4 with the rotating victim
+step; the RTL, the constraints and the flow's layout scripts of the derivative
+are those of 289a3a9. R42, the slice's release run (``signoff run
+signoff/mapping_slice_w4.toml --release -j 11``), gave SIGNOFF PASS with 28
+checks in 19 min 47 s: bench 13 of 13, coverage as R41, mutants 100% of all
+(30 of 30) and 100% of control (20 of 20) by the design's own bench, and the
+record's 21 figures equal to R41's (``runs/excerpts/mapping_slice_w4_release_r42.txt``).
+
+R43, the top's release run (``signoff run signoff/mapping_engine_w4.toml
+--release -j 11``), gave SIGNOFF PASS with 29 checks in 48 min 6 s: bench 17
+of 17, gatesim 24 of 24, mutants 26 of 30 and 18 of 20 (survivors 6, 17, 22,
+28, 99 and 109, as in R41; 6, 17, 22 and 109 are proved equivalent by ``make
+proofs``, 28 is bounded, 99 is open), levels, goals and DRC passing, and the
+record's figures equal to R41's (``runs/excerpts/mapping_engine_w4_release_r43.txt``).
+With R41, R42 and R43 the derivative at its fill cap of 12/16 is released as
+Release 1.4 at a51d39e.
+
+Bad inputs on R41's build (``runs/excerpts/fails_w4_r41.txt``), from the same
+checkout beside R42, on two threads: every gate-level bad input (the three
+new capture cases and the two level faults of the protocol monitor among
+them), the measurements', the hand-off's, the floorplan and spare checks',
+the ECO stage's, the sizing file's, the four bench cases (commit record,
+stash, memory test reset, rotating victim), the proofs' (three
+counterexamples) and the trace's failed as they must, and so did
+``make fill-cap-fails``.

@@ -21,7 +21,8 @@ The documents are the [specification](doc/plan.rst), the [interface](doc/interfa
 Six-way engine: run R27 (commit 57b0553, Release 1.1), rebuilt with the same checksums by R31 and
 R33; mutants, capture and fill cap from R40 (the checks of Release 1.4 on R31's build). Revision B
 (Release 1.2) gives the same figures apart from its changed paths (release notes). Derivative: run
-R41 (commit 289a3a9, `make signoff-w4` from a clean checkout, fill cap 12/16).
+R41 (commit 289a3a9, `make signoff-w4` from a clean checkout, fill cap 12/16); its mutant figures
+are those of the release runs R42 (slice) and R43 (top) on R41's build with the bench of Release 1.4.
 
 | target | limit | six-way engine | four-way derivative | source |
 |---|---|---|---|---|
@@ -44,7 +45,7 @@ R41 (commit 289a3a9, `make signoff-w4` from a clean checkout, fill cap 12/16).
 | hit latency | 16 cycles | 15 | 15 | sign-off bench |
 | insert cost over the last eighth of the fill | 8 SRAM cycles | 2.635 | 2.435 | sign-off bench |
 | coverage, lines and branches | 90% | slice 99.3/99.1%, top 99.2/96.2% | slice 99.3/99.1%, top 99.2/96.2% | sign-off |
-| mutants, all and control, by the design's own bench | 85%, 70% | slice 100/100%, top 90/90% | slice 100/100% (R40), top 86.7/90% | sign-off |
+| mutants, all and control, by the design's own bench | 85%, 70% | slice 100/100%, top 90/90% | slice 100/100%, top 86.7/90% | sign-off |
 | scan chains | 32, 1.05 of the mean | 1,174 to 1,176 cycles | 1,134 to 1,136 cycles | own |
 | capture of every domain against the RTL, final netlists | 0 wrong bits | 0 of 1,923,728 | 0 of 1,859,504 | own |
 | memory test through the test port, final netlist | every macro | 52 of 52 | 36 of 36 | own, sign-off gatesim |
@@ -79,7 +80,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME` and rumur (`make model`) are needed too.
 
 | release | commit | product | whole run | release runs |
 |---|---|---|---|---|
-| 1.4 | @COMMIT@ | four-way derivative at its fill cap of 12/16 | R41: SIGNOFF PASS at the slice (27 checks) and the top (28) | @RELEASE_RUNS@ |
+| 1.4 | a51d39e | four-way derivative at its fill cap of 12/16 | R41: SIGNOFF PASS at the slice (27 checks) and the top (28) | R42 (slice, 28), R43 (top, 29) |
 | 1.3 | a0960c1 | four-way derivative | R37 | R38, R39 |
 | 1.2 | 359ec59 | six-way engine, revision B of the top | R31 | R32 |
 | 1.1 | 57b0553 | six-way engine | R27 | R28, R29 |
