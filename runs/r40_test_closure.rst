@@ -232,3 +232,30 @@ the ECO stage's, the sizing file's, the four bench cases (commit record,
 stash, memory test reset, rotating victim), the proofs' (three
 counterexamples) and the trace's failed as they must, and so did
 ``make fill-cap-fails``.
+
+Revision B routed again (R44)
+-----------------------------
+
+R44 rebuilt Release 1.1's base and revision B from an empty build folder
+(``make revision-b-layout revision-b-masks``, three threads). The first try
+failed the base check on the top's GDS (the database and DEF were Release
+1.1's): built as a prerequisite of revision B's GDS, the base's top GDS
+inherited revision B's target variables and merged the slice's GDS a second
+time (157 MB against 125 MB). ``make signoff`` builds the base first and never
+met this. Revision B's two additions are now private to its own GDS target,
+and the second try passed the base check on all six files. The changed nets
+routed on M2 and M3 with no violation on a changed net, the splice left every
+other line of the base's DEF as it was, and the changed mask layers are M2,
+M3, M4, V1, V2 and V3 as in R31, with no base layer differing. Revision B's
+final DEF is d333e85b..., its GDS 1249b800... (R31: 46e167d1... and a
+different GDS).
+
+On that layout (``runs/excerpts/revision_b_r44.txt``) the clock spacing check
+passes with no pair closer than a clock net's rule (nearest 0.054 um on M2,
+0.044 um on M3), and its bad input fails. Revision B's own checks pass: flat
+timing of every mode (func setup +101.8 ps, hold +11.0 ps), clock tree, slew
+(95.4 ps at the log arbiter's gate, as the base), SLVT share, outlines, the
+drop budget (2.198% and 2.268%), the gate-level checks with the capture of
+every domain against revision B's RTL, the identification read of
+``32'h2A5E1001`` and the refusal of the base's code, and the hand-off.
+@R44_WHOLE@
