@@ -98,7 +98,10 @@ clock wires, and ``make revision-b-clock-spacing`` found 12 pairs of
 ``u_tap/_175_`` at 0.018 um from ``clknet_3_1__f_tck``, whose rule asks for
 0.036 um. The route now keeps a blockage around every ruled clock wire, and
 revision B routed again on Release 1.1's base passes the check (run R44).
-@REVB_SENTENCE@
+Its own checks pass on that layout. A whole sign-off run of revision B's top
+alone, beside the slice run of R31, did not end: the machine was shut down
+before its DRC, levels and record checks had reported, and its build was lost.
+Revision B has had no release run since, so Release 1.2 stays its release.
 
 Release 1.3
 -----------

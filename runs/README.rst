@@ -481,3 +481,13 @@ marks a figure that the stage does not give.
      - 0 beyond stock rules
      - as R36
      - `r40_test_closure.rst`
+   * - R44
+     - top
+     - revision B routed again on Release 1.1's base with blockages around the clock nets' wires (make revision-b-layout revision-b-masks from an empty build): clock spacing passes (nearest 0.054 um on M2), revision B's own checks pass (flat +101.8/+11.0 ps, drop 2.198/2.268%); its whole sign-off run did not end (machine shut down, build lost)
+     - as R31 (own flat timing +101.8)
+     - 0
+     - as R31 (own flat timing +11.0)
+     - \-
+     - not judged (the run did not reach DRC)
+     - as R31
+     - `r40_test_closure.rst`

@@ -258,4 +258,13 @@ timing of every mode (func setup +101.8 ps, hold +11.0 ps), clock tree, slew
 drop budget (2.198% and 2.268%), the gate-level checks with the capture of
 every domain against revision B's RTL, the identification read of
 ``32'h2A5E1001`` and the refusal of the base's code, and the hand-off.
-@R44_WHOLE@
+
+A whole sign-off run of revision B's top alone followed (``signoff run
+signoff/mapping_engine_revb.toml -j 11 --record``, with R31's slice report
+copied into the build for the levels check). Its log, read 33 minutes after
+the start, showed the frozen, slack, gate-level, routing, drop, LVS and mutant
+checks passed, with DRC, levels and the record still running. The machine was
+then shut down, the run did not end and its build and log were lost, so R44
+has no verdict of the sign-off command and the figures above are the own
+checks' only. The layout of R44 is rebuilt by any ``make revision-b`` from
+this commit.

@@ -103,8 +103,11 @@ now keeps the clock nets' double spacing (R44).
 - `signoff/pending` lists `fill_cap_w6`: at its cap of 14/16 the workload lost one cycle on seed 3
   of eleven (R40); every seed passes at 13/16. Moving the cap changes the six-way netlist and the
   base of revision B, and was not done, so `make fill-cap` and `make signoff` fail on it.
-- `make signoff` was not run whole with the bench of Release 1.4, and revision B's new route (R44)
-  @REVB_STATUS@
+- `make signoff` was not run whole with the bench of Release 1.4. Revision B's new route (R44) was
+  judged by its own checks. Its whole sign-off run (revision B's top alone, beside Release 1.1's
+  slice run of R31) did not end: the machine it ran on was shut down before DRC, levels and the
+  record had reported, and its build was lost. It has had no release run, so Release 1.2 stays the
+  released revision B.
 - The worst clock-path slew is 95.4 ps of 100 ps, at a log arbiter's ICGx1 25.6 um from its branch's
   root buffer; the derivative's ICGx2 rule is off for the six-way to keep Release 1.1's layout.
 - The top holds 2,627 hold buffers, about 719 of which could go with 10 ps of margin (an estimate).
