@@ -1,4 +1,4 @@
-R40 to R44: test closure, Release 1.4
+R40 to R46: test closure, Release 1.4
 =====================================
 
 Release 1.4 changes the tests of both products: the answers to the mutant
@@ -10,7 +10,9 @@ engine and revision B, R37 for the derivative). Two of them found misses in
 released layouts: the derivative's fill cap and revision B's spacing to one
 clock net. The derivative was laid out again at its new cap and judged by a
 clean run (R41) and release runs (R42, R43); revision B was routed again under
-the clock rule (R44).
+the clock rule (R44). The six-way engine with revision B was then judged by
+one clean ``make signoff`` with the bench of Release 1.4 (R45) and release
+runs on its build (R46).
 
 Mutant survivors (R40)
 ----------------------
@@ -268,3 +270,80 @@ then shut down, the run did not end and its build and log were lost, so R44
 has no verdict of the sign-off command and the figures above are the own
 checks' only. The layout of R44 is rebuilt by any ``make revision-b`` from
 this commit.
+
+The six-way engine's clean run (R45)
+------------------------------------
+
+R45 was one ``make signoff SIGNOFF_RECORD=--record SIGNOFF_RUN=R45 THREADS=8
+CORES=0-7`` from a clean checkout of 8a35bfc with an empty build folder,
+unattended, 8,807 s (146 min 47 s), on a 15-core machine. The checkout's
+files that make reads equal a51d39e's, so the bench, the gate-level checks and
+the fill cap step are those of Release 1.4 that judged the derivative in R42
+and R43. The steps and their wall times (``runs/excerpts/measure_r45.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall time (s)
+     - Result
+   * - both levels to GDS
+     - 295
+     - exit 0
+   * - gate-level checks (scan shift, protocol, capture of every domain, reset, memory test)
+     - 259
+     - exit 0
+   * - sign-off of mapping_slice
+     - 1,968
+     - SIGNOFF PASS, 27 checks
+   * - sign-off of mapping_engine
+     - 3,155
+     - SIGNOFF PASS, 28 checks
+   * - drop runs, slice and top
+     - 1,080 and 1,096
+     - exit 0
+   * - measurements
+     - 267
+     - exit 0, every check passing
+   * - hand-off views
+     - 137
+     - exit 0, the manifest names R45 and a checkout equal to the commit
+   * - fill cap
+     - 480
+     - **exit 2**: seed 3 misses at 14/16 (18,464 descriptors in 18,465 cycles)
+   * - revision B layout and masks
+     - 176
+     - exit 0, base check equal to Release 1.1 on all six files
+   * - revision B's drop runs and checks
+     - 1,094 and 634
+     - exit 0, clock spacing passing
+   * - sign-off of mapping_engine_revb
+     - 3,213
+     - SIGNOFF PASS, 29 checks
+
+The run ended "make signoff: failed: fill-cap", exit 2, with every step run and
+every sign-off verdict SIGNOFF PASS. The fill cap miss is the row
+``fill_cap_w6`` of ``signoff/pending`` (Fill cap across seeds, above), and the
+same table as R40's.
+
+Both levels were built again to Release 1.1's checksums: the base check of
+revision B's layout step found the final databases, DEFs and GDS of the slice
+and the top equal to ``eco/release_1.1.sha256``. Revision B's final DEF
+(d333e85b...) and GDS (1249b800...) equal R44's, with no base layer differing,
+so the layout that R44 routed under the clock rule is the one judged here. The
+``--record`` runs wrote the slice's, the top's and revision B's figures to
+``runs/signoff.csv`` with no byte changed, so the bench's figures did not move.
+
+The sign-off command's verdicts (``runs/excerpts/mapping_slice_whole_r45.txt``,
+``mapping_engine_whole_r45.txt``, ``mapping_engine_revb_whole_r45.txt``): the
+slice's mutants 100% of all and of control by the design's own bench, bench 13
+of 13, coverage 99.3% lines and 99.1% branches; the top's bench 17 of 17,
+gatesim 24 of 24, mutants 90% of all (27 of 30) and 90% of control (18 of 20),
+survivors 11, 22, 28, 99 and 109 as in R31; revision B's with the frozen check
+against Release 1.1's routed top. The own measurements equal R31's: flat setup
++101.8 ps, clock insertion 499.0 ps and skew 71.4 ps, clock slew 95.4 ps, SLVT
+3.93%, drop budget 2.198% and 2.268%; the capture of every domain compared
+1,923,728 register bits with 0 wrong.
+
+R45 is the whole sign-off of revision B's route of R44 that R44's own run did
+not finish.
