@@ -113,6 +113,20 @@ module forward_reset_trace_tb;
     end
   end
 
+  // each commit pulse against the rule that the slice miter of make proof-forward-w6 assumes: status_idle
+  // at 1 four cycles before the pulse, and no request in the five cycles before it nor in its own
+  int         quiet = 0;
+  logic [3:0] idle_seen = '0;
+
+  always @(posedge clk) begin
+    if (cfg_commit) begin
+      $display("TRACE commit rule %s by the pulse in cycle %0d: status_idle %0b four cycles before, %0d cycles without a request",
+               ((quiet >= 5) && (req_valid == 2'b00) && idle_seen[3]) ? "kept" : "broken", cycle, idle_seen[3], quiet);
+    end
+    quiet <= (req_valid != 2'b00) ? 0 : ((quiet >= 5) ? 5 : quiet + 1);
+    idle_seen <= {idle_seen[2:0], original.status_idle};
+  end
+
   task automatic idle(int cycles);
     repeat (cycles) @(negedge clk);
   endtask
