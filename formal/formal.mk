@@ -1,13 +1,14 @@
 # miters of surviving mutants against their original modules, from a start of zeros with every input
-# free in every step; make proofs fails unless every one is proved, and make proofs-fails unless every
-# bad input ends with a counterexample on an output
+# free in every step but the commit and scan_en of the forward miter (formal/forward_miter.sv); make
+# proofs fails unless every one is proved, and make proofs-fails unless every bad input ends with a
+# counterexample on an output
 FORMAL_BUILD := build/formal
 FORMAL_MUTANTS := $(FORMAL_BUILD)/mutants
 FORMAL_BAD := $(FORMAL_BUILD)/bad
 FORMAL_RESULTS := $(FORMAL_BUILD)/proofs.txt
 FORMAL_LIMIT ?= 600
 FORMAL_PROOFS := recent-mutant tap-w6 tap-w4 bist-w6 bist-w4 forward-w6 forward-w4 done-w4
-FORMAL_BAD_PROOFS := recent-bad tap-bad done-bad
+FORMAL_BAD_PROOFS := recent-bad tap-bad done-bad forward-bad
 
 .PHONY: proofs proofs-fails $(addprefix proof-,$(FORMAL_PROOFS) $(FORMAL_BAD_PROOFS))
 
@@ -66,6 +67,17 @@ $(FORMAL_BAD)/done/march_bist_mutant.sv: rtl/march_bist.sv formal/mutate.tcl for
 	@mkdir -p $(@D)
 	tclsh formal/mutate.tcl $< $@ march_bist "      done <= 1'b0;\n      fail <= '0;\n    end else if" \
 	  "      done <= 1'b0;\n      fail <= '1;\n    end else if"
+
+# the read data registers of the forward table no longer load after an insert's bucket read, so the
+# insert engine decides on stale data
+$(FORMAL_BAD)/slice_forward_table_mutant.sv: rtl/slice_forward_table.sv formal/mutate.tcl
+	@mkdir -p $(@D)
+	tclsh formal/mutate.tcl $< $@ slice_forward_table "read_done <= !sweep && (lookup_read || (engine_turn && engine_read));" \
+	  "read_done <= !sweep && lookup_read;"
+
+$(FORMAL_BAD)/mapping_slice_mutant.sv: $(FORMAL_MUTANTS)/mapping_slice_mutant.sv
+	@mkdir -p $(@D)
+	cp $< $@
 
 # $(call formal_run,SBY FILE,TASK): the task's status and the sby exit code, which must be PASS and 0
 # for a proof; a time-out (exit 124) or an undecided run has neither
@@ -127,6 +139,9 @@ proof-done-w4: $(addprefix $(FORMAL_MUTANTS)/done/,march_bist_mutant.sv mapping_
 
 proof-done-bad: $(addprefix $(FORMAL_BAD)/done/,march_bist_mutant.sv mapping_slice_mutant.sv mapping_engine_mutant.sv)
 	$(call formal_refute,done,bad)
+
+proof-forward-bad: $(FORMAL_BAD)/slice_forward_table_mutant.sv $(FORMAL_BAD)/mapping_slice_mutant.sv
+	$(call formal_refute,forward,bad)
 
 proof-recent-bad: $(FORMAL_BAD)/slice_recent_mutant.sv
 	$(call formal_refute,recent,bad)
