@@ -133,10 +133,11 @@ module forward_miter (
   // and landing buffers are empty, the reorder buffer and output queue are empty, the log landing
   // buffers are empty and every slice is idle, and until this has held for 4 consecutive cycles, since
   // slice status arrives late." Step 2 holds s_desc_tready at 0 from the take, and step 6 pulses
-  // cfg_commit two cycles after the drain ends. At the slice's ports a pulse in cycle K therefore
-  // follows status_idle at 1 in cycles K-7 to K-4 and no request from cycle K-6 on. The miter assumes
-  // less: status_idle at 1 in cycle K-4 and req_valid at 0 in cycles K-5 to K. Both copies take the
-  // free commit input only where that holds, which gives exactly the traces that an assumption would.
+  // cfg_commit in the third cycle after the last cycle of the drain. At the slice's ports a pulse in
+  // cycle K therefore follows status_idle at 1 in cycles K-7 to K-4 and no request from cycle K-6 on.
+  // The miter assumes less: status_idle at 1 in cycle K-4 and req_valid at 0 in cycles K-5 to K. Both
+  // copies take the free commit input only where that holds, which gives exactly the traces that an
+  // assumption would.
   assign commit_allowed = (quiet == 3'd5) && (req_valid == 2'b00) && idle_seen[3];
 
 `ifndef OUTPUTS_ONLY
