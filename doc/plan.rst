@@ -1766,10 +1766,10 @@ Three survivors of the top remain. Slice 3's memory test done flag without its
 reset is proved equivalent at the derivative's engine (``make proofs``). The
 forward table's read flag without its reset changes a slice output only after
 a commit that breaks the drain rule of Configuration and commit, which the
-engine does not give (``make forward-trace``); no tool has proved it
-equivalent at the engine. The log arbiter's idle flag held at 1 can move only
-the cycle in which a drain ends. In the derivative's commit run, probed drain
-by drain, no drain waited for that flag.
+engine does not give (``make forward-trace``). It is proved equivalent at the
+slice under that rule (``make proofs``), not at the engine. The log arbiter's
+idle flag held at 1 can move only the cycle in which a drain ends. In the
+derivative's commit run, probed drain by drain, no drain waited for that flag.
 
 The slice has a testbench of its own with the runs smoke, latency, window,
 reident, stash, fill, commit, reset, bist, random, storm and hot. A stash can
@@ -1800,5 +1800,7 @@ different response at both products (``make forward-trace``). A commit pulsed
 while a lookup waits in the request queue lets that lookup read its ways in
 the first cycle of the sweep, and it then compares stale read data. The
 commit steps above exclude that input at the engine, since the core pulses
-``cfg_commit`` only after every slice has been idle for 4 cycles. Equivalence
-under that rule was not proved, so mutant 99 remains a survivor.
+``cfg_commit`` only after every slice has been idle for 4 cycles. Under that
+rule, with ``scan_en`` at 0 as in functional operation, the slice is proved
+equivalent (``make proofs``), and mutant 99 remains a survivor of the bench
+alone.

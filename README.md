@@ -113,9 +113,10 @@ now keeps the clock nets' double spacing (R44).
 
 **Open, both products.**
 
-- Mutant 99 (the forward table's read flag without its reset) survives: a directed trace shows a
-  different slice output only after a commit that breaks the drain rule, which the engine does not
-  give (`make forward-trace`), and no proof under that rule was run. Mutant 28 is bounded, not
+- Mutant 99 (the forward table's read flag without its reset) survives the bench: a directed trace
+  shows a different slice output only after a commit that breaks the drain rule, which the engine
+  does not give (`make forward-trace`). `make proofs` proves the slice equivalent under that rule
+  with `scan_en` at 0; the rule itself is argued from the engine's commit sequence, not proved. Mutant 28 is bounded, not
   caught. Mutant 22 is proved only under the rule that the host makes no request during a run.
 - The workload run reports its rate but fails only through the top's sign-off goal on sign-off's own
   stream; the other seeds are judged by `make fill-cap`.
