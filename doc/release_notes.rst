@@ -63,8 +63,18 @@ hand-off). The release runs on R41's build, from a checkout of a51d39e with the
 bench of Release 1.4, passed: the slice's in run R42 (SIGNOFF PASS, 28
 checks, mutants 30 of 30 and 20 of 20) and the top's in run R43 (SIGNOFF
 PASS, 29 checks). Release 1.4 is the derivative at a51d39e; a51d39e changes no
-file that the derivative's layout reads after 289a3a9. The six-way engine stays
-at Release 1.2, with the open items below.
+file that the derivative's layout reads after 289a3a9.
+
+The six-way engine with revision B was judged with the same bench by run R45,
+one ``make signoff`` from a clean checkout of 8a35bfc (whose files that make
+reads equal a51d39e's), unattended, 147 min. It built both levels to Release
+1.1's checksums and revision B to R44's, and gave SIGNOFF PASS at the slice
+(27 checks), the top (28) and revision B's top (29), with every own check and
+the hand-off passing, but ended failed on the fill cap step (below). The
+release runs on R45's build passed: R46 (slice, SIGNOFF PASS with 28
+checks), R47 (top, 29) and R48 (revision B's top, 30). Since ``make signoff``
+does not pass end to end, the six-way engine stays at Release 1.2, with the
+open items below.
 
 The bench and its checks:
 
@@ -77,7 +87,9 @@ The bench and its checks:
   request during a run). Mutant 28 is bounded by an assertion in every run: a
   commit record follows the last mapping record of its epoch by at least 264
   cycles. Mutant 99 changes a slice output only after a commit that breaks the
-  drain rule (``make forward-trace``) and remains a survivor.
+  drain rule (``make forward-trace``); ``make proofs`` proves the slice
+  equivalent under that rule, with ``scan_en`` at 0, at both products, and it
+  remains a survivor of the bench.
 - ``make gatesim`` captures 16 loaded states in every clock domain of both
   levels on the final netlists and compares every scan register with the RTL,
   into which the loaded state is deposited by the names of the hand-off's
@@ -98,10 +110,11 @@ clock wires, and ``make revision-b-clock-spacing`` found 12 pairs of
 ``u_tap/_175_`` at 0.018 um from ``clknet_3_1__f_tck``, whose rule asks for
 0.036 um. The route now keeps a blockage around every ruled clock wire, and
 revision B routed again on Release 1.1's base passes the check (run R44).
-Its own checks pass on that layout. A whole sign-off run of revision B's top
-alone, beside the slice run of R31, did not end: the machine was shut down
-before its DRC, levels and record checks had reported, and its build was lost.
-Revision B has had no release run since, so Release 1.2 stays its release.
+Its own checks pass on that layout. A first whole sign-off run of revision B's
+top alone did not end: the machine was shut down before its DRC, levels and
+record checks had reported, and its build was lost. R45 then built the same
+layout again (the same DEF and GDS) and judged it whole: SIGNOFF PASS with 29
+checks. Release 1.2 stays revision B's release, for the reason above.
 
 Release 1.3
 -----------

@@ -491,3 +491,43 @@ marks a figure that the stage does not give.
      - not judged (the run did not reach DRC)
      - as R31
      - `r40_test_closure.rst`
+   * - R45
+     - both
+     - make signoff from a clean checkout of 8a35bfc with the bench of Release 1.4, recorded (csv unchanged): slice SIGNOFF PASS (27 checks), top SIGNOFF PASS (28), revision B's top SIGNOFF PASS (29, R44's route), every own check and the hand-off pass; ended failed on the fill cap step (seed 3 at 14/16, pending fill_cap_w6); layouts equal to Release 1.1's and R44's; 147 min
+     - slice +0.074, top +0.165
+     - 0
+     - slice +0.010, top +0.010
+     - 0
+     - 0 beyond stock rules at both levels
+     - as R27
+     - `r40_test_closure.rst`
+   * - R46
+     - slice
+     - release run (--release) of the six-way slice on the build of R45: SIGNOFF PASS (28 checks, record compared, mutants 30 of 30 and 20 of 20, 1,166 s)
+     - slice +0.074
+     - 0
+     - slice +0.010
+     - \-
+     - 0 beyond stock rules
+     - as R27
+     - `r40_test_closure.rst`
+   * - R47
+     - top
+     - release run (--release) of the six-way top on the build of R45: SIGNOFF PASS (29 checks, record compared, mutants 27 of 30 and 18 of 20, 2,865 s)
+     - top +0.165
+     - 0
+     - top +0.010
+     - \-
+     - 0 beyond stock rules
+     - as R27
+     - `r40_test_closure.rst`
+   * - R48
+     - top
+     - release run (--release) of revision B's top (R44's route) on the build of R45: SIGNOFF PASS (30 checks, frozen against Release 1.1's routed top, record compared, mutants 27 of 30 and 18 of 20, 2,724 s)
+     - top +0.165
+     - 0
+     - top +0.010
+     - \-
+     - 0 beyond stock rules
+     - as R27
+     - `r40_test_closure.rst`

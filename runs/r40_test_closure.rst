@@ -347,3 +347,44 @@ against Release 1.1's routed top. The own measurements equal R31's: flat setup
 
 R45 is the whole sign-off of revision B's route of R44 that R44's own run did
 not finish.
+
+Release runs on R45's build (R46 to R48)
+----------------------------------------
+
+The release runs judged R45's build from its own clean checkout of 8a35bfc,
+one after the other, each with ``--release -j 11`` and an output folder of its
+own, while the bad inputs ran beside the first on two other cores.
+
+R46, the slice's release run (``signoff run signoff/mapping_slice.toml
+--release``), gave SIGNOFF PASS with 28 checks in 1,166 s: bench, coverage and
+gatesim passing, mutants 30 of 30 and 20 of 20 caught by the design's own
+bench, and the record's 21 figures equal to R45's
+(``runs/excerpts/mapping_slice_release_r46.txt``).
+
+R47, the top's release run (``signoff run signoff/mapping_engine.toml
+--release``), gave SIGNOFF PASS with 29 checks in 2,865 s: bench, gatesim 24 of
+24, mutants 27 of 30 and 18 of 20 (survivors 11, 22, 28, 99 and 109, each
+answered under Mutant survivors above), levels, goals and DRC passing, and the
+record's 22 figures equal to R45's
+(``runs/excerpts/mapping_engine_release_r47.txt``).
+
+R48, revision B's release run (``signoff run signoff/mapping_engine_revb.toml
+--release``), gave SIGNOFF PASS with 30 checks in 2,724 s: the frozen check
+against Release 1.1's routed top (18 items), bench, gatesim 24 of 24, mutants
+27 of 30 and 18 of 20 with the same survivors, levels, goals and DRC passing,
+and the record's 22 figures equal to R45's
+(``runs/excerpts/mapping_engine_revb_release_r48.txt``). Revision B's route of
+R44 has thus passed its whole run and its release run, but the six-way engine's
+``make signoff`` does not pass end to end (the fill cap step), so it is not
+released again.
+
+Bad inputs on R45's build (``runs/excerpts/fails_r45.txt``), from the same
+checkout on two cores beside R46: every gate-level bad input, the
+measurements', the hand-off's, the floorplan and spare checks', the sizing
+file's, the four bench cases, the proofs' bad inputs of that checkout (three
+counterexamples), the trace's, the fill cap's and revision B's base,
+clock spacing and derivation bad inputs failed as they must; the target exited
+0 after 2,180 s. The proof of mutant 99 and its bad input came later; ``make
+proofs`` (718 s, every proof passing, mutant 99's in 365 s at the six-way and
+276 s at the derivative) and ``make proofs-fails`` (254 s, four counterexamples)
+ran on the merged sources with ``CORES=8-10``.

@@ -18,9 +18,10 @@ The documents are the [specification](doc/plan.rst), the [interface](doc/interfa
 
 ## Targets and measured results
 
-Six-way engine: run R27 (commit 57b0553, Release 1.1), rebuilt with the same checksums by R31 and
-R33; mutants, capture and fill cap from R40 (the checks of Release 1.4 on R31's build). Revision B
-(Release 1.2) gives the same figures apart from its changed paths (release notes). Derivative: run
+Six-way engine: run R45 (commit 8a35bfc, `make signoff` from a clean checkout with the bench of
+Release 1.4), whose layouts have Release 1.1's checksums (run R27, commit 57b0553), so every layout
+figure equals R27's and R31's; release runs R46 (slice) and R47 (top) on its build. Revision B gives
+the same figures apart from its changed paths (release notes). Derivative: run
 R41 (commit 289a3a9, `make signoff-w4` from a clean checkout, fill cap 12/16); its mutant figures
 are those of the release runs R42 (slice) and R43 (top) on R41's build with the bench of Release 1.4.
 
@@ -41,7 +42,7 @@ are those of the release runs R42 (slice) and R43 (top) on R41's build with the 
 | static drop, slice and top shares | 0.4%, 2.0% | 0.39%, 1.50% | 0.29%, 1.48% | sign-off |
 | static drop, both levels, 1.25x the worse of storm and shift | 3% | 2.27% | 2.20% | own |
 | throughput, workload, busy server, busy pair | 1.0 descriptor a cycle | 1.0 each | 1.0 each | sign-off bench |
-| throughput over eleven seeds at the fill cap | 1.0 | 10 of 11 (seed 3: 0.9999) | 11 of 11 | own (R40) |
+| throughput over eleven seeds at the fill cap | 1.0 | 10 of 11 (seed 3: 0.9999) | 11 of 11 | own (R45, R41) |
 | hit latency | 16 cycles | 15 | 15 | sign-off bench |
 | insert cost over the last eighth of the fill | 8 SRAM cycles | 2.635 | 2.435 | sign-off bench |
 | coverage, lines and branches | 90% | slice 99.3/99.1%, top 99.2/96.2% | slice 99.3/99.1%, top 99.2/96.2% | sign-off |
@@ -94,20 +95,23 @@ Release 1.4 closes the tests of both products: the slice's last mutant survivors
 design's own bench, mutants 11 (6 in the derivative), 22, 109 and 17 are proved equivalent
 (`make proofs`), mutant 28 is bounded by an assertion under *Mapping engine interface*, Commit, every
 clock domain's capture is simulated on the final netlists against the RTL through the hand-off's
-chain order view, and the scan protocol monitor judges `scan_en` in every cycle. The derivative's
-fill cap moved to 12/16 and it was laid out and signed off again (R41). Revision B's scratch route
-now keeps the clock nets' double spacing (R44).
+chain order view, and the scan protocol monitor judges `scan_en` in every cycle. Mutant 99 is
+proved equivalent at the slice under the commit rule (`make proofs`). The derivative's fill cap
+moved to 12/16 and it was laid out and signed off again (R41). Revision B's scratch route now keeps
+the clock nets' double spacing (R44), and the six-way engine with that revision B was judged by one
+clean `make signoff` (R45) and release runs (R46 to R48).
 
 **Open, six-way engine.**
 
 - `signoff/pending` lists `fill_cap_w6`: at its cap of 14/16 the workload lost one cycle on seed 3
-  of eleven (R40); every seed passes at 13/16. Moving the cap changes the six-way netlist and the
-  base of revision B, and was not done, so `make fill-cap` and `make signoff` fail on it.
-- `make signoff` was not run whole with the bench of Release 1.4. Revision B's new route (R44) was
-  judged by its own checks. Its whole sign-off run (revision B's top alone, beside Release 1.1's
-  slice run of R31) did not end: the machine it ran on was shut down before DRC, levels and the
-  record had reported, and its build was lost. It has had no release run, so Release 1.2 stays the
-  released revision B.
+  of eleven (R40, again in R45); every seed passes at 13/16. Moving the cap changes the six-way
+  netlist and the base of revision B, and was not done, so `make fill-cap` and `make signoff` fail
+  on it.
+- R45, the clean `make signoff` with the bench of Release 1.4, gave SIGNOFF PASS at the slice (27
+  checks), the top (28) and revision B's top (29, its route of R44), with every other step passing;
+  it ended failed on the fill cap step alone. The release runs on its build passed: R46 (slice, 28
+  checks), R47 (top, 29) and R48 (revision B's top, 30). Because `make signoff` does not pass end
+  to end, the six-way engine is not released again, and Release 1.2 stays the released revision B.
 - The worst clock-path slew is 95.4 ps of 100 ps, at a log arbiter's ICGx1 25.6 um from its branch's
   root buffer; the derivative's ICGx2 rule is off for the six-way to keep Release 1.1's layout.
 - The top holds 2,627 hold buffers, about 719 of which could go with 10 ps of margin (an estimate).
@@ -119,8 +123,9 @@ now keeps the clock nets' double spacing (R44).
 - Mutant 99 (the forward table's read flag without its reset) survives the bench: a directed trace
   shows a different slice output only after a commit that breaks the drain rule, which the engine
   does not give (`make forward-trace`). `make proofs` proves the slice equivalent under that rule
-  with `scan_en` at 0; the rule itself is argued from the engine's commit sequence, not proved. Mutant 28 is bounded, not
-  caught. Mutant 22 is proved only under the rule that the host makes no request during a run.
+  with `scan_en` at 0; the rule's form at the slice's ports is argued from the engine's commit
+  sequence, not proved. Mutant 28 is bounded, not caught. Mutant 22 is proved only under the rule
+  that the host makes no request during a run.
 - The workload run reports its rate but fails only through the top's sign-off goal on sign-off's own
   stream; the other seeds are judged by `make fill-cap`.
 - The test port's falling-edge registers meet `scan_en` only under the scan protocol, and capture is
