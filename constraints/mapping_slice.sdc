@@ -49,10 +49,11 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# the SRAM macros have a typical view only; their setup checks grow too, while their hold checks
-# keep the view's value, since an early derate below 1 would shrink them
+# the SRAM macros have a typical view only, so their delays move 10% each way and their setup and
+# hold checks both grow by 10%
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x64]
 
 # electrical environment

@@ -79,6 +79,7 @@ module mapping_slice
   logic                  request_empty;
   logic                  issue;
   logic                  issue_next;
+  logic                  swap;
   logic                  head_recent;
   logic [21:0]           head_recent_pseudonym;
   logic                  next_recent;
@@ -267,7 +268,9 @@ module mapping_slice
     .rst_n         (reset_n),
     .clear         (clear),
     .scan_en       (scan_en),
+    .head_valid    (head_valid),
     .head_key      (head_key),
+    .next_valid    (next_valid),
     .next_key      (next_key),
     .head_match    (head_recent),
     .head_pseudonym(head_recent_pseudonym),
@@ -297,7 +300,8 @@ module mapping_slice
     .stash_full     (stash_full),
     .log_free       (log_free),
     .issue          (issue),
-    .issue_next     (issue_next)
+    .issue_next     (issue_next),
+    .swap           (swap)
   );
 
   // index stage
@@ -307,10 +311,12 @@ module mapping_slice
     .scan_en        (scan_en),
     .issue          (issue),
     .issue_key      (head_key),
-    .issue_tag      (head_tag),
-    .issue_side     (head_side),
-    .issue_reident  (head_reident),
-    .issue_recent   (head_recent && !head_reident),
+    .swap           (swap),
+    .swap_key       (next_key),
+    .issue_tag      (swap ? next_tag : head_tag),
+    .issue_side     (swap ? next_side : head_side),
+    .issue_reident  (head_reident && !swap),
+    .issue_recent   (head_recent && !head_reident && !swap),
     .issue_pseudonym(head_recent_pseudonym),
     .hash_keys      (hash_keys),
     .feistel_key    (feistel_key),
@@ -563,7 +569,8 @@ module mapping_slice
     .busy          (reverse_busy)
   );
 
-  // second lane: a request answered by the recent store at issue reaches the result stage with the first
+  // second lane: a request answered by the recent store at issue reaches the result stage with the
+  // first; in a swap that request is the head
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       second_valid <= '0;
@@ -574,9 +581,9 @@ module mapping_slice
 
   always_ff @(posedge clk) begin
     if (issue_next) begin
-      second_tag[0] <= next_tag;
-      second_side[0] <= next_side;
-      second_pseudonym[0] <= next_recent_pseudonym;
+      second_tag[0] <= swap ? head_tag : next_tag;
+      second_side[0] <= swap ? head_side : next_side;
+      second_pseudonym[0] <= swap ? head_recent_pseudonym : next_recent_pseudonym;
     end
     for (int k = 1; k < 4; k++) begin
       if (second_valid[k - 1]) begin

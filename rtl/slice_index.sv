@@ -6,6 +6,8 @@ module slice_index
   input  logic                   scan_en,
   input  logic                   issue,
   input  logic [31:0]            issue_key,
+  input  logic                   swap,
+  input  logic [31:0]            swap_key,
   input  logic [6:0]             issue_tag,
   input  logic                   issue_side,
   input  logic                   issue_reident,
@@ -24,19 +26,22 @@ module slice_index
   output logic [WAYS-1:0][7:0]   read_rows
 );
 
+  logic [31:0]          lookup_key;
   logic [WAYS-1:0][7:0] rows;
   logic [21:0]          unrounded;
   logic [31:0]          stage_key;
   logic                 stage_clock;
 
-  // row hashes of a forward lookup
+  // row hashes of a forward lookup: the head's, or in a swap those of the request behind it (a
+  // forward lookup, never a re-identification)
+  assign lookup_key = swap ? swap_key : issue_key;
   for (genvar w = 0; w < WAYS; w++) begin : g_row
-    assign rows[w] = row_hash(issue_key, hash_keys[w], w);
+    assign rows[w] = row_hash(lookup_key, hash_keys[w], w);
   end
 
   // re-identification: inverse round 3
   assign unrounded = feistel_unround(issue_key[21:0], feistel_key[43:33]);
-  assign stage_key = (issue_reident && keyed) ? {10'd0, unrounded} : issue_key;
+  assign stage_key = swap ? swap_key : (issue_reident && keyed) ? {10'd0, unrounded} : issue_key;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -18,7 +18,8 @@ module slice_issue
   input  logic        stash_full,
   input  logic [3:0]  log_free,
   output logic        issue,
-  output logic        issue_next
+  output logic        issue_next,
+  output logic        swap
 );
 
   // a moving entry takes over the window slot of the entry that displaced it, so one reservation covers both
@@ -43,7 +44,12 @@ module slice_issue
 
   assign issue = head_valid && active && !hold && (head_reident || head_recent || (reserve_room && log_room));
 
-  // a second request leaves with the first when the recent store knows its address
-  assign issue_next = issue && next_valid && !next_reident && next_recent;
+  // when the recent store answers the head and the request behind it is a forward lookup that it
+  // does not answer, the head takes the second lane and that request the table read of this cycle
+  assign swap = head_valid && active && !hold && head_recent && !head_reident && next_valid && !next_reident
+                && !next_recent && reserve_room && log_room;
+
+  // a second request leaves with the first when the recent store knows its address, or in a swap
+  assign issue_next = issue && next_valid && !next_reident && (next_recent || swap);
 
 endmodule

@@ -5,7 +5,9 @@ module slice_recent
   input  logic        rst_n,
   input  logic        clear,
   input  logic        scan_en,
+  input  logic        head_valid,
   input  logic [31:0] head_key,
+  input  logic        next_valid,
   input  logic [31:0] next_key,
   output logic        head_match,
   output logic [21:0] head_pseudonym,
@@ -24,9 +26,18 @@ module slice_recent
   logic [DEPTH-1:0]       head_hits;
   logic [DEPTH-1:0]       next_hits;
   logic [DEPTH-1:0]       fill_hits;
-  logic [1:0]             replace;
+  // one bit a pair of entries i < j, at pair(i, j): entry i was used less recently than entry j
+  localparam int PAIRS = DEPTH * (DEPTH - 1) / 2;
+  logic [PAIRS-1:0]       older;
+  logic [DEPTH-1:0]       least_recent;
+  logic [DEPTH-1:0]       victim;
+  logic [DEPTH-1:0]       used;
   logic                   store;
   logic [DEPTH-1:0]       entry_clock;
+
+  function automatic int pair(input int i, input int j);
+    pair = i * DEPTH - i * (i + 1) / 2 + j - i - 1;
+  endfunction
 
   // a mapping never changes until the next commit, so a stored one answers in any order
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -47,23 +58,53 @@ module slice_recent
   assign head_match = |head_hits;
   assign next_match = |next_hits;
 
-  // fill in turn, once an address
+  // the victim is the first free entry, else the least recently used one; it is chosen from the
+  // registers alone, so that a busy address, used in every cycle, is never the one replaced
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      least_recent[i] = 1'b1;
+      for (int j = 0; j < DEPTH; j++) begin
+        if (j < i)
+          least_recent[i] = least_recent[i] && !older[pair(j, i)];
+        else if (j > i)
+          least_recent[i] = least_recent[i] && older[pair(i, j)];
+      end
+    end
+    victim = '0;
+    if (!(&entry_valid)) begin
+      for (int i = DEPTH - 1; i >= 0; i--) begin
+        if (!entry_valid[i])
+          victim = DEPTH'(1) << i;
+      end
+    end else begin
+      victim = least_recent;
+    end
+  end
+
+  // fill once an address; a lookup that the store answers, and a result that it already holds,
+  // make their entry the most recently used
   assign store = fill && !(|fill_hits);
+  assign used = ({DEPTH{head_valid}} & head_hits) | ({DEPTH{next_valid}} & next_hits)
+              | ({DEPTH{fill}} & fill_hits) | ({DEPTH{store}} & victim);
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       entry_valid <= '0;
-      replace <= '0;
-    end else if (store) begin
-      entry_valid[replace] <= 1'b1;
-      replace <= replace + 2'd1;
+      older <= '1;
+    end else begin
+      if (store)
+        entry_valid <= entry_valid | victim;
+      for (int i = 0; i < DEPTH; i++)
+        for (int j = i + 1; j < DEPTH; j++)
+          if (used[i] != used[j])
+            older[pair(i, j)] <= used[j];
     end
   end
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_store
     clock_gate u_gate (
       .clk    (clk),
-      .enable (store && (replace == i)),
+      .enable (store && victim[i]),
       .scan_en(scan_en),
       .gclk   (entry_clock[i])
     );
