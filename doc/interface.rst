@@ -467,14 +467,14 @@ Table full
 ~~~~~~~~~~
 
 A new address fails with the table-full outcome when its slice has allocated
-as many pseudonyms as the fill cap allows since the last commit, or when the
-slice's stash holds 16 parked entries. The field carries address
+as many pseudonyms as the fill cap allows since the last accepted commit, or
+when the slice's stash holds 16 parked entries. The field carries address
 0 and its fail bit is set. A table-full outcome uses no pseudonym, writes no
 log record and is not remembered for the address. It sets the slice's bit in
-``STATUS`` bits 19:16 until the next commit. A later request for the same
-address is looked up again and fails again while the slice is full. Addresses
-that the slice already holds are still mapped. The fill cap is given in
-*Mapping engine specification*, Fill cap.
+``STATUS`` bits 19:16 until the next accepted commit. A later request for
+the same address is looked up again and fails again while the slice is full.
+Addresses that the slice already holds are still mapped. The fill cap is
+given in *Mapping engine specification*, Fill cap.
 
 Log records
 -----------
@@ -624,13 +624,16 @@ alone. Their values reach the core only through a commit.
        completes.
    * - 19:16
      - Bit 16 + s is set when slice s has given a table-full outcome since the
-       last commit.
+       last accepted commit.
 
 ``STATUS`` bits 1, 2, 14:4 and 19:16, the core's part of bit 0 and the
 ``SLICE_COUNT`` registers are a copy of the core's state that a continuous
 four-phase handshake refreshes about every six ``ring_clk`` cycles. A value
-read can be older than the read by one round of that handshake and the
-crossing, about 45 ns. After a ring reset they read 0 until the next refresh.
+read shows the core's state of at most 12 ``ring_clk`` and 10 ``clk`` cycles
+before byte 1 of the read (72 ns at the rated clocks). A core reset stops the
+refresh, so during the reset, and after it until a copy taken after the reset
+arrives, they show the state from before the reset. After a ring reset they
+read 0 until the next refresh.
 
 The ring side's handshake can end before a refreshed copy shows the core's
 commit, so bit 0 also stays 1 from the end of that handshake until the second
@@ -671,9 +674,10 @@ Test access port
 The test access port follows IEEE 1149.1 with the 16-state controller and no
 ``trst``. Five ``tck`` cycles with ``tms`` at 1 reset it from any state, an
 unknown one included, since the controller also enters Test-Logic-Reset
-whenever ``tms`` has been 1 at five rising edges in a row. The port has no
-boundary-scan register, since the engine is a block inside a chip. ``tms``
-and ``tdi`` are sampled on the rising edge of ``tck``, and ``tdo`` and
+whenever ``tms`` has been 1 at five rising edges in a row. Until the port's
+first reset its state is unknown, and so are ``tdo`` and ``tdo_en``. The
+port has no boundary-scan register, since the engine is a block inside a chip.
+``tms`` and ``tdi`` are sampled on the rising edge of ``tck``, and ``tdo`` and
 ``tdo_en`` change on the falling edge. A new instruction, and the update of a
 data register, take effect at the rising edge of ``tck`` that leaves
 Update-IR or Update-DR. Registers shift least significant bit first, from
@@ -1188,6 +1192,8 @@ Host rules
 The engine relies on the host for the following:
 
 - every shadow register is written before the first commit after power-up,
+- the shadow registers are written only while ``STATUS`` bit 0 reads 0, since
+  writes from a ``COMMIT`` write until the end of its handshake are ignored,
 - the hash keys are independent random values (equal keys place all
   addresses of the form ``k ^ (b x 32'h0101_0101)`` in one row of every way),
 - every commit gives an epoch not yet used under the active Feistel key and
@@ -1195,6 +1201,8 @@ The engine relies on the host for the following:
 - a new Feistel key or mode after a core reset starts a new pseudonym
   namespace, since pseudonyms of the two keys can coincide,
 - the output and log are drained before ``test_mode`` is raised,
+- no commit is in progress, so ``STATUS`` bit 0 reads 0, when ``test_mode`` is
+  raised,
 - ``STATUS`` is read for the outcome of a commit only after the window given
   under ``STATUS``,
 - no memory test request is made while a run is in progress.
