@@ -62,7 +62,12 @@ slice, or routes a pseudonym by its bits 23:22, allocates a reorder buffer
 entry and writes the descriptor's bits 127:64 to it. A 2x4 request crossbar
 carries each address with its buffer index and side to its slice. Both
 addresses of a descriptor go to one slice for one descriptor in four on random
-addresses, so a slice takes up to two requests a cycle.
+addresses, so a slice takes up to two requests a cycle. The rate of one
+descriptor a cycle holds for addresses spread at random over the slices, with
+one busy address or one busy pair of one slice among them. A slice looks up
+one address a cycle in its tables, besides those that its recent-mapping store
+answers, so traffic that needs more than one table lookup a cycle in one slice
+is taken more slowly.
 
 Each slice returns results on a source and a destination port into landing
 buffers in the top. A 4x2 response crossbar grants, for each side in every
@@ -609,7 +614,10 @@ bucket, but few move.
 
 Run R40 (``make fill-cap`` at commit 2953d9f) repeated the workload run on
 sign-off's random stream and on ``+seed=1`` to ``10``, eleven streams in all,
-for each product at several caps. Each cap was built from a copy of the
+for each product at several caps. In each stream every address is new with
+probability 1/8, independently of the others, and otherwise a known address
+chosen at random. One descriptor a cycle up to the fill cap is promised for
+such streams. Each cap was built from a copy of the
 product's sizing file with only the cap changed. A stream passes when every
 cycle of the bench's steady window and of the last eighth of the fill accepts
 a descriptor, and an insert over that eighth costs at most 8 SRAM cycles on
