@@ -41,8 +41,8 @@ are those of the release runs R42 (slice) and R43 (top) on R41's build with the 
 | die area at RTL freeze | goals | 25,560 and 169,023 um2 | 19,739 and 132,959 um2 | sign-off goals |
 | static drop, slice and top shares | 0.4%, 2.0% | 0.39%, 1.50% | 0.29%, 1.48% | sign-off |
 | static drop, both levels, 1.25x the worse of storm and shift | 3% | 2.27% | 2.20% | own |
-| throughput, workload, busy server, busy pair | 1.0 descriptor a cycle | 1.0 each | 1.0 each | sign-off bench |
-| throughput over eleven seeds at the fill cap | 1.0 | 10 of 11 (seed 3: 0.9999) | 11 of 11 | own (R45, R41) |
+| throughput for addresses spread at random over the slices (workload), with one busy address or busy pair of one slice among them (busy server, busy pair), and slower where one slice needs more than one table lookup a cycle | 1.0 descriptor a cycle | 1.0 each | 1.0 each | sign-off bench |
+| throughput up to the fill cap over eleven seeds, each address new with probability 1/8, independently, and otherwise a known one chosen at random | 1.0 | 10 of 11 (seed 3: 0.9999) | 11 of 11 | own (R45, R41) |
 | hit latency | 16 cycles | 15 | 15 | sign-off bench |
 | insert cost over the last eighth of the fill | 8 SRAM cycles | 2.635 | 2.435 | sign-off bench |
 | coverage, lines and branches | 90% | slice 99.3/99.1%, top 99.2/96.2% | slice 99.3/99.1%, top 99.2/96.2% | sign-off |
