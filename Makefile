@@ -6,7 +6,6 @@ include flow/product.mk
 include flow/mapping_slice.mk
 include flow/mapping_engine.mk
 include model/model.mk
-include flow/revision_b.mk
 include tools/checks.mk
 include tests/fill_cap.mk
 include flow/handoff.mk
@@ -51,10 +50,7 @@ ci:
 # Every level from its sources to GDS, then the sign-off command at each level, slice first since
 # the top's levels check reads the slice's report, the command's power and drop runs of the storm
 # and of scan shift, then the project's own checks on the final layouts and the hand-off views.
-# Then revision B (flow/revision_b.mk): the base checked against Release 1.1's checksums, the ECO
-# stage to its layout and mask-layer list, its top's whole sign-off run beside its drop runs, and
-# its own checks and hand-off. A
-# failed build stops it; after that every step runs, and the target fails at the end if any step
+# A failed build stops it; after that every step runs, and the target fails at the end if any step
 # failed. Misses listed in signoff/pending leave the command's verdict open (exit 0).
 # Runs share the cores: the slice's whole run beside its drop runs and the gate-level checks, then
 # the top's whole run beside its drop runs (which read the slice's report), the measurements, the
@@ -63,8 +59,7 @@ ci:
 # to build/signoff/steps.txt.
 # SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv; SIGNOFF_RUN names the run in
 # the hand-off manifest.
-# make signoff-w4 does the same for the four-way derivative (PRODUCT=w4), without revision B: its
-# levels built to GDS in build/w4, the whole runs of its configurations beside their drop runs, its
+# make signoff-w4 does the same for the four-way derivative (PRODUCT=w4): its levels built to GDS in build/w4, the whole runs of its configurations beside their drop runs, its
 # gate-level checks, measurements and hand-off, each step's wall time to build/w4/signoff/steps.txt.
 # Both share the recipe below, which takes the product's folders and configurations from
 # flow/product.mk; make signoff signs off the six-way engine alone.
@@ -127,15 +122,7 @@ signoff:
 	@$(signoff_build)
 	@$(signoff_step) \
 	$(signoff_levels) \
-	if step "revision B layout" $(MAKE) revision-b-layout revision-b-masks > build/signoff/revision_b_layout.log 2>&1; then \
-	  step "sign-off mapping_engine_revb" $(SIGNOFF) run signoff/mapping_engine_revb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
-	    --out build/signoff/mapping_engine_revb > build/signoff/mapping_engine_revb.log 2>&1 & revb=$$!; \
-	  step "drop runs mapping_engine_revb" $(MAKE) revision-b-ir IR_JOBS=2 > build/signoff/ir_mapping_engine_revb.log 2>&1; \
-	  step "revision B checks" $(MAKE) revision-b-checks HANDOFF_RUN=$(SIGNOFF_RUN) $(SIDE_LANE) \
-	    > build/signoff/revision_b_checks.log 2>&1 || failed="$$failed revision-b-checks"; \
-	  wait $$revb || failed="$$failed sign-off:mapping_engine_revb"; \
-	else failed="$$failed revision-b-layout"; fi; \
-	$(call signoff_verdicts,mapping_slice mapping_engine mapping_engine_revb)
+	$(call signoff_verdicts,$(signoff_slice) $(signoff_top))
 else
 signoff:
 	@echo "make signoff signs off the six-way engine (PRODUCT=w6); the derivative's is make signoff-w4"; exit 1
@@ -157,7 +144,7 @@ endif
 # drop budget (make measure-ir). A run whose drop exceeds its level's own limit still reports it, and
 # the budget judges the sum, so a failing verdict does not stop the others. Scan shift runs at the
 # tester's 10 ns period of mode shift. The four runs go side by side, IR_JOBS threads each.
-# The six-way engine's runs (and revision B's) go to IR_RUNS, the four-way derivative's to its own
+# The six-way engine's runs go to IR_RUNS, the four-way derivative's to its own
 # folder, IR_RUNS_W4 (flow/product.mk's build/w4), which measure-ir of PRODUCT=w4 reads;
 # ir-workloads runs the four of the product that make builds.
 IR_RUNS := build/signoff/ir
@@ -175,7 +162,7 @@ ir-$(1)-$(2):
 	-mkdir -p $(3); $$(SIGNOFF) run signoff/$(1).toml --only power,ir -j $$(IR_JOBS) $$(ir_$(2)) \
 	  --out $(3)/$(1)_$(2) > $(3)/$(1)_$(2).log 2>&1; tail -3 $(3)/$(1)_$(2).log
 endef
-$(foreach level,mapping_slice mapping_engine mapping_engine_revb,$(foreach run,storm shift,$(eval $(call ir_run,$(level),$(run),$$(IR_RUNS)))))
+$(foreach level,mapping_slice mapping_engine,$(foreach run,storm shift,$(eval $(call ir_run,$(level),$(run),$$(IR_RUNS)))))
 $(foreach level,mapping_slice_w4 mapping_engine_w4,$(foreach run,storm shift,$(eval $(call ir_run,$(level),$(run),$$(IR_RUNS_W4)))))
 
 clean:
@@ -188,7 +175,7 @@ P := $(PRODUCT_SUFFIX)
 .PHONY: pictures
 ifeq ($(PRODUCT),w6)
 pictures: $(PICTURES)/mapping_slice_routed.png $(PICTURES)/mapping_engine_routed.png \
-  $(PICTURES)/mapping_slice_spares.png $(PICTURES)/mapping_engine_spares.png $(PICTURES)/mapping_engine_revision_b.png
+  $(PICTURES)/mapping_slice_spares.png $(PICTURES)/mapping_engine_spares.png
 else
 pictures: $(PICTURES)/mapping_slice$(P)_routed.png $(PICTURES)/mapping_engine$(P)_routed.png \
   $(PICTURES)/mapping_slice$(P)_spares.png $(PICTURES)/mapping_engine$(P)_spares.png \
@@ -218,8 +205,3 @@ $(PICTURES)/mapping_slice$(P)_spares.png: $(SLICE_BUILD)/final.def scripts/spare
 $(PICTURES)/mapping_engine$(P)_spares.png: $(TOP_BUILD)/final.def scripts/spare_picture.py
 	$(PINNED) $(PYTHON_EXE) scripts/spare_picture.py $< $@ 2400 $(CELL_LEFS) $(SRAM_LEFS) $(SLICE_LEF)
 
-# revision B's change: a window of its top GDS around the spare group used, with the wiring that
-# differs from Release 1.1 (added and removed, every layer) in red
-$(PICTURES)/mapping_engine_revision_b.png: $(TOP_BUILD)/final.gds $(REVB_BUILD)/final.gds scripts/eco_picture.py
-	$(PINNED) $(PYTHON_EXE) scripts/eco_picture.py $(TOP_BUILD)/final.gds $(REVB_BUILD)/final.gds mapping_engine \
-	  268 70 296 88 $@ 1400

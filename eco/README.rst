@@ -2,7 +2,11 @@ Revision B
 ==========
 
 Revision B is a metal-only change of Release 1.1: the identification value of the test port goes
-from ``32'h1A5E_1001`` (version 1) to ``32'h2A5E_1001`` (version 2). ``rtl/`` stays Release 1.1's RTL.
+from ``32'h1A5E_1001`` (version 1) to ``32'h2A5E_1001`` (version 2). Its patch, checksums, stages
+(``flow/revision_b.mk``, ``flow/revision_b/``), sign-off configuration and scripts stay in the tree,
+but the build and CI no longer include them, since the RTL has changed since Release 1.1 and the
+six-way engine is a new layout. They run at commit 55da122, whose ``rtl/`` is Release 1.1's RTL and
+whose Makefile includes ``flow/revision_b.mk``; what follows describes them at that commit.
 
 Files
 -----

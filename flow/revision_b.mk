@@ -2,8 +2,9 @@
 # sources, the check of the rebuilt base against Release 1.1's checksums, the reference netlist for
 # equivalence, and the ECO stage on a copy of the base's routed top, to revision B's final database,
 # DEF, netlist, parasitics and GDS in a build folder of its own
-# included by the top-level Makefile after the levels' stage rules; paths count from the repository's
-# root. Each stage is redone when the content of its inputs changes (content_stamp of tools/tools.mk).
+# Kept in the tree but not in the build or CI, since the six-way engine is laid out again: these
+# stages run at commit 55da122 (where the top-level Makefile includes this file), on a build of
+# Release 1.1; paths count from the repository's root. Each stage is redone when the content of its inputs changes (content_stamp of tools/tools.mk).
 # The base's stages are never rebuilt here: every ECO stage first checks the base against
 # eco/release_1.1.sha256, and the base's databases stay as they are (the frozen check's start).
 

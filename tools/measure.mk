@@ -171,7 +171,8 @@ measure-fails:
 
 # timing of the changed paths before and after, every mode and the capture cycle at both corners, on
 # the flat engine of the base and of revision B (scripts/changed_paths.tcl), one session each;
-# REVB_BUILD and REVB_CHANGED_BITS come from flow/revision_b.mk
+# REVB_BUILD and REVB_CHANGED_BITS come from flow/revision_b.mk, which the build no longer includes:
+# revision B's stages run at commit 55da122, on a build of Release 1.1
 .PHONY: revision-b-paths
 revision-b-paths: $(REVB_BUILD)/final.odb
 	@mkdir -p $(REVB_BUILD)/paths; rm -f $(REVB_BUILD)/changed_paths.txt
