@@ -7,12 +7,18 @@ FORMAL_MUTANTS := $(FORMAL_BUILD)/mutants
 FORMAL_BAD := $(FORMAL_BUILD)/bad
 FORMAL_RESULTS := $(FORMAL_BUILD)/proofs.txt
 FORMAL_LIMIT ?= 600
-FORMAL_PROOFS := recent-mutant tap-w6 tap-w4 bist-w6 bist-w4 forward-w6 forward-w4 done-w4
-FORMAL_BAD_PROOFS := recent-bad tap-bad done-bad forward-bad
+FORMAL_PROOFS := tap-w6 tap-w4 bist-w6 bist-w4 forward-w6 forward-w4 done-w4
+FORMAL_BAD_PROOFS := tap-bad done-bad forward-bad
+
+# mutant 109 and its bad input edit the rotating fill pointer of the recent store as it was at commit
+# 55da122; the store now replaces its least recently used entry and has no such pointer, so
+# formal/recent.sby and proof-recent-mutant and proof-recent-bad run only on a checkout of that commit,
+# and on this RTL they stop at the copy; make proofs and proofs-fails leave them out and print so
+FORMAL_NOT_RUN := not run: mutant 109 (formal/recent.sby), which edits the recent store's fill pointer of commit 55da122, absent from this RTL
 
 .PHONY: proofs proofs-fails $(addprefix proof-,$(FORMAL_PROOFS) $(FORMAL_BAD_PROOFS))
 
-# mutated copies
+# mutated copies; the recent store's edit fits the store of commit 55da122 alone
 $(FORMAL_MUTANTS)/slice_recent_mutant.sv: rtl/slice_recent.sv formal/mutate.tcl
 	@mkdir -p $(@D)
 	tclsh formal/mutate.tcl $< $@ slice_recent "replace <= replace + 2'd1;" "replace <= (replace + 2'd1) ^ 2'b10;"
@@ -152,12 +158,14 @@ proof-tap-bad: $(FORMAL_BAD)/tap_port_mutant.sv
 # every proof runs, and the target fails at the end if any was not proved
 proofs:
 	@mkdir -p $(FORMAL_BUILD); rm -f $(FORMAL_RESULTS); failed=""; \
+	echo "$(FORMAL_NOT_RUN)" | tee -a $(FORMAL_RESULTS); \
 	for proof in $(FORMAL_PROOFS); do $(MAKE) --no-print-directory proof-$$proof || failed="$$failed $$proof"; done; \
 	if [ -n "$$failed" ]; then echo "make proofs: not proved:$$failed"; exit 1; fi; \
-	echo "make proofs: every proof passed"
+	echo "make proofs: every proof run passed"
 
 proofs-fails:
 	@mkdir -p $(FORMAL_BUILD); failed=""; \
+	echo "$(FORMAL_NOT_RUN), and its bad input" | tee -a $(FORMAL_RESULTS); \
 	for proof in $(FORMAL_BAD_PROOFS); do $(MAKE) --no-print-directory proof-$$proof || failed="$$failed $$proof"; done; \
 	if [ -n "$$failed" ]; then echo "make proofs-fails: proved or undecided:$$failed"; exit 1; fi; \
 	echo "make proofs-fails: every bad input ended with a counterexample"
