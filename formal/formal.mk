@@ -136,6 +136,9 @@ proof-tap-w6 proof-tap-w4: proof-tap-%: $(FORMAL_MUTANTS)/tap_port_mutant.sv
 proof-bist-w6 proof-bist-w4: proof-bist-%: $(FORMAL_MUTANTS)/engine_bist_mutant.sv
 	$(call formal_prove,bist,$*)
 
+# the slice's miter of mutant 99 takes 13 to 17 minutes on the slice with the recent store's age matrix
+# and the swap, so its two proofs get twice the limit
+proof-forward-w6 proof-forward-w4: FORMAL_LIMIT := $(shell echo $$(( 2 * $(FORMAL_LIMIT) )))
 proof-forward-w6 proof-forward-w4: proof-forward-%: $(FORMAL_MUTANTS)/slice_forward_table_mutant.sv \
   $(FORMAL_MUTANTS)/mapping_slice_mutant.sv
 	$(call formal_prove,forward,$*)

@@ -55,9 +55,9 @@ module forward_miter (
   wire               commit_allowed;
 
 `ifdef OUTPUTS_ONLY
-  // the bad input's run holds rst_n high after the initial reset, log_hold and the memory test off, and
-  // toggles the clock in every step, so that bounded model checking reaches the end of the first sweep
-  // soon; a counterexample there is one of the free miter too
+  // the bad input's run holds rst_n high after the initial reset, log_hold, the memory test, requests
+  // and the commit off, and toggles the clock in every step, so that bounded model checking reaches the
+  // end of the first sweep soon; a counterexample there is one of the free miter too
   reg clock = 1'b0;
 
   always @($global_clock) begin
@@ -74,11 +74,14 @@ module forward_miter (
     .in_log_hold                                     (1'b0),
     .in_bist_mode                                    (1'b0),
     .in_bist_start                                   (1'b0),
+    .in_req_valid                                    (2'b00),
+    .in_cfg_commit                                   (1'b0),
+`else
+    .in_req_valid                                    (req_valid),
+    .in_cfg_commit                                   (commit && commit_allowed),
 `endif
     // Mapping engine interface, Top ports, scan_en: "Scan shift enable, 0 in functional operation."
     .in_scan_en                                      (1'b0),
-    .in_req_valid                                    (req_valid),
-    .in_cfg_commit                                   (commit && commit_allowed),
     .\gold.u_forward_table.read_data                 (read_data_original),
     .\gate.u_forward_table.read_data                 (read_data_copy),
     .\gold.u_forward_table.read_done                 (read_done_original),
