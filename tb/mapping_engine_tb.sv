@@ -101,6 +101,9 @@ module mapping_engine_tb;
     GEN_STORM,
     GEN_HOT,
     GEN_HOT_PAIR,
+    GEN_PAIR_SPACED,
+    GEN_HOT_CLIENTS,
+    GEN_PAIR_CLIENTS,
     GEN_SKEW,
     GEN_MIXED,
     GEN_BURST,
@@ -120,6 +123,12 @@ module mapping_engine_tb;
   bit [31:0]    hot_address;
   bit [31:0]    pair_address [2];
   bit           pair_turn;
+  bit [31:0]    spaced_address [16][2];
+  int           spaced_every;
+  int           hot_slice;
+  int           hot_count;
+  bit           cluster_on;
+  int           cluster_placed;
   int           skew_slice;
   int           skew_other;
   int           skew_pair_percent;
@@ -396,6 +405,7 @@ module mapping_engine_tb;
     bit [31:0] destination;
     bit [31:0] address;
     int stream_slice;
+    bit in_cluster;
     bit [63:0] payload;
     payload = {$urandom, $urandom};
     reident = 1'b0;
@@ -418,6 +428,50 @@ module mapping_engine_tb;
         source = pair_address[pair_turn];
         destination = pair_address[!pair_turn];
         pair_turn = !pair_turn;
+      end
+      // {A, B}, and {Xk, Yk} in every spaced_every-th descriptor, k counting up modulo 16
+      GEN_PAIR_SPACED: begin
+        hot_count++;
+        if (hot_count % spaced_every == 0) begin
+          source = spaced_address[(hot_count / spaced_every - 1) % 16][0];
+          destination = spaced_address[(hot_count / spaced_every - 1) % 16][1];
+        end else begin
+          source = pair_address[0];
+          destination = pair_address[1];
+        end
+      end
+      // the busy server in either field, and a client known in any slice or, one time in four, new; in a
+      // cluster, 12 of the first 20 clients of every 400 fall in the server's slice, at random places
+      GEN_HOT_CLIENTS: begin
+        in_cluster = 1'b0;
+        if (cluster_on && hot_count % 400 < 20) begin
+          if (hot_count % 400 == 0)
+            cluster_placed = 0;
+          in_cluster = $urandom_range(19 - hot_count % 400) < 12 - cluster_placed;
+          cluster_placed += int'(in_cluster);
+        end
+        if (in_cluster)
+          address = $urandom_range(3) == 0 ? new_address_in(hot_slice) : known_address_in(hot_slice);
+        else
+          address = $urandom_range(3) == 0 ? new_address() : known_address();
+        if ($urandom_range(1) == 0) begin
+          source = hot_address;
+          destination = address;
+        end else begin
+          source = address;
+          destination = hot_address;
+        end
+        hot_count++;
+      end
+      // the busy pair in 95% of descriptors, random ones with one address in eight new in the others
+      GEN_PAIR_CLIENTS: begin
+        if (chance(95)) begin
+          source = pair_address[0];
+          destination = pair_address[1];
+        end else begin
+          source = workload_address();
+          destination = workload_address();
+        end
       end
       GEN_SKEW: begin
         if (chance(skew_pair_percent)) begin
@@ -2287,6 +2341,79 @@ module mapping_engine_tb;
     expect_counts("after back-pressure");
   endtask
 
+  // busy pair and busy server among other traffic: one stream from a drained engine with both outputs
+  // ready, counted from LEAD cycles in
+  task automatic hot_stream(generator_t kind, int lead, int cycles, string where);
+    hot_count = 0;
+    generator = kind;
+    offer_percent = 100;
+    wait_clk(lead);
+    open_window();
+    wait_clk(cycles);
+    window_on = 1'b0;
+    drain(where);
+  endtask
+
+  // one descriptor a cycle over the whole window
+  function automatic void judge_stream(string what, string traffic_kind);
+    $display("%s: %0d descriptors in %0d cycles, slices at %0d %0d %0d %0d entries", what, window_accepted,
+             window_cycles, model.allocation_index[0], model.allocation_index[1], model.allocation_index[2],
+             model.allocation_index[3]);
+    if (window_cycles == 0 || window_accepted < window_cycles)
+      fail($sformatf("%s: %0d descriptors in %0d cycles (%0.4f a cycle) with %s; one a cycle is required", what,
+                     window_accepted, window_cycles, rate(window_accepted, window_cycles), traffic_kind));
+  endfunction
+
+  // a busy pair {A, B} of one slice, and {Xk, Yk} in every Nth descriptor with Xk in that slice and Yk in
+  // another, every address mapped before the stream
+  task automatic hot_spaced(int slice, int every);
+    string what;
+    pair_address[0] = new_address_in(slice);
+    do
+      pair_address[1] = new_address_in(slice);
+    while (pair_address[1] == pair_address[0]);
+    for (int k = 0; k < 16; k++) begin
+      spaced_address[k][0] = new_address_in(slice);
+      spaced_address[k][1] = new_address_in((slice + 1 + k % 3) % SLICES);
+    end
+    send(pair_address[0], pair_address[1]);
+    for (int k = 0; k < 16; k++)
+      send(spaced_address[k][0], spaced_address[k][1]);
+    send_directed("busy pair and the pairs spaced in its stream");
+    what = $sformatf("busy pair in slice %0d with {Xk, Yk} in every %0dth descriptor", slice, every);
+    spaced_every = every;
+    hot_stream(GEN_PAIR_SPACED, 200, 2000, what);
+    judge_stream(what, "no new address");
+  endtask
+
+  // a busy server in either field of every descriptor, its clients known in any slice or, one in four,
+  // new; with clusters, 12 of 20 clients in the server's slice once every 400 descriptors
+  task automatic hot_clients(int slice, bit cluster, int cycles);
+    string what;
+    hot_slice = slice;
+    hot_address = known_address_in(slice);
+    cluster_on = cluster;
+    what = $sformatf("busy server in slice %0d among random clients", slice);
+    if (cluster)
+      what = {what, ", clustered in its slice"};
+    hot_stream(GEN_HOT_CLIENTS, 200, cycles, what);
+    judge_stream(what, "one address in eight new");
+  endtask
+
+  // a busy pair of one slice in 95% of descriptors, random descriptors with one address in eight new in
+  // the rest
+  task automatic pair_clients(int slice, int cycles);
+    string what;
+    pair_address[0] = known_address_in(slice);
+    do
+      pair_address[1] = known_address_in(slice);
+    while (pair_address[1] == pair_address[0]);
+    new_one_in = 8;
+    what = $sformatf("busy pair in slice %0d in 95%% of descriptors", slice);
+    hot_stream(GEN_PAIR_CLIENTS, 200, cycles, what);
+    judge_stream(what, "random descriptors with one address in eight new in the rest");
+  endtask
+
   // one known destination for all traffic, then one pair in one slice, each in every slice
   task automatic test_hot();
     real hot_rate;
@@ -2360,6 +2487,29 @@ module mapping_engine_tb;
     if (pair_rate < 1.0)
       fail($sformatf("one hot pair in one slice gave %0.4f descriptors a cycle with no new address; one a cycle is required",
                      pair_rate));
+
+    // Busy pair and busy server among other traffic, each group from empty tables after a commit of its own, so that no
+    // slice passes about 420 entries, far below either product's fill cap. A recent-mapping store that fills in turn
+    // and is not refreshed by hits lets other lookups of the slice push the busy address out, and the slice's request
+    // credits then stop the input. The windows were chosen on such a store (19 streams, both products, both
+    // simulators): the spaced pair lost exactly 11 cycles of 2,000 at N = 64 and 80 at N = 8 at every slice; the pair
+    // in 95% lost 3 to 40 cycles of 4,000 at outer slice 0, and 1 to 28 of 8,000 at inner slice 1, where it loses less;
+    // the server with clusters lost 6 to 22 of 5,000 at outer slice 3. Without clusters the server lost 4 cycles of
+    // 4,000 in one stream and none in the others, so that window holds the rule but alone does not show the fault.
+    new_epoch_commit(11'd301, "busy pair with spaced pairs");
+    hot_spaced(0, 64);
+    hot_spaced(1, 64);
+    hot_spaced(3, 8);
+    hot_spaced(2, 8);
+    populate(512);
+    pair_clients(0, 4000);
+    pair_clients(1, 8000);
+    new_epoch_commit(11'd302, "busy server among random clients");
+    populate(256);
+    hot_clients(0, 1'b0, 4000);
+    new_epoch_commit(11'd303, "busy server among clustered clients");
+    populate(128);
+    hot_clients(3, 1'b1, 5000);
   endtask
 
   // core reset alone: in traffic, in each cycle of the commit handshake, and with the other two
