@@ -183,8 +183,9 @@ be predicted by the reference model.
 An uncontended mapping request, hit or new address, therefore takes 6 cycles
 from port to port, and a re-identification 8. The slice issues one request a
 cycle. In the same cycle it also issues the next request when that is a
-mapping request whose address the recent-mapping store holds, and such a
-request also takes 6 cycles. Reverse rows are written and read only in cycle
+mapping request whose address the recent-mapping store holds, or when the
+store holds the head's and the next is a mapping request (see Recent-mapping
+store), and such a request also takes 6 cycles. Reverse rows are written and read only in cycle
 5, so the two never contend for a macro and a re-identification always sees
 every allocation made before it. The allocation index against which a
 re-identification is checked in cycle 4 counts every allocation of the
@@ -216,17 +217,24 @@ A slice reads its ways once a cycle, but one busy address, or a busy pair of
 addresses in one slice, can bring it more than one request a cycle. The
 recent-mapping store answers such requests without a way read. Each result of
 a lookup that the store did not answer, and that found or allocated a
-pseudonym, is entered in turn, unless the store already holds that address.
-A commit and a core reset clear it. A mapping does not change before the next
-commit, so an entry never goes stale.
+pseudonym, is entered unless the store already holds that address. It takes
+the first free entry, else the least recently used one. A request that the
+store answers, and a result that it already holds, make their entry the most
+recently used, so an address asked for in every cycle or two is never the one
+replaced, however many other addresses of the slice are looked up. The victim
+is chosen from the store's registers alone. A commit and a core reset clear
+it. A mapping does not change before the next commit, so an entry never goes
+stale.
 
 At issue the store compares the addresses of the first two requests in the
 queue. A head request that it knows issues without a way read and without a
 reservation. A second request that it knows issues in the same cycle on a
 second lane, when it is a mapping request, and reaches its response queue in
-the same cycle as the first. In the slice testbench (run hot) a busy server,
-with sources spread over the slices, was served at 1.23 of the 1.25 requests a
-cycle that its slice receives, and a busy pair in one slice at 1.97 of 2.
+the same cycle as the first. When the store knows the head but not the mapping
+request behind it, the two swap: the head takes the second lane, and the
+request behind it takes the way read of that cycle, with the reservation and
+log room that any mapping request needs. So the slice issues two requests in
+every cycle in which at most one of the first two needs a way read.
 
 Insert engine
 ~~~~~~~~~~~~~
@@ -553,10 +561,32 @@ crossbar takes it, since landing space has credits of its own. The ready
 decision of that cycle already counts it, so it can be charged again in cycle
 12 at an outer slice and 11 at an inner one. The round trip is therefore
 11 cycles at an outer slice and 10 at an inner one. A busy pair of addresses
-in one slice brings two requests a cycle and needs 22 credits at an outer
-slice and 20 at an inner one, and a busy server's 1.25 requests a cycle need
-about 14, so 24 credits carry both with room for bursts (bench run hot, 1.0
-descriptors a cycle for each). With 16 credits the same run gave 0.73 to 0.97.
+in one slice brings two requests a cycle and, while its slice issues two a
+cycle, holds 22 credits at an outer slice and 20 at an inner one; a busy
+server's 1.25 requests a cycle hold about 14. With 16 credits the bench's hot
+run gave 0.73 to 0.97 descriptors a cycle.
+
+The slice issues two requests in every cycle in which at most one of the first
+two in its queue needs a way read (Recent-mapping store). Beside a busy pair
+or server that the store holds, two requests that both need a way read stand
+together in the queue when one descriptor of other traffic brings both its
+addresses to that slice. The second then waits a cycle, every request behind
+it issues a cycle later, and one more credit stays away until a cycle that
+brings the slice fewer than two requests makes up the delay. The 24 credits
+leave room for two such delays beside a busy pair at an outer slice and four
+at an inner one, and for ten beside a busy server. With other traffic in a
+share q of the descriptors, spread at random over the slices, a descriptor
+brings both addresses to the pair's slice with probability q/16 and fewer than
+two requests with 15q/16, so after one such descriptor the next of the two
+kinds is another with probability 1/16. A busy pair at an outer slice
+therefore loses an input cycle about q/16 x (1/16)^2 = q/4,096 times a cycle,
+once in about 82,000 cycles at q = 5% and 20,000 at q = 20%, and at an inner
+slice about q/1,048,576 times a cycle. Each credit more costs three queue
+entries of 41 bits in every slice, about 100 um2 of its outline at 53%
+utilization (an estimate from the scan register's area), and the budget stays
+at 24. A request that waits for a reservation holds the
+requests behind it too, so a new address of the other traffic can add such a
+delay near the fill cap.
 The request credits also bound the requests held in a slice, so its request
 and response queues, 24 entries each, cannot overflow.
 
@@ -1746,7 +1776,11 @@ every pseudonym and outcome against the model. Its runs are these:
 - backpressure, with log and output back-pressure, forced same-slice pairs and
   skewed slice loads,
 - hot, with one busy server and one busy pair in one slice, both with known
-  addresses,
+  addresses, alone and among other traffic: a pair with a descriptor of two
+  other addresses in every 64th or 8th cycle, a pair in 95% of descriptors
+  beside random ones with one address in eight new, and a server whose clients
+  are random, one in four new, with and without clusters in its own slice,
+  each required to take one descriptor a cycle,
 - reset_core and reset_ring, with each reset alone in mid-traffic and in each
   cycle of a transfer between clocks, an access in the first cycle after each
   reset, and the resets at their minimum length alone and together from a
