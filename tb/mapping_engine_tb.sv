@@ -1800,6 +1800,60 @@ module mapping_engine_tb;
     expect_counts("after the workload");
   endtask
 
+  // One fill stream for the fill cap check: from empty tables after a commit, one descriptor a cycle,
+  // each address new with probability 1/8, otherwise a known address at random. The window runs from
+  // 600 cycles after the input opens to the cycle in which the first slice allocates the last entry
+  // below its cap. Every window cycle that accepts no descriptor is listed against that cycle. The
+  // insert cost is not accounted, since its account holds back addresses whose insert is pending.
+  task automatic test_fill_stream();
+    localparam int SETTLE = 600;
+    longint lost [$];
+    longint first;
+    longint steps;
+    int seed;
+    bit reached;
+    startup();
+    bring_up_random(1'b1, 11'd1);
+    generator = GEN_WORKLOAD;
+    new_one_in = 8;
+    offer_percent = 100;
+    wait_clk(SETTLE);
+
+    // the engine's own counts are read at the falling edge after each rising one
+    @(negedge clk);
+    open_window();
+    first = cycle + 1;
+    steps = 0;
+    reached = 1'b0;
+    while (!reached && steps < 32 * FILL_CAP) begin
+      @(negedge clk);
+      steps++;
+      if (window_cycles - window_accepted > lost.size())
+        lost.push_back(cycle);
+      for (int s = 0; s < SLICES; s++)
+        if (model.allocation_index[s] >= FILL_CAP)
+          reached = 1'b1;
+    end
+    window_on = 1'b0;
+    if (!reached)
+      fail($sformatf("fill stream: no slice reached the fill cap within %0d cycles", steps));
+    if (window_cycles != steps || window_cycles != cycle - first + 1 || window_cycles - window_accepted != lost.size())
+      fail($sformatf("fill stream: bench fault, %0d window cycles, %0d steps, %0d accepted, %0d lost", window_cycles,
+                     steps, window_accepted, lost.size()));
+
+    if (!$value$plusargs("seed=%d", seed))
+      seed = -1;
+    $display("fill stream: seed %0d, WAYS %0d, fill cap %0d, window cycles %0d to %0d, slices at %0d %0d %0d %0d entries",
+             seed, WAYS, FILL_CAP, first, cycle, model.allocation_index[0], model.allocation_index[1],
+             model.allocation_index[2], model.allocation_index[3]);
+    foreach (lost[i])
+      $display("fill stream lost cycle %0d, %0d to the cap", lost[i], lost[i] - cycle);
+    $display("FIGURE fill_stream_cycles %0d", window_cycles);
+    $display("FIGURE fill_stream_accepted %0d", window_accepted);
+    $display("FIGURE fill_stream_lost %0d", lost.size());
+    drain("fill stream");
+  endtask
+
   // insert storm: every address new until every slice is at the fill cap, then every pseudonym re-identified
   task automatic test_storm();
     bit full;
@@ -2940,6 +2994,7 @@ module mapping_engine_tb;
 
     case (test_name)
       "workload": test_workload();
+      "fill_stream": test_fill_stream();
       "storm": test_storm();
       "tables": test_tables();
       "commit": test_commit();
