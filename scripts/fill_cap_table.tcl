@@ -1,12 +1,12 @@
-set INSERT_CYCLES_LIMIT 8.0
-array set ways_of {w6 6 w4 4}
-
 lassign $argv table seeds
 set cases [lrange $argv 2 end]
 if {$table eq "" || ![llength $seeds] || ![llength $cases]} {
   puts "ERROR: usage: fill_cap_table.tcl TABLE SEEDS ROLE:PRODUCT:SIXTEENTHS:FOLDER ..."
   exit 1
 }
+array set ways_of {w6 6 w4 4}
+# the rate below which the fill cap check was first reported, listed for comparison
+set RATE_MARK 0.9999
 
 set errors 0
 proc refuse {text} {
@@ -22,114 +22,89 @@ proc read_file {path} {
   return $text
 }
 
-# one value of the log, from the first line that matches
+# one value of the log, from its only line that matches
 proc log_value {text path pattern label} {
-  if {![regexp -line -- $pattern $text -> value]} {
-    refuse "$path: no line $label"
+  set found [regexp -all -line -- $pattern $text]
+  if {$found != 1} {
+    refuse "$path: [expr {$found ? "$found lines" : "no line"}] $label"
     return ""
   }
+  regexp -line -- $pattern $text -> value
   return $value
 }
 
-proc statistics {values digits} {
-  set low [tcl::mathfunc::min {*}$values]
-  set high [tcl::mathfunc::max {*}$values]
-  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-  return [format "%.${digits}f / %.${digits}f / %.${digits}f" $low $mean $high]
-}
-
-# one run: its figures, or an empty list when it cannot be read
-proc read_run {folder seed product ways cap} {
+# one run: {cycles accepted lost_offsets}, or an empty list when it cannot be read
+proc read_run {folder seed ways fill_cap} {
   set log $folder/seed_$seed.log
-  set accepts $folder/seed_$seed.accepts
-  foreach path [list $log $accepts] {
-    if {![file exists $path]} {
-      refuse "$path is missing"
-      return {}
-    }
+  if {![file exists $log]} {
+    refuse "$log is missing"
+    return {}
   }
   set text [read_file $log]
   set before $::errors
 
-  # the copy of the sizing file that the bench was built with
-  set fill_cap [expr {$ways * 256 * $cap / 16}]
-  set last_eighth [expr {$fill_cap - $fill_cap / 8}]
-  if {![regexp -line {^run workload, clk period [0-9.]+ ns, WAYS ([0-9]+), fill cap ([0-9]+)$} $text -> run_ways run_cap]} {
-    refuse "$log: no line 'run workload ... WAYS ..., fill cap ...'"
+  if {![regexp -line {^run fill_stream, clk period [0-9.]+ ns, WAYS ([0-9]+), fill cap ([0-9]+)$} $text -> run_ways run_cap]} {
+    refuse "$log: no line 'run fill_stream, ... WAYS ..., fill cap ...'"
   } elseif {$run_ways != $ways || $run_cap != $fill_cap} {
-    refuse "$log: the bench ran WAYS $run_ways and fill cap $run_cap, not $product at $cap/16 ($ways ways, $fill_cap entries)"
+    refuse "$log: the bench ran WAYS $run_ways and fill cap $run_cap, not $ways ways and $fill_cap entries"
   }
-  if {![regexp -line {^steady window: ([0-9]+) descriptors in ([0-9]+) cycles} $text -> accepted cycles]} {
-    refuse "$log: no line 'steady window: ... descriptors in ... cycles'"
+  set pattern {^fill stream: seed (-?[0-9]+), WAYS ([0-9]+), fill cap ([0-9]+), window cycles ([0-9]+) to ([0-9]+), slices at ([0-9]+) ([0-9]+) ([0-9]+) ([0-9]+) entries$}
+  if {[regexp -all -line $pattern $text] != 1} {
+    refuse "$log: no line 'fill stream: seed ..., window cycles ... to ..., slices at ... entries'"
+  } else {
+    regexp -line $pattern $text -> run_seed stream_ways stream_cap first last entries0 entries1 entries2 entries3
+    set entries [list $entries0 $entries1 $entries2 $entries3]
+    if {$run_seed != $seed || $stream_ways != $ways || $stream_cap != $fill_cap} {
+      refuse "$log: the stream is seed $run_seed at WAYS $stream_ways and fill cap $stream_cap, not seed $seed"
+    }
+    if {[tcl::mathfunc::max {*}$entries] != $fill_cap} {
+      refuse "$log: the window ended with slices at $entries entries, none at the cap of $fill_cap"
+    }
   }
-  set moves [log_value $text $log {^FIGURE fill_moves_per_insert ([0-9.]+)$} "FIGURE fill_moves_per_insert"]
-  set cost [log_value $text $log {^FIGURE fill_sram_cycles_per_insert ([0-9.]+)$} "FIGURE fill_sram_cycles_per_insert"]
+  set cycles [log_value $text $log {^FIGURE fill_stream_cycles ([0-9]+)$} "FIGURE fill_stream_cycles"]
+  set accepted [log_value $text $log {^FIGURE fill_stream_accepted ([0-9]+)$} "FIGURE fill_stream_accepted"]
+  set lost [log_value $text $log {^FIGURE fill_stream_lost ([0-9]+)$} "FIGURE fill_stream_lost"]
   set status [log_value $text $log {^exit status ([0-9]+)$} "exit status"]
-  set entries [regexp -all -line "^insert cost, slice \[0-3\], entries $last_eighth to [expr {$fill_cap - 1}]:" $text]
-  if {$entries != 4} {
-    refuse "$log: $entries of 4 slices report the insert cost over entries $last_eighth to [expr {$fill_cap - 1}]"
+  if {$status ne "" && $status != 0} {
+    refuse "$log: the bench exited with status $status"
   }
-  set bench_pass [expr {[regexp -line {^BENCH PASS$} $text] && ![regexp -line {^BENCH FAIL} $text]
-                        && ![regexp -line {^%Error} $text] && $status eq "0"}]
-
-  # rate over the last eighth: from the first entry at or past 7/8 of the cap in any slice to the
-  # first slice's last entry, which ends the bench's steady window
-  set start ""
-  set end ""
-  set cycles_seen {}
-  set number 0
-  foreach line [split [string trimright [read_file $accepts] "\n"] "\n"] {
-    incr number
-    if {[llength $line] != 7 || ![string is integer -strict [lindex $line 0]]} {
-      refuse "$accepts line $number: cannot read '$line'"
-      break
-    }
-    lassign $line cycle source_slice source_kind source_index destination_slice destination_kind destination_index
-    lappend cycles_seen $cycle
-    foreach kind [list $source_kind $destination_kind] index [list $source_index $destination_index] {
-      if {$kind ne "new"} {
-        continue
-      }
-      if {$start eq "" && $index >= $last_eighth} {
-        set start $cycle
-      }
-      if {$end eq "" && $index == $fill_cap - 1} {
-        set end $cycle
-      }
-    }
-  }
-  if {$start eq "" || $end eq ""} {
-    refuse "$accepts: no new entry at index $last_eighth or [expr {$fill_cap - 1}]"
+  if {![regexp -line {^BENCH PASS$} $text] || [regexp -line {^BENCH FAIL} $text] || [regexp -line {^ERROR } $text]
+      || [regexp -line {^%Error} $text]} {
+    refuse "$log: the bench did not pass"
+  } elseif {![regexp {\nBENCH PASS\n(- [^\n]*\n)*exit status 0\n?$} $text]} {
+    refuse "$log: BENCH PASS is not the bench's last line"
   }
   if {$::errors > $before} {
     return {}
   }
-  set tail_accepted 0
-  foreach cycle $cycles_seen {
-    if {$cycle >= $start && $cycle <= $end} {
-      incr tail_accepted
-    }
-  }
-  set tail_cycles [expr {$end - $start + 1}]
 
-  set misses {}
-  if {!$bench_pass} {
-    lappend misses "bench did not pass"
+  # the counts must agree with each other and with the listed cycles
+  if {$cycles != $last - $first + 1} {
+    refuse "$log: $cycles window cycles, but the window runs from cycle $first to $last"
   }
-  if {$accepted != $cycles} {
-    lappend misses "steady window $accepted descriptors in $cycles cycles"
+  if {$accepted + $lost != $cycles} {
+    refuse "$log: $accepted accepted and $lost lost in $cycles cycles"
   }
-  if {$tail_accepted != $tail_cycles} {
-    lappend misses "last eighth $tail_accepted descriptors in $tail_cycles cycles"
+  set offsets {}
+  set previous ""
+  foreach {line cycle offset} [regexp -all -inline -line {^fill stream lost cycle ([0-9]+), (-?[0-9]+) to the cap$} $text] {
+    if {$cycle < $first || $cycle > $last || $offset != $cycle - $last || ($previous ne "" && $cycle <= $previous)} {
+      refuse "$log: cannot place '$line' in the window from cycle $first to $last"
+    }
+    set previous $cycle
+    lappend offsets $offset
   }
-  if {$cost > $::INSERT_CYCLES_LIMIT} {
-    lappend misses "insert cost $cost SRAM cycles"
+  if {[llength $offsets] != $lost} {
+    refuse "$log: [llength $offsets] lost cycles listed, $lost counted"
   }
-  return [list $accepted $cycles $tail_accepted $tail_cycles $start $end $moves $cost $misses]
+  if {$::errors > $before} {
+    return {}
+  }
+  return [list $cycles $accepted $offsets]
 }
 
-set rows {}
 set summary {}
+set losses {}
 set judged_misses 0
 set passing_caps [dict create]
 foreach case $cases {
@@ -139,75 +114,96 @@ foreach case $cases {
     continue
   }
   set ways $ways_of($product)
-  set window_rates {}
-  set tail_rates {}
-  set all_moves {}
-  set costs {}
-  set missed {}
-  set complete 1
+  set fill_cap [expr {$ways * 256 * $cap / 16}]
+  set read 0
+  set losing {}
+  set marked 0
+  set lost_total 0
+  set earliest ""
+  set shortest ""
+  set longest ""
+  set worst ""
   foreach seed $seeds {
-    set run [read_run $folder $seed $product $ways $cap]
+    set run [read_run $folder $seed $ways $fill_cap]
     if {![llength $run]} {
-      set complete 0
       continue
     }
-    lassign $run accepted cycles tail_accepted tail_cycles start end moves cost misses
-    set window_rate [expr {double($accepted) / $cycles}]
-    set tail_rate [expr {double($tail_accepted) / $tail_cycles}]
-    lappend window_rates $window_rate
-    lappend tail_rates $tail_rate
-    lappend all_moves $moves
-    lappend costs $cost
-    set verdict [expr {[llength $misses] ? "miss" : "pass"}]
-    lappend rows [format "%-7s %5s  %-7s  %6d / %-6d %6.4f  %5d to %-5d %5d / %-5d %6.4f  %5.3f  %6.3f  %s" \
-                    $product $cap/16 $seed $accepted $cycles $window_rate $start $end $tail_accepted $tail_cycles \
-                    $tail_rate $moves $cost $verdict]
-    if {[llength $misses]} {
-      lappend missed $seed
-      set label [expr {$role eq "judged" ? "MISS" : "measured miss"}]
-      puts "$label: $product at $cap/16 seed $seed: [join $misses {, }]"
-      if {$role eq "judged"} {
-        incr judged_misses
-      }
+    incr read
+    lassign $run cycles accepted offsets
+    set lost [llength $offsets]
+    set rate [expr {double($accepted) / $cycles}]
+    if {$shortest eq "" || $cycles < $shortest} {
+      set shortest $cycles
+    }
+    if {$longest eq "" || $cycles > $longest} {
+      set longest $cycles
+    }
+    if {$rate < $RATE_MARK} {
+      incr marked
+    }
+    if {$worst eq "" || $lost > [lindex $worst 1] || ($lost == [lindex $worst 1] && $rate < [lindex $worst 3])} {
+      set worst [list $seed $lost $cycles $rate]
+    }
+    if {!$lost} {
+      continue
+    }
+    lappend losing $seed
+    incr lost_total $lost
+    set first_loss [tcl::mathfunc::min {*}$offsets]
+    if {$earliest eq "" || $first_loss < $earliest} {
+      set earliest $first_loss
+    }
+    lappend losses [format "%-7s %5s  %5s  %6d / %-6d %7.5f  %6d  %6d to %d" $product $cap/16 $seed $accepted \
+                      $cycles $rate $lost $first_loss [tcl::mathfunc::max {*}$offsets]]
+    set label [expr {$role eq "judged" ? "MISS" : "measured miss"}]
+    puts "$label: $product at $cap/16 seed $seed lost $lost of $cycles cycles, from $first_loss to the cap"
+    if {$role eq "judged"} {
+      incr judged_misses
     }
   }
-  if {![llength $costs]} {
+  if {$read != [llength $seeds]} {
+    refuse "$product at $cap/16: $read of [llength $seeds] runs read"
+  }
+  if {!$read} {
     continue
   }
-  lappend summary [format "%-7s %5s  %-8s  %-26s  %-26s  %-20s  %-20s  %s" $product $cap/16 $role \
-                     [statistics $window_rates 4] [statistics $tail_rates 4] [statistics $all_moves 3] \
-                     [statistics $costs 3] [expr {[llength $missed] ? "misses on [join $missed { }]" : "every seed passes"}]]
-  if {$complete && ![llength $missed]} {
+  lassign $worst worst_seed worst_lost worst_cycles worst_rate
+  lappend summary [format "%-7s %5s %6d  %-8s  %7d  %6d  %6d  %5d  %15s  %-32s  %s" $product $cap/16 $fill_cap $role \
+                     $read [llength $losing] $marked $lost_total "$shortest to $longest" \
+                     [expr {$worst_lost ? [format "seed %d, %d lost of %d, %.5f" $worst_seed $worst_lost $worst_cycles $worst_rate] : "none lost"}] \
+                     [expr {$earliest eq "" ? "" : "$earliest"}]]
+  if {$read == [llength $seeds] && ![llength $losing]} {
     dict lappend passing_caps $product $cap
   }
 }
 
 set handle [open $table w]
-puts $handle "fill cap across seeds, top bench workload run (make fill-cap)"
-puts $handle "seeds: $seeds (default: no +seed, as sign-off runs it)"
-puts $handle "limits: every cycle of the steady window and of the last eighth accepts a descriptor; insert cost at most $INSERT_CYCLES_LIMIT SRAM cycles"
+puts $handle "fill cap across streams, top bench run fill_stream (make fill-cap)"
+puts $handle "seeds: [llength $seeds], [lindex $seeds 0] to [lindex $seeds end]"
+puts $handle "rule: every cycle of the window, from 600 cycles after the input opens to the first slice's last entry below its cap, accepts a descriptor"
 puts $handle ""
-puts $handle [format "%-7s %5s  %-7s  %-22s  %-32s  %5s  %6s  %s" product cap seed "steady window, rate" \
-                "last eighth: cycles, rate" moves cost verdict]
-foreach row $rows {
-  puts $handle $row
-}
-puts $handle ""
-puts $handle "min / mean / max over the seeds"
-puts $handle [format "%-7s %5s  %-8s  %-26s  %-26s  %-20s  %-20s  %s" product cap role "steady window rate" \
-                "last eighth rate" "moves an insert" "SRAM cycles an insert" seeds]
+puts $handle [format "%-7s %5s %6s  %-8s  %7s  %6s  %6s  %5s  %15s  %-32s  %s" product cap cap role streams losing \
+                "<$RATE_MARK" lost "window cycles" "worst stream" "first loss to the cap"]
 foreach line $summary {
   puts $handle $line
 }
 puts $handle ""
+if {[llength $losses]} {
+  puts $handle "streams that lost cycles"
+  puts $handle [format "%-7s %5s  %5s  %-15s %7s  %6s  %s" product cap seed accepted rate lost "losses to the cap"]
+  foreach line $losses {
+    puts $handle $line
+  }
+  puts $handle ""
+}
 dict for {product caps} $passing_caps {
-  puts $handle "$product: highest cap measured at which every seed passes: [tcl::mathfunc::max {*}$caps]/16"
+  puts $handle "$product: highest cap measured at which every stream passes: [tcl::mathfunc::max {*}$caps]/16"
 }
 close $handle
 puts [read_file $table]
 
 if {$errors} {
-  puts "fill cap check: $errors runs or lines could not be read"
+  puts "fill cap check: FAIL, $errors runs or lines could not be read"
   exit 1
 }
 if {[lsearch -glob $cases judged:*] < 0} {
@@ -215,7 +211,7 @@ if {[lsearch -glob $cases judged:*] < 0} {
   exit 1
 }
 if {$judged_misses} {
-  puts "fill cap check: FAIL, $judged_misses seeds miss at a product's own cap"
+  puts "fill cap check: FAIL, $judged_misses streams lose cycles at a product's own cap"
   exit 1
 }
-puts "fill cap check: PASS, every seed of every product at its own cap"
+puts "fill cap check: PASS, every stream of every product at its own cap"
