@@ -8,11 +8,12 @@
 # stream of a product at the cap of its own sizing file loses a cycle, or if any run cannot be read.
 # Caps of FILL_CAP_CASES are measured and listed, not judged. The insert cost is not measured here:
 # the bench's workload run, which sign-off runs, fails when it exceeds 8 SRAM cycles.
-# The sample is 250 streams a product (seeds 1 to 250). A six-way stream takes about 5.5 s on one core
-# and a derivative stream about 4 s, so the runs of both products take about 10 minutes on 4 cores and
-# their two builds about 4 more, which keeps the check within the side lane that it shares with the
-# top's sign-off run. At this size a cap at which one stream in 100 loses a cycle fails with a
-# probability of about 92%, and one at which one stream in 40 does, with about 99.8%.
+# The sample is 250 streams a product (seeds 1 to 250). A six-way stream takes about 5 s on one core
+# and a derivative stream about 3 s. With both builds, make fill-cap took 10.4 minutes on 4 cores
+# (CORES=11-14) at the caps of the sizing files, 13/16 and 11/16, and 12.8 minutes at 14/16 and
+# 12/16, whose windows are longer. That keeps the check under a quarter of an hour in the side lane
+# that it shares with the top's sign-off run. At this size a cap at which one stream in 100 loses a
+# cycle fails with a probability of about 92%, and one at which one stream in 40 does, of 99.8%.
 # included by the top-level Makefile; paths count from the repository's root
 
 FILL_CAP_BUILD ?= build/fill_cap
