@@ -724,8 +724,8 @@ the differences below, which *Mapping engine interface* gives in full.
      - 36 macros, ``BIST_STATUS`` of 37 bits
      - 52 macros, 53 bits
    * - Table entries and fill cap a slice
-     - 1,024 and 768
-     - 1,536 and 1,344
+     - 1,024 and 704
+     - 1,536 and 1,248
 
 .. list-table:: Figures of the derivative (run R37, the clean run of Release 1.3)
    :header-rows: 1
@@ -785,9 +785,11 @@ four-way derivative*). Release 1.4 moved its fill cap to 12/16, which changes
 a constant of the slice's fill check, and run R41 laid it out and signed it
 off again. The outline, macros, layers, bumps, chain lengths and spare groups
 above are unchanged there, and its timing, clock, cell and drop figures are in
-the record *R40 to R44: test closure, Release 1.4*. Its top's routed database passes through an ECO stage
-that cuts 31 supply strap ends back from ``u_slice1``'s edge; nothing of it is
-seen at the ports.
+the record *R40 to R44: test closure, Release 1.4*. The cap has since come
+down to 11/16 (*Mapping engine specification*, Fill cap), which changes the
+same constant, and no layout has been built at it. The routed database of
+the derivative's top passes through an ECO stage that cuts 31 supply strap
+ends back from ``u_slice1``'s edge; nothing of it is seen at the ports.
 
 The derivative's hand-off is built with ``PRODUCT=w4`` from its own build
 folder, ``build/w4/``, into a hand-off folder of its own under it, and never

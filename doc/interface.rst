@@ -29,8 +29,8 @@ identification code, both are given, and the table lists every such value.
      - 1,536
      - 1,024
    * - Fill cap a slice, ``WAYS`` x 256 x ``FILL_CAP_SIXTEENTHS`` / 16 (sizing file)
-     - 1,344 (14/16)
-     - 768 (12/16)
+     - 1,248 (13/16)
+     - 704 (11/16)
    * - Identification register (Test access port)
      - ``32'h1A5E_1001``, and ``32'h2A5E_1001`` in revision B
      - ``32'h1A5E_2001``
@@ -461,7 +461,7 @@ A pseudonym allocated by an earlier request of the same slice is therefore
 always found, even while its forward table entry is still being inserted. An
 index at or above ``WAYS`` x 256 (1,536 in the six-way engine, 1,024 in the
 four-way derivative) lies beyond the reverse table and is always above the
-allocation index, which never exceeds the fill cap (1,344 and 768).
+allocation index, which never exceeds the fill cap.
 
 Table full
 ~~~~~~~~~~

@@ -60,7 +60,7 @@ run once by hand, with the same state count and no error.
      - any
    * - Fill cap
      - 4
-     - 1,344
+     - 1,248
    * - Window (kept for moving entries)
      - 4 (2)
      - 16 (2)

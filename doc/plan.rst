@@ -618,94 +618,81 @@ Fill cap
 Beyond a certain fill the average move count of cuckoo inserts rises steeply,
 and above 3 moves inserts no longer fit the free SRAM cycles, the window
 fills and lookups stall. The fill cap keeps the tables below that point. It is
-set in sixteenths of ``WAYS`` x 256 entries by the product's sizing file:
-14 (7/8, 1,344 entries) for the six-way engine, 12 (768 entries) for the
-four-way derivative (Derivative W4).
+set in sixteenths of ``WAYS`` x 256 entries by the product's sizing file
+(``FILL_CAP_SIXTEENTHS``): 13/16, 1,248 entries a slice, for the six-way
+engine and 11/16, 704 entries a slice, for the four-way derivative
+(Derivative W4).
 
-The cap rests on a random-walk estimate. If the ways of a bucket are taken
-independently at fill f, a bucket read finds no empty way with probability
-f^6, and an insert makes about f^6 / (1 - f^6) moves. At the cap this is
-0.45 / 0.55 = 0.8 moves, an insert cost of about 3.6 SRAM cycles, and 3 moves
-would be reached only near 95% fill *(estimate)*. Real cuckoo tables
-correlate their buckets, so the cap is to be confirmed from the move counts
-measured in the workload run, which fills the tables to the cap. It stands if
-the average cost of an insert over the last eighth of the fill is at most
-8 SRAM cycles. Otherwise it is lowered to the highest fill at which that
-holds. In run R22 the workload run accepted 1.0 descriptor a cycle until the
-first slice reached the cap, so inserts kept pace with lookups up to it.
+The cap was planned at 7/8 from a random-walk estimate. If the ways of a
+bucket are taken independently at fill f, a bucket read finds no empty way
+with probability f^6 in six ways, and an insert makes about f^6 / (1 - f^6)
+moves. At 7/8 this is 0.45 / 0.55 = 0.8 moves, an insert cost of about
+3.6 SRAM cycles, and 3 moves would be reached only near 95% fill
+*(estimate)*. Real cuckoo tables correlate their buckets, and in every
+measurement the input rate was lost well before the insert cost reached its
+limit. Near the cap, inserts that make more moves keep the in-flight window
+full, so new addresses wait for a reservation and request credits are
+withheld (Derivative W4). The cap is therefore set from two measurements, and
+it is the highest sixteenth at which both hold.
 
-The workload run measures the cost (run R19): over entries 1,176 to 1,343 of
-every slice, 672 inserts with all four slices at the cap, an insert made 0.427
-moves and cost 2.635 SRAM cycles on average (2.36 to 2.95 by slice; 2.570 to
-2.885 over eleven more seeds), a third of the limit of 8. By its cost the cap
-of 1,344 stands. The bench fails the run above 8 cycles. The random-walk
-estimate above was pessimistic: most inserts (525 of 672) re-read their
-bucket, but few move.
-
-Run R40 (``make fill-cap`` at commit 2953d9f) repeated the workload run on
-sign-off's random stream and on ``+seed=1`` to ``10``, eleven streams in all,
-for each product at several caps. In each stream every address is new with
+The first is the rate on fill streams. A fill stream starts from empty tables
+after a commit and offers one descriptor every cycle, each address new with
 probability 1/8, independently of the others, and otherwise a known address
-chosen at random. One descriptor a cycle up to the fill cap is promised for
-such streams. Each cap was built from a copy of the
-product's sizing file with only the cap changed. A stream passes when every
-cycle of the bench's steady window and of the last eighth of the fill accepts
-a descriptor, and an insert over that eighth costs at most 8 SRAM cycles on
-average. The last eighth runs from the first entry at 7/8 of the cap in any
-slice to the first slice's last entry, which also ends the steady window.
+chosen at random, with no re-identification and both outputs ready. One
+descriptor a cycle up to the fill cap is promised for such streams. A stream
+passes when every cycle from 600 cycles after the input opens to the cycle in
+which the first slice allocates its last entry below the cap accepts a
+descriptor. ``make fill-cap`` runs 250 streams a product (seeds 1 to 250) at
+the cap of each sizing file and fails if one of them loses a cycle. Caps one
+sixteenth higher were measured the same way and not judged.
 
-.. list-table:: The workload run over eleven streams, minimum / mean / maximum (run R40)
+.. list-table:: Fill streams, 250 a product and cap (make fill-cap at commit 8e0d67c)
    :header-rows: 1
-   :widths: 18 16 17 17 16 16
+   :widths: 26 20 16 38
 
-   * - Product, cap
-     - Streams that pass
-     - Descriptors a cycle, steady window
-     - Descriptors a cycle, last eighth
-     - Moves an insert
-     - SRAM cycles an insert
-   * - Six-way, 14/16 (1,344)
-     - 10 (seed 3 misses)
-     - 0.9999 / 1.0000 / 1.0000
-     - 0.9996 / 1.0000 / 1.0000
-     - 0.427 / 0.462 / 0.530
-     - 2.626 / 2.690 / 2.885
+   * - Product, cap (entries a slice)
+     - Streams that lost a cycle
+     - Lost cycles
+     - Worst stream
    * - Six-way, 13/16 (1,248)
-     - 11
-     - 1.0000 / 1.0000 / 1.0000
-     - 1.0000 / 1.0000 / 1.0000
-     - 0.152 / 0.181 / 0.205
-     - 1.928 / 1.999 / 2.079
-   * - Derivative, 14/16 (896)
-     - 1 (seed 3 passes)
-     - 0.9746 / 0.9874 / 1.0000
-     - 0.8562 / 0.9232 / 1.0000
-     - 1.165 / 1.398 / 1.547
-     - 4.250 / 4.709 / 4.989
-   * - Derivative, 13/16 (832)
-     - 9 (seeds 2 and 6 miss)
-     - 0.9957 / 0.9995 / 1.0000
-     - 0.9692 / 0.9966 / 1.0000
-     - 0.642 / 0.741 / 0.873
-     - 3.067 / 3.333 / 3.642
+     - 0
+     - 0
+     -
+   * - Six-way, 14/16 (1,344)
+     - 9
+     - 217
+     - seed 49, 58 lost of 20,221 window cycles (0.99713 descriptor a cycle)
+   * - Derivative, 11/16 (704)
+     - 0
+     - 0
+     -
    * - Derivative, 12/16 (768)
-     - 11
-     - 1.0000 / 1.0000 / 1.0000
-     - 1.0000 / 1.0000 / 1.0000
-     - 0.328 / 0.391 / 0.443
-     - 2.372 / 2.532 / 2.682
+     - 1
+     - 3
+     - seed 202, 3 lost of 10,795 window cycles (0.99972 descriptor a cycle)
 
-The cost stays under 5 SRAM cycles at every cap, so the rate decides. On
-sign-off's stream every figure equals the function runs' (six-way 2.635,
-derivative 3.111 at 13/16 and 0.9883 at 14/16). At 14/16 the six-way engine
-lost one cycle on seed 3, 18,464 descriptors in 18,465 cycles, 68 cycles
-before the first slice reached 1,344 entries. By rate, the cap of 1,344
-misses on one stream of eleven, and the highest fill at which every stream
-passes is 13/16, 1,248 entries. The released six-way engine keeps 14/16, and
-``make fill-cap`` fails on it. Moving its cap changes the six-way netlist, and
-with it the base on which revision B is a metal-only change, so the miss stands
-as an open item of the six-way engine (``fill_cap_w6`` in the pending list).
-The derivative's cap moved to 12/16 (Derivative W4).
+Every lost cycle lay within 1,075 cycles of the cap. An earlier form of the
+check, run R40 (``make fill-cap`` at commit 2953d9f), judged the workload run
+on eleven streams. It found a lost cycle in the six-way engine at 14/16 on one
+stream and none in the derivative at 12/16. The 250 streams found losses at
+both of those caps, and each cap came down one sixteenth.
+
+The second is the insert cost. An insert costs a re-read of its bucket if it
+makes one, its write, and a read and a write for each move. The bench's
+workload run, which sign-off runs, takes every slice to the cap and fails when
+the inserts of the last eighth of each slice's fill (entries 1,092 to 1,247 in
+the six-way engine, 616 to 703 in the derivative) cost more than 8 SRAM
+cycles on average. At the present caps they cost 1.946 SRAM cycles in the
+six-way engine and 2.054 in the derivative (sign-off's workload run,
+``signoff run --only lock,design,bench`` at these caps), about a quarter of
+the limit. At 14/16 in the six-way engine the cost was 2.635 (run R19), and
+most inserts re-read their bucket but few moved, so the random-walk estimate
+above is pessimistic about cost.
+
+Neither product has been laid out at these caps. The cap is a constant of the
+slice's fill check, so it changes the netlists of both levels. The six-way
+engine's last layout (run R45, equal to Release 1.1's) holds 14/16, and the
+derivative's (run R41) 12/16.
 
 Other margins
 ~~~~~~~~~~~~~
@@ -1208,8 +1195,8 @@ the product.
      - 1,536
      - 1,024
    * - Fill cap (sixteenths of the entries, from the sizing file)
-     - 1,344 (14/16)
-     - 768 (12/16)
+     - 1,248 (13/16)
+     - 704 (11/16)
 
 The ports and registers that differ are listed under Ports and registers
 below. All RTL files but the sizing file are shared, and so are the
@@ -1259,50 +1246,24 @@ counted 20,852 cells at ``WAYS`` = 4, before the request and response queues
 were raised to 24 entries. These figures are not limits, and the derivative
 is neither padded nor cut to meet them.
 
-The plan set the derivative's fill cap at 7/8 of ``WAYS`` x 256 as in the
-six-way engine, 896 entries, to be confirmed from the measured move counts.
-At one descriptor a cycle half the cycles of the ways are free whatever
-``WAYS`` is, so an insert may still cost 8 SRAM cycles on average. With four
-ways a bucket read finds no empty way with probability f^4, and the
-random-walk estimate of *Fill cap* gives 0.59 / 0.41 = 1.4 moves and about
-4.8 SRAM cycles an insert at 7/8, with 3 moves reached only near 93%
-fill *(estimate)*.
-
-Measured at 7/8 (top bench, workload run, seed 1, in the derivative's
-function run before its layout): an insert over the last eighth of the fill
-made 1.498 moves and cost 4.891 SRAM cycles, within the limit of 8, but the
-run accepted 11,118 descriptors in 11,250 cycles, 0.9883 a cycle, under the
-requirement of one a cycle. The loss lay in the last 250 cycles before the
-first slice reached 896 entries: from about 870 entries on, that slice's
-in-flight window held 15 pending entries and its stash one or two parked
-ones, so new addresses waited for a reservation and credits were withheld.
-With four ways the window, not the SRAM cycles, binds first. Release 1.3 set
-the derivative's cap to 13/16 of its entries, 832 a slice, on sign-off's
-stream alone: there the same run accepted 10,118 descriptors in 10,118 cycles
-(1.0000), and an insert over the last eighth of the fill made 0.649 moves and
-cost 3.111 SRAM cycles.
-
-Over eleven streams (run R40, *Fill cap*) the cap of 13/16 misses on two.
-Seeds 2 and 6 accepted 0.9991 and 0.9957 descriptor a cycle over the steady
-window (10,638 in 10,648 and 10,771 in 10,818 cycles), and every lost cycle
-lies in the last eighth of the fill (0.9936 and 0.9692 there). At 14/16 ten
-of the eleven streams miss. At 12/16, 768 entries a slice, every stream
-accepts every cycle, at 2.372 to 2.682 SRAM cycles an insert. The highest
-fill at which every stream passes is therefore 12/16, and the derivative's
-cap is 12/16 of its entries, 768 a slice (``FILL_CAP_SIXTEENTHS`` = 12 in
-``rtl/sizing/mapping_sizing_w4.sv``). On sign-off's stream an insert over the
-last eighth of the fill then makes 0.328 moves and costs 2.435 SRAM cycles.
-The table of 1,024 entries a slice and its macros are unchanged, and the
-six-way engine's cap stays 1,344. The derivative was laid out and signed off
-again with this cap.
+The derivative's fill cap is 11/16 of its entries, 704 a slice
+(``FILL_CAP_SIXTEENTHS`` = 11 in ``rtl/sizing/mapping_sizing_w4.sv``). There
+each of the 250 fill streams of *Fill cap* accepts a descriptor in every cycle
+of its window, and at 12/16 one stream loses 3 cycles. With four ways a bucket
+read finds no empty way more often than with six, and the in-flight window
+binds before the SRAM cycles do. At the planned 7/8, 896 entries, the workload
+run (run R34) cost 4.891 SRAM cycles an insert but accepted 0.9883 descriptor
+a cycle, since from about 870 entries on the first slice's window held 15
+pending entries and new addresses waited for a reservation. The cap then came
+down to 13/16 in Release 1.3 and to 12/16 in Release 1.4 (run R40), before
+the fill streams took it to 11/16. The table of 1,024 entries a slice
+and its macros are unchanged.
 
 The pipeline, the queues, the credits and the hit latency are the six-way
 engine's. A hit still takes 14 cycles at an outer slice, or 15 when both
 addresses of a descriptor go to one slice, against the limit of 16. The
-workload run at the cap of 12/16 accepted 1.0000 descriptor a cycle on
-every stream, and the
-longest uncontended hit took 15 cycles (the derivative's function runs,
-record *R33 to R39: the four-way derivative*, Function at four ways).
+longest uncontended hit in the derivative's workload run took 15 cycles
+(record *R33 to R39: the four-way derivative*, Function at four ways).
 
 Slice floorplan
 ~~~~~~~~~~~~~~~
@@ -1802,8 +1763,8 @@ has a better test or a written reason why no port can show it, as listed in
 *Gate-level checks*, Mutant survivors. The slice's stash entry made valid
 without a park, caught before only by the slice's own testbench, is now caught
 by run tables at both products. So is the insert engine's victim pointer that
-never advances, which survived the derivative's bench at its fill cap of 12/16
-(run R41), because there the fill parks too few entries to fill a stash.
+never advances, which survived the derivative's bench at the fill cap of 12/16
+of run R41, because there the fill parks too few entries to fill a stash.
 Three survivors of the top remain. Slice 3's memory test done flag without its
 reset is proved equivalent at the derivative's engine (``make proofs``). The
 forward table's read flag without its reset changes a slice output only after
