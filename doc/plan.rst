@@ -689,10 +689,8 @@ the limit. At 14/16 in the six-way engine the cost was 2.635 (run R19), and
 most inserts re-read their bucket but few moved, so the random-walk estimate
 above is pessimistic about cost.
 
-Neither product has been laid out at these caps. The cap is a constant of the
-slice's fill check, so it changes the netlists of both levels. The six-way
-engine's last layout (run R45, equal to Release 1.1's) holds 14/16, and the
-derivative's (run R41) 12/16.
+The cap is a constant of the slice's fill check, so it changes the netlists
+of both levels; both products are laid out at these caps (runs R49 and R50).
 
 Other margins
 ~~~~~~~~~~~~~
@@ -1108,7 +1106,10 @@ Revision B: a metal-only change
 Revision B changes the identification value of the test port from
 ``32'h1A5E_1001`` to ``32'h2A5E_1001`` (version 1 to 2), in metal only, with
 the spare cells of Release 1.1; no other function changes. It is built from
-Release 1.1's routed top and leaves the slices as they are.
+Release 1.1's routed top and leaves the slices as they are. It is a change of
+Release 1.1's masks: the build no longer includes it, since the slice's RTL
+and constraints and both fill caps have changed since, and its stages run at
+commit 55da122, whose sources this section describes.
 
 *Sources.* ``rtl/`` stays Release 1.1's RTL. The change is a patch to a copy
 of the RTL and of the top bench (``eco/``), applied by make in the build
@@ -1162,8 +1163,7 @@ Derivative W4: four ways a slice, 36 macros
 The four-way derivative is a second product built from the same sources at
 ``WAYS`` = 4. A slice has eight ``fakeram_256x64`` macros and the engine 36,
 the count for which the requirements' scope, memory test and hand-off are
-written, for a chip that budgets 36 macros. The six-way engine of Releases
-1.1 and 1.2 stays the released design and builds and signs off as before.
+written, for a chip that budgets 36 macros.
 
 Function, modes, clocks, port prefixes and port lists are the six-way
 engine's, and so is every section of this specification unless the present
@@ -1474,7 +1474,7 @@ read one size.
      - ``signoff/mapping_engine.bumps.toml``
      - ``signoff/mapping_engine_w4.bumps.toml``
    * - Revision B
-     - built and judged after the base
+     - not in the build (its stages run at commit 55da122)
      - none
 
 The derivative's locked limits are the six-way's without their outline goals.
@@ -1499,13 +1499,8 @@ read, in which the six-way's code ``32'h1A5E_1001`` is the bad input. The
 hand-off is built from the derivative's own folder, ``build/w4/handoff/``,
 and its manifest names the product.
 
-The six-way engine's ``make signoff`` stays as it is and still builds and
-judges revision B. Revision B's patch, its check of the patched code and its
-derivation's package argument are written against the six-way sizing file.
-The six-way engine rebuilt from these sources must give Release 1.1's final
-databases, DEFs and GDS byte for byte (revision B's base check against
-``eco/release_1.1.sha256``), and revision B rebuilt from it must give the
-final DEF and GDS of run R31; run R33 showed both.
+The six-way engine's ``make signoff`` builds and judges both of its levels
+the same way.
 
 Power
 -----
