@@ -35,13 +35,10 @@ set lockup_cell DLLx1_ASAP7_75t_R
 # placement
 set place_density 0.6
 
-# products laid out after release 1.2 (FLOW_PRODUCT other than w6): clock gates whose output reaches
-# a load further than this (um) become ICGx2 after the gated trees are built (flow/common/clock.tcl).
-# The six-way's released layout predates the rule and is rebuilt byte for byte without it.
+# clock gates whose output reaches a load further than this (um) become ICGx2 after the gated trees
+# are built (flow/common/clock.tcl), in the top of both products
 if {![info exists ::env(FLOW_PRODUCT)]} {
   error "FLOW_PRODUCT is not set: the product (w6 or w4) chooses some settings of the layout"
 }
-if {$::env(FLOW_PRODUCT) ne "w6"} {
-  set clock_gate_reach 10.0
-  set clock_gate_far_cell ICGx2_ASAP7_75t_R
-}
+set clock_gate_reach 10.0
+set clock_gate_far_cell ICGx2_ASAP7_75t_R
