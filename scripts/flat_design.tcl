@@ -35,7 +35,8 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 
 # The slices' SRAMs have a typical view only. The slice's own constraints, which the top's do not
-# repeat, move their delays 10% each way and grow their setup checks by 10%.
+# repeat, move their delays 10% each way and grow their setup and hold checks by 10%.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x64]
