@@ -177,13 +177,6 @@ if {[info exists clock_gate_reach]} {
   size_far_clock_gates $clock_gate_reach $clock_gate_far_cell
 }
 clock_tree_synthesis -clk_nets [list clock_registers_net ring_clk tck] -max_slew 60 -max_skew 40
-# Clock wires longer than 50 um get buffers in the six-way engine's top. Its input stage's gated
-# branch reached leaves 110 um to either side of one BUFx24 and read 108.8 ps at the slow corner
-# (limit 100 ps); with the repair the worst clock-path slew is 90.3 ps. The derivative's top met the
-# limit without it, and its layout is kept.
-if {$::env(FLOW_PRODUCT) eq "w6"} {
-  repair_clock_nets -max_wire_length 50
-}
 protect_spares
 
 # port budgets count from the tree's mean arrival once it is built
