@@ -45,9 +45,9 @@ set tree_fanout 24
 # placement
 set place_density 0.62
 
-# products laid out after release 1.2 (FLOW_PRODUCT other than w6): clock gates whose output reaches
-# a load further than this (um) become ICGx2 after the gated trees are built (flow/common/clock.tcl).
-# The six-way's released layout predates the rule and is rebuilt byte for byte without it.
+# the derivative (FLOW_PRODUCT other than w6): clock gates whose output reaches a load further than
+# this (um) become ICGx2 after the gated trees are built (flow/common/clock.tcl). The six-way slice
+# is laid out without the rule (run R49: worst clock-path slew 52.5 ps at the slow corner).
 if {![info exists ::env(FLOW_PRODUCT)]} {
   error "FLOW_PRODUCT is not set: the product (w6 or w4) chooses some settings of the layout"
 }
