@@ -142,7 +142,7 @@ $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/
 
 # GDS with the slices' layout, once the routed slice has one, and the kit's cells
 $(TOP_BUILD)/final.gds: SRAM_LEFS += $(SLICE_LEF)
-$(TOP_BUILD)/final.gds: CELL_GDS += $(SLICE_GDS)
+$(TOP_BUILD)/final.gds: private CELL_GDS += $(SLICE_GDS)
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(SLICE_GDS)
 	$(call stream,$<,$@,mapping_engine,$(TOP_BUILD)/logs/stream.log)
 
