@@ -172,7 +172,15 @@ foreach inst [$block getInsts] {
   }
 }
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets $gated_nets -max_slew 60 -max_skew 20
+# In the six-way engine's top the input stage's gated branch spans about 230 um; built without a
+# bound on the distance between its cells, one BUFx24 drove ten leaf buffers up to 110 um to either
+# side at 108.8 ps (limit 100 ps). With cells at most 60 um apart the worst clock-path slew read
+# 74.6 ps and the skew 65.0 ps at the slow corner. The derivative's top met the limits without it.
+set gated_options {}
+if {$::env(FLOW_PRODUCT) eq "w6"} {
+  set gated_options [list -distance_between_buffers 60]
+}
+clock_tree_synthesis -clk_nets $gated_nets -max_slew 60 -max_skew 20 {*}$gated_options
 if {[info exists clock_gate_reach]} {
   size_far_clock_gates $clock_gate_reach $clock_gate_far_cell
 }
