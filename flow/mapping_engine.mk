@@ -96,8 +96,9 @@ TOP_CORNERS_SETUP := flow/common/corners.tcl flow/common/reports.tcl flow/common
 .PHONY: top-cts top-route top-final top-gds top-routed-picture
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-route: $(TOP_BUILD)/5_route.odb
-top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
-top-gds: $(TOP_BUILD)/final.gds
+# the bump map that sign-off reads is written from the top's grid, so it follows every new outline
+top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_BUMPS)
+top-gds: $(TOP_BUILD)/final.gds $(TOP_BUMPS)
 top-routed-picture: $(TOP_BUILD)/mapping_engine_routed.png
 
 # clock trunk and trees, repair at both corners
