@@ -968,7 +968,10 @@ that the registers' and macros' timing tables are read in their dense range.
 The trees aim at 60 ps. The project's clock-slew check, which reads every
 one of the 45,702 pins of both levels' clock trees, found at most 95.4 ps at
 the slow corner (at a buffer of a gated branch of the top's log arbiter) and
-79.7 ps at the fast one in every mode (run R27).
+79.7 ps at the fast one in every mode (run R27). The six-way top laid out for
+the present fill cap misses the limit: its input stage's gated branch reads
+108.8 ps at the slow corner with the far clock gates as ICGx2 (run R51), and is
+open.
 
 ``ring_clk`` and ``tck`` have small trees near their pins on the south edge.
 At the slow corner their registers see 171.5 to 188.3 ps and 176.6 to

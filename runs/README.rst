@@ -531,3 +531,43 @@ marks a figure that the stage does not give.
      - 0 beyond stock rules
      - as R27
      - `r40_test_closure.rst`
+   * - R49
+     - both
+     - make signoff (six-way engine) from a clean checkout of 3ec12c5 with an empty build folder, recorded: slice SIGNOFF PASS (27 checks, mutants 30 of 30 and 19 of 20, 3,176 s); the top's own clock-slew check failed (106.5 ps, nine pins over 100 ps) and its whole run was stopped after 23 checks had passed
+     - slice +0.050
+     - 0
+     - slice +0.012
+     - 0
+     - 0 beyond stock rules (slice)
+     - 25,617 um2 die (slice)
+     - `r49_busy_traffic.rst`
+   * - R50
+     - both
+     - make signoff-w4 from a clean checkout of 85ef400, recorded: slice SIGNOFF PASS (27 checks, 1,880 s); top drop runs stopped on a stale bump map; the top's whole run again on the same build with the map written from its grid (916fbb6): SIGNOFF FAIL on mutants alone (24 of 30, bar 26; 27 checks passed); own checks, hand-off and fill cap pass
+     - slice +0.031, top +0.126
+     - 0
+     - slice +0.013, top +0.010
+     - 0
+     - 0 beyond stock rules at both levels
+     - 19,849 and 133,782 um2 die
+     - `r49_busy_traffic.rst`
+   * - R51
+     - top
+     - the six-way top laid out again at f05ad4d on R49's slice, far clock gates as ICGx2: own clock-slew check 108.8 ps, ten pins over 100 ps; whole run stopped; two trials of a clock-wire repair on R49's build failed on skew or slew (run record)
+     - \-
+     - \-
+     - \-
+     - \-
+     - not judged
+     - as R49
+     - `r49_busy_traffic.rst`
+   * - R52
+     - top
+     - the six-way top laid out at 9fd3d0a (gated clock trees' cells at most 60 um apart) on R49's slice, rebuilt with the same DEF and GDS: make measure-slew and measure-clock pass (slew 74.6 ps, skew 65.0 / 68.0 ps, insertion 480.1 / 507.0 ps at SS); flow report setup +0.116, hold +0.008; not judged by sign-off
+     - top +0.116 (flow)
+     - 0
+     - top +0.008 (flow)
+     - \-
+     - not judged
+     - as R49
+     - `r49_busy_traffic.rst`

@@ -40,60 +40,60 @@ mapping_engine_revb,synth_cells,21212
 mapping_engine_revb,timed_endpoints,52360
 mapping_engine_revb,wire_length_um,506687
 mapping_engine_w4,bench_desc_per_cycle,1
-mapping_engine_w4,bench_fill_moves_per_insert,0.328
-mapping_engine_w4,bench_fill_sram_cycles_per_insert,2.435
+mapping_engine_w4,bench_fill_moves_per_insert,0.188
+mapping_engine_w4,bench_fill_sram_cycles_per_insert,2.054
 mapping_engine_w4,bench_hit_latency_cycles,15
 mapping_engine_w4,bench_hot_desc_per_cycle,1
 mapping_engine_w4,bench_hot_pair_desc_per_cycle,1
-mapping_engine_w4,bench_storm_desc_per_cycle,0.3181
-mapping_engine_w4,cell_area_um2,4893.46
-mapping_engine_w4,core_area_um2,38681.7
-mapping_engine_w4,die_area_um2,132959
-mapping_engine_w4,excepted_endpoints,2421
+mapping_engine_w4,bench_storm_desc_per_cycle,0.3329
+mapping_engine_w4,cell_area_um2,4865.36
+mapping_engine_w4,core_area_um2,38938.3
+mapping_engine_w4,die_area_um2,133782
+mapping_engine_w4,excepted_endpoints,2453
 mapping_engine_w4,exceptions,22
-mapping_engine_w4,hold_slack_ns,0.009096
+mapping_engine_w4,hold_slack_ns,0.010103
 mapping_engine_w4,max_delays_ns,6.176
 mapping_engine_w4,period_ns,1.176
-mapping_engine_w4,power_mw,190.756
-mapping_engine_w4,setup_slack_ns,0.144624
-mapping_engine_w4,synth_cells,22263
-mapping_engine_w4,timed_endpoints,49958
-mapping_engine_w4,wire_length_um,423523
+mapping_engine_w4,power_mw,190.742
+mapping_engine_w4,setup_slack_ns,0.125867
+mapping_engine_w4,synth_cells,22267
+mapping_engine_w4,timed_endpoints,49973
+mapping_engine_w4,wire_length_um,428359
 mapping_slice,bench_desc_per_cycle,1
-mapping_slice,bench_fill_moves_per_insert,0.427
-mapping_slice,bench_fill_sram_cycles_per_insert,2.635
+mapping_slice,bench_fill_moves_per_insert,0.167
+mapping_slice,bench_fill_sram_cycles_per_insert,1.946
 mapping_slice,bench_hit_latency_cycles,15
 mapping_slice,bench_hot_desc_per_cycle,1
 mapping_slice,bench_hot_pair_desc_per_cycle,1
-mapping_slice,bench_storm_desc_per_cycle,0.3116
-mapping_slice,cell_area_um2,5315.96
-mapping_slice,core_area_um2,24864.6
-mapping_slice,die_area_um2,25560.1
+mapping_slice,bench_storm_desc_per_cycle,0.3255
+mapping_slice,cell_area_um2,5350.66
+mapping_slice,core_area_um2,24920.7
+mapping_slice,die_area_um2,25617.1
 mapping_slice,excepted_endpoints,0
 mapping_slice,exceptions,5
-mapping_slice,hold_slack_ns,0.010412
+mapping_slice,hold_slack_ns,0.012056
 mapping_slice,period_ns,1.176
-mapping_slice,power_mw,57.843
-mapping_slice,setup_slack_ns,0.07425
-mapping_slice,synth_cells,24317
-mapping_slice,timed_endpoints,48332
-mapping_slice,wire_length_um,305806
+mapping_slice,power_mw,57.9339
+mapping_slice,setup_slack_ns,0.050142
+mapping_slice,synth_cells,24541
+mapping_slice,timed_endpoints,48356
+mapping_slice,wire_length_um,303103
 mapping_slice_w4,bench_desc_per_cycle,1
-mapping_slice_w4,bench_fill_moves_per_insert,0.328
-mapping_slice_w4,bench_fill_sram_cycles_per_insert,2.435
+mapping_slice_w4,bench_fill_moves_per_insert,0.188
+mapping_slice_w4,bench_fill_sram_cycles_per_insert,2.054
 mapping_slice_w4,bench_hit_latency_cycles,15
 mapping_slice_w4,bench_hot_desc_per_cycle,1
 mapping_slice_w4,bench_hot_pair_desc_per_cycle,1
-mapping_slice_w4,bench_storm_desc_per_cycle,0.3181
-mapping_slice_w4,cell_area_um2,5030.71
-mapping_slice_w4,core_area_um2,19128.8
-mapping_slice_w4,die_area_um2,19739.4
+mapping_slice_w4,bench_storm_desc_per_cycle,0.3329
+mapping_slice_w4,cell_area_um2,5147.75
+mapping_slice_w4,core_area_um2,19236.3
+mapping_slice_w4,die_area_um2,19848.6
 mapping_slice_w4,excepted_endpoints,0
 mapping_slice_w4,exceptions,5
-mapping_slice_w4,hold_slack_ns,0.008362
+mapping_slice_w4,hold_slack_ns,0.012702
 mapping_slice_w4,period_ns,1.176
-mapping_slice_w4,power_mw,39.4199
-mapping_slice_w4,setup_slack_ns,0.049119
-mapping_slice_w4,synth_cells,22938
-mapping_slice_w4,timed_endpoints,45956
-mapping_slice_w4,wire_length_um,247052
+mapping_slice_w4,power_mw,39.443
+mapping_slice_w4,setup_slack_ns,0.031205
+mapping_slice_w4,synth_cells,23656
+mapping_slice_w4,timed_endpoints,45980
+mapping_slice_w4,wire_length_um,260288

@@ -18,50 +18,54 @@ The documents are the [specification](doc/plan.rst), the [interface](doc/interfa
 
 ## Targets and measured results
 
-Six-way engine: run R45 (commit 8a35bfc, `make signoff` from a clean checkout with the bench of
-Release 1.4), whose layouts have Release 1.1's checksums (run R27, commit 57b0553), so every layout
-figure equals R27's and R31's; release runs R46 (slice) and R47 (top) on its build. Revision B gives
-the same figures apart from its changed paths (release notes). Derivative: run
-R41 (commit 289a3a9, `make signoff-w4` from a clean checkout, fill cap 12/16); its mutant figures
-are those of the release runs R42 (slice) and R43 (top) on R41's build with the bench of Release 1.4.
+Six-way engine: run R49 (commit 3ec12c5, `make signoff` from a clean checkout and an empty build
+folder, fill cap 13/16) signed off the slice; its top missed the own clock-slew check and its whole
+run was stopped, as was that of R51, the top laid out again with its far clock gates as ICGx2
+(f05ad4d). R52 is the top laid out at commit 9fd3d0a on R49's slice, with its gated clock trees'
+cells at most 60 um apart: the own clock-slew and clock-tree checks pass, and the layout has not
+been judged by sign-off or by the other own checks. The six-way top is not signed off.
+Derivative: run R50, `make signoff-w4` from a clean checkout of 85ef400 (fill cap 11/16; make built
+both levels to GDS in its empty build folder first), with the top's whole run made again on the same
+build once its bump map had been written from its grid (commit 916fbb6). No release run has been
+made on these layouts.
 
 | target | limit | six-way engine | four-way derivative | source |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV | 1.176 ns | slice +0.074, top +0.165 ns | slice +0.049, top +0.145 ns | sign-off |
-| hold, also at FF | 0 ns | slice +0.010, top +0.010 ns | slice +0.008, top +0.009 ns | sign-off |
-| flat timing across the hierarchy, every mode, SS and FF | 0 ps | setup +101.8, hold +11.0 ps | setup +83.9, hold +9.4 ps | own |
-| `scan_en` in shift under the scan protocol, every scan enable pin | 0 ps | setup +3,986.1, hold +67.3 ps | setup +4,075.2, hold +73.7 ps | own |
-| scan capture, each clock domain alone | 0 ps | setup +500.5, hold +11.0 ps | setup +497.3, hold +9.4 ps | own |
-| clock-path transition, every mode and corner | 100 ps | 95.4 ps | 81.5 ps | own |
-| core insertion delay | 600 ps | 499.0 ps | 481.8 ps | own |
-| core skew across the hierarchy | 100 ps | 71.4 ps | 55.9 ps | own |
-| SLVT share | 28% | 3.93% | 2.78% | own |
-| slice outline | 1:1.4, 53% | 1:1.3999, 53.32% | 1:1.3995, 53.42% | own |
-| top outline and channels | about 2:1, 10 um | 1.9989:1, 8.856 um | 1.9998:1, 8.802 um | own |
-| die area at RTL freeze | goals | 25,560 and 169,023 um2 | 19,739 and 132,959 um2 | sign-off goals |
-| static drop, slice and top shares | 0.4%, 2.0% | 0.39%, 1.50% | 0.29%, 1.48% | sign-off |
-| static drop, both levels, 1.25x the worse of storm and shift | 3% | 2.27% | 2.20% | own |
-| throughput for addresses spread at random over the slices (workload), with one busy address or busy pair of one slice among them (busy server, busy pair), and slower where one slice needs more than one table lookup a cycle | 1.0 descriptor a cycle | 1.0 each | 1.0 each | sign-off bench |
-| throughput up to the fill cap over eleven seeds, each address new with probability 1/8, independently, and otherwise a known one chosen at random | 1.0 | 10 of 11 (seed 3: 0.9999) | 11 of 11 | own (R45, R41) |
+| core clock at SS, 0.63 V, 100 C, OCV | 1.176 ns | slice +0.050 ns, top not judged | slice +0.031, top +0.126 ns | sign-off |
+| hold, also at FF, SRAM hold checks grown by 10% | 0 ns | slice +0.012 ns, top not judged | slice +0.013, top +0.010 ns | sign-off |
+| flat timing across the hierarchy, every mode, SS and FF | 0 ps | not judged on R52 | setup +91.1, hold +10.7 ps | own |
+| scan capture, each clock domain alone | 0 ps | not judged on R52 | setup +518.0, hold +10.7 ps | own |
+| clock-path transition, every mode and corner | 100 ps | slice 52.5 ps (R49), top 74.6 ps (R52) | 82.6 ps | own |
+| core insertion delay and skew across the hierarchy, SS | 600 ps, 100 ps | 507.0 and 68.0 ps (R52) | 483.5 and 73.3 ps | own |
+| SLVT share | 28% | not judged on R52 | 3.20% | own |
+| slice outline | 1:1.4, 53% | 1:1.4008, 53.32% (R49's slice) | 1:1.4009, 53.36% | own |
+| top outline and channels | about 2:1, 10 um | not judged on R52 | 1.9996:1, 8.964 um | own |
+| die area at RTL freeze | goals | slice 25,617 um2, top not judged | slice 19,849, top 133,782 um2 | sign-off goals |
+| static drop, slice and top shares | 0.4%, 2.0% | slice 0.34%, top not judged | slice 0.31%, top 1.37% | sign-off |
+| static drop, both levels, 1.25x the worse of storm and shift | 3% | not judged on R52 | 2.04% | own |
+| throughput: workload, busy server, busy pair, each alone and among other traffic (hot run), on sign-off's stream | 1.0 descriptor a cycle | 1.0 each | 1.0 each | sign-off bench |
+| throughput up to the fill cap, 250 streams, each address new with probability 1/8 | 1.0 in every cycle | 250 of 250 at 13/16 | 250 of 250 at 11/16 | own (make fill-cap at 8e0d67c) |
 | hit latency | 16 cycles | 15 | 15 | sign-off bench |
-| insert cost over the last eighth of the fill | 8 SRAM cycles | 2.635 | 2.435 | sign-off bench |
-| coverage, lines and branches | 90% | slice 99.3/99.1%, top 99.2/96.2% | slice 99.3/99.1%, top 99.2/96.2% | sign-off |
-| mutants, all and control, by the design's own bench | 85%, 70% | slice 100/100%, top 90/90% | slice 100/100%, top 86.7/90% | sign-off |
-| scan chains | 32, 1.05 of the mean | 1,174 to 1,176 cycles | 1,134 to 1,136 cycles | own |
-| capture of every domain against the RTL, final netlists | 0 wrong bits | 0 of 1,923,728 | 0 of 1,859,504 | own |
-| memory test through the test port, final netlist | every macro | 52 of 52 | 36 of 36 | own, sign-off gatesim |
-| DRC and LVS | no error beyond a stock block's | clean at both levels | clean at both levels | sign-off |
+| insert cost over the last eighth of the fill | 8 SRAM cycles | 1.946 | 2.054 | sign-off bench |
+| coverage, lines and branches | 90% | slice 99.3/99.2%, top not judged | slice 99.3/99.2%, top 99.3/96.3% | sign-off |
+| mutants, all and control, by the design's own bench | 85%, 70% | slice 100/95%, top not judged | slice 100/100%, top 80.0/90% (top FAILS the 85% bar) | sign-off |
+| scan chains | 32, 1.05 of the mean | 1,174 to 1,176 cycles (R49) | 1,135 to 1,137 cycles | own |
+| capture of every domain against the RTL, final netlists | 0 wrong bits | 0 of 1,924,560 (R49) | 0 of 1,860,336 | own |
+| memory test through the test port, final netlist | every macro | 52 of 52 (R49) | 36 of 36 | own, sign-off gatesim |
+| DRC and LVS | no error beyond a stock block's | slice clean, top not judged | clean at both levels | sign-off |
+
+The six-way figures marked R49 come from R49's build, whose top was laid out again since.
 
 ## Building and testing
 
 | | six-way engine | four-way derivative |
 |---|---|---|
 | both levels to GDS, pictures, hand-off | `make` | `make PRODUCT=w4` |
-| whole sign-off from a clean checkout | `make signoff` (revision B included) | `make signoff-w4` |
+| whole sign-off from a clean checkout | `make signoff` | `make signoff-w4` |
 | build folder and configurations | `build/`, `signoff/mapping_{slice,engine}.toml` | `build/w4/`, `signoff/mapping_{slice,engine}_w4.toml` |
 | own checks | `make gatesim measure handoff fill-cap proofs` | the same with `PRODUCT=w4` |
 | bad inputs, which must fail | `make gatesim-fails measure-fails handoff-fails fill-cap-fails proofs-fails bench-fails` | the same with `PRODUCT=w4`, and `top-eco-fails` |
-| revision B | `make revision-b`, on a build of Release 1.1 | none |
+| revision B of Release 1.1 | not in the build: its stages (`flow/revision_b.mk`, `eco/`) run at commit 55da122, on a build of Release 1.1 | none |
 
 CI (`.ci/run`) calls `make ci`: sign-off's lock, design, bench, coverage and mutant checks of the
 six-way engine and the lock, design and bench checks of the derivative at both levels, the slice's
@@ -91,35 +95,69 @@ The [release notes](doc/release_notes.rst) give what each release changed and ho
 
 ## Status
 
-Release 1.4 closes the tests of both products: the slice's last mutant survivors are caught by the
-design's own bench, mutants 11 (6 in the derivative), 22, 109 and 17 are proved equivalent
-(`make proofs`), mutant 28 is bounded by an assertion under *Mapping engine interface*, Commit, every
-clock domain's capture is simulated on the final netlists against the RTL through the hand-off's
-chain order view, and the scan protocol monitor judges `scan_en` in every cycle. Mutant 99 is
-proved equivalent at the slice under the commit rule (`make proofs`). The derivative's fill cap
-moved to 12/16 and it was laid out and signed off again (R41). Revision B's scratch route now keeps
-the clock nets' double spacing (R44), and the six-way engine with that revision B was judged by one
-clean `make signoff` (R45) and release runs (R46 to R48).
+This layout of both products mends three faults of the released designs:
+
+- A busy address or a busy pair of one slice among other traffic no longer loses input cycles to
+  its own lookups: the slice's recent-mapping store replaces its least recently used entry and a
+  hit refreshes it, and when the store answers the head of the request queue, the mapping request
+  behind it takes the way read of that cycle (*Mapping engine specification*, Recent-mapping store
+  and Credits, where the credit budget is derived again). The bench's hot run now holds a busy pair
+  with another descriptor of its slice in every 64th or 8th cycle, a busy pair in 95% of
+  descriptors among random ones, and a busy server among random clients with and without clusters
+  in its slice; each failed before the mend and passes after it on sign-off's stream.
+- The fill caps are set so that every stream of `make fill-cap`, 250 a product, takes one
+  descriptor a cycle up to the cap: 13/16 (1,248 entries a slice) in the six-way engine and 11/16
+  (704) in the derivative. At the former caps, 14/16 and 12/16, 9 and 1 of the 250 streams lost
+  cycles.
+- The slice's SRAM hold checks grow by 10% as the specification's derate says
+  (`set_timing_derate -early 1.10 -cell_check`), as the top's register files' already did.
+
+The six-way engine is therefore a new layout and not a metal-only change of Release 1.1; `make
+signoff` signs off its two levels and no longer builds revision B (Building and testing).
 
 **Open, six-way engine.**
 
-- `signoff/pending` lists `fill_cap_w6`: at its cap of 14/16 the workload lost one cycle on seed 3
-  of eleven (R40, again in R45); every seed passes at 13/16. Moving the cap changes the six-way
-  netlist and the base of revision B, and was not done, so `make fill-cap` and `make signoff` fail
-  on it.
-- R45, the clean `make signoff` with the bench of Release 1.4, gave SIGNOFF PASS at the slice (27
-  checks), the top (28) and revision B's top (29, its route of R44), with every other step passing;
-  it ended failed on the fill cap step alone. The release runs on its build passed: R46 (slice, 28
-  checks), R47 (top, 29) and R48 (revision B's top, 30). Because `make signoff` does not pass end
-  to end, the six-way engine is not released again, and Release 1.2 stays the released revision B.
-- The worst clock-path slew is 95.4 ps of 100 ps, at a log arbiter's ICGx1 25.6 um from its branch's
-  root buffer; the derivative's ICGx2 rule is off for the six-way to keep Release 1.1's layout.
-- The top holds 2,627 hold buffers, about 719 of which could go with 10 ps of margin (an estimate).
-- Revision B's reference netlist for equivalence was never laid out, and its difference from the
-  base's was not traced.
+- The top is not signed off. The slice's new views moved the top's placement, and the input
+  stage's gated clock branch spread over about 230 um: one BUFx24 drove ten leaf buffers up to 110
+  um to either side at 106.5 ps (R49), and 108.8 ps with the far clock gates as ICGx2 (R51), against
+  100 ps. A clock-wire repair after both trees fixed the slew but broke skew (190.6 ps) and
+  insertion (600.1 ps); the flow now keeps the gated trees' cells at most 60 um apart in the
+  six-way top (R52: slew 74.6 ps, skew 65.0 ps, insertion 507.0 ps, flow report setup +0.116 ns and
+  hold +0.008 ns). R52 needs the top's whole sign-off run and the other own checks, then `make
+  signoff` from a clean checkout.
+
+**Open, four-way derivative.**
+
+- R50's top is SIGNOFF FAIL on the mutant check alone (24 of 30, bar 26; 27 checks passed): new
+  survivors 13 (`swap` without `!hold`) and 21 (the recent store's entry 0 left valid by a reset or
+  commit) need better tests, then the top's whole run again. Its slice is SIGNOFF PASS (27 checks).
 
 **Open, both products.**
 
+- No release run (`--release`) has been made on R49's or R50's build, so the released designs stay
+  Release 1.4 (the derivative at 12/16) and Release 1.2 (the six-way engine's revision B), which
+  hold the three faults above; the layouts of R49 and R50 are candidates.
+- Busy traffic still loses a cycle now and then at an outer slice. On 72 more streams of the hot
+  run than sign-off's (two simulators, seeds 1 to 24 and 1 to 12, both products), 5 lost 1 or 2
+  cycles: the busy pair in 95% of descriptors at slice 0 in two, the clustered busy server at slice 3
+  in three. With a busy pair in 80% of descriptors, slice 0 lost 1 or 2 cycles of 20,000 in four of
+  five streams and slice 1 none. *Credits* derives this: 24 credits leave room for two delayed
+  requests beside a busy pair at an outer slice. Each further credit costs three queue entries in
+  every slice, about 100 um2 of its outline, against 183 um2 left under the slice's die area goal
+  (25,617 of 25,800 um2 in R49), and the budget stays at 24.
+- Six-way slice mutant 90 (`swap` without its `!next_recent` term, so a second request that the
+  store knows also takes a way read) survives the bench; control mutants are 19 of 20 (R49). Its results are equal;
+  a busy pair with a new address of its slice in every 16th, 8th or 4th descriptor did not tell it
+  apart, and no test that does has been found.
+- Sign-off's equivalence check at the slice rests 109 of its 23,446 compare points, the second
+  lane's registers, on 20,000 random cycles; `make slice-equivalence` proves the slice's netlist
+  equal to the RTL.
+- `make fill-cap` judges each stream from 600 cycles after the input opens, not from its first
+  cycle.
+- The proof of mutant 109 (the recent store as it was) runs only at commit 55da122; the six-way
+  proof of mutant 99 took 999 s of its 1,200 s limit.
+- The top mutants below are those of the draw on Release 1.4's RTL (R45 to R47, R41 to R43); on the
+  present RTL the six-way top's mutant check has not run, and the derivative's top (R50) caught 24 of 30 and 18 of 20, below the bar of 26 of 30: new survivors 13 (`swap` without `!hold`) and 21 (the recent store's entry 0 valid after a reset or commit) beside 6, 18, 24, 28, 92 and 99, so R50's top is SIGNOFF FAIL on mutants alone (27 checks passed) and CI's mutant check of the six-way top, not run on this RTL, may fail too.
 - Mutant 99 (the forward table's read flag without its reset) survives the bench: a directed trace
   shows a different slice output only after a commit that breaks the drain rule, which the engine
   does not give (`make forward-trace`). `make proofs` proves the slice equivalent under that rule
