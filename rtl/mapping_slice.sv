@@ -71,28 +71,23 @@ module mapping_slice
   logic [6:0]            head_tag;
   logic                  head_side;
   logic                  head_reident;
-  logic                  next_valid;
-  logic [31:0]           next_key;
-  logic [6:0]            next_tag;
-  logic                  next_side;
-  logic                  next_reident;
   logic                  request_empty;
   logic                  issue;
-  logic                  issue_next;
-  logic                  swap;
-  logic                  head_recent;
-  logic [21:0]           head_recent_pseudonym;
-  logic                  next_recent;
-  logic [21:0]           next_recent_pseudonym;
-  logic [3:0]            second_valid;
-  logic [3:0][6:0]       second_tag;
-  logic [3:0]            second_side;
-  logic [3:0][21:0]      second_pseudonym;
+  logic [1:0]            lane_valid;
+  logic [31:0]           lane_key0;
+  logic [31:0]           lane_key1;
+  logic [6:0]            lane_tag;
+  logic                  lane_reident;
+  logic [1:0]            lane_lookup;
+  logic [1:0]            lane_match;
+  logic [1:0][21:0]      lane_pseudonym;
+  logic [1:0]            lane_answered;
+  logic [1:0]            answer_valid;
+  logic [6:0]            answer_tag;
+  logic [1:0][21:0]      answer_pseudonym;
 
   logic                  read_valid;
   logic                  read_reident;
-  logic                  read_recent;
-  logic [21:0]           read_pseudonym;
   logic [6:0]            read_tag;
   logic                  read_side;
   logic [31:0]           read_key;
@@ -100,8 +95,6 @@ module mapping_slice
 
   logic                  data_valid;
   logic                  data_reident;
-  logic                  data_recent;
-  logic [21:0]           data_pseudonym;
   logic [6:0]            data_tag;
   logic                  data_side;
   logic [31:0]           data_key;
@@ -111,8 +104,6 @@ module mapping_slice
 
   logic                  hit_valid;
   logic                  hit_reident;
-  logic                  hit_recent;
-  logic [21:0]           hit_pseudonym;
   logic [6:0]            hit_tag;
   logic                  hit_side;
   logic [31:0]           hit_key;
@@ -147,7 +138,6 @@ module mapping_slice
 
   logic                  result_valid;
   logic                  result_reident;
-  logic                  result_recent;
   logic [6:0]            result_tag;
   logic                  result_side;
   logic [31:0]           result_address;
@@ -161,7 +151,8 @@ module mapping_slice
   logic [2:0]            source_valid;
   logic [2:0]            destination_valid;
   logic [2:0][6:0]       response_tag;
-  logic [2:0][31:0]      response_address;
+  logic [2:0][31:0]      source_address;
+  logic [2:0][31:0]      destination_address;
   logic [2:0]            response_fail;
   logic [2:0]            response_new;
 
@@ -247,19 +238,19 @@ module mapping_slice
     .push_key1   (req_addr1),
     .push_tag    (req_index),
     .push_reident(req_reident),
-    .pop         (issue),
-    .pop_next    (issue_next),
-    .head_valid  (head_valid),
-    .head_key    (head_key),
-    .head_tag    (head_tag),
-    .head_side   (head_side),
-    .head_reident(head_reident),
-    .next_valid  (next_valid),
-    .next_key    (next_key),
-    .next_tag    (next_tag),
-    .next_side   (next_side),
-    .next_reident(next_reident),
-    .empty       (request_empty)
+    .pop          (issue),
+    .lane_valid   (lane_valid),
+    .lane_key0    (lane_key0),
+    .lane_key1    (lane_key1),
+    .lane_tag     (lane_tag),
+    .lane_reident (lane_reident),
+    .lane_answered(lane_answered),
+    .head_valid   (head_valid),
+    .head_key     (head_key),
+    .head_tag     (head_tag),
+    .head_side    (head_side),
+    .head_reident (head_reident),
+    .empty        (request_empty)
   );
 
   // recently resolved mappings
@@ -268,40 +259,60 @@ module mapping_slice
     .rst_n         (reset_n),
     .clear         (clear),
     .scan_en       (scan_en),
-    .head_valid    (head_valid),
-    .head_key      (head_key),
-    .next_valid    (next_valid),
-    .next_key      (next_key),
-    .head_match    (head_recent),
-    .head_pseudonym(head_recent_pseudonym),
-    .next_match    (next_recent),
-    .next_pseudonym(next_recent_pseudonym),
-    .fill          (result_valid && !result_reident && !result_recent && !result_fail),
+    .lane0_valid    (lane_lookup[0]),
+    .lane0_key      (lane_key0),
+    .lane1_valid    (lane_lookup[1]),
+    .lane1_key      (lane_key1),
+    .lane0_match    (lane_match[0]),
+    .lane0_pseudonym(lane_pseudonym[0]),
+    .lane1_match    (lane_match[1]),
+    .lane1_pseudonym(lane_pseudonym[1]),
+    .fill          (result_valid && !result_reident && !result_fail),
     .fill_key      (result_key),
     .fill_pseudonym(result_pseudonym)
   );
+
+  // The recent store looks up both lanes of the input register. A mapping request that it knows is
+  // answered there: its result enters the response queue of its side in the next cycle, through the
+  // second-lane port, and the request never enters the request queue, so it waits behind no way read.
+  // A request of each side arrives at most once a cycle, so the two answers never share a queue.
+  assign lane_lookup = lane_valid & {2{!lane_reident && active && !hold}};
+  assign lane_answered = lane_lookup & lane_match;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      answer_valid <= '0;
+    end else begin
+      answer_valid <= lane_answered;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lane_answered != '0) begin
+      answer_tag <= lane_tag;
+    end
+    for (int side = 0; side < 2; side++) begin
+      if (lane_answered[side]) begin
+        answer_pseudonym[side] <= lane_pseudonym[side];
+      end
+    end
+  end
 
   // issue gating
   slice_issue u_issue (
     .head_valid     (head_valid),
     .head_reident   (head_reident),
-    .head_recent    (head_recent),
-    .next_valid     (next_valid),
-    .next_reident   (next_reident),
-    .next_recent    (next_recent),
     .active         (active),
     .hold           (hold),
-    .read_forward   (read_valid && !read_reident && !read_recent),
-    .data_forward   (data_valid && !data_reident && !data_recent),
-    .hit_forward    (hit_valid && !hit_reident && !hit_recent),
+    .read_forward   (read_valid && !read_reident),
+    .data_forward   (data_valid && !data_reident),
+    .hit_forward    (hit_valid && !hit_reident),
     .result_allocate(result_allocate),
     .window_pending (window_pending),
     .stash_parked   (stash_parked),
     .stash_full     (stash_full),
     .log_free       (log_free),
-    .issue          (issue),
-    .issue_next     (issue_next),
-    .swap           (swap)
+    .issue          (issue)
   );
 
   // index stage
@@ -311,20 +322,14 @@ module mapping_slice
     .scan_en        (scan_en),
     .issue          (issue),
     .issue_key      (head_key),
-    .swap           (swap),
-    .swap_key       (next_key),
-    .issue_tag      (swap ? next_tag : head_tag),
-    .issue_side     (swap ? next_side : head_side),
-    .issue_reident  (head_reident && !swap),
-    .issue_recent   (head_recent && !head_reident && !swap),
-    .issue_pseudonym(head_recent_pseudonym),
+    .issue_tag      (head_tag),
+    .issue_side     (head_side),
+    .issue_reident  (head_reident),
     .hash_keys      (hash_keys),
     .feistel_key    (feistel_key),
     .keyed          (keyed),
     .read_valid     (read_valid),
     .read_reident   (read_reident),
-    .read_recent    (read_recent),
-    .read_pseudonym (read_pseudonym),
     .read_tag       (read_tag),
     .read_side      (read_side),
     .read_key       (read_key),
@@ -336,7 +341,7 @@ module mapping_slice
     .clk         (clk),
     .rst_n       (reset_n),
     .scan_en     (scan_en),
-    .lookup_read (read_valid && !read_reident && !read_recent),
+    .lookup_read (read_valid && !read_reident),
     .lookup_rows (read_rows),
     .engine_read (engine_read),
     .engine_write(engine_write),
@@ -374,8 +379,6 @@ module mapping_slice
 
   always_ff @(posedge data_clock) begin
     data_reident <= read_reident;
-    data_recent <= read_recent;
-    data_pseudonym <= read_pseudonym;
     data_tag <= read_tag;
     data_side <= read_side;
     data_key <= (read_reident && keyed) ? {10'd0, unrounded} : read_key;
@@ -448,8 +451,6 @@ module mapping_slice
 
   always_ff @(posedge hit_clock) begin
     hit_reident <= data_reident;
-    hit_recent <= data_recent;
-    hit_pseudonym <= data_pseudonym;
     hit_tag <= data_tag;
     hit_side <= data_side;
     hit_key <= (data_reident && keyed) ? {10'd0, counter} : data_key;
@@ -464,8 +465,6 @@ module mapping_slice
     .epoch           (epoch),
     .hit_valid       (hit_valid),
     .hit_reident     (hit_reident),
-    .hit_recent      (hit_recent),
-    .hit_pseudonym   (hit_pseudonym),
     .hit_tag         (hit_tag),
     .hit_side        (hit_side),
     .hit_key         (hit_key),
@@ -484,7 +483,6 @@ module mapping_slice
     .occupancy       (occupancy),
     .result_valid    (result_valid),
     .result_reident  (result_reident),
-    .result_recent   (result_recent),
     .result_tag      (result_tag),
     .result_side     (result_side),
     .result_address  (result_address),
@@ -569,40 +567,17 @@ module mapping_slice
     .busy          (reverse_busy)
   );
 
-  // second lane: a request answered by the recent store at issue reaches the result stage with the
-  // first; in a swap that request is the head
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      second_valid <= '0;
-    end else begin
-      second_valid <= {second_valid[2:0], issue_next};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (issue_next) begin
-      second_tag[0] <= swap ? head_tag : next_tag;
-      second_side[0] <= swap ? head_side : next_side;
-      second_pseudonym[0] <= swap ? head_recent_pseudonym : next_recent_pseudonym;
-    end
-    for (int k = 1; k < 4; k++) begin
-      if (second_valid[k - 1]) begin
-        second_tag[k] <= second_tag[k - 1];
-        second_side[k] <= second_side[k - 1];
-        second_pseudonym[k] <= second_pseudonym[k - 1];
-      end
-    end
-  end
-
-  // response queues: re-identification, forward and second-lane results
+  // response queues: re-identification, forward and recent-store results; the last port carries each
+  // side's own answer
   assign forward_result = result_valid && !result_reident;
 
-  assign response_tag = {second_tag[3], result_tag, reverse_tag};
-  assign response_address = {{8'd10, cfg_slice, second_pseudonym[3]}, result_address, reverse_address};
+  assign response_tag = {answer_tag, result_tag, reverse_tag};
+  assign source_address = {{8'd10, cfg_slice, answer_pseudonym[0]}, result_address, reverse_address};
+  assign destination_address = {{8'd10, cfg_slice, answer_pseudonym[1]}, result_address, reverse_address};
   assign response_fail = {1'b0, result_fail, reverse_fail};
   assign response_new = {1'b0, result_allocate, 1'b0};
-  assign source_valid = {second_valid[3] && !second_side[3], forward_result && !result_side, reverse_valid && !reverse_side};
-  assign destination_valid = {second_valid[3] && second_side[3], forward_result && result_side, reverse_valid && reverse_side};
+  assign source_valid = {answer_valid[0], forward_result && !result_side, reverse_valid && !reverse_side};
+  assign destination_valid = {answer_valid[1], forward_result && result_side, reverse_valid && reverse_side};
 
   slice_response_queue u_source_queue (
     .clk        (clk),
@@ -610,7 +585,7 @@ module mapping_slice
     .scan_en    (scan_en),
     .in_valid   (source_valid),
     .in_tag     (response_tag),
-    .in_address (response_address),
+    .in_address (source_address),
     .in_fail    (response_fail),
     .in_new     (response_new),
     .credit     (rsp_src_credit),
@@ -628,7 +603,7 @@ module mapping_slice
     .scan_en    (scan_en),
     .in_valid   (destination_valid),
     .in_tag     (response_tag),
-    .in_address (response_address),
+    .in_address (destination_address),
     .in_fail    (response_fail),
     .in_new     (response_new),
     .credit     (rsp_dst_credit),
@@ -666,7 +641,7 @@ module mapping_slice
       status_stash <= '0;
       status_full <= 1'b0;
     end else begin
-      status_idle <= request_empty && !read_valid && !data_valid && !hit_valid && !result_valid && (second_valid == '0)
+      status_idle <= request_empty && !read_valid && !data_valid && !hit_valid && !result_valid && (answer_valid == '0)
                    && !reverse_busy && (window_pending == '0) && !engine_busy
                    && source_empty && destination_empty && log_empty && !sweep;
       status_active <= active;

@@ -8,8 +8,6 @@ module slice_hit
   input  logic [10:0]            epoch,
   input  logic                   hit_valid,
   input  logic                   hit_reident,
-  input  logic                   hit_recent,
-  input  logic [21:0]            hit_pseudonym,
   input  logic [6:0]             hit_tag,
   input  logic                   hit_side,
   input  logic [31:0]            hit_key,
@@ -28,7 +26,6 @@ module slice_hit
   output logic [WAYS-1:0]        occupancy,
   output logic                   result_valid,
   output logic                   result_reident,
-  output logic                   result_recent,
   output logic [6:0]             result_tag,
   output logic                   result_side,
   output logic [31:0]            result_address,
@@ -63,8 +60,7 @@ module slice_hit
 
   // merge; every match of one address carries the same pseudonym
   always_comb begin
-    found_pseudonym = ({22{hit_recent}} & hit_pseudonym)
-                    | ({22{window_match}} & window_pseudonym)
+    found_pseudonym = ({22{window_match}} & window_pseudonym)
                     | ({22{stash_match}} & stash_pseudonym)
                     | ({22{bypass_match}} & result_pseudonym);
     for (int w = 0; w < WAYS; w++) begin
@@ -72,8 +68,7 @@ module slice_hit
     end
   end
 
-  // a lookup answered by the recent store read no way, and its stale read data can only repeat the same mapping
-  assign found = hit_recent || (|way_match) || window_match || stash_match || bypass_match;
+  assign found = (|way_match) || window_match || stash_match || bypass_match;
   assign allocate = forward && !found && !table_at_cap && !stash_full;
   assign table_full = forward && !found && (table_at_cap || stash_full);
   assign pseudonym = found ? found_pseudonym : next_pseudonym;
@@ -101,7 +96,6 @@ module slice_hit
 
   always_ff @(posedge result_clock) begin
     result_reident <= hit_reident;
-    result_recent <= hit_recent;
     result_tag <= hit_tag;
     result_side <= hit_side;
     result_address <= table_full ? 32'd0 : {8'd10, slice_id, pseudonym};

@@ -3,10 +3,6 @@ module slice_issue
 (
   input  logic        head_valid,
   input  logic        head_reident,
-  input  logic        head_recent,
-  input  logic        next_valid,
-  input  logic        next_reident,
-  input  logic        next_recent,
   input  logic        active,
   input  logic        hold,
   input  logic        read_forward,
@@ -17,9 +13,7 @@ module slice_issue
   input  logic [4:0]  stash_parked,
   input  logic        stash_full,
   input  logic [3:0]  log_free,
-  output logic        issue,
-  output logic        issue_next,
-  output logic        swap
+  output logic        issue
 );
 
   // a moving entry takes over the window slot of the entry that displaced it, so one reservation covers both
@@ -31,8 +25,7 @@ module slice_issue
   logic [3:0] log_need;
   logic       log_room;
 
-  // every forward lookup in the index, read, read data and hit stages that the recent store did not answer may
-  // allocate, and so may this one
+  // every forward lookup in the index, read, read data and hit stages may allocate, and so may this one
   assign in_flight = 3'(read_forward) + 3'(data_forward) + 3'(hit_forward) + 3'd1;
 
   // each pending insert and each possible allocation holds a window slot and may end in the stash
@@ -42,14 +35,8 @@ module slice_issue
   assign log_need = 4'(result_allocate) + 4'(in_flight);
   assign log_room = log_need <= log_free;
 
-  assign issue = head_valid && active && !hold && (head_reident || head_recent || (reserve_room && log_room));
-
-  // when the recent store answers the head and the request behind it is a forward lookup that it
-  // does not answer, the head takes the second lane and that request the table read of this cycle
-  assign swap = head_valid && active && !hold && head_recent && !head_reident && next_valid && !next_reident
-                && !next_recent && reserve_room && log_room;
-
-  // a second request leaves with the first when the recent store knows its address, or in a swap
-  assign issue_next = issue && next_valid && !next_reident && (next_recent || swap);
+  // the recent store answers requests before they enter the queue, so every forward lookup here
+  // reads the ways and needs the reservation and log room of a possible allocation
+  assign issue = head_valid && active && !hold && (head_reident || (reserve_room && log_room));
 
 endmodule

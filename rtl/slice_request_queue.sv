@@ -10,17 +10,17 @@ module slice_request_queue
   input  logic [6:0]  push_tag,
   input  logic        push_reident,
   input  logic        pop,
-  input  logic        pop_next,
+  output logic [1:0]  lane_valid,
+  output logic [31:0] lane_key0,
+  output logic [31:0] lane_key1,
+  output logic [6:0]  lane_tag,
+  output logic        lane_reident,
+  input  logic [1:0]  lane_answered,
   output logic        head_valid,
   output logic [31:0] head_key,
   output logic [6:0]  head_tag,
   output logic        head_side,
   output logic        head_reident,
-  output logic        next_valid,
-  output logic [31:0] next_key,
-  output logic [6:0]  next_tag,
-  output logic        next_side,
-  output logic        next_reident,
   output logic        empty
 );
 
@@ -29,6 +29,7 @@ module slice_request_queue
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   logic [1:0]             in_valid;
+  logic [1:0]             stay_valid;
   logic [31:0]            in_key0;
   logic [31:0]            in_key1;
   logic [6:0]             in_tag;
@@ -43,7 +44,6 @@ module slice_request_queue
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] second_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
-  logic [POINTER_BITS-1:0] next_pointer;
   logic [COUNT_BITS-1:0]   count;
   logic [DEPTH-1:0]       write_first;
   logic [DEPTH-1:0]       write_second;
@@ -65,11 +65,20 @@ module slice_request_queue
     in_reident <= push_reident;
   end
 
-  assign in_count = 2'(in_valid[0]) + 2'(in_valid[1]);
-  assign lead_side = !in_valid[0];
-  assign lead_key = in_valid[0] ? in_key0 : in_key1;
+  // the input register's lanes (lane 0 the source, lane 1 the destination) are offered to the recent
+  // store, and a lane that it answers does not enter the queue
+  assign lane_valid = in_valid;
+  assign lane_key0 = in_key0;
+  assign lane_key1 = in_key1;
+  assign lane_tag = in_tag;
+  assign lane_reident = in_reident;
+  assign stay_valid = in_valid & ~lane_answered;
 
-  // the input register is the queue's tail: its lanes are always written, lane 1 behind lane 0
+  assign in_count = 2'(stay_valid[0]) + 2'(stay_valid[1]);
+  assign lead_side = !stay_valid[0];
+  assign lead_key = stay_valid[0] ? in_key0 : in_key1;
+
+  // the input register is the queue's tail: its remaining lanes are written, lane 1 behind lane 0
   // pointer step with the wrap at DEPTH, which need not be a power of two
   function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer, input int step);
     int sum;
@@ -77,11 +86,11 @@ module slice_request_queue
     advance = POINTER_BITS'(sum >= DEPTH ? sum - DEPTH : sum);
   endfunction
 
-  assign second_pointer = in_valid[0] ? advance(write_pointer, 1) : write_pointer;
+  assign second_pointer = stay_valid[0] ? advance(write_pointer, 1) : write_pointer;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    assign write_first[i] = in_valid[0] && (write_pointer == i);
-    assign write_second[i] = in_valid[1] && (second_pointer == i);
+    assign write_first[i] = stay_valid[0] && (write_pointer == i);
+    assign write_second[i] = stay_valid[1] && (second_pointer == i);
 
     clock_gate u_gate (
       .clk    (clk),
@@ -106,14 +115,12 @@ module slice_request_queue
       count <= '0;
     end else begin
       write_pointer <= advance(write_pointer, int'(in_count));
-      read_pointer <= advance(read_pointer, int'(pop) + int'(pop_next));
-      count <= count + COUNT_BITS'(in_count) - COUNT_BITS'(pop) - COUNT_BITS'(pop_next);
+      read_pointer <= advance(read_pointer, int'(pop));
+      count <= count + COUNT_BITS'(in_count) - COUNT_BITS'(pop);
     end
   end
 
-  // the first two requests in order: written entries, then the input register's lanes
-  assign next_pointer = advance(read_pointer, 1);
-
+  // the first request in order: written entries, then the input register's remaining lanes
   always_comb begin
     if (count != '0) begin
       head_valid = 1'b1;
@@ -122,7 +129,7 @@ module slice_request_queue
       head_side = entry_side[read_pointer];
       head_reident = entry_reident[read_pointer];
     end else begin
-      head_valid = (in_valid != '0);
+      head_valid = (stay_valid != '0);
       head_key = lead_key;
       head_tag = in_tag;
       head_side = lead_side;
@@ -130,29 +137,7 @@ module slice_request_queue
     end
   end
 
-  always_comb begin
-    if (count > COUNT_BITS'(1)) begin
-      next_valid = 1'b1;
-      next_key = entry_key[next_pointer];
-      next_tag = entry_tag[next_pointer];
-      next_side = entry_side[next_pointer];
-      next_reident = entry_reident[next_pointer];
-    end else if (count == COUNT_BITS'(1)) begin
-      next_valid = (in_valid != '0);
-      next_key = lead_key;
-      next_tag = in_tag;
-      next_side = lead_side;
-      next_reident = in_reident;
-    end else begin
-      next_valid = (in_valid == 2'b11);
-      next_key = in_key1;
-      next_tag = in_tag;
-      next_side = 1'b1;
-      next_reident = in_reident;
-    end
-  end
-
-  assign empty = (count == '0) && (in_valid == '0);
+  assign empty = (count == '0) && (stay_valid == '0);
 
   // the top holds at most 16 requests in a slice
   always_ff @(posedge clk) begin
