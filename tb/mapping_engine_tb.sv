@@ -104,6 +104,7 @@ module mapping_engine_tb;
     GEN_PAIR_SPACED,
     GEN_HOT_CLIENTS,
     GEN_PAIR_CLIENTS,
+    GEN_PAIR_MIX,
     GEN_SKEW,
     GEN_MIXED,
     GEN_BURST,
@@ -122,6 +123,8 @@ module mapping_engine_tb;
   bit           directed_reident [$];
   bit [31:0]    hot_address;
   bit [31:0]    pair_address [2];
+  int           mix_permille;
+  int           mix_cluster_every;
   bit           pair_turn;
   bit [31:0]    spaced_address [16][2];
   int           spaced_every;
@@ -471,6 +474,26 @@ module mapping_engine_tb;
         end else begin
           source = workload_address();
           destination = workload_address();
+        end
+      end
+      // random descriptors with one address in eight new in a share mix_permille / 1,000, otherwise the
+      // busy pair {A, B} (or one busy address, A = B), source and destination swapped one time in four;
+      // with clusters, three of the first six descriptors of every mix_cluster_every bring two known
+      // addresses of the pair's slice
+      GEN_PAIR_MIX: begin
+        hot_count++;
+        if (mix_cluster_every != 0 && hot_count % mix_cluster_every < 6 && hot_count % 2 == 0) begin
+          source = known_address_in(hot_slice);
+          destination = known_address_in(hot_slice);
+        end else if (int'($urandom_range(999)) < mix_permille) begin
+          source = workload_address();
+          destination = workload_address();
+        end else if ($urandom_range(3) == 0) begin
+          source = pair_address[1];
+          destination = pair_address[0];
+        end else begin
+          source = pair_address[0];
+          destination = pair_address[1];
         end
       end
       GEN_SKEW: begin
@@ -2395,6 +2418,89 @@ module mapping_engine_tb;
     expect_counts("after back-pressure");
   endtask
 
+  // A busy pair {A, B} (or one busy address, A = B) of one slice among random traffic (Mapping engine
+  // specification, Descriptor path): about 600 addresses of all slices mapped by 600 cycles of random
+  // descriptors with one address in two new, A and B mapped, then one descriptor offered in every cycle,
+  // random with one address in eight new in a share permille / 1,000, the pair otherwise. The window opens
+  // SETTLE cycles into the stream and runs CYCLES cycles; every window cycle that accepts no descriptor is
+  // listed. Returns the number of lost cycles. With CLUSTER_EVERY, three of the first six descriptors of
+  // every CLUSTER_EVERY bring two known addresses of the pair's slice, which need way reads.
+  task automatic pair_mix_stream(int slice, int permille, bit single, int cycles, string what, output int lost_count,
+                                 input int cluster_every = 0);
+    localparam int SETTLE = 300;
+    longint lost [$];
+    longint first;
+    new_one_in = 2;
+    traffic(GEN_WORKLOAD, 600);
+    drain({what, ": addresses mapped before the stream"});
+    pair_address[0] = new_address_in(slice);
+    if (single) begin
+      pair_address[1] = pair_address[0];
+    end else begin
+      do
+        pair_address[1] = new_address_in(slice);
+      while (pair_address[1] == pair_address[0]);
+    end
+    send(pair_address[0], pair_address[1]);
+    send_directed({what, ": the pair mapped"});
+    new_one_in = 8;
+    mix_permille = permille;
+    mix_cluster_every = cluster_every;
+    hot_slice = slice;
+    hot_count = 0;
+    generator = GEN_PAIR_MIX;
+    offer_percent = 100;
+    wait_clk(SETTLE);
+    // the engine's own counts are read at the falling edge after each rising one
+    @(negedge clk);
+    open_window();
+    first = cycle + 1;
+    for (int k = 0; k < cycles; k++) begin
+      @(negedge clk);
+      if (window_cycles - window_accepted > lost.size())
+        lost.push_back(cycle);
+    end
+    window_on = 1'b0;
+    if (window_cycles != cycles || window_cycles - window_accepted != lost.size())
+      fail($sformatf("%s: bench fault, %0d window cycles of %0d, %0d accepted, %0d lost", what, window_cycles, cycles,
+                     window_accepted, lost.size()));
+    $display("%s: %0d descriptors in %0d cycles from cycle %0d, slices at %0d %0d %0d %0d entries", what,
+             window_accepted, window_cycles, first, model.allocation_index[0], model.allocation_index[1],
+             model.allocation_index[2], model.allocation_index[3]);
+    foreach (lost[i])
+      $display("%s: lost cycle %0d", what, lost[i]);
+    lost_count = lost.size();
+    drain(what);
+  endtask
+
+  // one stream for the busy-pair check: the pair's slice, the share of random descriptors (5, 10, 15 or
+  // 20%) and whether it is a pair or one address (one stream in four) drawn from the seed; 20,000 cycles
+  task automatic test_pair_stream();
+    int seed;
+    int slice;
+    int permille;
+    bit single;
+    int lost_count;
+    string what;
+    startup();
+    bring_up_random(1'($urandom), 11'($urandom));
+    slice = $urandom_range(SLICES - 1);
+    permille = 50 * (1 + $urandom_range(3));
+    single = $urandom_range(3) == 0;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = -1;
+    what = $sformatf("%s in slice %0d among %0d.%0d%% random descriptors", single ? "busy address" : "busy pair", slice,
+                     permille / 10, permille % 10);
+    $display("pair stream: seed %0d, WAYS %0d, slice %0d, permille %0d, single %0d", seed, WAYS, slice, permille,
+             single);
+    pair_mix_stream(slice, permille, single, 20000, what, lost_count);
+    $display("FIGURE pair_stream_slice %0d", slice);
+    $display("FIGURE pair_stream_permille %0d", permille);
+    $display("FIGURE pair_stream_cycles %0d", window_cycles);
+    $display("FIGURE pair_stream_accepted %0d", window_accepted);
+    $display("FIGURE pair_stream_lost %0d", lost_count);
+  endtask
+
   // busy pair and busy server among other traffic: one stream from a drained engine with both outputs
   // ready, counted from LEAD cycles in
   task automatic hot_stream(generator_t kind, int lead, int cycles, string where);
@@ -2470,6 +2576,8 @@ module mapping_engine_tb;
 
   // one known destination for all traffic, then one pair in one slice, each in every slice
   task automatic test_hot();
+    localparam int HOT_MIX_CYCLES = 3000;
+    int lost_count;
     real hot_rate;
     real pair_rate;
     real slice_rate;
@@ -2564,6 +2672,15 @@ module mapping_engine_tb;
     new_epoch_commit(11'd303, "busy server among clustered clients");
     populate(128);
     hot_clients(3, 1'b1, 5000);
+
+    // A busy pair at outer slice 0 among 20% random descriptors (Mapping engine specification, Descriptor
+    // path), from tables of about 600 addresses after a commit of their own, with a cluster every 500
+    // descriptors in which three random descriptors bring both their addresses to that slice; each of
+    // those needs two way reads there while the pair keeps arriving.
+    new_epoch_commit(11'd304, "busy pair among random descriptors");
+    pair_mix_stream(0, 200, 1'b0, HOT_MIX_CYCLES, "busy pair in slice 0 among 20% random descriptors", lost_count,
+                    500);
+    judge_stream("busy pair in slice 0 among 20% random descriptors", "clusters of way reads in its slice");
   endtask
 
   // core reset alone: in traffic, in each cycle of the commit handshake, and with the other two
@@ -3145,6 +3262,7 @@ module mapping_engine_tb;
     case (test_name)
       "workload": test_workload();
       "fill_stream": test_fill_stream();
+      "pair_stream": test_pair_stream();
       "storm": test_storm();
       "tables": test_tables();
       "commit": test_commit();

@@ -491,6 +491,18 @@ module slice_tb;
     send(1'b1, address, 1'b0, '0, 1'b0);
     drain();
     $display("FIGURE slice_new_latency_cycles %0d", last_latency);
+    // the address is now in the recent store, which answers it from the input register
+    send(1'b0, '0, 1'b1, address, 1'b0);
+    drain();
+    $display("FIGURE slice_recent_latency_cycles %0d", last_latency);
+    if (last_latency != 3) begin
+      fail_check($sformatf("latency %0d of a request that the recent store answers, expected 3", last_latency));
+    end
+    // four new addresses take the store's four entries, and the address is then found in the ways
+    for (int k = 0; k < 4; k++) begin
+      send(1'b1, $urandom, 1'b0, '0, 1'b0);
+      drain();
+    end
     send(1'b0, '0, 1'b1, address, 1'b0);
     drain();
     $display("FIGURE slice_hit_latency_cycles %0d", last_latency);
