@@ -8,6 +8,7 @@ include flow/mapping_engine.mk
 include model/model.mk
 include tools/checks.mk
 include tests/fill_cap.mk
+include tests/pair_stream.mk
 include flow/handoff.mk
 include formal/formal.mk
 
@@ -54,7 +55,8 @@ ci:
 # failed. Misses listed in signoff/pending leave the command's verdict open (exit 0).
 # Runs share the cores: the slice's whole run beside its drop runs and the gate-level checks, then
 # the top's whole run beside its drop runs (which read the slice's report), the measurements, the
-# hand-off views and the product's fill cap across seeds (tests/fill_cap.mk). The mutant proofs
+# hand-off views, the product's fill cap across seeds (tests/fill_cap.mk) and its busy pair across seeds
+# (tests/pair_stream.mk). The mutant proofs
 # (formal/formal.mk, make proofs) read the RTL alone and run on their own. Each step's wall time goes
 # to build/signoff/steps.txt.
 # SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv; SIGNOFF_RUN names the run in
@@ -104,6 +106,9 @@ step "hand-off views" $(MAKE) handoff HANDOFF_RUN=$(SIGNOFF_RUN) $(SIDE_LANE) > 
 step "fill cap" $(MAKE) fill-cap FILL_CAP_BUILD=$(PRODUCT_BUILD)/fill_cap FILL_CAP_CASES= \
   FILL_CAP_JUDGED=$(PRODUCT):$(call fill_cap_of,$(PRODUCT)) $(SIDE_LANE) > $(signoff_dir)/fill_cap.log 2>&1 \
   || failed="$$failed fill-cap"; \
+step "pair stream" $(MAKE) pair-stream PAIR_STREAM_BUILD=$(PRODUCT_BUILD)/pair_stream PAIR_STREAM_PRODUCTS=$(PRODUCT) \
+  FILL_CAP_BUILD=$(PRODUCT_BUILD)/fill_cap $(SIDE_LANE) > $(signoff_dir)/pair_stream.log 2>&1 \
+  || failed="$$failed pair-stream"; \
 wait $$top || failed="$$failed sign-off:$(signoff_top)";
 endef
 # $(call signoff_verdicts,RUNS): each whole run's verdict, the steps, and the target's exit status
