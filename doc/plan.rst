@@ -151,8 +151,10 @@ be predicted by the reference model.
      - Mapping request
      - Re-identification
    * - 1
-     - Input register. Issue from the head of the queue, or from the input
-       register when the queue is empty. Row hashes.
+     - Input register; the recent-mapping store compares both of its
+       addresses, and answers those it holds (see Recent-mapping store).
+       Issue from the head of the queue, or from the input register when
+       the queue is empty. Row hashes.
      - Input register and issue. Inverse Feistel round 3.
    * - 2
      - Every forward way read.
@@ -181,17 +183,17 @@ be predicted by the reference model.
      - Result at the response port.
 
 An uncontended mapping request, hit or new address, therefore takes 6 cycles
-from port to port, and a re-identification 8. The slice issues one request a
-cycle. In the same cycle it also issues the next request when that is a
-mapping request whose address the recent-mapping store holds, or when the
-store holds the head's and the next is a mapping request (see Recent-mapping
-store), and such a request also takes 6 cycles. Reverse rows are written and read only in cycle
-5, so the two never contend for a macro and a re-identification always sees
-every allocation made before it. The allocation index against which a
+from port to port, and a re-identification 8. A mapping request that the
+recent-mapping store answers takes 3: its result is written to its response
+queue in cycle 2 and stands at the response port in cycle 3. The slice issues
+one request a cycle from its queue, and the store answers up to two more, one
+of each side, without a way read. Reverse rows are written and read only in
+cycle 5, so the two never contend for a macro and a re-identification always
+sees every allocation made before it. The allocation index against which a
 re-identification is checked in cycle 4 counts every allocation of the
 requests ahead of it. Results leave in the order in which they finish, and the
 reorder buffer restores descriptor order. A re-identification result, a
-mapping result and a result from the store's second lane can finish in one
+mapping result and a result of the recent-mapping store can finish in one
 cycle, which is why each response queue takes three writes a cycle.
 
 The hit stage merges the way compares with the window and stash matches
@@ -214,27 +216,27 @@ Recent-mapping store
 ~~~~~~~~~~~~~~~~~~~~
 
 A slice reads its ways once a cycle, but one busy address, or a busy pair of
-addresses in one slice, can bring it more than one request a cycle. The
-recent-mapping store answers such requests without a way read. Each result of
-a lookup that the store did not answer, and that found or allocated a
-pseudonym, is entered unless the store already holds that address. It takes
-the first free entry, else the least recently used one. A request that the
-store answers, and a result that it already holds, make their entry the most
-recently used, so an address asked for in every cycle or two is never the one
-replaced, however many other addresses of the slice are looked up. The victim
-is chosen from the store's registers alone. A commit and a core reset clear
-it. A mapping does not change before the next commit, so an entry never goes
-stale.
+addresses in one slice, can bring it two requests a cycle. The recent-mapping
+store answers such requests without a way read. It compares the two addresses
+of the slice's input register, one of each side, in cycle 1. A mapping request
+whose address it holds is answered there: its pseudonym is registered, its
+result is written to the response queue of its side in cycle 2, and the request
+never enters the request queue, so it waits behind no way read of other
+traffic. Only requests that need a way read, and re-identifications, are
+queued. The store answers nothing while the slice is not active or holds its
+issue (log hold, memory test).
 
-At issue the store compares the addresses of the first two requests in the
-queue. A head request that it knows issues without a way read and without a
-reservation. A second request that it knows issues in the same cycle on a
-second lane, when it is a mapping request, and reaches its response queue in
-the same cycle as the first. When the store knows the head but not the mapping
-request behind it, the two swap: the head takes the second lane, and the
-request behind it takes the way read of that cycle, with the reservation and
-log room that any mapping request needs. So the slice issues two requests in
-every cycle in which at most one of the first two needs a way read.
+Each result of a way read that found or allocated a pseudonym is entered
+unless the store already holds that address. The store counts the uses of
+each entry, answers and results that it already holds, up to three; an entry
+at three is busy. A new entry takes the first free entry, else the least
+recently used one that is not busy, else the least recently used one, so a
+busy address or pair keeps its entries however many other addresses of the
+slice are looked up. An entry that no request uses for a whole period of 64
+cycles loses one use, so an address that was busy once gives way, within two
+periods, to one that is busy now. The victim is chosen from the store's
+registers alone. A commit and a core reset clear the store. A mapping does not
+change before the next commit, so an entry never goes stale.
 
 Insert engine
 ~~~~~~~~~~~~~
@@ -556,39 +558,30 @@ Credits
 The top holds 24 request credits for each slice. A descriptor is charged in
 cycle 1, while it is in the input register, one credit for each request that
 it sends to a slice. The credit returns when its result reaches the first
-response stage (cycle 10 at an outer slice, 9 at an inner one), not when the
-crossbar takes it, since landing space has credits of its own. The ready
-decision of that cycle already counts it, so it can be charged again in cycle
-12 at an outer slice and 11 at an inner one. The round trip is therefore
-11 cycles at an outer slice and 10 at an inner one. A busy pair of addresses
-in one slice brings two requests a cycle and, while its slice issues two a
-cycle, holds 22 credits at an outer slice and 20 at an inner one; a busy
-server's 1.25 requests a cycle hold about 14. With 16 credits the bench's hot
-run gave 0.73 to 0.97 descriptors a cycle.
+response stage, not when the crossbar takes it, since landing space has
+credits of its own. The ready decision of that cycle already counts it, so it
+can be charged again in the cycle after next. A request that needs a way read
+returns in cycle 10 at an outer slice and 9 at an inner one, a round trip of
+11 and 10 cycles. One that the recent-mapping store answers returns three
+cycles sooner, a round trip of 8 and 7 cycles.
 
-The slice issues two requests in every cycle in which at most one of the first
-two in its queue needs a way read (Recent-mapping store). Beside a busy pair
-or server that the store holds, two requests that both need a way read stand
-together in the queue when one descriptor of other traffic brings both its
-addresses to that slice. The second then waits a cycle, every request behind
-it issues a cycle later, and one more credit stays away until a cycle that
-brings the slice fewer than two requests makes up the delay. The 24 credits
-leave room for two such delays beside a busy pair at an outer slice and four
-at an inner one, and for ten beside a busy server. With other traffic in a
-share q of the descriptors, spread at random over the slices, a descriptor
-brings both addresses to the pair's slice with probability q/16 and fewer than
-two requests with 15q/16, so after one such descriptor the next of the two
-kinds is another with probability 1/16. A busy pair at an outer slice
-therefore loses an input cycle about q/16 x (1/16)^2 = q/4,096 times a cycle,
-once in about 82,000 cycles at q = 5% and 20,000 at q = 20%, and at an inner
-slice about q/1,048,576 times a cycle. Each credit more costs three queue
-entries of 41 bits in every slice, about 100 um2 of its outline at 53%
-utilization (an estimate from the scan register's area), and the budget stays
-at 24. A request that waits for a reservation holds the
-requests behind it too, so a new address of the other traffic can add such a
-delay near the fill cap.
-The request credits also bound the requests held in a slice, so its request
-and response queues, 24 entries each, cannot overflow.
+A busy pair of addresses in one slice brings two requests a cycle, which the
+store answers at the slice's input, and holds 16 credits at an outer slice and
+14 at an inner one; a busy server's 1.25 requests a cycle, one answered by the
+store and a quarter that needs a way read, hold about 11. The other 8 or 10
+credits hold the way reads of other traffic in that slice. With other traffic
+in a share q of the descriptors, spread at random over four slices, those
+arrive at q/2 a cycle, 0.1 at q = 20%, and each holds its credit for 11 cycles
+and its wait in the queue, which issues one a cycle: about one credit on
+average. The pair's requests never wait behind them (Recent-mapping store), so
+the input stops only when other traffic brings some eight way reads to the
+pair's slice within about ten cycles. ``make pair-stream`` judges this on 300
+streams of 20,000 cycles a product, the busy pair or address at a slice drawn
+for each stream among 5 to 20% random descriptors. A request that waits for a
+reservation holds the way reads behind it, so a new address of other traffic
+can add such a delay near the fill cap (Fill cap). The request credits also
+bound the requests held in a slice, so its request and response queues, 24
+entries each, cannot overflow.
 
 Each slice holds 8 landing credits for each result side and 4 for its log
 records. It sends a result or a record only with a credit, and the top returns
