@@ -116,23 +116,9 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.stamp
 	$(call layout,$(TOP_FLOW)/route.tcl,$(TOP_BUILD)/logs/5_route.log,\
 	  $(top_corners_env) FLOW_CORNERS='$(TOP_REPAIR_CORNERS)' FLOW_DB=$(TOP_BUILD)/4_cts.odb)
 
-# ECO on the routed top for the last violations that routing leaves (flow/mapping_engine/eco.tcl):
-# supply strap ends too close to a slice's edge are cut back, and the router checks the whole top
-# again. The four-way derivative's top needs it; the six-way's routed top has no marker left and its
-# released layout is built without the stage.
-ifeq ($(PRODUCT),w6)
+# the routed top goes straight to the finish; the ECO stage that the derivative's earlier layout
+# needed stands outside the build (flow/top_eco.mk)
 TOP_ROUTED := 5_route
-else
-TOP_ROUTED := 5_eco
-.PHONY: top-eco
-top-eco: $(TOP_BUILD)/5_eco.odb
-$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/5_route.odb FORCE
-	$(call content_stamp,$(TOP_BUILD)/5_route.def $(TOP_CORNERS_SETUP) $(TOP_FLOW)/eco.tcl,$(TOP_REPAIR_CORNERS))
-$(TOP_BUILD)/5_eco.odb: $(TOP_BUILD)/eco.stamp
-	$(call layout,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/logs/5_eco.log,\
-	  $(top_corners_env) FLOW_CORNERS='$(TOP_REPAIR_CORNERS)' FLOW_DB=$(TOP_BUILD)/5_route.odb)
-
-endif
 
 # final database, DEF, netlist and parasitics, and the final reports
 $(TOP_BUILD)/finish.stamp: $(TOP_BUILD)/$(TOP_ROUTED).odb $(SLICE_TYPICAL_LIB) $(SLICE_FAST_LIB) FORCE
