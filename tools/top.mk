@@ -21,13 +21,3 @@ synth-sizing-fails:
 	  > $(PRODUCT_BUILD)/sizing_fails/synth.log 2>&1; then echo "FAIL: synthesis took two sizing files"; exit 1; fi
 	grep 'expected one sizing file among the sources, found 2' $(PRODUCT_BUILD)/sizing_fails/synth.log
 
-# the top's ECO stage (flow/mapping_engine/eco.tcl) on its bad input: the routed top with no wire
-# cut, which must leave the router's markers and stop the stage
-.PHONY: top-eco-fails
-top-eco-fails: $(TOP_BUILD)/5_route.odb
-	@mkdir -p $(TOP_BUILD)/eco_fails/reports
-	if ECO_CHECK_ONLY=1 $(top_corners_env) FLOW_CORNERS='$(TOP_REPAIR_CORNERS)' FLOW_DB=$(TOP_BUILD)/5_route.odb \
-	  RESULTS_DIR=$(TOP_BUILD)/eco_fails REPORTS_DIR=$(TOP_BUILD)/eco_fails/reports \
-	  $(PINNED) $(LAYPNR) -exit $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/eco_fails/eco.log 2>&1; \
-	  then echo "FAIL: the ECO stage passed a routed top with its markers left"; exit 1; fi
-	grep -o 'eco: [0-9]* markers are left after the ECO' $(TOP_BUILD)/eco_fails/eco.log

@@ -64,8 +64,8 @@ The six-way figures marked R49 come from R49's build, whose top was laid out aga
 | whole sign-off from a clean checkout | `make signoff` | `make signoff-w4` |
 | build folder and configurations | `build/`, `signoff/mapping_{slice,engine}.toml` | `build/w4/`, `signoff/mapping_{slice,engine}_w4.toml` |
 | own checks | `make gatesim measure handoff fill-cap proofs` | the same with `PRODUCT=w4` |
-| bad inputs, which must fail | `make gatesim-fails measure-fails handoff-fails fill-cap-fails proofs-fails bench-fails` | the same with `PRODUCT=w4`, and `top-eco-fails` |
-| revision B of Release 1.1 | not in the build: its stages (`flow/revision_b.mk`, `eco/`) run at commit 55da122, on a build of Release 1.1 | none |
+| bad inputs, which must fail | `make gatesim-fails measure-fails handoff-fails fill-cap-fails proofs-fails bench-fails` | the same with `PRODUCT=w4` |
+| stages outside the build | revision B of Release 1.1 (`flow/revision_b.mk`, `eco/`) runs at commit 55da122, on a build of Release 1.1 | the top's ECO stage of run R50 (`tools/top_eco.mk`, `flow/mapping_engine/eco.tcl`) and `top-eco-fails` run at commit 7fc1c3e |
 
 CI (`.ci/run`) calls `make ci`: sign-off's lock, design, bench, coverage and mutant checks of the
 six-way engine and the lock, design and bench checks of the derivative at both levels, the slice's
