@@ -165,6 +165,7 @@ module mapping_engine_tb;
   bit           probe_latency;
   int           probe_max_latency;
   int           probe_count;
+  int           last_output_latency;
   bit           window_on;
   longint       window_cycles;
   longint       window_accepted;
@@ -752,6 +753,7 @@ module mapping_engine_tb;
       return;
     end
     latency = int'(cycle - item.accept_cycle);
+    last_output_latency = latency;
     if (trace_descriptors)
       $display("output cycle %0d number %0d latency %0d", cycle, item.number, latency);
     if (probe_latency && item.all_known) begin
@@ -2574,6 +2576,77 @@ module mapping_engine_tb;
     judge_stream(what, "random descriptors with one address in eight new in the rest");
   endtask
 
+  // latency of one descriptor sent alone into a drained engine
+  task automatic lone_latency(bit [31:0] source, bit [31:0] destination, string where, output int latency);
+    send(source, destination);
+    send_directed(where);
+    latency = last_output_latency;
+  endtask
+
+  // The recent store's victim (Mapping engine specification, Recent-mapping store), seen at the output as
+  // a descriptor's latency: 3 cycles more when its slice 0 address needs a way read than when the store
+  // answers it. The other address of every descriptor is one address of slice 1, which that slice's store
+  // answers throughout. First the least recently used entry is replaced; then three entries made busy
+  // and left unused for 200 cycles (three ageing periods) are no longer busy, so the least recently used
+  // of them is replaced rather than the one entry that never was busy.
+  task automatic recent_victims();
+    bit [31:0] other;
+    bit [31:0] entry_address [4];
+    bit [31:0] extra;
+    int kept;
+    int replaced;
+    new_epoch_commit(11'd306, "recent store victims");
+    other = new_address_in(1);
+    send(other, other);
+    send_directed("recent store victims: the slice 1 address");
+    for (int i = 0; i < 4; i++) begin
+      entry_address[i] = new_address_in(0);
+      send(entry_address[i], other);
+      send_directed("recent store victims: four entries of slice 0");
+    end
+    send(entry_address[0], other);
+    send(entry_address[1], other);
+    send(entry_address[3], other);
+    send_directed("recent store victims: entries 0, 1 and 3 used");
+    extra = new_address_in(0);
+    send(extra, other);
+    send_directed("recent store victims: a fifth address");
+    lone_latency(entry_address[0], other, "recent store victims: entry 0 kept", kept);
+    lone_latency(entry_address[2], other, "recent store victims: entry 2 replaced", replaced);
+    $display("recent store victims: least recently used entry replaced, latency %0d against %0d kept", replaced, kept);
+    if (replaced != kept + 3)
+      fail($sformatf("recent store: the least recently used address took %0d cycles and one used since %0d; %0d more expected",
+                     replaced, kept, 3));
+
+    new_epoch_commit(11'd307, "recent store ageing");
+    send(other, other);
+    send_directed("recent store ageing: the slice 1 address");
+    for (int i = 0; i < 3; i++) begin
+      entry_address[i] = new_address_in(0);
+      send(entry_address[i], other);
+      send_directed("recent store ageing: three entries of slice 0");
+    end
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 3; i++)
+        send(entry_address[i], other);
+      send_directed("recent store ageing: three entries used three times");
+    end
+    entry_address[3] = new_address_in(0);
+    send(entry_address[3], other);
+    send_directed("recent store ageing: a fourth entry");
+    wait_clk(200);
+    extra = new_address_in(0);
+    send(extra, other);
+    send_directed("recent store ageing: a fifth address");
+    lone_latency(entry_address[3], other, "recent store ageing: entry 3 kept", kept);
+    lone_latency(entry_address[0], other, "recent store ageing: entry 0 replaced", replaced);
+    $display("recent store ageing: least recently used of the aged entries replaced, latency %0d against %0d kept",
+             replaced, kept);
+    if (replaced != kept + 3)
+      fail($sformatf("recent store: after 200 idle cycles the least recently used of three busy addresses took %0d cycles and the one never busy %0d; %0d more expected",
+                     replaced, kept, 3));
+  endtask
+
   // one known destination for all traffic, then one pair in one slice, each in every slice
   task automatic test_hot();
     localparam int HOT_MIX_CYCLES = 3000;
@@ -2681,6 +2754,7 @@ module mapping_engine_tb;
     pair_mix_stream(0, 200, 1'b0, HOT_MIX_CYCLES, "busy pair in slice 0 among 20% random descriptors", lost_count,
                     500);
     judge_stream("busy pair in slice 0 among 20% random descriptors", "clusters of way reads in its slice");
+    recent_victims();
   endtask
 
   // core reset alone: in traffic, in each cycle of the commit handshake, and with the other two
