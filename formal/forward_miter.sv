@@ -40,10 +40,8 @@ module forward_miter (
   wire               status_idle;
   wire               read_valid;
   wire               read_reident;
-  wire               read_recent;
   wire               data_valid;
   wire               data_reident;
-  wire               data_recent;
   wire               hit_valid;
   wire               hit_reident;
   wire               capture;
@@ -113,10 +111,8 @@ module forward_miter (
     .\gold.status_idle                               (status_idle),
     .\gold.read_valid                                (read_valid),
     .\gold.read_reident                              (read_reident),
-    .\gold.read_recent                               (read_recent),
     .\gold.data_valid                                (data_valid),
     .\gold.data_reident                              (data_reident),
-    .\gold.data_recent                               (data_recent),
     .\gold.hit_valid                                 (hit_valid),
     .\gold.hit_reident                               (hit_reident),
     .\gold.u_window.capture                          (capture),
@@ -155,8 +151,8 @@ module forward_miter (
 
   // nothing reads the read data registers before they load again
   wire unread = !(hit_valid && !hit_reident)
-             && !(data_valid && !data_reident && (data_recent || !read_done_original))
-             && !(read_valid && !read_reident && (read_recent || sweep))
+             && !(data_valid && !data_reident && !read_done_original)
+             && !(read_valid && !read_reident && sweep)
              && recent_empty
              && !(result_valid && !result_reident)
              && !insert_decides;
