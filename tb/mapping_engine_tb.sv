@@ -2586,39 +2586,51 @@ module mapping_engine_tb;
   // The recent store's victim (Mapping engine specification, Recent-mapping store), seen at the output as
   // a descriptor's latency: 3 cycles more when its slice 0 address needs a way read than when the store
   // answers it. The other address of every descriptor is one address of slice 1, which that slice's store
-  // answers throughout. First the least recently used entry is replaced; then three entries made busy
-  // and left unused for 200 cycles (three ageing periods) are no longer busy, so the least recently used
-  // of them is replaced rather than the one entry that never was busy.
+  // answers throughout. First, for every ordered pair of entries (young, old), four addresses fill the
+  // store's entries 0 to 3 after a commit, the young one and then the two others are used again, and a
+  // fifth address must replace the old one, the least recently used, and keep the young one, the next
+  // least recently used. Then three entries made busy and left unused for 200 cycles (three ageing
+  // periods) are no longer busy, so the least recently used of them is replaced rather than the one entry
+  // that never was busy.
   task automatic recent_victims();
     bit [31:0] other;
     bit [31:0] entry_address [4];
     bit [31:0] extra;
     int kept;
     int replaced;
-    new_epoch_commit(11'd306, "recent store victims");
+    int epoch;
+    epoch = 310;
     other = new_address_in(1);
-    send(other, other);
-    send_directed("recent store victims: the slice 1 address");
-    for (int i = 0; i < 4; i++) begin
-      entry_address[i] = new_address_in(0);
-      send(entry_address[i], other);
-      send_directed("recent store victims: four entries of slice 0");
-    end
-    send(entry_address[0], other);
-    send(entry_address[1], other);
-    send(entry_address[3], other);
-    send_directed("recent store victims: entries 0, 1 and 3 used");
-    extra = new_address_in(0);
-    send(extra, other);
-    send_directed("recent store victims: a fifth address");
-    lone_latency(entry_address[0], other, "recent store victims: entry 0 kept", kept);
-    lone_latency(entry_address[2], other, "recent store victims: entry 2 replaced", replaced);
-    $display("recent store victims: least recently used entry replaced, latency %0d against %0d kept", replaced, kept);
-    if (replaced != kept + 3)
-      fail($sformatf("recent store: the least recently used address took %0d cycles and one used since %0d; %0d more expected",
-                     replaced, kept, 3));
+    for (int young = 0; young < 4; young++)
+      for (int old = 0; old < 4; old++) begin
+        if (young == old)
+          continue;
+        new_epoch_commit(11'(epoch), "recent store victims");
+        epoch++;
+        send(other, other);
+        send_directed("recent store victims: the slice 1 address");
+        for (int i = 0; i < 4; i++) begin
+          entry_address[i] = new_address_in(0);
+          send(entry_address[i], other);
+          send_directed("recent store victims: four entries of slice 0");
+        end
+        send(entry_address[young], other);
+        for (int i = 0; i < 4; i++)
+          if (i != young && i != old)
+            send(entry_address[i], other);
+        send_directed("recent store victims: all entries but the oldest used");
+        extra = new_address_in(0);
+        send(extra, other);
+        send_directed("recent store victims: a fifth address");
+        lone_latency(entry_address[young], other, "recent store victims: the next least recently used kept", kept);
+        lone_latency(entry_address[old], other, "recent store victims: the least recently used replaced", replaced);
+        if (replaced != kept + 3)
+          fail($sformatf("recent store: with entry %0d least recently used and entry %0d next, a fifth address left latencies of %0d (entry %0d) and %0d (entry %0d); %0d more for the first expected",
+                         old, young, replaced, old, kept, young, 3));
+      end
+    $display("recent store victims: the least recently used entry replaced and the next kept, for every pair of entries");
 
-    new_epoch_commit(11'd307, "recent store ageing");
+    new_epoch_commit(11'(epoch), "recent store ageing");
     send(other, other);
     send_directed("recent store ageing: the slice 1 address");
     for (int i = 0; i < 3; i++) begin
