@@ -51,45 +51,47 @@ judged it, and the run records hold their reports and readings.
 After Release 1.4: busy traffic, fill caps and the SRAMs' hold margin
 ----------------------------------------------------------------------
 
-Not released: no release run has been made on these layouts. Three faults of
-the laid-out design changed the RTL and the constraints of both levels of both
-products, and both products were laid out again.
+Not released: no release run has been made on these layouts. Four faults of
+the laid-out design changed the RTL, the constraints and the flow of both
+products, and both were laid out again.
 
 - A busy address, or a busy pair of one slice, among other traffic lost input
-  cycles: the recent-mapping store filled its entries in turn and a hit
-  refreshed nothing, so other lookups of the slice pushed the busy address out,
-  and when the store answered the head of the request queue the mapping
-  request behind it waited though the ways were free. The store now replaces
-  its least recently used entry and a hit refreshes it, and that request takes
-  the way read of the cycle (the swap). The bench's hot run holds a busy pair
-  with other descriptors of its slice spaced in its stream, a busy pair among
-  random descriptors and a busy server among random clients, with and without
-  clusters in its slice; each failed before and passes on sign-off's stream.
-  The specification's Credits derives the budget again: 24 credits leave room
-  for two delayed requests beside a busy pair at an outer slice, so such a
-  pair loses about one cycle in 4,096/q with other traffic in a share q of the
-  descriptors, and the budget stays at 24.
-- ``make fill-cap`` now judges 250 streams a product, and the caps are those at
+  cycles at the outer slices. The recent-mapping store now answers the
+  requests that it holds at the slice's input register, so they never wait
+  behind way reads and their credits return three cycles sooner; it keeps
+  entries that are busy and ages those left unused (*Mapping engine
+  specification*, Recent-mapping store and Credits). ``make pair-stream``
+  judges 300 streams of 20,000 cycles a product with the busy pair or address
+  among 5 to 20% random descriptors, and ``make signoff`` runs it. The bench's
+  hot run holds such a stream at outer slice 0 and checks the store's victim
+  and its ageing.
+- ``make fill-cap`` judges 250 streams a product, and the caps are those at
   which every stream takes one descriptor a cycle: 13/16 (1,248 entries a
-  slice) in the six-way engine and 11/16 (704) in the derivative. At the
-  former 14/16 and 12/16, 9 and 1 of the 250 streams lost cycles.
+  slice) in the six-way engine and 11/16 (704) in the derivative.
 - The slice's SRAM hold checks grow by 10%, as the specification's derates
   state (``set_timing_derate -early 1.10 -cell_check``).
+- The six-way top's gated clock trees keep their cells at most 60 um apart,
+  and its far clock gates are ICGx2, as the derivative's are.
 
 The six-way engine is a new layout, so ``make signoff`` signs off its two
-levels and no longer builds revision B, whose stages run at commit 55da122.
-The top's flow now also swaps the six-way engine's far-driving clock gates for
-ICGx2, which it did only for the derivative: run R49's own check found nine
-clock pins at up to 106.5 ps at the six-way top without it.
+levels and does not build revision B, whose stages run at commit 55da122. The
+derivative's top no longer runs the ECO stage of run R50, which its new layout
+does not need; that stage runs at commit 7fc1c3e.
 
-Runs. R49, the six-way engine's ``make signoff`` from a clean checkout of
-3ec12c5 with an empty build folder, gave the slice SIGNOFF PASS with 27 checks
-(setup +0.050 ns, hold +0.012 ns, mutants 30 of 30 and 19 of 20, control
-mutant 90 surviving); its top's own clock-slew check failed at 106.5 ps and its
-whole run was stopped. The top was laid out again with the clock gate rule
-(R51, 108.8 ps, stopped) and with the gated trees' cells at most 60 um apart
-(R52 at 9fd3d0a: slew 74.6 ps, skew 65.0 ps), which sign-off has not judged:
-the six-way top is open. R50, the derivative's ``make signoff-w4`` from a clean checkout of 85ef400, gave the slice SIGNOFF PASS with 27 checks and every own check, the hand-off and the fill cap passing; its top's whole run, made again on the same build once the bump map had been written from its grid (916fbb6), gave SIGNOFF FAIL on the mutant check alone (24 of 30, bar 26; 27 checks passed), with new survivors 13 and 21 in the slice's issue and recent store.
+Runs. R53, the six-way engine's ``make signoff`` from a clean checkout of
+8b7b076: every own check passed, and each level passed every check of the
+sign-off command but the gate-level bench, whose hot run lost one cycle of
+5,000 to a busy server among clustered clients from one of its random starts
+(and, at the top, the check of the slice's report), so both levels are SIGNOFF
+FAIL. R54, the derivative's ``make signoff-w4``
+from a clean checkout of 51d3eee: every own check passed; the slice is
+SIGNOFF FAIL on its static drop alone (VSS 0.65% against its 0.4% share, at a
+clock leaf buffer near the top edge between two forward ways), and the top on
+the mutant check (25 of 30 against 26; the survivors are mutants that the
+project's proofs or a reading of the RTL show to change no output, or that only
+the host's protocol bounds) and on the slice's report. The
+busy server among clustered clients, the derivative slice's drop and the
+derivative top's mutant bar are open (README, Status).
 
 Release 1.4
 -----------

@@ -571,3 +571,23 @@ marks a figure that the stage does not give.
      - not judged
      - as R49
      - `r49_busy_traffic.rst`
+   * - R53
+     - both
+     - make signoff (six-way engine) from a clean checkout of 8b7b076, both levels built to GDS in a clean clone of 9fdd9fa first, recorded: slice SIGNOFF FAIL on gatesim alone (26 checks passed, mutants 30 of 30 and 19 of 20, 1,721 s), top SIGNOFF FAIL on gatesim and levels (26 passed, mutants 26 of 30 and 17 of 20, 3,019 s): run hot from sign-off's third random start lost one cycle of 5,000 to the busy server among clustered clients; every own check, the hand-off, the fill cap and make pair-stream (300 of 300) pass
+     - slice +0.050, top +0.148
+     - 0
+     - slice +0.012, top +0.010
+     - 0
+     - 0 beyond stock rules at both levels
+     - 25,282 and 167,129 um2 die
+     - `r53_recent_at_input.rst`
+   * - R54
+     - both
+     - make signoff-w4 from a clean checkout of 51d3eee, both levels built first in a clean clone of 9fdd9fa (the top's finish made again without the ECO stage), recorded: slice SIGNOFF FAIL on ir alone (VSS 0.65% against 0.4%; 26 checks passed, gatesim among them; mutants 30 of 30 and 19 of 20; 1,494 s), top SIGNOFF FAIL on mutants (25 of 30, bar 26) and levels (26 passed; 2,575 s); every own check, the hand-off, the fill cap and make pair-stream (300 of 300) pass
+     - slice +0.064, top +0.123
+     - 0
+     - slice +0.010, top +0.005
+     - 0
+     - 0 beyond stock rules at both levels
+     - 19,486 and 131,266 um2 die
+     - `r53_recent_at_input.rst`

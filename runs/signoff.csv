@@ -40,25 +40,25 @@ mapping_engine_revb,synth_cells,21212
 mapping_engine_revb,timed_endpoints,52360
 mapping_engine_revb,wire_length_um,506687
 mapping_engine_w4,bench_desc_per_cycle,1
-mapping_engine_w4,bench_fill_moves_per_insert,0.188
-mapping_engine_w4,bench_fill_sram_cycles_per_insert,2.054
+mapping_engine_w4,bench_fill_moves_per_insert,0.227
+mapping_engine_w4,bench_fill_sram_cycles_per_insert,2.077
 mapping_engine_w4,bench_hit_latency_cycles,15
 mapping_engine_w4,bench_hot_desc_per_cycle,1
 mapping_engine_w4,bench_hot_pair_desc_per_cycle,1
 mapping_engine_w4,bench_storm_desc_per_cycle,0.3329
-mapping_engine_w4,cell_area_um2,4865.36
-mapping_engine_w4,core_area_um2,38938.3
-mapping_engine_w4,die_area_um2,133782
-mapping_engine_w4,excepted_endpoints,2453
+mapping_engine_w4,cell_area_um2,4839.15
+mapping_engine_w4,core_area_um2,38154.4
+mapping_engine_w4,die_area_um2,131266
+mapping_engine_w4,excepted_endpoints,2445
 mapping_engine_w4,exceptions,22
-mapping_engine_w4,hold_slack_ns,0.010103
+mapping_engine_w4,hold_slack_ns,0.005194
 mapping_engine_w4,max_delays_ns,6.176
 mapping_engine_w4,period_ns,1.176
-mapping_engine_w4,power_mw,190.742
-mapping_engine_w4,setup_slack_ns,0.125867
-mapping_engine_w4,synth_cells,22267
-mapping_engine_w4,timed_endpoints,49973
-mapping_engine_w4,wire_length_um,428359
+mapping_engine_w4,power_mw,189.38
+mapping_engine_w4,setup_slack_ns,0.122715
+mapping_engine_w4,synth_cells,22206
+mapping_engine_w4,timed_endpoints,49970
+mapping_engine_w4,wire_length_um,423643
 mapping_slice,bench_desc_per_cycle,1
 mapping_slice,bench_fill_moves_per_insert,0.167
 mapping_slice,bench_fill_sram_cycles_per_insert,1.946
@@ -79,21 +79,21 @@ mapping_slice,synth_cells,23519
 mapping_slice,timed_endpoints,47618
 mapping_slice,wire_length_um,293907
 mapping_slice_w4,bench_desc_per_cycle,1
-mapping_slice_w4,bench_fill_moves_per_insert,0.188
-mapping_slice_w4,bench_fill_sram_cycles_per_insert,2.054
+mapping_slice_w4,bench_fill_moves_per_insert,0.227
+mapping_slice_w4,bench_fill_sram_cycles_per_insert,2.077
 mapping_slice_w4,bench_hit_latency_cycles,15
 mapping_slice_w4,bench_hot_desc_per_cycle,1
 mapping_slice_w4,bench_hot_pair_desc_per_cycle,1
 mapping_slice_w4,bench_storm_desc_per_cycle,0.3329
-mapping_slice_w4,cell_area_um2,5147.75
-mapping_slice_w4,core_area_um2,19236.3
-mapping_slice_w4,die_area_um2,19848.6
+mapping_slice_w4,cell_area_um2,4992.86
+mapping_slice_w4,core_area_um2,18879.7
+mapping_slice_w4,die_area_um2,19486.3
 mapping_slice_w4,excepted_endpoints,0
 mapping_slice_w4,exceptions,5
-mapping_slice_w4,hold_slack_ns,0.012702
+mapping_slice_w4,hold_slack_ns,0.01023
 mapping_slice_w4,period_ns,1.176
-mapping_slice_w4,power_mw,39.443
-mapping_slice_w4,setup_slack_ns,0.031205
-mapping_slice_w4,synth_cells,23656
-mapping_slice_w4,timed_endpoints,45980
-mapping_slice_w4,wire_length_um,260288
+mapping_slice_w4,power_mw,39.1089
+mapping_slice_w4,setup_slack_ns,0.064277
+mapping_slice_w4,synth_cells,22292
+mapping_slice_w4,timed_endpoints,45242
+mapping_slice_w4,wire_length_um,240835
