@@ -63,7 +63,7 @@ Synthesized cell and macro area of the slice: 13,039.7 um2 (six-way) and
 The busy pair among random descriptors
 --------------------------------------
 
-The bench's run ``pair_stream`` (``+seed=N``) makes the issue's stream: about
+The bench's run ``pair_stream`` (``+seed=N``) makes this stream: about
 600 addresses mapped with random descriptors (one address in two new), a new
 pair A, B of one slice mapped (or one address, A = B, in one stream of four),
 then one descriptor offered every cycle, random with one address in eight new
