@@ -233,4 +233,7 @@ pair stream 294 s, top sign-off 2,575 s. Excerpts:
   a placement blockage over the core's top row (placement stopped, DPL-0033, on
   the row's fixed end caps), and the top three rows removed before the taps
   (placed and routed; the forward ways' clock leaf buffers then stood one row
-  lower, at y 162.54 um, at the top of the same channels; drop not measured).
+  lower, at y 162.54 um, at the top of the same channels). Sign-off's drop
+  check alone on that scratch build (``--only ir``, no sign-off) read 0.54% on
+  VDD at way 2's leaf buffer and 0.61% on VSS at way 3's, both over 0.4%: the
+  channels' rails near the top edge stay weak wherever those buffers stand.

@@ -133,8 +133,9 @@ R50 (Building and testing).
   the grid there was not traced further. Two
   changes were tried in a scratch build of the derivative's slice: a placement blockage over the
   core's top row, which stopped placement on the row's fixed end caps, and the top three rows
-  removed before the taps, which placed and routed, but with the forward ways' clock leaf buffers
-  (BUFx12f) one row lower at the top of the same channels; its drop was not measured. No mend has
+  removed before the taps, which placed and routed with the forward ways' clock leaf buffers
+  (BUFx12f) one row lower at the top of the same channels, and read 0.54% on VDD and 0.61% on VSS
+  at those buffers (`signoff run ... --only ir` on the scratch build). No mend has
   landed, so the derivative's slice is SIGNOFF FAIL on `ir` alone, and its top on `mutants` (below)
   and `levels`.
 
